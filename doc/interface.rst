@@ -33,7 +33,7 @@ to ``hclk``.
 ==================== ===== ====== ===========================================
 Port                 Dir   Width  Function
 ==================== ===== ====== ===========================================
-``clk``              in    1      Detector clock, 900 MHz
+``clk``              in    1      Detector clock, 900 MHz (935 MHz in B0)
 ``rst_n``            in    1      Detector reset, active low, asynchronous
 ``hclk``             in    1      Fabric clock, 400 MHz
 ``hresetn``          in    1      Fabric reset, active low, asynchronous
@@ -118,7 +118,9 @@ specification, section 2.
 -----------------------------
 
 A beat is accepted in a cycle in which its valid and ready are both high.
-``list_ready`` and ``apri_ready`` come from registers.
+``list_ready`` and ``apri_ready`` come from registers, ANDed with the
+detector's synchronized reset so that they fall as soon as ``rst_n`` is
+asserted.
 ``list_ready`` is high only while a first pass runs, has tones left to accept
 and has not been aborted, and while no reset of the detector or of a lane is
 active.
@@ -141,6 +143,8 @@ The detector sends exactly one LLR beat for every accepted beat, in the order
 of acceptance, with ``llr_valid`` high for one cycle.
 There is no ready, because the decoder takes every beat.
 ``llr_data`` is zero in every cycle in which ``llr_valid`` is low.
+Both come from the LLR output register, ANDed with the detector's synchronized
+reset like the ready outputs.
 The latency from the cycle in which a beat is accepted to the cycle in which
 its LLR beat is valid is fixed for each pass kind, as listed below.
 

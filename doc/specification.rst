@@ -1,0 +1,906 @@
+.. ============================================================================
+.. specification.rst
+.. Block specification, floorplan and clocking
+.. ============================================================================
+
+=====================================
+Felis-MDET specification
+=====================================
+
+1. Design
+=========
+
+Felis-MDET is a list MIMO detector with decoder-driven re-detection for a 5G
+handset modem, built in ASAP7.
+It handles four spatial layers and up to 256-QAM.
+The K-best search block delivers a list of candidates for every tone, and the
+detector keeps these lists and returns max-log LLRs to the LDPC decoder.
+In a first pass the LLRs come from the list alone.
+In each re-detection the decoder returns a-priori LLRs for every tone, and the
+detector rereads the stored list, adds each candidate's a-priori penalty to
+its distance and returns extrinsic LLRs.
+The ports, registers and stream latencies are those of Felis-MDET interface,
+and this specification does not repeat them.
+
+1.1 Levels
+----------
+
+The design has two levels.
+The top, ``mdet``, holds the spine that carries beats to and from the lanes,
+the dispatcher, pass control, the counters, the AHB-Lite slave and the clock
+and reset roots.
+The lane, ``mdet_lane``, is a hardened partition that is placed eight times.
+A lane stores the lists of its own tones in six ``fakeram_256x128`` macros
+and computes their LLRs, so the die holds 48 macros.
+
+1.2 Releases
+------------
+
+Release A0 runs the detector clock at 900 MHz.
+Release B0 runs it at 935 MHz (+3.9%), which a carrier-aggregation
+combination needs.
+B0 is reached after netlist freeze by rounds of timing ECO on the routed A0
+databases of both levels.
+The RTL, the floorplan, the macros, the pins, the power grid and the M6
+reservation stay frozen.
+Each round is proved equivalent to the frozen netlist and signed off at
+935 MHz, and the run table records the instances touched and the WNS of each
+round.
+B0 has its own sign-off configuration, with the same limits and a table of
+what is frozen.
+The ECO is held to the limits below, counted for each level against its
+frozen A0 database.
+
+============================== ==============================================
+ECO limit                      Value
+============================== ==============================================
+Instances changed or added     At most 3% of the level's instances
+Movement of any instance       At most 5 um
+Clock buffers                  Resized only, none added
+============================== ==============================================
+
+1.3 Size
+--------
+
+The size estimates of the two levels are listed below.
+The placed total is planned at about 227,000 cells.
+
+================== ============= =========== ========== ============== ==============
+Level              Cells each    SRAMs each  Instances  Cells in total SRAMs in total
+================== ============= =========== ========== ============== ==============
+``mdet_lane``      27,000        6           8          216,000        48
+``mdet`` own logic 11,000        0           1          11,000         0
+Total                                                   227,000        48
+================== ============= =========== ========== ============== ==============
+
+1.4 List length
+---------------
+
+The list length ``LIST_LEN`` (L below) is a parameter of ``mdet_pkg``.
+It is planned at 16 and accepted at every even value from 12 to 20.
+It sets the list beat width (48 bits a candidate), the macro count of a lane
+(ceil(L/4) label memories and ceil(L/8) distance memories) and the tone rate
+of a lane (L/2 cycles a tone).
+The RTL works at every accepted length.
+Its effect on a lane follows.
+
+====== =========== ============== ============= ============ ==========
+L      Beat bits   Label memories Dist memories SRAMs a lane SRAMs, die
+====== =========== ============== ============= ============ ==========
+12     576         3              2             5            40
+14     672         4              2             6            48
+16     768         4              2             6            48
+18     864         5              3             8            64
+20     960         5              3             8            64
+====== =========== ============== ============= ============ ==========
+
+The length is set once, from the cell counts of the first synthesis and of
+the first placed and hold-repaired lane, to the value that brings the placed
+total nearest 227,000 cells.
+The floorplan scripts take the macro count from the netlist.
+Section 7 gives the rate, latency and outline that follow from each length.
+
+1.5 Chosen length
+-----------------
+
+``LIST_LEN`` is 16 until the counts of the first synthesis and the first
+placed, hold-repaired lane are known.
+Those counts, the runs that gave them and the length set from them will be
+entered here.
+
+2. Function
+===========
+
+This section defines the LLRs bit-exactly.
+The reference model and the RTL must give exactly these values.
+
+2.1 Data formats
+----------------
+
+The quantities of one tone are listed below, with their place in the beats
+of Felis-MDET interface, section 3.
+
+=========== =============================================== ==========================================
+Symbol      Meaning                                         Place
+=========== =============================================== ==========================================
+``d_i``     Distance of candidate i, 16-bit unsigned        List beat, bits ``32L+16i+15:32L+16i``
+label i     32-bit label of candidate i                     List beat, bits ``32i+31:32i``
+k           Label bit, ``k = 8l + b``, bit b of layer l     0 to 31
+m           Bits per layer, ``2*(QAM_BITS+1)``              ``CONFIG.QAM_BITS`` of the first pass
+``La_k``    A-priori value of bit k, signed 8-bit           A-priori beat, bits ``8k+7:8k``
+``LLR_k``   Output value of bit k, signed 8-bit             LLR beat, bits ``8k+7:8k``
+=========== =============================================== ==========================================
+
+Bit k is used when ``b < m``, so QPSK uses bits 0 and 1 of each layer and
+256-QAM uses all 32.
+A re-detection keeps the m of the last first pass.
+A positive LLR or a-priori value favours a label bit of 0.
+In a first pass every ``La_k`` is 0.
+
+2.2 Metric
+----------
+
+The penalty ``P_i`` of candidate i is the sum of ``|La_k|`` over the used bits
+k whose label value disagrees with the sign of ``La_k``.
+A label bit of 1 disagrees with a positive ``La_k`` and a label bit of 0 with
+a negative one.
+A ``La_k`` of 0 adds nothing, and ``|-128|`` is 128.
+With 32 used bits ``P_i`` is at most 32 x 128 = 4,096.
+
+The metric is ``M_i = d_i + (P_i << LLR_SHIFT)``, an unsigned 20-bit value.
+It never saturates, because its largest value is
+65,535 + 4,096 x 2^7 = 65,535 + 524,288 = 589,823, below 2^20 = 1,048,576.
+In a first pass ``M_i = d_i``.
+
+2.3 Trackers
+------------
+
+Each label bit k has two trackers, one for each hypothesis h (0 or 1), with a
+20-bit minimum ``min[k][h]`` and a flag ``seen[k][h]``.
+At the start of every tone each minimum is ``2^20 - 1`` and each flag is 0.
+Every candidate of the tone then updates every bit k, with h its label bit k:
+``seen[k][h]`` becomes 1, and ``min[k][h]`` becomes ``M_i`` if ``M_i`` is
+strictly less than ``min[k][h]``.
+All L candidates update the trackers in every tone, used bits and unused bits
+alike.
+
+Every metric is below ``2^20 - 1``, so the first candidate of a hypothesis
+always replaces the start value.
+An implementation may therefore load the first matching metric of a tone in
+place of clearing the minimum, with identical LLRs.
+
+2.4 Extrinsic LLR
+-----------------
+
+After the last candidate of a tone, ``LLR_k`` is formed as follows.
+
+1. An unused bit gives 0.
+2. If both ``seen[k][0]`` and ``seen[k][1]`` are 1, the difference
+   ``min[k][1] - min[k][0]`` is taken as a signed 21-bit value and shifted
+   right arithmetically by ``LLR_SHIFT``, which rounds towards minus infinity.
+   ``V = (difference >>> LLR_SHIFT) - La_k``.
+3. If only ``seen[k][0]`` is 1, ``V = LLR_CLIP - La_k``.
+4. If only ``seen[k][1]`` is 1, ``V = -LLR_CLIP - La_k``.
+5. ``LLR_k`` is V saturated to the range -128 to 127.
+
+The clip of rule 3 and rule 4 carries the sign of the hypothesis that was
+seen, positive when only 0 was seen.
+Every candidate sets one flag of each bit, so at least one flag is set.
+``LLR_SHIFT`` (0 to 7) and ``LLR_CLIP`` (0 to 127) come from the pass's own
+START, and m from the last first pass.
+
+2.5 Example
+-----------
+
+The example is the case of design review, R1, worked with the rules above.
+A re-detection runs with ``LLR_SHIFT`` 7, ``LLR_CLIP`` 20 and 256-QAM
+(``QAM_BITS`` 3, so all 32 bits are used).
+``La_k`` is +96 on bit 0, -128 on bits 1 to 4 and 0 elsewhere.
+Candidate A has label 0x00000000 and distance 63,900.
+Candidate B has label 0x00000001 and distance 65,500.
+The other candidates repeat these two labels at larger distances, so they
+change no minimum.
+The metrics are formed as follows.
+
+===================== ================ ======================
+Step                  Candidate A      Candidate B
+===================== ================ ======================
+Label bit 0           0                1
+Label bits 1 to 4     0                0
+Penalty ``P``         4 x 128 = 512    512 + 96 = 608
+``P << 7``            65,536           77,824
+Metric ``M``          129,436          143,324
+===================== ================ ======================
+
+The LLRs follow.
+
+========= =============================== ===================================== ======
+Bits      Trackers                        V                                     LLR
+========= =============================== ===================================== ======
+0         min0 129,436, min1 143,324      (13,888 >>> 7) - 96 = 108 - 96        12
+1 to 4    only hypothesis 0 seen          20 - (-128) = 148                     127
+5 to 31   only hypothesis 0 seen          20 - 0                                20
+========= =============================== ===================================== ======
+
+Had the two minima of bit 0 been the other way round, the difference would
+be -13,888, and the shift would give -109, since -108.5 rounds towards minus
+infinity.
+A metric held at 16 bits would have saturated both candidates at 65,535 and
+given 0 - 96 = -96 for bit 0.
+
+3. Lane
+=======
+
+3.1 Storage
+-----------
+
+A lane keeps the lists of its own tones, at most 256 in a pass.
+Tone t of a pass goes to lane ``t mod 8`` and is stored at address
+``t div 8``, which is the number of tones that the lane has already taken in
+the pass.
+The address counter clears at every pass start.
+The memories are mapped as follows.
+
+================== ===================== ================================================
+Memory             Count                 Word at address n
+================== ===================== ================================================
+Label memory j     ceil(L/4), 4 at 16    Labels of candidates 4j to 4j+3, candidate
+                                         4j+q in bits ``32q+31:32q``
+Distance memory j  ceil(L/8), 2 at 16    Distances of candidates 8j to 8j+7, candidate
+                                         8j+q in bits ``16q+15:16q``
+================== ===================== ================================================
+
+At lengths that do not fill the last memory of a kind, its spare bits are
+written as 0.
+Every memory is read and written at the same address in the same cycle, so
+the six macros act as one 768-bit word.
+
+3.2 Passes
+----------
+
+In a first pass the 768-bit beat is registered straight into the candidate
+register, written to all six memories in the next cycle and streamed into
+the metric pipeline two candidates a cycle.
+In a re-detection the beat carries the a-priori values in bits 255:0.
+The lane reads all six memories at its address, loads the candidate register
+from them and streams it in the same way.
+In either pass a lane takes one tone every L/2 cycles, and its beats must
+arrive at least L/2 cycles apart.
+The a-priori values are held in three register sets (input, penalty stage and
+LLR stage), so that the next tone's values do not overwrite them while the
+current tone is in the pipeline.
+
+3.3 Re-detection pipeline
+-------------------------
+
+The re-detection pipeline at L = 16 is listed below.
+Cycles count clock edges from the edge that samples ``tone_valid`` at the lane
+input.
+
+======== =====================================================================
+Cycle    Step
+======== =====================================================================
+0        A-priori values and tone valid registered at the lane input
+1        Memory read at the lane's address
+2        Candidate register loaded from the six macros (218 ps clock-to-output,
+         typical view)
+3 to 10  Candidate pairs 0 to 7 selected (96-bit 8:1 multiplexer)
+4 to 12  Penalty sum (two stages) and metric addition for each pair, so the
+         metrics of pair 7 are registered at 12
+13       Last tracker update
+14 to 15 Difference, shift, a-priori subtraction, saturation and clip
+16       LLR output register, ``llr_valid`` at the lane pins
+======== =====================================================================
+
+Pair p is selected at cycle 3 + p and its metrics are registered at 5 + p.
+In general the LLR beat is registered at cycle 8 + L/2, which is 16 at a length
+of 16 and leaves 2 cycles of the decoder's 18.
+A lane's next beat can arrive at cycle L/2.
+The candidate register is then reloaded at the same edge at which the last
+pair is selected from it, and the trackers take the first pair of the next
+tone at the same edge at which the LLR stage takes the minima of the current
+one.
+
+3.4 First-pass pipeline
+-----------------------
+
+A first-pass beat is registered straight into the candidate register at
+cycle 0, and the memory write follows at cycle 1.
+The pipeline is otherwise that of section 3.3, two cycles shorter, so the LLR
+beat is registered at cycle 6 + L/2, which is 14 at a length of 16.
+
+3.5 Metric broadcast and trackers
+---------------------------------
+
+The tracker update is the critical path of the lane.
+Each pair's metrics A and B, the smaller of the two and the two labels are
+registered in four copies.
+Each copy feeds the 16 trackers of eight label bits (one layer), so that no
+metric fans out to all 64 trackers.
+A tracker selects one input from the two label bits of its own bit k (the
+pair's minimum when both candidates match its hypothesis, A or B when one
+does, none when neither does) and makes one 20-bit comparison a cycle.
+No multicycle or false path is used inside the detector clock.
+
+3.6 Clock gating
+----------------
+
+The tracker banks, the candidate register, the a-priori registers, the LLR
+stage registers and the output register are clock-gated through the clock
+gate wrapper.
+Valid bits are never gated.
+The output data register is also clocked in the cycle after each beat and
+during reset, so ``llr_data`` is zero whenever ``llr_valid`` is low.
+The SRAM clocks are never gated, so that the power report counts each macro
+at 4 mW (section 7.8).
+
+3.7 Reset and test
+------------------
+
+The lane's ``rst_n`` is a synchronous reset, registered in the top.
+It clears the valid pipeline and the pass state, holds ``llr_valid`` low and
+``llr_data`` at zero, and leaves the datapath registers and the memory
+contents as they are.
+Whether the stored lists are still valid is decided in the top (section 4.3).
+With ``test_mode`` at 1 the memories are disabled, so scan shift and capture
+never write them.
+With ``scan_en`` at 1 every clock gate of the lane is open.
+
+4. Top
+======
+
+4.1 Spine
+---------
+
+The top's data path is a spine that runs west to east between the two rows
+of lanes, with one pipeline stage for each lane column.
+Every lane sees the same latency from input port to output port, so the
+merged LLR stream leaves in tone order with no reordering.
+The three buses of the spine are listed below.
+
+==================== ========= ======= ==================================================
+Bus                  Direction Width   Stages
+==================== ========= ======= ==================================================
+Tone bus             East      768     List input register at the west edge, then one
+                                       stage for each column, which feeds that column's
+                                       two lanes
+A-priori transport   West      256     A-priori input register at the east edge, then one
+                                       stage for each column, untapped, the last of which
+                                       drives the tone bus's low 256 bits at the west end
+LLR merge            East      256     One stage for each column, then the LLR output
+                                       register at the east edge
+==================== ========= ======= ==================================================
+
+A one-hot lane strobe of eight bits travels with the tone bus.
+The strobe bits of lanes 2c and 2c+1 at column c's stage are their
+``tone_valid`` inputs.
+In a re-detection the list part of the tone bus is idle.
+
+Each LLR merge stage ORs its three inputs (the stage to the west and its two
+lanes), each ANDed with its own valid, and registers the result.
+Valid beats never meet in the merge, because at most one beat is accepted in
+a cycle, every path has the same latency and passes never overlap.
+The AND is needed all the same, because a gated data register that held its
+last beat would otherwise be ORed into a later one (design review, R3).
+Valid and strobe bits are never clock-gated, and ``llr_data`` is zero
+whenever ``llr_valid`` is low, at the lane pins and at the top's port.
+The LLR output register is therefore also clocked in the cycle after each
+beat, as the lane's output register is.
+
+4.2 Dispatcher and pacing
+-------------------------
+
+The dispatcher deals tone t of a pass to lane ``t mod 8``, counting tones from
+0 at every pass start.
+It holds the ready of the running pass low in any cycle in which the lane
+next in turn has not had L/2 cycles since its last beat (design review, R2).
+At a length of 16 or less a lane gets a beat at most every eight accepted
+beats, so this never lowers ready and the top takes one beat a cycle.
+At 18 and 20 it limits the top to 8 beats in every 9 or 10 cycles.
+
+``list_ready`` and ``apri_ready`` come from registers.
+Each is high only while a pass of its kind runs, has tones left to accept and
+has not been aborted, and while neither the detector nor any lane is in reset.
+The ready registers reset synchronously, so each ready output is also ANDed
+with the synchronized detector reset.
+This holds both ready outputs low from the moment ``rst_n`` is asserted, and
+no beat is accepted at the edge that applies the reset.
+``llr_valid`` and ``llr_data`` are gated in the same way.
+
+4.3 Pass control
+----------------
+
+A START write copies ``CONFIG`` and ``TONES`` into a shadow copy with no reset
+and raises a four-phase request to the detector domain.
+The copy is held until the acknowledge, so neither a later write nor a fabric
+reset can tear it (design review, R5).
+The detector domain decides whether the START is taken or refused, by the
+rules of Felis-MDET interface, section 7.1, and returns the result with the
+acknowledge.
+A START that is taken loads the configuration into the detector domain,
+sends ``cfg_start`` and the static configuration to every lane, clears the
+tone count and raises BUSY.
+A first pass clears "list stored" at its start.
+
+A pass ends when all its tones have been accepted, or it has been aborted,
+and every accepted tone's LLR beat has been sent.
+BUSY then falls and the outcome is written.
+A first pass that ends complete sets "list stored".
+ABORT lowers both ready outputs in the same cycle, lets the beats in flight
+drain to the LLR stream and ends the pass with outcome aborted.
+A re-detection uses the tone count and bits per layer of the last first pass.
+
+A detector reset alone ends a running pass with outcome reset, clears the
+pipelines, the counters and "list stored", and leaves the AHB-Lite registers
+as they are.
+A fabric reset alone returns the AHB-Lite registers to their reset values and
+leaves a running pass to finish.
+
+4.4 Status and clock-domain crossings
+-------------------------------------
+
+BUSY, "list stored", the outcome of the last pass and "detector in reset" are
+levels held in the detector domain and mirrored into ``hclk`` by two-flop
+synchronizers (design review, R4).
+The fabric side holds no pass state of its own, so a fabric reset cannot lose
+a running pass, and a START written in the first cycle after a fabric reset
+is refused while that pass runs.
+Pass done is raised on the fabric side when the mirrored BUSY falls.
+
+"Detector in reset" is held for at least 8 ``clk`` cycles after ``rst_n``
+rises.
+At 935 MHz this is 8 x 1.0695 = 8.6 ns, more than three ``hclk`` periods
+(7.5 ns), so the fabric side sees a reset of any length.
+
+The levels are ordered so that a status read never sees them half-changed.
+
+* A START that is taken changes BUSY and "list stored" at least four ``clk``
+  cycles before its acknowledge is sent.
+  Four cycles at 935 MHz are 4.3 ns, more than one ``hclk`` period and the
+  1.0 ns crossing bound together (3.5 ns), so ``STATUS`` shows the new levels
+  no later than ``START_PENDING`` falls.
+* When a pass ends, the outcome and "list stored" change no later than the
+  cycle in which BUSY falls.
+  On the fabric side BUSY passes through one register more than the other
+  levels, and ``IRQ_STATUS.DONE`` is set when this delayed BUSY falls, so both
+  are seen one ``hclk`` cycle after the other levels have settled.
+
+At the end of a fabric reset the fabric side loads its edge registers from
+the synchronized levels, so the reset invents no pass end.
+A START that meets a fabric reset either starts its pass or is lost, and BUSY
+after the reset shows which.
+
+4.5 Counters and snapshot reads
+-------------------------------
+
+The counters of Felis-MDET interface, section 5 count in the detector domain.
+A counter read raises a four-phase snapshot request to the detector domain,
+which copies the counter into a register held static until the request falls
+and acknowledges.
+``ahb_readyout`` stays low until the acknowledge has crossed back.
+While the mirrored "detector in reset" is 1, a counter read completes with
+zero at once, and a read that is waiting when it rises also completes with
+zero, so a read never waits on a detector in reset.
+
+4.6 Stream latency
+------------------
+
+The stream latencies of Felis-MDET interface, section 4.2 follow from the spine
+stages.
+The count starts at the edge that accepts the beat into the input register at
+the port and ends at the LLR output register, for a lane in column c.
+
+================================== =============== ===============
+Segment                            First pass      Re-detection
+================================== =============== ===============
+A-priori transport, east to west   0               4
+Tone bus stages to column c        c + 1           c + 1
+Lane input register (lane cycle 0) 1               1
+Lane, input to output register     L/2 + 6         L/2 + 8
+LLR merge stages, column c to 3    4 - c           4 - c
+LLR output register                1               1
+Total                              L/2 + 13        L/2 + 19
+================================== =============== ===============
+
+The top adds 7 cycles to the lane's latency in a first pass and 11 in a
+re-detection, for every column.
+At a length of 16 the totals are 21 and 27 cycles.
+
+5. Clocks, resets, modes and test
+=================================
+
+5.1 Clocks
+----------
+
+The two clocks are asynchronous to each other and have the periods below.
+Level, clock, mode and port names are fixed, because the sign-off limits use
+them.
+
+======== ======== ================== =================== ========= ==============================
+Clock    Port     func, A0           func, B0            shift     Domain
+======== ======== ================== =================== ========= ==============================
+Detector ``clk``  1.111 ns (900 MHz) 1.0695 ns (935 MHz) 10 ns     Lanes, spine, dispatcher,
+                                                                   pass control, counters
+Fabric   ``hclk`` 2.5 ns (400 MHz)   2.5 ns              10 ns     AHB-Lite slave, status mirror
+======== ======== ================== =================== ========= ==============================
+
+5.2 Timing conditions
+---------------------
+
+Clock uncertainty is 32 ps for setup and 8 ps for hold on every clock.
+Timing is signed off at SS, 0.63 V, 100 C and at FF, with 5% on-chip
+variation on cells and nets.
+The SRAM view is typical only and gets a 10% derate, so every figure that
+rests on an SRAM is an estimate.
+
+5.3 Resets
+----------
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``hresetn`` for ``hclk``.
+Each is asserted asynchronously and released through a two-flop synchronizer
+in the top, which ``test_mode`` bypasses.
+The synchronizer flops are the only flops with an asynchronous reset, and
+they are off the scan chains because no ASAP7 scan flop has one.
+Every other control flop resets synchronously, and datapath flops have no
+reset.
+The lanes get a registered synchronous reset from the top, so the ready
+outputs stay low until every lane is out of reset.
+Section 4.3 gives what each reset alone does.
+
+5.4 Modes
+---------
+
+The two modes are set by the test pins as follows.
+
+======= =========== ============= ======================================
+Mode    ``scan_en`` ``test_mode`` Clocks
+======= =========== ============= ======================================
+func    0           0             ``clk`` and ``hclk`` at their periods
+shift   1           1             Both at 100 MHz
+======= =========== ============= ======================================
+
+5.5 Scan
+--------
+
+Every flop except the reset synchronizers is a scan flop.
+Synthesis maps to plain flops, and a flow script swaps them for ``SDFH``
+cells and stitches the chains, since the kit's flow cannot.
+A lane has 4 chains on ``clk``.
+The top has 4 chains of its own, three on ``clk`` and one on ``hclk``, so no
+chain mixes clocks.
+The top's ports carry all 36, numbered as in Felis-MDET interface, section 9.
+
+5.6 Clock gates
+---------------
+
+Clock gates sit behind a wrapper around the kit's integrated clock gate, with
+its test enable on ``scan_en``.
+They gate the lane registers of section 3.6 and the data registers of each
+spine stage.
+Valid and strobe registers and the SRAM clocks are never gated.
+
+5.7 Crossings
+-------------
+
+The crossings between ``hclk`` and ``clk`` are those of sections 4.3 to 4.5.
+
+========================================= ============== ==========================================
+Signal                                    Direction      Scheme
+========================================= ============== ==========================================
+``rst_n``, ``hresetn``                    Pin to domain  Reset synchronizer
+START and ABORT requests                  hclk to clk    Four-phase handshake, two-flop synchronizer
+Shadow configuration                      hclk to clk    Held static until acknowledged
+Acknowledge and its result                clk to hclk    Two-flop synchronizer, result held static
+BUSY, list stored, outcome, in reset      clk to hclk    Two-flop synchronizers on levels
+Counter snapshot request                  hclk to clk    Four-phase handshake, two-flop synchronizer
+Counter snapshot value                    clk to hclk    Held static until the request falls
+========================================= ============== ==========================================
+
+Each crossing is bounded by ``set_max_delay`` of at most 1.0 ns, with the hold
+check cut.
+The bound keeps the skew between the bits of a held bus below one period of
+either clock, and the hold check is cut because the receiving side samples
+the bus only after a synchronized handshake.
+
+6. Floorplan
+============
+
+6.1 Top
+-------
+
+The lanes stand in two rows of four with the spine between the rows, so the
+tone bus, the a-priori transport and the LLR merge run in the order of the
+data flow.
+The first estimate of the die is 870 x 285 um.
+Its regions are listed below.
+
+============= ======================================== ==================================================
+Region        Place                                    Contents
+============= ======================================== ==================================================
+North lanes   Row above the spine, orientation R0      Lanes 0, 2, 4, 6
+South lanes   Row below the spine, orientation MX      Lanes 1, 3, 5, 7
+Spine         About 28 um high, full width             Tone bus stages, a-priori transport, LLR merge,
+                                                       dispatcher, AHB-Lite slave and counters at the
+                                                       centre, clock and reset roots
+West column   About 8 um wide at the west edge         List pins, list input register, ready logic
+East column   About 8 um wide at the east edge         A-priori input register, LLR output register
+Channels      12 um between lane columns               AHB-Lite, clock, reset and scan wires from the
+                                                       south edge, no logic
+============= ======================================== ==================================================
+
+Lane 2c and lane 2c+1 sit in column c, mirrored about the spine, each with
+its pin edge facing the spine.
+The list stream pins are on the west edge, the a-priori and LLR streams on
+the east edge, and AHB-Lite, clocks, resets and test on the south edge.
+
+The top routes signals on M1 to M7.
+Over each lane it uses M7 freely and the reserved third of M6.
+Its supply grid is built on M7 to M9 and fed at points on M9, every 40 um for
+each rail, which stand for the chip's upper grid crossing the block.
+
+6.2 Lane
+--------
+
+The lane core is a rectangle of about 1.6:1 at 52% utilization (cells and
+macros over the core) after the first synthesis.
+The first estimate is a core of 196 x 122 um, from 8,430 um2 of macros and
+about 4,000 um2 of cells (section 7.4).
+In the lane's own coordinates the pin edge is the long south edge.
+Its regions are listed below, from the pin edge to the far edge.
+
+============== ===================================== ==================================================
+Region         Place                                 Contents
+============== ===================================== ==================================================
+Pins           South edge, on M5                     Configuration and clock pins at the centre
+Macro row      Along the pin edge, 84 um deep        Six macros, each with its pin edge turned to its
+                                                     own 12 um channel that opens towards the logic
+Channel mouths Ends of the channels, facing the      Candidate register, SRAM write and read
+               logic                                 registers, hold buffers
+Logic strip    Along the far edge, about 38 um deep  Metric pipeline, tracker array, LLR stage and
+                                                     output registers beside the crossing to the pins
+============== ===================================== ==================================================
+
+Two macros never share a channel.
+The macros block only M1 to M4, so the pins reach the logic over them on M5,
+about 90 um.
+
+The top's reserved third of M6 is one band, a third of the lane's height
+(about 40.7 um), over the macro row next to the pin edge (design review, R6).
+There the top needs tracks beside the spine and the lane needs M6 least.
+The lane's M6 routing and straps stay out of the band, and the lane's
+abstract leaves it open.
+The logic strip keeps all of M6 for the list read and the metric broadcast.
+
+The lane's supply grid is the M1 and M2 rails, M5 straps, which also reach the
+macros' M4 rails, and M6 straps outside the band.
+The supply pins are on M6.
+
+The SRAM clock pins are clocked about 50 ps ahead of the lane's registers
+(design review, R8).
+This eases hold at the macro inputs, whose hold time is 50 ps in the typical
+view, and costs the address and write-data paths 50 ps of setup, which those
+short paths can spare.
+The read path gains the same 50 ps.
+The placement leaves room for hold buffers at each macro's channel.
+
+7. Sizes and margins, derived
+=============================
+
+The figures in this section are derived, not measured.
+Measured figures are recorded in runs/ with the runs that made them.
+
+7.1 Tone rate and throughput
+----------------------------
+
+A lane takes two candidates a cycle, which is one tone every L/2 cycles.
+At a length of 16, eight lanes at 900 MHz take 8 x 900 / 8 = 900 million
+tones a second.
+A 100 MHz NR carrier at 30 kHz subcarrier spacing has 273 resource blocks of
+12 subcarriers and 28,000 symbols a second (14 symbols in a 0.5 ms slot),
+which is 273 x 12 x 28,000 = 91,728,000 tones a second.
+Two carriers through a first pass and three re-detections need
+2 x 4 x 91.728 = 733.8 million tones a second.
+This counts every resource element, reference signals included, so it is an
+upper bound.
+The load for each length follows.
+
+====== ============== ==================== ====== ==================== ======
+L      Cycles a tone  Capacity at 900 MHz  Load   Capacity at 935 MHz  Load
+====== ============== ==================== ====== ==================== ======
+12     6              1,200 M/s            61.2%  1,246.7 M/s          58.9%
+14     7              1,028.6 M/s          71.3%  1,068.6 M/s          68.7%
+16     8              900 M/s              81.5%  935 M/s              78.5%
+18     9              800 M/s              91.7%  831.1 M/s            88.3%
+20     10             720 M/s              101.9% 748 M/s              98.1%
+====== ============== ==================== ====== ==================== ======
+
+Note that a length of 20 does not carry the two carriers through four passes
+at A0's 900 MHz.
+
+7.2 Latency
+-----------
+
+The decoder schedule bounds a lane's latency, from the a-priori beat at the
+lane input to the LLR beat at its output, at 18 cycles.
+The re-detection latency of a lane is 8 + L/2 cycles.
+
+====== ====================== ======================== ======
+L      First pass (6 + L/2)   Re-detection (8 + L/2)   Spare
+====== ====================== ======================== ======
+12     12                     14                       4
+14     13                     15                       3
+16     14                     16                       2
+18     15                     17                       1
+20     16                     18                       0
+====== ====================== ======================== ======
+
+7.3 Metric width
+----------------
+
+The penalty needs 13 bits, since it reaches 4,096.
+The metric needs 20 bits, since it reaches 589,823 (section 2.2), which uses
+56% of the 20-bit range.
+The difference of two minima lies within plus and minus 589,823, so it fits
+the signed 21-bit value of section 2.4.
+
+7.4 Lane area and outline
+-------------------------
+
+A ``fakeram_256x128`` macro is 16.72 x 84 um.
+The six macros cover 6 x 16.72 x 84 = 8,427 um2.
+With about 4,000 um2 of cells the lane holds 12,427 um2, which at 52%
+utilization needs a core of 23,898 um2.
+At 1.6:1 the core is sqrt(23,898 x 1.6) = 195.5 um by 122.2 um, rounded to
+196 x 122 um (51.97% utilization).
+The macro row with one 12 um channel for each macro is
+6 x (16.72 + 12) = 172.3 um long, which leaves 23.7 um of the 196 um edge.
+The logic strip is 122 - 84 = 38 um deep.
+
+At 18 or 20 the lane has eight macros.
+Their row is 8 x 28.72 = 229.8 um long, and the outline at 1.6:1 and 52% is
+about 217 um wide (11,236 um2 of macros and 4,000 um2 of cells), so one row
+does not fit.
+Either length needs the lane floorplan reviewed again before it is chosen.
+
+The lanes, channels and columns of the top take 4 x 196 + 3 x 12 + 2 x 8 =
+836 um by 2 x 122 + 28 = 272 um.
+The die estimate of 870 x 285 um leaves 34 um and 13 um for the margins
+between each lane's core and its boundary and at the die edge.
+
+7.5 M6 band
+-----------
+
+The band is a third of the lane's height, 122 / 3 = 40.7 um.
+It lies wholly over the 84 um macro row, so the 38 um logic strip and the
+remaining 43.3 um of the macro row keep all of the lane's M6.
+
+7.6 Port budgets
+----------------
+
+The port budgets are listed below as the time outside the block.
+Each top port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+
+====================== ====== ========== ================== ==================
+Ports                  Clock  Outside    A0                 B0
+====================== ====== ========== ================== ==================
+List stream            clk    40%        444 ps of 1,111    428 ps of 1,070
+A-priori, LLR streams  clk    50%        556 ps of 1,111    535 ps of 1,070
+AHB-Lite, ``irq``      hclk   1.1 ns     1.1 ns of 2.5 ns   1.1 ns of 2.5 ns
+Lane ports             clk    70%        778 ps of 1,111    749 ps of 1,070
+Every port, shift mode both   30%        3.0 ns of 10 ns    3.0 ns of 10 ns
+====================== ====== ========== ================== ==================
+
+The lane budgets are a starting split.
+Every lane input goes straight to a register and every lane output comes
+straight from one, so the lane's 30% (333 ps in A0, 321 ps in B0) is a
+clock-to-output or a setup time and a short wire, and most of the wire lies
+in the top.
+Flat timing of the assembled netlist judges the paths across the boundary.
+
+7.7 B0 margin and cell mix
+--------------------------
+
+B0's period is 1.111 - 1.0695 = 41.5 ps shorter than A0's.
+A0 is therefore repaired to a setup margin of 42 ps at every level while its
+constraints stay at 900 MHz.
+Flops and clock buffers are LVT, and SLVT is used only where slack needs it.
+SLVT stays below 20% of the cells of each level in A0.
+B0 changes or adds at most 3% of a level's instances, so even if every one
+were SLVT the share would be at most 23%, within the specification's limit of
+32%.
+Local placement density is held at most 70%, so that the cells that B0
+resizes or adds legalize within 5 um.
+
+7.8 Supply
+----------
+
+The static drop limit of 3% of the supply for each rail is shared between the
+levels, because their drops add.
+The top has 2% and each lane 1%.
+
+Each SRAM is counted at 4 mW.
+The view charges 1.345 pJ on each clock edge, which is
+2 x 1.345 pJ x 900 MHz = 2.42 mW with the clock ungated.
+The sign-off power adds 1.6 mW to each macro, which gives 4.02 mW at
+900 MHz and 4.12 mW at 935 MHz.
+The macro clocks are never gated, so the view's share is always counted
+(design review, R7).
+A project check holds each macro's total at 4 mW or more in the lane's power
+report.
+Eight lanes of six macros count 48 x 4.02 = 193 mW.
+
+8. Verification
+===============
+
+8.1 Reference model
+-------------------
+
+``model/mdet_model.py`` implements section 2 bit-exactly, from beats to LLRs.
+Its unit tests in ``tests/test_model.py`` work hand-computed cases of the
+penalty rule, the 20-bit metric bound, rounding, saturation, the clip rule,
+the beat fields and the case of section 2.5.
+Test vectors are generated from it and kept in ``tests/cases/``.
+
+8.2 Testbenches
+---------------
+
+The lane and top testbenches are self-checking and compare every LLR beat
+with the model.
+They are written from this specification and Felis-MDET interface by an
+engineer other than the RTL's author.
+Each bench has at most twelve runs, which take 40 seconds together.
+The runs that cover the findings of the design review are listed below.
+
+============ ========== ============================================================
+Run          Bench      Stimulus and checks
+============ ========== ============================================================
+strong       Lane, top  Near-saturation a-priori values on many bits, ``LLR_SHIFT``
+                        7, distances near 65,535, every beat compared with the model
+bubbles      Lane, top  Random gaps in every stream, with ``llr_data`` asserted zero
+                        while ``llr_valid`` is low
+rst_det      Top        ``rst_n`` alone in mid-traffic in a first pass and in a
+                        re-detection, a START and a status read in the first
+                        ``hclk`` cycle after it, and a one-cycle ``rst_n`` pulse
+rst_fab      Top        ``hresetn`` alone mid-pass, a START in the first cycle after
+                        it, and ``hresetn`` one cycle after a START write
+workload     Lane, top  Sustained traffic that measures candidates a cycle and
+                        latency and gives the activity for power
+============ ========== ============================================================
+
+The workload run must reach 1.98 candidates a cycle in a lane and 15.8 at the
+top, and a lane's re-detection latency must not exceed 18 cycles.
+The top bench also asserts that accepted beats t and t+8 are at least L/2
+cycles apart.
+
+8.3 List lengths
+----------------
+
+``tests/lane_lengths.sh`` builds the lane and runs its testbench at lengths
+12, 16 and 20, each against the model.
+
+8.4 Sign-off
+------------
+
+Sign-off is the installed command ``signoff``, configured in ``signoff/`` for
+the lane and for the top, with the specification's limits.
+It runs the benches on the RTL and on the netlists, coverage and mutants,
+equivalence, the clock-domain crossings, setup and hold in every mode at the
+slow and fast corners with extracted parasitics and 5% OCV, port budgets,
+slew, capacitance and fanout, placement, routing, antennas, the power grid,
+static IR drop, DRC and LVS.
+The project writes no copy or wrapper of these checks.
+
+The project's own scripts cover the rest:
+
+* a scan shift simulation through every chain of each level,
+* a four-state simulation in Icarus, in which no control output is unknown
+  after reset,
+* flat timing of the assembled netlist across the hierarchy, with each lane's
+  parasitics,
+* each target that the command does not measure, such as the SLVT share of
+  each level, the lane outline and utilization, the SRAM power floor of
+  section 7.8 and the ECO limits of section 1.2.
+
+A target that is not met yet stands in ``signoff/pending`` with its figure.
+The results of every run are recorded in runs/.
