@@ -226,6 +226,10 @@ Register       Bits  Field             Reset  Function
 with ``IRQ_ENABLE``, so it follows a change of either one cycle later.
 The counters are 32 bits wide, count in the detector domain, clear on a
 detector reset only, and wrap.
+``STALLS`` counts the cycles in which the pacing rule of section 4.1 holds
+ready low, so it stays at zero for list lengths of 16 or less.
+If an event and a write of 1 that clears its ``ERROR`` or ``IRQ_STATUS`` bit
+meet in one cycle, the bit is set.
 
 ================= ===========================================================
 Counter           Counts
@@ -234,8 +238,9 @@ Counter           Counts
 ``APRI_BEATS``    Cycles with ``apri_valid`` and ``apri_ready`` high
 ``LLR_BEATS``     Cycles with ``llr_valid`` high
 ``PASSES``        Passes that ended with outcome complete
-``STALLS``        Cycles in which a pass has tones left to accept and is not
-                  aborted, the valid of its stream is high and its ready low
+``STALLS``        Cycles between the first rise of a pass's ready and the
+                  acceptance of its last tone (or its abort) in which the
+                  valid of its stream is high and its ready low
 ================= ===========================================================
 
 6. AHB-Lite slave
@@ -283,6 +288,8 @@ The detector decides as follows, in this order.
 When ``START_PENDING`` falls, either ``BUSY`` reads 1 from the same cycle
 until the pass ends, or an ``ERROR`` bit and ``IRQ_STATUS.ERROR`` are set in
 that cycle.
+The other live fields of ``STATUS`` are mirrored from the detector domain and
+can lag it by up to four ``hclk`` cycles.
 A START written while ``START_PENDING`` is 1 is refused at once with
 ``ERROR.START_BUSY``.
 A write with both ``START`` and ``ABORT`` set is taken as an ABORT alone.
@@ -309,6 +316,8 @@ detector has taken it.
 If a pass is running, both ready outputs fall in the same cycle, beats in
 flight are sent on the LLR stream, and the pass ends with outcome aborted.
 An aborted first pass leaves ``LIST_STORED`` at 0.
+An ABORT while the last beats of a pass drain still ends it with outcome
+aborted.
 An ABORT with no pass running has no effect.
 If the detector sees an ABORT and a START in the same cycle, it takes the
 ABORT first and then refuses the START as in rule 1.
@@ -329,6 +338,8 @@ No LLR beat of a tone accepted before the reset is sent after it.
 8 ``clk`` cycles after ``rst_n`` rises, so a reset of any length is seen on
 the fabric side.
 ``BUSY`` falls and ``IRQ_STATUS.DONE`` is set when a reset ends a pass.
+``OUTCOME`` reads reset after every detector reset, power-up included, until
+a pass ends.
 A START or ABORT that is pending during a detector reset is decided after
 the reset ends, as if written then.
 
@@ -338,6 +349,9 @@ the reset ends, as if written then.
 ``hresetn`` is asserted asynchronously and released through a synchronizer.
 A fabric reset alone returns the AHB-Lite registers to their reset values,
 abandons a transfer in progress and leaves a running pass to finish.
+``ahb_readyout`` is low from the assertion of ``hresetn`` until the slave
+leaves reset, two ``hclk`` edges after ``hresetn`` rises, so a transfer
+started in the first cycle after the reset waits and is then carried out.
 The live status fields are read from the detector domain, so ``BUSY`` reads
 1 after the reset while the pass runs, and a START written in the first
 cycle after the reset is refused with ``ERROR.START_BUSY``.

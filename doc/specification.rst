@@ -405,7 +405,8 @@ The ready registers reset synchronously, so each ready output is also ANDed
 with the synchronized detector reset.
 This holds both ready outputs low from the moment ``rst_n`` is asserted, and
 no beat is accepted at the edge that applies the reset.
-``llr_valid`` and ``llr_data`` are gated in the same way.
+``llr_valid`` and ``llr_data`` are gated in the same way, and so is
+``ahb_readyout`` with the synchronized fabric reset.
 
 4.3 Pass control
 ----------------
@@ -447,23 +448,17 @@ a running pass, and a START written in the first cycle after a fabric reset
 is refused while that pass runs.
 Pass done is raised on the fabric side when the mirrored BUSY falls.
 
-"Detector in reset" is held for at least 8 ``clk`` cycles after ``rst_n``
-rises.
-At 935 MHz this is 8 x 1.0695 = 8.6 ns, more than three ``hclk`` periods
+"Detector in reset" is held for 16 ``clk`` cycles after the synchronized
+reset releases, twice the 8 cycles that are needed.
+At 935 MHz the 8 needed cycles last 8.6 ns, more than three ``hclk`` periods
 (7.5 ns), so the fabric side sees a reset of any length.
 
-The levels are ordered so that a status read never sees them half-changed.
-
-* A START that is taken changes BUSY and "list stored" at least four ``clk``
-  cycles before its acknowledge is sent.
-  Four cycles at 935 MHz are 4.3 ns, more than one ``hclk`` period and the
-  1.0 ns crossing bound together (3.5 ns), so ``STATUS`` shows the new levels
-  no later than ``START_PENDING`` falls.
-* When a pass ends, the outcome and "list stored" change no later than the
-  cycle in which BUSY falls.
-  On the fabric side BUSY passes through one register more than the other
-  levels, and ``IRQ_STATUS.DONE`` is set when this delayed BUSY falls, so both
-  are seen one ``hclk`` cycle after the other levels have settled.
+The fabric side takes a new value of the mirrored levels only when two
+consecutive samples agree, so a two-bit outcome is never read half-changed.
+From the acknowledge of an accepted START, BUSY is held at 1 on the fabric
+side until the mirrored busy (or detector-in-reset) is seen, so
+``START_PENDING`` and BUSY never both read 0 while an accepted pass runs.
+The other levels can lag the detector by up to four ``hclk`` cycles.
 
 At the end of a fabric reset the fabric side loads its edge registers from
 the synchronized levels, so the reset invents no pass end.
