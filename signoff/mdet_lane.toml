@@ -1,0 +1,39 @@
+# ============================================================================
+# mdet_lane.toml
+# Sign-off configuration of the lane partition
+# ============================================================================
+
+include = "signoff/mdet_lane.limits.toml"
+design  = "designs/mdet_lane.json"
+
+[files]
+synth = "build/mdet_lane/1_synth.v"
+odb   = "build/mdet_lane/6_final.odb"
+gds   = "build/mdet_lane/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mdet_lane.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mdet_lane.sdc"]
+vars = { MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Test logic added by the flow
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
