@@ -10,13 +10,13 @@
     "inc": [],
     "data": ["tests/cases/lane_vectors.hex"],
     "seconds": 20,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=bubbles", "+test=qam", "+test=strong", "+test=counts", "+test=reset", "+test=vectors"]
   },
   "spec": "doc/specification.rst",
   "model": "model/mdet_model.py",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/mdet_lane.mk", "sdc": ["constraints/mdet_lane.sdc"]},
+  "flow": {"config": "flow/config/mdet_lane.tcl", "sdc": ["constraints/mdet_lane.sdc"]},
   "goal": {"figure": "bench_candidates_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -342,6 +342,10 @@ It clears the valid pipeline and the pass state, holds ``llr_valid`` low and
 ``llr_data`` at zero, and leaves the datapath registers and the memory
 contents as they are.
 Whether the stored lists are still valid is decided in the top (section 4.3).
+After a reset the lane takes no beat before its next ``cfg_start``, and a beat
+must never arrive in the cycle of a ``cfg_start``.
+The top meets both rules, because every pass starts with ``cfg_start`` and
+its first beat reaches a lane several cycles later.
 With ``test_mode`` at 1 the memories are disabled, so scan shift and capture
 never write them.
 With ``scan_en`` at 1 every clock gate of the lane is open.
