@@ -69,6 +69,25 @@ module mdet
     .rst_sync_n  (det_rst_n)
   );
 
+  // The stream outputs at the two edges are gated by synchronizers of their
+  // own, because a gate fed from the centre misses the port budgets.
+  logic west_rst_n;
+  logic east_rst_n;
+
+  mdet_reset_sync u_reset_sync_west (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (west_rst_n)
+  );
+
+  mdet_reset_sync u_reset_sync_east (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (east_rst_n)
+  );
+
   mdet_reset_sync u_reset_sync_hclk (
     .clk         (hclk),
     .rst_async_n (hresetn),
@@ -474,10 +493,10 @@ module mdet
   // The synchronized resets fall as soon as a reset pin is asserted, so these
   // gates stop every port from taking a transfer while the logic behind it is
   // still waiting for its registered reset.
-  assign list_ready   = list_ready_q & det_rst_n;
-  assign apri_ready   = apri_ready_q & det_rst_n;
-  assign llr_valid    = llr_valid_q & det_rst_n;
-  assign llr_data     = llr_data_q & {BEAT_BITS{det_rst_n}};
+  assign list_ready   = list_ready_q & west_rst_n;
+  assign apri_ready   = apri_ready_q & east_rst_n;
+  assign llr_valid    = llr_valid_q & east_rst_n;
+  assign llr_data     = llr_data_q & {BEAT_BITS{east_rst_n}};
   assign ahb_readyout = slave_readyout & fabric_rst_n;
 
   // ------------------------------------------------------------------------

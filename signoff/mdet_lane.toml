@@ -37,3 +37,25 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every lane input goes straight to a register and every output comes from
+# one, so the top's wires take 70% of the period outside the lane.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0

@@ -1,0 +1,174 @@
+# ============================================================================
+# Makefile
+# Implementation flow of the lane and the top, and CI targets
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME   ?= /opt/orfs/flow
+PYTHON_EXE  ?= python3
+BUILD       := build
+export FLOW_HOME
+
+# The SDC reads MODE for sign-off only, so the flow must never inherit it.
+unexport MODE
+
+YOSYS       := yosys -q
+OPENROAD    := openroad -no_init -no_splash -exit
+
+.PHONY: all lane top ci ci-flow check-lane lane-picture top-picture clean-lane clean-top FORCE
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.SECONDARY:
+
+all: lane
+
+# ============================================================================
+# Stage inputs
+# ============================================================================
+
+# Each stage has a stamp that holds the digest of everything it reads: its
+# script, the shared scripts, its sections of the level's settings, the SDC
+# and the previous checkpoint. The stamp is rewritten only when the digest
+# changes, so a stage reruns on a change of content and never on a date.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# section(LEVEL, TITLE): the Common section and one stage's section of the settings
+section = awk -v title='$(2)' 'rule && /^\# [A-Z]/ { on = ($$0 == "\# " title || $$0 == "\# Common") } { rule = /^\# -+$$/ } on' flow/config/$(1).tcl
+
+# rtl(LEVEL): the level's RTL files, as its settings list them
+rtl = $(shell cd $(CURDIR) && echo 'source flow/config/$(1).tcl; puts $$rtl_files' | tclsh)
+
+SHARED      := flow/open.tcl flow/platform.tcl
+sdc         = constraints/$(1).sdc
+fp_script   = flow/floorplan_$(if $(filter mdet_lane,$(1)),lane,top).tcl
+pdn_script  = flow/pdn_$(if $(filter mdet_lane,$(1)),lane,top).tcl
+block_views = $(if $(filter mdet,$(1)),$(BUILD)/mdet_lane/abstract/mdet_lane.lef $(BUILD)/mdet_lane/abstract/mdet_lane_slow.lib $(BUILD)/mdet_lane/abstract/mdet_lane_fast.lib)
+
+$(BUILD)/%/stamps/1_synth: FORCE
+	$(call stamp,cat $(call rtl,$*) flow/synth.tcl flow/platform.tcl; $(call section,$*,Synthesis))
+
+$(BUILD)/%/stamps/2_floorplan: $(BUILD)/%/1_synth.v $$(call block_views,$$*) FORCE
+	$(call stamp,cat $< $(call fp_script,$*) $(SHARED) $(call sdc,$*) $(call block_views,$*); $(call section,$*,Floorplan))
+
+$(BUILD)/%/stamps/3_pdn: $(BUILD)/%/2_floorplan.odb FORCE
+	$(call stamp,cat $< $(call pdn_script,$*) $(SHARED) $(call sdc,$*); $(call section,$*,Power grid))
+
+$(BUILD)/%/stamps/4_scan: $(BUILD)/%/3_pdn.odb FORCE
+	$(call stamp,cat $< flow/scan_swap.tcl $(SHARED) $(call sdc,$*); $(call section,$*,Scan))
+
+$(BUILD)/%/stamps/5_global_place: $(BUILD)/%/4_scan.odb FORCE
+	$(call stamp,cat $< flow/global_place.tcl $(SHARED) $(call sdc,$*); $(call section,$*,Scan); $(call section,$*,Global placement))
+
+$(BUILD)/%/stamps/6_repair: $(BUILD)/%/5_global_place.odb FORCE
+	$(call stamp,cat $< flow/repair.tcl $(SHARED) $(call sdc,$*); $(call section,$*,Repair))
+
+$(BUILD)/%/stamps/7_place: $(BUILD)/%/6_repair.odb FORCE
+	$(call stamp,cat $< flow/detail_place.tcl $(SHARED) $(call sdc,$*); $(call section,$*,Detailed placement))
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# run(LEVEL, STAGE, COMMAND): one stage with its log and its run time
+define run
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "== $(1) $(2)"
+	@start=$$(date +%s); \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(1)/logs/$(2).time
+endef
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/1_synth
+	$(call run,$*,1_synth,$(YOSYS) -c flow/synth.tcl)
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/2_floorplan
+	$(call run,$*,2_floorplan,$(OPENROAD) $(call fp_script,$*))
+
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/stamps/3_pdn
+	$(call run,$*,3_pdn,$(OPENROAD) $(call pdn_script,$*))
+
+$(BUILD)/%/4_scan.odb: $(BUILD)/%/stamps/4_scan
+	$(call run,$*,4_scan,$(OPENROAD) flow/scan_swap.tcl)
+
+$(BUILD)/%/5_global_place.odb: $(BUILD)/%/stamps/5_global_place
+	$(call run,$*,5_global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(BUILD)/%/6_repair.odb: $(BUILD)/%/stamps/6_repair
+	$(call run,$*,6_repair,$(OPENROAD) flow/repair.tcl)
+
+$(BUILD)/%/7_place.odb: $(BUILD)/%/stamps/7_place
+	$(call run,$*,7_place,$(OPENROAD) flow/detail_place.tcl)
+
+# ============================================================================
+# Levels
+# ============================================================================
+
+lane: $(BUILD)/mdet_lane/7_place.odb
+top:  $(BUILD)/mdet/7_place.odb
+
+# lane-synth, lane-floorplan, ..., lane-place and the same for the top
+STAGE_FILES := synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb scan:4_scan.odb \
+               global_place:5_global_place.odb repair:6_repair.odb place:7_place.odb
+$(foreach item,$(STAGE_FILES),$(eval lane-$(firstword $(subst :, ,$(item))): $(BUILD)/mdet_lane/$(lastword $(subst :, ,$(item)))))
+$(foreach item,$(STAGE_FILES),$(eval top-$(firstword $(subst :, ,$(item))): $(BUILD)/mdet/$(lastword $(subst :, ,$(item)))))
+
+# The top places the lane from a placed abstract: its LEF and one timing
+# view a corner, each written in a session of its own.
+$(BUILD)/mdet_lane/abstract/mdet_lane.lef: $(BUILD)/mdet_lane/7_place.odb flow/abstract.tcl
+	$(call run,mdet_lane,abstract_lef,$(OPENROAD) flow/abstract.tcl)
+
+$(BUILD)/mdet_lane/abstract/mdet_lane_%.lib: $(BUILD)/mdet_lane/7_place.odb flow/abstract.tcl
+	$(call run,mdet_lane,abstract_$*,ABSTRACT_CORNER=$* $(OPENROAD) flow/abstract.tcl)
+
+# ============================================================================
+# Checks and pictures
+# ============================================================================
+
+# check(ODB): the lane's floorplan and scan targets held against a checkpoint
+define check
+	LEVEL=mdet_lane CHECK_ODB=$(1) $(OPENROAD) tests/check_floorplan.tcl \
+	  2>&1 | tee $(BUILD)/mdet_lane/logs/check_$(basename $(notdir $(1))).log
+endef
+
+check-lane: $(BUILD)/mdet_lane/7_place.odb
+	$(call check,$<)
+
+lane-picture: $(BUILD)/mdet_lane/reports/7_place.png
+top-picture:  $(BUILD)/mdet/reports/7_place.png
+
+$(BUILD)/%/reports/7_place.png: $(BUILD)/%/7_place.odb flow/picture.tcl flow/picture.py
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(OPENROAD) flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/$*/picture.def $@ \
+	  $(if $(filter mdet,$*),$(BUILD)/mdet_lane/abstract/mdet_lane.lef) >> $(BUILD)/$*/logs/picture.log 2>&1
+
+# ============================================================================
+# CI
+# ============================================================================
+
+# The lane through global placement, held to its floorplan and scan targets.
+# The stages themselves stop on an unconstrained endpoint, an SDC object that
+# matches nothing, an illegal or overlapping macro and an unconnected supply
+# pin.
+ci-flow: $(BUILD)/mdet_lane/5_global_place.odb
+	$(call check,$<)
+
+ci: ci-flow
+
+# ============================================================================
+# Cleaning
+# ============================================================================
+
+clean-lane:
+	rm -rf $(BUILD)/mdet_lane
+
+clean-top:
+	rm -rf $(BUILD)/mdet
+
+FORCE:

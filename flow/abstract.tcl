@@ -1,0 +1,98 @@
+# ============================================================================
+# abstract.tcl
+# Placed lane abstract: LEF and a timing view a corner
+# ============================================================================
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source flow/platform.tcl
+source flow/config/$level.tcl
+set_thread_count $threads
+file mkdir $build/abstract
+
+# ----------------------------------------------------------------------------
+# Timing view
+# ----------------------------------------------------------------------------
+
+# One corner a session: with both loaded, the fast view would get the slow
+# clock-to-output and hide hold misses at the top.
+if {[info exists ::env(ABSTRACT_CORNER)]} {
+  set corner $::env(ABSTRACT_CORNER)
+  suppress_message STA 1212
+  foreach lib [cell_libs $corner $vt_all] {
+    read_liberty $lib
+  }
+  read_liberty $sram_lib
+  read_db $build/7_place.odb
+  source $platform_dir/setRC.tcl
+
+  # The lane's clock is not built yet, and the view must carry the ideal
+  # clock that the top is placed with. The model would otherwise take the
+  # unbuffered gated nets as clock latency and subtract it from every output
+  # arc, so in this session only the gated sinks join the port's net and
+  # that net gets no wire.
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm clk] getNet]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $clock_net
+      }
+    }
+  }
+  set_wire_rc -clock -resistance 0.0 -capacitance 0.0
+
+  # The view takes the clock alone: a driving cell on the clock port would
+  # be counted into every arc, and the top applies its own derates,
+  # uncertainty and port environment.
+  create_clock -name clk -period $synth_period [get_ports clk]
+  estimate_parasitics -placement
+  write_timing_model -library_name ${design}_$corner -cell_name $design \
+    $build/abstract/${design}_$corner.lib
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Layout view
+# ----------------------------------------------------------------------------
+
+read_db $build/7_place.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The band's top is read from its obstruction before that is dropped.
+set band_top 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq $band_layer} {
+    set band_top [expr {max($band_top, [$box yMax])}]
+  }
+}
+if {!$band_top} {
+  utl::error FLW 50 "no $band_layer band in the lane"
+}
+
+set lef $build/abstract/$design.lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+# Every used layer is blocked over the whole lane, except the band, which
+# the top routes on M6 over the macro row.
+set channel [open $lef]
+set text [read $channel]
+close $channel
+set band_um [format "%.3f" [expr {double($band_top) / $dbu}]]
+set obs   [string first "\n  OBS" $text]
+set head  [string range $text 0 $obs-1]
+set tail  [string range $text $obs end]
+set pattern "(LAYER $band_layer ;\\s*RECT\\s+\\S+\\s+)(\\S+)(\\s)"
+if {$obs < 0 || ![regsub $pattern $tail "\\1$band_um\\3" tail]} {
+  utl::error FLW 51 "no $band_layer obstruction in $lef"
+}
+set text $head$tail
+set channel [open $lef w]
+puts -nonewline $channel $text
+close $channel

@@ -1,0 +1,121 @@
+# ============================================================================
+# mdet.tcl
+# Flow settings of the detector top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Common
+# ----------------------------------------------------------------------------
+
+set design            mdet
+set rtl_files         [lsort [glob rtl/*.sv]]
+set rtl_files         [concat rtl/mdet_pkg.sv [lsearch -all -inline -not $rtl_files rtl/mdet_pkg.sv]]
+set sdc_file          constraints/mdet.sdc
+set threads           4
+
+# routing layers of every stage that estimates or routes wires
+set signal_layers     {M2 M7}
+set clock_layers      {M4 M7}
+
+set vt_main           L
+set vt_all            {L R SL}
+set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# the lane is placed from its abstract: one LEF and a timing view a corner
+set hard_blocks       {mdet_lane}
+set block_lefs        [list build/mdet_lane/abstract/mdet_lane.lef]
+set block_libs        [dict create \
+                       slow build/mdet_lane/abstract/mdet_lane_slow.lib \
+                       fast build/mdet_lane/abstract/mdet_lane_fast.lib]
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set synth_keep        {mdet_ahb_slave mdet_pass_ctrl mdet_counters mdet_dispatch
+                       mdet_column_ctrl mdet_apri_stage mdet_tone_stage mdet_merge_stage
+                       mdet_llr_out}
+set synth_period      1111
+set tie_low           {TIELOx1_ASAP7_75t_L L}
+set tie_high          {TIEHIx1_ASAP7_75t_L H}
+set port_buffer       {BUFx2_ASAP7_75t_L A Y}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site              asap7sc7p5t
+set core_margin       0.54
+set outline_grid      {0.432 0.54}
+
+# two rows of four lanes about the spine, north R0 and south MX
+set lane_master       mdet_lane
+set lane_columns      4
+set spine_height      28.0
+set channel_width     12.0
+set edge_column       8.0
+set lane_halo         1.08
+
+# pins by interface and edge
+set west_pins         {list_*}
+set east_pins         {apri_* llr_*}
+set south_centre      {clk rst_n hclk hresetn ahb_* irq}
+set south_test        {scan_en test_mode scan_in* scan_out*}
+set edge_layers       {M4 M5}
+
+set tap_cell          TAPCELL_ASAP7_75t_L
+set tap_distance      25
+
+# local placement density, so that later ECO cells legalize within 5 um
+set density_limit     0.70
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set supply_pin_layer  M9
+set rail_width        0.018
+set rail_pitch        0.54
+set m7_strap          {width 0.544 spacing 0.256 pitch 10.0 offset 2.0}
+set m8_strap          {width 1.6 spacing 0.8 pitch 20.0 offset 4.0}
+set m9_strap          {width 1.6 spacing 0.8 pitch 40.0 offset 8.0}
+set m6_m7_cut_pitch   0.078
+set m8_m9_cut_pitch   0.114
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# the top's own chains follow the lanes' 32, three on clk and one on hclk
+set scan_first        32
+set scan_clocks       {clk clk clk hclk}
+set scan_enable       scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_band         2.16
+set sync_first_stage  {*stage1*}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# Repair adds about a twentieth to the cell area, so the placer aims below
+# the local density limit.
+set place_density     0.65
+set place_padding     0
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set setup_margin      42
+set port_buffer_cell  BUFx4_ASAP7_75t_L
+set slew_margin       20
+set cap_margin        20
+set slvt_limit        0.20
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+set max_displacement  {20 10}

@@ -1,0 +1,126 @@
+# ============================================================================
+# mdet_lane.tcl
+# Flow settings of the lane partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Common
+# ----------------------------------------------------------------------------
+
+set design            mdet_lane
+set rtl_files         [concat rtl/mdet_pkg.sv rtl/mdet_sram.sv rtl/mdet_clock_gate.sv \
+                       rtl/mdet_sync.sv [lsort [glob rtl/mdet_lane*.sv]]]
+set sdc_file          constraints/mdet_lane.sdc
+set threads           4
+
+# routing layers of every stage that estimates or routes wires
+set signal_layers     {M2 M6}
+set clock_layers      {M4 M6}
+
+# flops, clock buffers and the synthesized logic are LVT; repair may use SLVT
+set vt_main           L
+set vt_all            {L R SL}
+set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# These units keep their boundaries, so the metric copies and the tracker
+# banks are neither merged nor renamed.
+set synth_keep        {mdet_lane_control mdet_lane_candidates mdet_lane_list_memory
+                       mdet_lane_apriori mdet_lane_pair_select mdet_lane_metric
+                       mdet_lane_metric_copy mdet_lane_tracker_bank mdet_lane_llr
+                       mdet_lane_output}
+set synth_period      1111
+set tie_low           {TIELOx1_ASAP7_75t_L L}
+set tie_high          {TIEHIx1_ASAP7_75t_L H}
+set port_buffer       {BUFx2_ASAP7_75t_L A Y}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site              asap7sc7p5t
+set core_util         0.52
+set core_aspect       1.6
+
+# outline steps in x and y: sites and M5 tracks, row pairs and M4 tracks
+set outline_grid      {0.432 2.16}
+set core_margin       0.54
+
+# macros in the order of the list word, label memories first
+set sram_master       fakeram_256x128
+set sram_order        {*g_label* *g_distance*}
+
+# macro row along the pin edge, each macro with its own channel
+set channel_width     12.0
+set macro_halo        1.08
+set mouth_depth       20.0
+set hold_per_input    5
+set hold_cell         BUFx2_ASAP7_75t_L
+
+# the top's share of M6: one band over the macro row, a third of the height
+set band_layer        M6
+set band_fraction     [expr {1.0 / 3.0}]
+
+# pins on the edge that faces the spine
+set pin_layer         M5
+set pin_edge          bottom
+set centre_pins       {clk rst_n cfg_* tone_valid llr_valid scan_en test_mode scan_in* scan_out*}
+
+set tap_cell          TAPCELL_ASAP7_75t_L
+set tap_distance      25
+
+# local placement density, so that later ECO cells legalize within 5 um
+set density_limit     0.70
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set supply_pin_layer  M6
+set rail_width        0.018
+set rail_pitch        0.54
+set m5_strap          {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set m6_strap          {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_first        0
+set scan_clocks       {clk clk clk clk}
+set scan_enable       scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+
+# chains snake through bands of eight rows; none may end on a synchronizer
+set scan_band         2.16
+set sync_first_stage  {*stage1*}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# Repair adds about a twentieth to the cell area, so the placer aims below
+# the local density limit.
+set place_density     0.65
+set place_padding     0
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Setup is repaired 42 ps past the 900 MHz period, the gain that 935 MHz needs.
+set setup_margin      42
+set port_buffer_cell  BUFx4_ASAP7_75t_L
+set slew_margin       20
+set cap_margin        20
+set slvt_limit        0.20
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+set max_displacement  {20 10}

@@ -1,0 +1,266 @@
+# ============================================================================
+# floorplan_top.tcl
+# Top outline, lane rows, spine, channels and pins
+# ============================================================================
+
+source flow/open.tcl
+
+read_views
+read_timing_views
+read_verilog $build/1_synth.v
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $lane_master} {
+    lappend lanes [list [$inst getName] $inst]
+  }
+}
+set lanes [lmap item [lsort -dictionary -index 0 $lanes] {lindex $item 1}]
+if {[llength $lanes] != 2 * $lane_columns} {
+  utl::error FLW 60 "[llength $lanes] lanes for $lane_columns columns of two"
+}
+
+set lane        [[lindex $lanes 0] getMaster]
+set lane_width  [um [$lane getWidth]]
+set lane_height [um [$lane getHeight]]
+
+# Two lane rows about the spine, four columns with plain channels between
+# them, and a pin column at each of the west and east edges.
+set grid_x      [lindex $outline_grid 0]
+set grid_y      [lindex $outline_grid 1]
+set core_x0     $core_margin
+set core_y0     $core_margin
+
+set column_x {}
+set x [snap_up [expr {$core_x0 + $edge_column}] $grid_x]
+for {set column 0} {$column < $lane_columns} {incr column} {
+  lappend column_x $x
+  set x [snap_up [expr {$x + $lane_width + $channel_width}] $grid_x]
+}
+
+set spine       [snap_up $spine_height $grid_y]
+set core_width  [expr {[snap_up [expr {[lindex $column_x end] + $lane_width + $edge_column}] $grid_x] - $core_x0}]
+set core_height [expr {2 * $lane_height + $spine}]
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_width  [expr {$core_x1 + $core_margin}]
+set die_height [expr {$core_y1 + $core_margin}]
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+
+# Lane 2c is north of the spine in R0 and lane 2c+1 south of it in MX, so
+# that both face the spine with their pin edges.
+set spine_y0 [expr {$core_y0 + $lane_height}]
+set spine_y1 [expr {$spine_y0 + $spine}]
+
+set index 0
+foreach inst $lanes {
+  set x [lindex $column_x [expr {$index / 2}]]
+  if {$index % 2 == 0} {
+    place_macro -macro_name [$inst getName] -location [list $x $spine_y1] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation MX -exact
+  }
+  $inst setPlacementStatus FIRM
+  incr index
+}
+check_macros
+
+# ----------------------------------------------------------------------------
+# Channels and keep-outs
+# ----------------------------------------------------------------------------
+
+# The channels between lane columns carry wires from the south edge only.
+# The placer ignores hard blockages, so the channels lose their rows before
+# the taps go in, and keep a blockage for the legalizer and the record.
+proc cut_rows_in {x0 x1 y0 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    set site    [$row getSite]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set spacing [$row getSpacing]
+    set left    [expr {($x0 - [$box xMin]) / $spacing}]
+    set right   [expr {([$box xMax] - $x1) / $spacing}]
+    odb::dbRow_destroy $row
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $left $spacing
+    }
+    if {$right > 0} {
+      set start [expr {[$box xMax] - $right * $spacing}]
+      odb::dbRow_create $block ${name}_east $site $start [$box yMin] $orient HORIZONTAL $right $spacing
+    }
+  }
+}
+
+set channels {}
+for {set column 1} {$column < $lane_columns} {incr column} {
+  set x0 [expr {[lindex $column_x $column-1] + $lane_width}]
+  set x1 [lindex $column_x $column]
+  lappend channels $x0 $x1
+  foreach {y0 y1} [list $core_y0 $spine_y0 $spine_y1 $core_y1] {
+    create_blockage -region [list $x0 $y0 $x1 $y1]
+    cut_rows_in [expr {round($x0 * $dbu)}] [expr {round($x1 * $dbu)}] \
+                [expr {round($y0 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+}
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $lane_halo -halo_width_y $lane_halo
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc ports_matching {patterns} {
+  set found {}
+  set names [lsort -dictionary [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getName}]]
+  foreach pattern $patterns {
+    foreach name $names {
+      if {[string match $pattern $name] && $name ni $found} {
+        lappend found $name
+      }
+    }
+  }
+  return $found
+}
+
+# Tracks of a layer between two coordinates, along x for a vertical layer
+# and along y for a horizontal one.
+proc edge_tracks {layer_name from to} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set positions [$grid getGridX]
+  } else {
+    set positions [$grid getGridY]
+  }
+  set tracks {}
+  foreach position $positions {
+    set position [um $position]
+    if {$position >= $from && $position <= $to} {
+      lappend tracks $position
+    }
+  }
+  return $tracks
+}
+
+# Each bus is spread evenly over the tracks in bit order, so that buses on
+# one edge interleave, and single pins take the middle of their share.
+proc spread_pins {names tracks} {
+  set buses {}
+  foreach name $names {
+    regexp {^([^\[]+)(\[([0-9]+)\])?$} $name -> bus - bit
+    dict lappend buses $bus [list $name [expr {$bit eq "" ? 0 : $bit}]]
+  }
+  set keyed {}
+  dict for {bus bits} $buses {
+    set bits  [lsort -integer -index 1 $bits]
+    set total [llength $bits]
+    set rank  0
+    foreach bit $bits {
+      lappend keyed [list [lindex $bit 0] [expr {($rank + 0.5) / $total}]]
+      incr rank
+    }
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set step  [expr {double([llength $tracks]) / [llength $keyed]}]
+  if {$step < 2.0} {
+    utl::error FLW 61 "[llength $keyed] pins need twice as many of [llength $tracks] tracks"
+  }
+  set places {}
+  set rank 0
+  foreach item $keyed {
+    lappend places [lindex $item 0] [lindex $tracks [expr {int(($rank + 0.5) * $step)}]]
+    incr rank
+  }
+  return $places
+}
+
+proc place_edge_pins {places layer_name edge} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set width [um [$layer getWidth]]
+  set length [expr {4 * $width}]
+  foreach {name position} $places {
+    switch $edge {
+      west  { set location [list [expr {$length / 2}] $position]; set size [list $length $width] }
+      east  { set location [list [expr {$::die_width - $length / 2}] $position]; set size [list $length $width] }
+      south { set location [list $position [expr {$length / 2}]]; set size [list $width $length] }
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size \
+      -force_to_die_boundary -placed_status
+  }
+}
+
+lassign $edge_layers side_layer south_layer
+set margin [expr {2 * $core_margin}]
+
+# list stream on the west edge, decoder streams on the east edge
+place_edge_pins [spread_pins [ports_matching $west_pins] \
+  [edge_tracks $side_layer $margin [expr {$die_height - $margin}]]] $side_layer west
+place_edge_pins [spread_pins [ports_matching $east_pins] \
+  [edge_tracks $side_layer $margin [expr {$die_height - $margin}]]] $side_layer east
+
+# Clocks, resets and AHB-Lite leave the south edge through the centre
+# channel, test pins through the channels beside it.
+set centre [expr {[llength $channels] / 2 / 2}]
+set south_channels {}
+foreach {x0 x1} $channels {
+  lappend south_channels [list [expr {$x0 + $lane_halo}] [expr {$x1 - $lane_halo}]]
+}
+lassign [lindex $south_channels $centre] x0 x1
+place_edge_pins [spread_pins [ports_matching $south_centre] \
+  [edge_tracks $south_layer $x0 $x1]] $south_layer south
+
+set test_tracks {}
+set index 0
+foreach span $south_channels {
+  if {$index != $centre} {
+    lappend test_tracks {*}[edge_tracks $south_layer {*}$span]
+  }
+  incr index
+}
+place_edge_pins [spread_pins [ports_matching $south_test] $test_tracks] $south_layer south
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+
+set record [open $build/reports/floorplan.txt w]
+puts $record [format "die_um               %.3f x %.3f" $die_width $die_height]
+puts $record [format "core_um              %.3f x %.3f" $core_width $core_height]
+puts $record [format "lane_um              %.3f x %.3f" $lane_width $lane_height]
+puts $record [format "spine_um             %.3f-%.3f" $spine_y0 $spine_y1]
+puts $record "columns_x_um         [lmap x $column_x {format %.3f $x}]"
+puts $record "channels_x_um        [lmap x $channels {format %.3f $x}]"
+close $record
+
+save_stage 2_floorplan.odb

@@ -1,0 +1,79 @@
+# ============================================================================
+# scan_swap.tcl
+# Plain flops swapped for scan flops
+# ============================================================================
+
+source flow/open.tcl
+open_stage 3_pdn.odb
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+
+# The kit's flow cannot replace these flops, so each DFFHQN is rebuilt as the
+# SDFH of the same drive and Vt under its own name. Flops with an asynchronous
+# reset (the reset synchronizers) are another type and stay as they are.
+set enable_net [[$block findBTerm $scan_enable] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive vt]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  if {$scan_master eq "NULL"} {
+    utl::error FLW 20 "no scan flop for [$master getName]"
+  }
+
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+
+  set scan [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan findITerm $pin] connect $net
+    }
+  }
+  [$scan findITerm SE] connect $enable_net
+  incr swapped
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+set plain 0
+set scan  0
+set synchronizers 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match DFFASR* $name]} {
+    incr synchronizers
+  } elseif {[string match DFF* $name]} {
+    incr plain
+  } elseif {[string match SDF* $name]} {
+    incr scan
+  }
+}
+set record [open $build/reports/scan.txt w]
+puts $record "swapped_flops        $swapped"
+puts $record "scan_flops           $scan"
+puts $record "plain_flops          $plain"
+puts $record "reset_sync_flops     $synchronizers"
+close $record
+if {$plain} {
+  utl::error FLW 22 "$plain flops have no scan twin"
+}
+utl::info FLW 21 "$swapped flops swapped for scan flops, $plain plain flops left"
+
+check_supply
+
+save_stage 4_scan.odb
