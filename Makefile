@@ -48,7 +48,7 @@ SHARED      := flow/open.tcl flow/platform.tcl
 sdc         = constraints/$(1).sdc
 fp_script   = flow/floorplan_$(if $(filter mdet_lane,$(1)),lane,top).tcl
 pdn_script  = flow/pdn_$(if $(filter mdet_lane,$(1)),lane,top).tcl
-block_views = $(if $(filter mdet,$(1)),$(BUILD)/mdet_lane/abstract/mdet_lane.lef $(BUILD)/mdet_lane/abstract/mdet_lane_slow.lib $(BUILD)/mdet_lane/abstract/mdet_lane_fast.lib)
+block_views = $(if $(filter mdet,$(1)),$(BUILD)/mdet_lane/abstract/mdet_lane.lef $(foreach corner,slow typical fast,$(BUILD)/mdet_lane/abstract/mdet_lane_$(corner).lib))
 
 $(BUILD)/%/stamps/1_synth: FORCE
 	$(call stamp,cat $(call rtl,$*) flow/synth.tcl flow/platform.tcl; $(call section,$*,Synthesis))

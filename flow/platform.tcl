@@ -28,7 +28,7 @@ set sram_lef $platform_dir/lef/fakeram_256x128.lef
 # ----------------------------------------------------------------------------
 
 # Corner tags of the kit's file names: SS is 0.63 V 100 C, FF 0.77 V 0 C.
-set corner_tags {slow SS fast FF}
+set corner_tags {slow SS typical TT fast FF}
 
 proc cell_libs {corner vts} {
   global platform_dir corner_tags

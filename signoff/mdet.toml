@@ -16,9 +16,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "mdet_lane"
-lef  = "build/mdet_lane/mdet_lane.lef"
+lef  = "build/mdet_lane/abstract/mdet_lane.lef"
 gds  = "build/mdet_lane/6_final.gds"
-lib  = { slow = "build/mdet_lane/mdet_lane_slow.lib", typical = "build/mdet_lane/mdet_lane_typical.lib", fast = "build/mdet_lane/mdet_lane_fast.lib" }
+lib  = { slow = "build/mdet_lane/abstract/mdet_lane_slow.lib", typical = "build/mdet_lane/abstract/mdet_lane_typical.lib", fast = "build/mdet_lane/abstract/mdet_lane_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes
