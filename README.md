@@ -1,0 +1,95 @@
+# Felis-MDET
+
+Felis-MDET is a list MIMO detector with decoder-driven re-detection for a 5G
+handset modem, built in ASAP7.
+It takes K-best candidate lists of four-layer tones up to 256-QAM, keeps them
+in eight lane partitions (`mdet_lane`, six 256x128 SRAMs each), and returns
+max-log LLRs to the LDPC decoder, first without and then with the decoder's
+a-priori LLRs.
+The top (`mdet`) deals tones to the lanes along a pipelined spine and holds an
+AHB-Lite slave for pass control and counters.
+Release A0 runs at 900 MHz; release B0 is to reach 935 MHz by timing ECO on
+the routed A0 databases.
+
+![Placed lane, run L1](runs/pictures/mdet_lane_placed.png)
+
+*The placed lane (run L1): six list SRAMs along the pin edge at the bottom,
+each with its own channel, the logic strip along the far edge, and the
+reserved M6 band over the macro row.*
+
+## Targets and results
+
+The targets of the specification are listed against the latest measured
+figures.
+Every timing figure is from placement with ideal clocks, because no level has
+a clock tree or routing yet.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane WNS +39.2 ps, top WNS -367.7 ps (placed) | L1 3f0207b, T1 0ede409 |
+| Detector clock, B0 | 935 MHz by ECO | not started | |
+| Fabric clock | 400 MHz, asynchronous | constrained, timed in run T1 | T1 0ede409 |
+| Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 6c656dc |
+| Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane bench, 37433aa |
+| Lane latency | 18 cycles or less | 16 | lane bench, 37433aa |
+| Lane outline | near 1.6:1, 52% utilization | 1.600, 51.9% at floorplan | L1 3f0207b |
+| SLVT share | 32% or less on every level | lane 0.4%, top 2.8% | L1, T1 |
+| Size | about 227,000 cells, 48 SRAMs | 312,205 placed cells (8 x 35,566 + 27,677), 48 SRAMs | L1, T1 |
+| Static IR drop | 3% (2% top, 1% lane) | not run | |
+| Sign-off | SIGNOFF PASS at every level | not run in full | |
+
+## Status
+
+Closed: the specification, the interface and the design review table; the
+RTL of both levels at `LIST_LEN` 16; the bit-exact reference model; both
+testbenches, which pass under sign-off's bench check with every drawn mutant
+caught at the lane and 28 of 30 at the top; the constraints; the flow through
+placement at both levels; the lane's floorplan and scan checker.
+
+Open:
+- The top's placed WNS (-367.7 ps in run T1) misses the -55 ps aimed at. The
+  reset-gate paths are fixed in the RTL; the lane scan-out paths need a flow
+  fix (run T1 record).
+- The size is 38% over the specification's 227,000 cells. Sixteen is the
+  shortest list length that meets the throughput goal (run L1 record).
+- No clock tree, routing, GDS, hand-off views or full sign-off run at any
+  level. The design is not signed off.
+- The lane's hold at the SRAM write-data inputs (-13.5 ps with ideal clocks)
+  and the 42 ps B0 setup margin (missed by 3 ps on reset-pin paths).
+
+## Tools
+
+The project needs these installed tools: `signoff` (the sign-off command;
+only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD and
+OpenSTA, Verilator 5, Icarus Verilog, KLayout with its Python module, GNU
+make, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
+`$FLOW_HOME` (`/opt/orfs/flow`).
+
+## Use
+
+The test command, which CI runs:
+
+    make ci
+
+It runs the model's unit tests, sign-off's lock, design, bench and mutants
+checks at both levels, the lane bench at list lengths 12, 16 and 20, the lane
+through global placement with its floorplan and scan checks, and sign-off's
+early run at both levels.
+
+Other targets: `make lane` and `make top` (through placement, a checkpoint a
+stage under `build/`), `make lane-STAGE` and `make top-STAGE`, `make
+check-lane`, `make lane-picture`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, design review, integration notes |
+| `rtl/` | RTL, one module a file |
+| `tb/` | testbenches of the lane and the top |
+| `model/` | bit-exact reference model and vector generator |
+| `tests/` | project checks, generated vectors in `tests/cases/` |
+| `constraints/` | SDC by level, modes selected by `MODE` |
+| `flow/` | synthesis and implementation scripts, settings by level |
+| `designs/`, `signoff/` | sign-off configurations and locked limits |
+| `runs/` | table of runs, run records, pictures |
