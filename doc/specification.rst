@@ -103,10 +103,28 @@ Section 7 gives the rate, latency and outline that follow from each length.
 1.5 Chosen length
 -----------------
 
-``LIST_LEN`` is 16 until the counts of the first synthesis and the first
-placed, hold-repaired lane are known.
-Those counts, the runs that gave them and the length set from them will be
-entered here.
+``LIST_LEN`` is set to 16.
+The counts that the choice rests on are listed below (runs L1 and T1).
+
+===================================== ==========
+Count at ``LIST_LEN`` 16              Cells
+===================================== ==========
+Lane, first synthesis                 34,590
+Lane, placed before the clock tree    35,566
+Top's own logic, first synthesis      18,488
+Top's own logic, placed               27,677
+Total placed, eight lanes and the top 312,205
+===================================== ==========
+
+The total is 38% above 227,000, and hold repair after the clock tree will add
+to it (design review, R8).
+A length of 12 or 14 would bring it closer, but the top takes one beat a
+cycle, so it would carry only 12 or 14 candidates a cycle against the goal of
+15.8 (section 7.1).
+Sixteen is therefore the shortest length that meets the goal, and the
+nearest to 227,000 that the design can take.
+The count of the placed, hold-repaired lane will be added once the lane has
+a clock tree.
 
 2. Function
 ===========
@@ -702,17 +720,19 @@ Two carriers through a first pass and three re-detections need
 2 x 4 x 91.728 = 733.8 million tones a second.
 This counts every resource element, reference signals included, so it is an
 upper bound.
+The top takes one beat a cycle, so it carries min(L, 16) candidates a cycle
+and at most one tone a cycle, whatever the lanes could take.
 The load for each length follows.
 
-====== ============== ==================== ====== ==================== ======
-L      Cycles a tone  Capacity at 900 MHz  Load   Capacity at 935 MHz  Load
-====== ============== ==================== ====== ==================== ======
-12     6              1,200 M/s            61.2%  1,246.7 M/s          58.9%
-14     7              1,028.6 M/s          71.3%  1,068.6 M/s          68.7%
-16     8              900 M/s              81.5%  935 M/s              78.5%
-18     9              800 M/s              91.7%  831.1 M/s            88.3%
-20     10             720 M/s              101.9% 748 M/s              98.1%
-====== ============== ==================== ====== ==================== ======
+== ============= ================== =================== ====== =================== =====
+L  Cycles a tone Candidates a cycle Capacity at 900 MHz Load   Capacity at 935 MHz Load
+== ============= ================== =================== ====== =================== =====
+12 6             12                 900 M/s             81.5%  935 M/s             78.5%
+14 7             14                 900 M/s             81.5%  935 M/s             78.5%
+16 8             16                 900 M/s             81.5%  935 M/s             78.5%
+18 9             16                 800 M/s             91.7%  831.1 M/s           88.3%
+20 10            16                 720 M/s             101.9% 748 M/s             98.1%
+== ============= ================== =================== ====== =================== =====
 
 Note that a length of 20 does not carry the two carriers through four passes
 at A0's 900 MHz.
