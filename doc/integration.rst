@@ -85,11 +85,12 @@ Reset       Domain   Effect when asserted alone
 =========== ======== =========================================================
 ``rst_n``   ``clk``  Ends a running pass with outcome reset, holds both ready
                      outputs and ``llr_valid`` low, clears the counters and
-                     the stored lists, and leaves the AHB-Lite registers as
-                     they are
-``hresetn`` ``hclk`` Returns the AHB-Lite registers to their reset values and
-                     abandons a transfer in progress, and leaves a running pass
-                     to finish
+                     the list-stored status, and leaves the AHB-Lite
+                     registers as they are
+``hresetn`` ``hclk`` Returns the AHB-Lite registers to their reset values,
+                     abandons a transfer in progress, holds ``ahb_readyout``
+                     low until two ``hclk`` edges after release, and leaves a
+                     running pass to finish
 =========== ======== =========================================================
 
 With ``test_mode`` at 1 both synchronizers are bypassed, so the reset pins act
