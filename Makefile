@@ -17,7 +17,7 @@ unexport MODE
 YOSYS       := yosys -q
 OPENROAD    := openroad -no_init -no_splash -exit
 
-.PHONY: all lane top ci ci-flow check-lane lane-picture top-picture clean-lane clean-top FORCE
+.PHONY: all lane top ci ci-flow check-lane check-top lane-picture top-picture lane-views lane-cts-views clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .SECONDARY:
@@ -71,6 +71,15 @@ $(BUILD)/%/stamps/6_repair: $(BUILD)/%/5_global_place.odb FORCE
 $(BUILD)/%/stamps/7_place: $(BUILD)/%/6_repair.odb FORCE
 	$(call stamp,cat $< flow/detail_place.tcl $(SHARED) $(call sdc,$*); $(call section,$*,Detailed placement))
 
+$(BUILD)/%/stamps/8_cts: $(BUILD)/%/7_place.odb FORCE
+	$(call stamp,cat $< flow/clock_tree.tcl $(SHARED) $(call sdc,$*); $(call section,$*,Floorplan); $(call section,$*,Repair); $(call section,$*,Detailed placement); $(call section,$*,Clock tree))
+
+$(BUILD)/%/stamps/9_hold: $(BUILD)/%/8_cts.odb FORCE
+	$(call stamp,cat $< flow/hold_repair.tcl $(SHARED) $(call sdc,$*); $(call section,$*,Repair); $(call section,$*,Detailed placement); $(call section,$*,Clock tree); $(call section,$*,Hold repair))
+
+$(BUILD)/%/stamps/10_global_route: $(BUILD)/%/9_hold.odb FORCE
+	$(call stamp,cat $< flow/global_route.tcl $(SHARED) $(call sdc,$*); $(call section,$*,Clock tree); $(call section,$*,Global routing))
+
 # ============================================================================
 # Stages
 # ============================================================================
@@ -106,16 +115,26 @@ $(BUILD)/%/6_repair.odb: $(BUILD)/%/stamps/6_repair
 $(BUILD)/%/7_place.odb: $(BUILD)/%/stamps/7_place
 	$(call run,$*,7_place,$(OPENROAD) flow/detail_place.tcl)
 
+$(BUILD)/%/8_cts.odb: $(BUILD)/%/stamps/8_cts
+	$(call run,$*,8_cts,$(OPENROAD) flow/clock_tree.tcl)
+
+$(BUILD)/%/9_hold.odb: $(BUILD)/%/stamps/9_hold
+	$(call run,$*,9_hold,$(OPENROAD) flow/hold_repair.tcl)
+
+$(BUILD)/%/10_global_route.odb: $(BUILD)/%/stamps/10_global_route
+	$(call run,$*,10_global_route,$(OPENROAD) flow/global_route.tcl)
+
 # ============================================================================
 # Levels
 # ============================================================================
 
-lane: $(BUILD)/mdet_lane/7_place.odb
+lane: $(BUILD)/mdet_lane/9_hold.odb
 top:  $(BUILD)/mdet/7_place.odb
 
 # lane-synth, lane-floorplan, ..., lane-place and the same for the top
 STAGE_FILES := synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb scan:4_scan.odb \
-               global_place:5_global_place.odb repair:6_repair.odb place:7_place.odb
+               global_place:5_global_place.odb repair:6_repair.odb place:7_place.odb \
+               cts:8_cts.odb hold:9_hold.odb global_route:10_global_route.odb
 $(foreach item,$(STAGE_FILES),$(eval lane-$(firstword $(subst :, ,$(item))): $(BUILD)/mdet_lane/$(lastword $(subst :, ,$(item)))))
 $(foreach item,$(STAGE_FILES),$(eval top-$(firstword $(subst :, ,$(item))): $(BUILD)/mdet/$(lastword $(subst :, ,$(item)))))
 
@@ -126,6 +145,19 @@ $(BUILD)/mdet_lane/abstract/mdet_lane.lef: $(BUILD)/mdet_lane/7_place.odb flow/a
 
 $(BUILD)/mdet_lane/abstract/mdet_lane_%.lib: $(BUILD)/mdet_lane/7_place.odb flow/abstract.tcl
 	$(call run,mdet_lane,abstract_$*,ABSTRACT_CORNER=$* $(OPENROAD) flow/abstract.tcl)
+
+# The same views from the hold-repaired lane carry its clock latency, for
+# the top's clock tree.
+CTS_VIEWS := ABSTRACT_SOURCE=9_hold ABSTRACT_DIR=$(BUILD)/mdet_lane/abstract_cts
+
+$(BUILD)/mdet_lane/abstract_cts/mdet_lane.lef: $(BUILD)/mdet_lane/9_hold.odb flow/abstract.tcl
+	$(call run,mdet_lane,abstract_cts_lef,$(CTS_VIEWS) $(OPENROAD) flow/abstract.tcl)
+
+$(BUILD)/mdet_lane/abstract_cts/mdet_lane_%.lib: $(BUILD)/mdet_lane/9_hold.odb flow/abstract.tcl
+	$(call run,mdet_lane,abstract_cts_$*,$(CTS_VIEWS) ABSTRACT_CORNER=$* $(OPENROAD) flow/abstract.tcl)
+
+lane-cts-views: $(BUILD)/mdet_lane/abstract_cts/mdet_lane.lef \
+                $(foreach corner,slow typical fast,$(BUILD)/mdet_lane/abstract_cts/mdet_lane_$(corner).lib)
 
 # ============================================================================
 # Checks and pictures
@@ -139,6 +171,15 @@ endef
 
 check-lane: $(BUILD)/mdet_lane/7_place.odb
 	$(call check,$<)
+
+# check_top(ODB): the top's floorplan and scan targets held against a checkpoint
+define check_top
+	LEVEL=mdet CHECK_ODB=$(1) $(OPENROAD) tests/check_floorplan_top.tcl \
+	  2>&1 | tee $(BUILD)/mdet/logs/check_$(basename $(notdir $(1))).log
+endef
+
+check-top: $(BUILD)/mdet/7_place.odb
+	$(call check_top,$<)
 
 lane-picture: $(BUILD)/mdet_lane/reports/7_place.png
 top-picture:  $(BUILD)/mdet/reports/7_place.png
@@ -159,7 +200,12 @@ $(BUILD)/%/reports/7_place.png: $(BUILD)/%/7_place.odb flow/picture.tcl flow/pic
 ci-flow: $(BUILD)/mdet_lane/5_global_place.odb
 	$(call check,$<)
 
-ci: ci-flow
+# The lane's placed views, which the top's early sign-off run reads.
+lane-views: $(call block_views,mdet)
+
+# Every check of a landing; tests/ci.sh prints the tally.
+ci:
+	bash tests/ci.sh
 
 # ============================================================================
 # Cleaning

@@ -8,7 +8,21 @@ set build $::env(BUILD_DIR)
 source flow/platform.tcl
 source flow/config/$level.tcl
 set_thread_count $threads
-file mkdir $build/abstract
+
+# The placed lane gives the views that the top is placed with. Views from a
+# stage with a built tree carry the lane's clock latency in every arc.
+if {[info exists ::env(ABSTRACT_SOURCE)]} {
+  set source $::env(ABSTRACT_SOURCE)
+} else {
+  set source 7_place
+}
+if {[info exists ::env(ABSTRACT_DIR)]} {
+  set views $::env(ABSTRACT_DIR)
+} else {
+  set views $build/abstract
+}
+set tree_built [expr {[scan $source %d] >= 8}]
+file mkdir $views
 
 # ----------------------------------------------------------------------------
 # Timing view
@@ -23,36 +37,43 @@ if {[info exists ::env(ABSTRACT_CORNER)]} {
     read_liberty $lib
   }
   read_liberty $sram_lib
-  read_db $build/7_place.odb
+  read_db $build/$source.odb
   source $platform_dir/setRC.tcl
 
-  # The lane's clock is not built yet, and the view must carry the ideal
-  # clock that the top is placed with. The model would otherwise take the
-  # unbuffered gated nets as clock latency and subtract it from every output
-  # arc, so in this session only the gated sinks join the port's net and
-  # that net gets no wire.
-  set block [ord::get_db_block]
-  set clock_net [[$block findBTerm clk] getNet]
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $clock_net
+  # Before the tree the view must carry the ideal clock that the top is
+  # placed with. The model would otherwise take the unbuffered gated nets
+  # as clock latency and subtract it from every output arc, so in this
+  # session only the gated sinks join the port's net and that net gets no
+  # wire.
+  if {!$tree_built} {
+    set block [ord::get_db_block]
+    set clock_net [[$block findBTerm clk] getNet]
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $clock_net
+        }
       }
     }
+    set_wire_rc -clock -resistance 0.0 -capacitance 0.0
+  } else {
+    set_wire_rc -clock -layer $clock_wire_layer
   }
-  set_wire_rc -clock -resistance 0.0 -capacitance 0.0
 
   # The view takes the clock alone: a driving cell on the clock port would
   # be counted into every arc, and the top applies its own derates,
   # uncertainty and port environment.
   create_clock -name clk -period $synth_period [get_ports clk]
+  if {$tree_built} {
+    set_propagated_clock [get_clocks clk]
+  }
   estimate_parasitics -placement
   write_timing_model -library_name ${design}_$corner -cell_name $design \
-    $build/abstract/${design}_$corner.lib
+    $views/${design}_$corner.lib
   exit
 }
 
@@ -60,7 +81,7 @@ if {[info exists ::env(ABSTRACT_CORNER)]} {
 # Layout view
 # ----------------------------------------------------------------------------
 
-read_db $build/7_place.odb
+read_db $build/$source.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -76,7 +97,7 @@ if {!$band_top} {
   utl::error FLW 50 "no $band_layer band in the lane"
 }
 
-set lef $build/abstract/$design.lef
+set lef $views/$design.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
 # Every used layer is blocked over the whole lane, except the band, which

@@ -137,6 +137,86 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $lane_halo -halo_width_y $lane_halo
 
 # ----------------------------------------------------------------------------
+# Edge reset synchronizers
+# ----------------------------------------------------------------------------
+
+# The stream outputs of each edge are gated by a reset synchronizer of their
+# own. The placer would leave it near the reset pin at the centre, so its
+# cells are fixed in the edge column beside the spine, row by row from the
+# middle, in the gaps between taps.
+proc place_in_column {cells x0 x1 y_middle} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x0 && [$box xMax] >= $x1} {
+      lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y_middle)}] $row]
+    }
+  }
+  set rows [lmap item [lsort -integer -index 0 $rows] {lindex $item 1}]
+  foreach row $rows {
+    set box [$row getBBox]
+    set step [$row getSpacing]
+    set taken {}
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$inst isPlaced] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+        lappend taken [list [$other xMin] [$other xMax]]
+      }
+    }
+    set x [expr {[$box xMin] + (($x0 - [$box xMin] + $step - 1) / $step) * $step}]
+    while {[llength $cells]} {
+      set width [[[lindex $cells 0] getMaster] getWidth]
+      if {$x + $width > $x1} {
+        break
+      }
+      set clear 1
+      foreach span $taken {
+        if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} {
+          set clear 0
+          set x [expr {[$box xMin] + (([lindex $span 1] - [$box xMin] + $step - 1) / $step) * $step}]
+          break
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+      set inst [lindex $cells 0]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+      lappend taken [list $x [expr {$x + $width}]]
+      set cells [lrange $cells 1 end]
+      set x [expr {$x + $width}]
+    }
+    if {![llength $cells]} {
+      return
+    }
+  }
+  utl::error FLW 62 "[llength $cells] synchronizer cells found no room in the edge column"
+}
+
+set core_box [$block getCoreArea]
+set spine_middle [expr {round(($spine_y0 + $spine_y1) / 2 * $dbu)}]
+set column_span [expr {round($edge_column * $dbu)}]
+foreach {instance edge} $edge_synchronizers {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[string match "$instance/*" [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  if {![llength $cells]} {
+    utl::error FLW 63 "no cells of $instance"
+  }
+  if {$edge eq "west"} {
+    place_in_column $cells [$core_box xMin] [expr {[$core_box xMin] + $column_span}] $spine_middle
+  } else {
+    place_in_column $cells [expr {[$core_box xMax] - $column_span}] [$core_box xMax] $spine_middle
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

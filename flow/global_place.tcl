@@ -27,11 +27,13 @@ estimate_parasitics -placement
 # starts and ends near the pin edge.
 set band [expr {round($scan_band * $dbu)}]
 
+# A flop whose scan input is already taken ends a block's chain and stays
+# where the scan stage put it.
 proc scan_flops_of {clock} {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
       lassign [$inst getLocation] x y
       lappend flops [list $inst $x $y]
     }
@@ -125,14 +127,14 @@ dict for {clock count} $chains_of {
   }
 }
 
-set scan_total 0
+set open_inputs 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_total
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    incr open_inputs
   }
 }
-if {$stitched != $scan_total} {
-  utl::error FLW 32 "$stitched of $scan_total scan flops are on a chain"
+if {$open_inputs} {
+  utl::error FLW 32 "$open_inputs scan flops are on no chain, $stitched stitched"
 }
 
 # ----------------------------------------------------------------------------

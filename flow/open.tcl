@@ -164,6 +164,49 @@ proc check_supply {} {
   }
 }
 
+# Cells that repair puts over a block or into a channel without rows move
+# straight up or down into the nearest row that spans their x, ahead of
+# legalization. The legalizer alone takes the nearest site in any
+# direction, often in an edge column far from the cell's nets.
+proc move_into_rows {} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ni {PLACED UNPLACED}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x_mid [expr {$x + [$master getWidth] / 2}]
+    set y_mid [expr {$y + [$master getHeight] / 2}]
+    set best ""
+    foreach row $rows {
+      lassign $row x0 y0 x1 y1
+      if {$x_mid < $x0 || $x_mid > $x1} {
+        continue
+      }
+      if {$y_mid >= $y0 && $y_mid <= $y1} {
+        set best ""
+        break
+      }
+      set distance [expr {min(abs($y_mid - $y0), abs($y_mid - $y1))}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $y0]
+      }
+    }
+    if {$best ne ""} {
+      $inst setLocation $x [lindex $best 1]
+      incr moved
+    }
+  }
+  utl::info FLW 9 "$moved cells moved into rows"
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -44,6 +44,41 @@ foreach inst [$block getInsts] {
   [$scan findITerm SE] connect $enable_net
   incr swapped
 }
+
+# ----------------------------------------------------------------------------
+# Block chain ends
+# ----------------------------------------------------------------------------
+
+# A hardened block's chain leaves it far from the test pins, too late for the
+# port's share of the cycle. Each such chain therefore ends on a scan flop of
+# this level that takes the block's output as both data and scan input and
+# drives the port, so the block's chain end gets a whole cycle. Its output is
+# inverted, and the chain is one flop longer than the block's.
+set retimed 0
+if {[info exists retime_cell]} {
+  set retime_master [$db findMaster $retime_cell]
+  foreach bterm [$block getBTerms] {
+    set port_net [$bterm getNet]
+    set driver [$port_net getFirstOutput]
+    if {![string match "$scan_out_port\\\[*" [$bterm getName]] || $driver eq "NULL" ||
+        ![[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set chain [string trim [string range [$bterm getName] [string length $scan_out_port] end] {[]}]
+    set owner [$driver getInst]
+    set chain_end [odb::dbNet_create $block "scan_chain_end_$chain"]
+    $driver disconnect
+    $driver connect $chain_end
+
+    set flop [odb::dbInst_create $block $retime_master "scan_out_retime_$chain"]
+    [$flop findITerm D] connect $chain_end
+    [$flop findITerm SI] connect $chain_end
+    [$flop findITerm SE] connect $enable_net
+    [$flop findITerm CLK] connect [[$owner findITerm clk] getNet]
+    [$flop findITerm QN] connect $port_net
+    incr retimed
+  }
+}
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -68,6 +103,7 @@ puts $record "swapped_flops        $swapped"
 puts $record "scan_flops           $scan"
 puts $record "plain_flops          $plain"
 puts $record "reset_sync_flops     $synchronizers"
+puts $record "retimed_chain_ends   $retimed"
 close $record
 if {$plain} {
   utl::error FLW 22 "$plain flops have no scan twin"

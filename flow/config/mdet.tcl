@@ -32,9 +32,11 @@ set block_libs        [dict create \
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# The reset synchronizers keep their boundaries too, or synthesis merges the
+# edge copies into the centre one, since all three hold the same registers.
 set synth_keep        {mdet_ahb_slave mdet_pass_ctrl mdet_counters mdet_dispatch
                        mdet_column_ctrl mdet_apri_stage mdet_tone_stage mdet_merge_stage
-                       mdet_llr_out}
+                       mdet_llr_out mdet_reset_sync}
 set synth_period      1111
 set tie_low           {TIELOx1_ASAP7_75t_L L}
 set tie_high          {TIEHIx1_ASAP7_75t_L H}
@@ -55,6 +57,9 @@ set spine_height      28.0
 set channel_width     12.0
 set edge_column       8.0
 set lane_halo         1.08
+
+# reset synchronizers of the stream outputs, fixed in their edge columns
+set edge_synchronizers {u_reset_sync_west west u_reset_sync_east east}
 
 # pins by interface and edge
 set west_pins         {list_*}
@@ -95,6 +100,9 @@ set scan_out_port     scan_out
 set scan_band         2.16
 set sync_first_stage  {*stage1*}
 
+# each lane chain ends on a scan flop of the top before its port
+set retime_cell       SDFHx1_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -113,6 +121,10 @@ set port_buffer_cell  BUFx4_ASAP7_75t_L
 set slew_margin       20
 set cap_margin        20
 set slvt_limit        0.20
+
+# Repair buffers that land over a lane or in a channel move into the spine
+# or an edge column along y only, keeping their x.
+set rows_by_column    1
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -119,8 +119,49 @@ set slew_margin       20
 set cap_margin        20
 set slvt_limit        0.20
 
+# Repair buffers over the macro row are left to the legalizer, which finds
+# the channels beside them.
+set rows_by_column    0
+
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
 
 set max_displacement  {20 10}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_wire_layer  M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# The memories are clocked 50 ps ahead of the registers, which eases hold on
+# their inputs while the read path has time to spare. Each hangs by a buffer
+# of its own beside its pin on an ungated tree net within 80 um, the stage
+# first estimated at 40 ps.
+set clock_port        clk
+set sram_clock_pin    clk
+set sram_clock_lead   50.0
+set memory_clock_buffer BUFx4_ASAP7_75t_L
+set memory_stage_delay 40.0
+set memory_tap_reach  80.0
+set memory_lead_tolerance 10.0
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# Hold is repaired 10 ps past the limit, since flat timing of the top reads
+# a block's hold a few ps worse than the block alone. The kit's delay cells
+# serve hold repair only.
+set hold_margin       10.0
+set hold_delay_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# the kit's own reduction of every routing layer's capacity
+set layer_adjustment  0.25

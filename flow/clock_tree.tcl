@@ -1,0 +1,231 @@
+# ============================================================================
+# clock_tree.tcl
+# Clock tree, memory clocks and setup repair
+# ============================================================================
+
+source flow/open.tcl
+open_stage 7_place.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The platform estimates clock wires on a thin layer at 51 ohm/um, while
+# the tree is routed on M5 at 19.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ----------------------------------------------------------------------------
+# Memory clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder would give the memories a macro tree of their own, clocked
+# far ahead of the registers. Their clock pins leave the net for the build
+# and join the register tree afterwards.
+set memory_pins {}
+foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macro_instances]] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set iterm [$inst findITerm $sram_clock_pin]
+  lappend memory_pins $iterm
+  $iterm disconnect
+}
+if {![llength $memory_pins]} {
+  utl::error FLW 70 "no $sram_master clock pin found"
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -apply_ndr none
+repair_clock_nets
+detailed_placement -max_displacement $max_displacement
+
+# Port budgets and every later check follow the built tree.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Memory clocks
+# ----------------------------------------------------------------------------
+
+# Late arrival of a rising clock edge at a pin, in ps, the slow corner's
+# being the latest. The worst slack brings the arrivals up to date first.
+proc pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set latest 0.0
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set latest [expr {max($latest, [sta::time_sta_ui [[$paths next] arrival]])}]
+  }
+  $paths finish
+  return $latest
+}
+
+proc tree_buffers {} {
+  global clock_root_buffer clock_buffers
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni [concat $clock_root_buffer $clock_buffers]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Each memory gets a buffer of its own on the tree net whose arrival, with
+# that buffer, comes closest to the lead over the registers' mean. The tree
+# builder ignores latencies set on pins, so the lead is made in the netlist.
+set register_mean [mean_clock_arrival clk slow]
+set target [expr {$register_mean - $sram_clock_lead}]
+
+# A tap is a load pin of the tree ahead of any clock gate, since the memory
+# clocks must never be gated. Its own arrival stands for the net's there,
+# which the driver's does not on a long net.
+set tree [tree_buffers]
+set taps {}
+set nets [list [[$block findBTerm $clock_port] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set load [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    lappend taps [list [$net getName] [pin_arrival $load] {*}[pin_point $iterm]]
+    if {$inst in $tree} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
+# The tap within reach of the memory pin whose arrival, with the stage to
+# the pin, comes closest to the target.
+proc best_tap {pin_x pin_y stage_delay} {
+  global taps target memory_tap_reach dbu
+  set best ""
+  set best_cost 0
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set cost [expr {abs($arrival + $stage_delay - $target)}]
+    if {$distance <= $memory_tap_reach && ($best eq "" || $cost < $best_cost)} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 71 "no clock tap within $memory_tap_reach um of a memory pin"
+  }
+  return $best
+}
+
+proc tap_location {tap} {
+  global dbu
+  lassign $tap net arrival x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# The buffer sits at its tap. Its stage is first estimated, then measured on
+# the memory itself, and the buffer moves once to another tap if the lead
+# is off by more than the tolerance.
+set record [open $build/reports/clock_tree.txt w]
+set index 0
+foreach pin $memory_pins {
+  lassign [pin_point $pin] pin_x pin_y
+  set memory [[$pin getInst] getName]
+  set memory_pin [sta::find_pin $memory/$sram_clock_pin]
+  set tap [best_tap $pin_x $pin_y $memory_stage_delay]
+  connect_pin [sta::find_net [lindex $tap 0]] $memory_pin
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell $memory_clock_buffer -net [lindex $tap 0] -load_pins $memory_pin \
+    -location [tap_location $tap] -buffer_name memory_clock_buffer_$index -net_name memory_clock_$index
+  set buffer [[$pin getNet] getFirstOutput]
+  estimate_parasitics -placement
+
+  set reached [pin_arrival $memory_pin]
+  set lead [expr {$register_mean - $reached}]
+  set attempts 1
+  if {abs($lead - $sram_clock_lead) > $memory_lead_tolerance} {
+    set second [best_tap $pin_x $pin_y [expr {$reached - [lindex $tap 1]}]]
+    if {$second ne $tap} {
+      set buffer_input [sta::find_pin [[$buffer getInst] getName]/A]
+      disconnect_pin [sta::find_net [lindex $tap 0]] $buffer_input
+      connect_pin [sta::find_net [lindex $second 0]] $buffer_input
+      lassign [tap_location $second] x y
+      [$buffer getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      estimate_parasitics -placement
+      set tap $second
+      set reached [pin_arrival $memory_pin]
+      set lead [expr {$register_mean - $reached}]
+      set attempts 2
+    }
+  }
+  puts $record [format "memory_clock  %-40s tap %.1f ps  pin %.1f ps  lead %.1f ps  attempts %d" \
+    $memory [lindex $tap 1] $reached $lead $attempts]
+  incr index
+}
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tree record
+# ----------------------------------------------------------------------------
+
+# Spread of the registers' clock arrivals, clock gates and memories aside
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {$master eq $sram_master || [string match ICG* $master]} {
+    continue
+  }
+  lappend arrivals [pin_arrival $pin]
+}
+set arrivals [lsort -real $arrivals]
+puts $record [format "tree_buffers         %d" [llength [tree_buffers]]]
+puts $record [format "registers            %d" [llength $arrivals]]
+puts $record [format "register_arrival     %.1f to %.1f ps at slow" [lindex $arrivals 0] [lindex $arrivals end]]
+foreach corner {slow fast} {
+  puts $record [format "register_mean_%-6s %.1f ps" $corner [mean_clock_arrival clk $corner]]
+}
+close $record
+report_clock_skew -digits 1 >> $build/reports/clock_tree.txt
+report_clock_latency -digits 1 >> $build/reports/clock_tree.txt
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+global_connect
+check_constraints
+check_macros
+check_supply
+
+report_stage 8_cts
+save_stage 8_cts.odb
