@@ -56,6 +56,7 @@ module mdet_lane_tb;
   logic [1:0]           cfg_qam_bits  = '0;
   logic [2:0]           cfg_llr_shift = '0;
   logic [6:0]           cfg_llr_clip  = '0;
+  logic                 test_mode     = 1'b0;
   logic                 tone_valid    = 1'b0;
   logic [TONE_BITS-1:0] tone_data     = '0;
   logic                 llr_valid;
@@ -75,7 +76,7 @@ module mdet_lane_tb;
     .llr_valid     (llr_valid),
     .llr_data      (llr_data),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (4'b0),
     .scan_out      (scan_out)
   );
@@ -253,6 +254,55 @@ module mdet_lane_tb;
     apriori         = '0;
     apriori[7:0]    = 8'sd96;
     apriori[39:8]   = {4{8'h80}};
+    return apriori;
+  endfunction
+
+  // Near ties under a heavy common penalty. Every candidate carries the same
+  // label except bit k, which candidate 2p holds at 0 and 2p+1 at 1, so LLR_k
+  // is the small distance step of one pair while the penalty sum runs high.
+  function automatic list_t near_tie_list();
+    list_t       list;
+    logic [31:0] base;
+    int          k;
+    int          pair;
+    int          floor;
+    int          step;
+
+    base  = $urandom() & $urandom();
+    k     = $urandom_range(31);
+    pair  = $urandom_range(PAIRS - 1);
+    floor = $urandom_range(40000, 100);
+    step  = int'($urandom_range(200)) - 100;
+    for (int i = 0; i < candidates; i++) begin
+      list[32*i +: 32]               = base;
+      list[32*i + k]                 = i[0];
+      list[32*LIST_LEN + 16*i +: 16] = 16'(floor + 3000 + $urandom_range(20000));
+    end
+    list[32*LIST_LEN + 16*(2*pair) +: 16]     = 16'(floor);
+    list[32*LIST_LEN + 16*(2*pair + 1) +: 16] = 16'(floor + step);
+    return list;
+  endfunction
+
+  // La against the shared label and 0 on bit k. Half the tones take the
+  // largest magnitude on every other bit, the rest 64 to 128 on most bits.
+  function automatic beat_t near_tie_apriori(list_t list);
+    beat_t       apriori;
+    logic [31:0] split;
+    bit          full;
+    int          la;
+
+    split = list[31:0] ^ list[63:32];
+    full  = 1'($urandom_range(1));
+    for (int k = 0; k < label_bits; k++) begin
+      la = full ? 128 : int'($urandom_range(128, 64));
+      if (list[k])
+        la = (la > 127) ? 127 : la;
+      else
+        la = -la;
+      if (split[k] || (!full && $urandom_range(3) == 0))
+        la = 0;
+      apriori[8*k +: 8] = la[7:0];
+    end
     return apriori;
   endfunction
 
@@ -530,7 +580,7 @@ module mdet_lane_tb;
     beat.file_llr  = file_llr;
     pending.push_back(beat);
 
-    if (!pass_redetect) begin
+    if (!pass_redetect && !test_mode) begin
       stored_list[address] = list;
       stored_by[address]   = beat.tone;
     end
@@ -635,6 +685,16 @@ module mdet_lane_tb;
       for (int n = 0; n < 48; n++)
         send_tone(random_apriori(apriori_style_t'($urandom_range(5, 3)), stored_list[n]), PAIRS);
     end
+
+    // near ties under a heavy common penalty, at small shifts
+    start_pass(1'b0, 3, 0, 90);
+    for (int n = 0; n < 48; n++)
+      send_tone(near_tie_list(), PAIRS);
+    for (int r = 0; r < 3; r++) begin
+      start_pass(1'b1, 3, r, 90);
+      for (int n = 0; n < 48; n++)
+        send_tone(near_tie_apriori(stored_list[n]), PAIRS);
+    end
   endtask
 
   // passes of 1 and 13 tones; the second 1-tone pass shows that cfg_start
@@ -714,6 +774,22 @@ module mdet_lane_tb;
       send_tone(any_list(5), PAIRS);
     start_pass(1'b1, 1, 5, 90);
     for (int n = 0; n < 24; n++)
+      send_tone(any_apriori(stored_list[n]), PAIRS);
+
+    // A first pass with test_mode at 1 must leave the lists of the pass
+    // before it in the memories, which the re-detection then reads.
+    start_pass(1'b0, 3, 2, 60);
+    for (int n = 0; n < 32; n++)
+      send_tone(any_list(2), PAIRS);
+    drain();
+    test_mode = 1'b1;
+    start_pass(1'b0, 3, 2, 60);
+    for (int n = 0; n < 32; n++)
+      send_tone(any_list(2), PAIRS);
+    drain();
+    test_mode = 1'b0;
+    start_pass(1'b1, 3, 4, 50);
+    for (int n = 0; n < 32; n++)
       send_tone(any_apriori(stored_list[n]), PAIRS);
   endtask
 

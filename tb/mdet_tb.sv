@@ -99,7 +99,9 @@ module mdet_tb;
 
   // Margins of the clk-to-hclk mirror. A mirrored level lags the detector by
   // up to four hclk cycles, a read adds one, and the detector's own register
-  // two clk cycles. A pass end adds the cycles from the last LLR beat to BUSY.
+  // two clk cycles. A complete pass ends with its last LLR beat and takes the
+  // same margin. A pass that met an ABORT keeps a wider one, because how long
+  // its drain lasts after the abort is not specified.
   localparam realtime SYNC_MARGIN      = 15.0;
   localparam realtime END_MARGIN       = 40.0;
   localparam realtime DET_RESET_MARGIN = 60.0;
@@ -287,6 +289,7 @@ module mdet_tb;
   int      end_outcome = 0;
   realtime end_time = 0.0;
   bit      start_may_be_lost = 1'b0;
+  bit      start_meets_reset = 1'b0;
 
   // AHB-Lite master
   transfer_t transfer_queue [$];
@@ -503,7 +506,7 @@ module mdet_tb;
       track_set(TR_OUTCOME, when, outcome, margin);
     if (outcome == OUTCOME_COMPLETE) begin
       seen_passes_high++;
-      complete_ends.push_back(when);
+      complete_ends.push_back(when + margin);
       if (!pass.redetect) begin
         list_stored  = 1'b1;
         stored_count = pass.count;
@@ -537,7 +540,17 @@ module mdet_tb;
     realtime now;
 
     now = $realtime;
-    if (pass_state != PS_IDLE)
+    if (pass_state == PS_ARMED && start_meets_reset) begin
+      // Either the START was taken and the reset ends its pass, or it was
+      // still pending and is decided after the reset as if written then.
+      end_pass(OUTCOME_RESET, now, SYNC_MARGIN);
+      track_set(TR_IRQ_STATUS + 0, now, -1, 0);
+      track_set(TR_IRQ_STATUS + 1, now, -1, 0);
+      track_set(TR_ERROR + REFUSE_NO_LIST, now, -1, 0);
+      start_open = 1'b0;
+      end_open   = 1'b0;
+    end
+    else if (pass_state != PS_IDLE)
       end_pass(OUTCOME_RESET, now, SYNC_MARGIN);
     else
       track_set(TR_OUTCOME, now, OUTCOME_RESET, SYNC_MARGIN);
@@ -716,9 +729,10 @@ module mdet_tb;
                        (expected.size() > 0) ? expected[0].due : -1));
 
       if (pass_state == PS_DRAIN && expected.size() == 0)
-        end_pass(pass_aborted ? OUTCOME_ABORTED : OUTCOME_COMPLETE, $realtime, END_MARGIN);
+        end_pass(pass_aborted ? OUTCOME_ABORTED : OUTCOME_COMPLETE, $realtime,
+                 pass_abort_requested ? END_MARGIN : SYNC_MARGIN);
 
-      while (complete_ends.size() > 0 && $realtime >= complete_ends[0] + END_MARGIN) begin
+      while (complete_ends.size() > 0 && $realtime >= complete_ends[0]) begin
         seen_passes_low++;
         void'(complete_ends.pop_front());
       end
@@ -1438,6 +1452,8 @@ module mdet_tb;
   localparam int OP_NOISE         = 21;
   localparam int OP_SCRIPT        = 22;
   localparam int OP_FIGURE        = 23;
+  localparam int OP_MEETS_RESET   = 24;
+  localparam int OP_ONE_ANSWER    = 25;
 
   typedef struct {
     int          kind;
@@ -1493,6 +1509,46 @@ module mdet_tb;
         run_steps.push_front(s);
       end
     end
+  endtask
+
+  // A re-detection START that met rst_n gets exactly one answer: its pass,
+  // which the reset ends, or NO_LIST, since the reset cleared the lists.
+  task automatic check_one_answer();
+    result_t     r;
+    logic [31:0] status;
+    logic [31:0] events;
+    logic [31:0] reasons;
+    bit          started;
+    bit          refused;
+
+    @(negedge hclk);
+    wait_transfer(issue(transfer(REG_STATUS, 1'b0, '0)), r);
+    status = r.rdata;
+    @(negedge hclk);
+    wait_transfer(issue(transfer(REG_IRQ_STATUS, 1'b0, '0)), r);
+    events = r.rdata;
+    @(negedge hclk);
+    wait_transfer(issue(transfer(REG_ERROR, 1'b0, '0)), r);
+    reasons = r.rdata;
+
+    started = events[0];
+    refused = reasons[REFUSE_NO_LIST];
+    if (status[2])
+      fail("START_PENDING still reads 1 long after a START that met rst_n");
+    if (started && refused)
+      fail("a START that met rst_n both started a pass and was refused with NO_LIST");
+    else if (!started && !refused)
+      fail("a START that met rst_n was neither started nor refused");
+    if (events[1] != refused || reasons[2:0] != {1'b0, refused, 1'b0})
+      fail($sformatf("ERROR reads %h and IRQ_STATUS %h after a START that met rst_n",
+                     reasons, events));
+
+    for (int b = 0; b < 2; b++)
+      track_set(TR_IRQ_STATUS + b, $realtime, int'(events[b]), 0);
+    track_set(TR_ERROR + REFUSE_NO_LIST, $realtime, int'(refused), 0);
+    if (started != refused)
+      note(started ? "the START that met rst_n started its pass" :
+                     "the START that met rst_n was decided after the reset");
   endtask
 
   task automatic run_program();
@@ -1599,6 +1655,10 @@ module mdet_tb;
         end
         OP_RESOLVE:
           resolve_start();
+        OP_MEETS_RESET:
+          start_meets_reset = s.first[0];
+        OP_ONE_ANSWER:
+          check_one_answer();
         OP_NOISE: begin
           list_noise = s.first[0];
           apri_noise = s.second[0];
@@ -1874,6 +1934,10 @@ module mdet_tb;
       full_pass(1'b1, 1, 2, 80, 9, 0, APRI_MIXED, 1'b1);
       full_pass(1'b0, 3, 4, 90, MAX_TONES, 0, LIST_MIXED, 1'b1);
       full_pass(1'b1, 3, 4, 90, 1, 0, APRI_MIXED, 1'b1);
+
+      // every count bit below the largest count
+      full_pass(1'b0, 2, 1, 70, MAX_TONES - 1, 0, LIST_MIXED, 1'b1);
+      full_pass(1'b1, 0, 3, 45, 0, 0, APRI_MIXED, 1'b1);
     endfunction
 
     function void build_strong();
@@ -2018,6 +2082,26 @@ module mdet_tb;
       start(1'b1, 0, 1, 1, 0);
       hclk_cycles(4);
       check_after_pass();
+      clear_events();
+
+      // rst_n swept across the answer to a re-detection START
+      for (int trial = 0; trial < 40; trial++) begin
+        full_pass(1'b0, trial % 4, 1, 30, 1, 0, LIST_MIXED, 1'b1);
+        reg_write(REG_CONFIG, config_word(1'b1, 0, 2, 40));
+        add(OP_MEETS_RESET, 1);
+        reg_write(REG_CTRL, 32'h1);
+        delay(0.1 + 0.23 * trial);
+        set_rst_n(1'b0);
+        clk_cycles(1 + trial % 2);
+        delay(0.2);
+        set_rst_n(1'b1);
+        wait_status(ST_DET_RESET | ST_START_PENDING, 0, 60, "the end of the reset");
+        hclk_cycles(40);
+        add(OP_ONE_ANSWER);
+        add(OP_MEETS_RESET, 0);
+        check_after_pass();
+        clear_events();
+      end
     endfunction
 
     function void build_rst_fab();
@@ -2315,6 +2399,23 @@ module mdet_tb;
       wait_status(ST_ABORT_PENDING, 0, 100, "the answer to ABORT");
       hclk_cycles(20);
       check_after_pass();
+
+      // refused first-pass STARTs leave the count and bits per layer of the
+      // last first pass to the re-detections
+      full_pass(1'b0, 1, 2, 40, 160, 0, LIST_MIXED, 1'b1);
+      start(1'b0, 3, 1, 1, 0);
+      start(1'b0, 0, 5, 9, 4095);
+      clear_events();
+      full_pass(1'b1, 2, 3, 70, 0, 0, APRI_MIXED, 1'b1);
+      feed_apri(-1, 50, APRI_MIXED);
+      start(1'b1, 0, 2, 60, 0);
+      wait_accepted(8);
+      start(1'b0, 3, 0, 0, 100);
+      start(1'b0, 2, 4, 8, 4095);
+      wait_pass_end();
+      check_after_pass();
+      clear_events();
+      full_pass(1'b1, 3, 1, 50, 0, 0, APRI_UNIFORM, 1'b1);
 
       // enables follow a set status bit
       reg_write(REG_IRQ_ENABLE, 32'h0);
