@@ -306,6 +306,9 @@ complete.
 A pass ends when all its tones have been accepted, or it has been aborted,
 and the LLR beats of all accepted tones have been sent.
 ``BUSY`` then falls, ``OUTCOME`` is written and ``IRQ_STATUS.DONE`` is set.
+The detector decides no START in the 16 ``clk`` cycles after a pass end, so
+``BUSY`` is seen to fall and ``IRQ_STATUS.DONE`` is set for every pass, even
+when a START is pending at its end.
 ``PASSES`` counts the passes that end complete.
 
 7.3 Abort

@@ -87,6 +87,7 @@ module mdet_pass_ctrl
   logic [4:0]  drain_count;
   logic        pass_end;
   logic [3:0]  reset_hold;
+  logic [3:0]  rest_count;
 
   // ------------------------------------------------------------------------
   // Request synchronizers
@@ -109,8 +110,9 @@ module mdet_pass_ctrl
   // ------------------------------------------------------------------------
 
   // Requests wait while DET_RESET is up, so a pending START or ABORT is
-  // decided as if written after the reset.
-  assign start_take = start_req_sync & !start_ack & !start_check & !det_reset;
+  // decided as if written after the reset. A START also waits out the rest
+  // after a pass end, so the fabric side always sees BUSY fall.
+  assign start_take = start_req_sync & !start_ack & !start_check & !det_reset & (rest_count == '0);
   assign abort_take = abort_req_sync & !abort_ack & !abort_check & !det_reset;
 
   always_ff @(posedge clk) begin
@@ -248,6 +250,18 @@ module mdet_pass_ctrl
       drain_count <= pass_redetect ? DRAIN_REDETECT : DRAIN_FIRST;
     end else if (draining) begin
       drain_count <= drain_count - 5'd1;
+    end
+  end
+
+  // BUSY stays low for 16 cycles after a pass end, longer than the fabric
+  // side's synchronizer and its two-sample filter need at 400 MHz.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rest_count <= '0;
+    end else if (pass_end) begin
+      rest_count <= '1;
+    end else if (rest_count != '0) begin
+      rest_count <= rest_count - 4'd1;
     end
   end
 
