@@ -23,6 +23,7 @@ Run Level     Commit  Stage   WNS (ps) TNS (ps)  Hold (ps) Overflow DRC Area (um
 === ========= ======= ======= ======== ========= ========= ======== === ========== =======
 L1  mdet_lane 3f0207b 7_place +39.2    0         -13.5     n/a      n/a 4,612.9    lane_l1
 T1  mdet      0ede409 7_place -367.7   -38,947.1 +2.1      n/a      n/a 4,501.5    top_t1
+T2  mdet      d414b7f 7_place +28.1    0         +3.9      n/a      n/a 4,430.4    top_t2
 === ========= ======= ======= ======== ========= ========= ======== === ========== =======
 
 Area is the standard-cell area without taps and macros.

@@ -26,15 +26,15 @@ a clock tree or routing yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane WNS +39.2 ps, top WNS -367.7 ps (placed) | L1 3f0207b, T1 0ede409 |
+| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane WNS +39.2 ps, top WNS +28.1 ps (placed) | L1 3f0207b, T2 d414b7f |
 | Detector clock, B0 | 935 MHz by ECO | not started | |
-| Fabric clock | 400 MHz, asynchronous | constrained, timed in run T1 | T1 0ede409 |
+| Fabric clock | 400 MHz, asynchronous | met at placement | T2 d414b7f |
 | Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 6c656dc |
 | Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane bench, 37433aa |
 | Lane latency | 18 cycles or less | 16 | lane bench, 37433aa |
 | Lane outline | near 1.6:1, 52% utilization | 1.600, 51.9% at floorplan | L1 3f0207b |
-| SLVT share | 32% or less on every level | lane 0.4%, top 2.8% | L1, T1 |
-| Size | about 227,000 cells, 48 SRAMs | 312,205 placed cells (8 x 35,566 + 27,677), 48 SRAMs | L1, T1 |
+| SLVT share | 32% or less on every level | lane 0.4%, top 0.3% | L1, T2 |
+| Size | about 227,000 cells, 48 SRAMs | 311,841 placed cells before the clock tree (8 x 35,566 + 27,313), 48 SRAMs | L1, T2 |
 | Static IR drop | 3% (2% top, 1% lane) | not run | |
 | Sign-off | SIGNOFF PASS at every level | not run in full | |
 
@@ -44,18 +44,19 @@ Closed: the specification, the interface and the design review table; the
 RTL of both levels at `LIST_LEN` 16; the bit-exact reference model; both
 testbenches, which pass under sign-off's bench check with every drawn mutant
 caught at the lane and 28 of 30 at the top; the constraints; the flow through
-placement at both levels; the lane's floorplan and scan checker.
+placement at both levels, with placed timing met at 900 MHz (lane +39.2 ps,
+top +28.1 ps); the lane's floorplan and scan checker; CI.
 
 Open:
-- The top's placed WNS (-367.7 ps in run T1) misses the -55 ps aimed at. The
-  reset-gate paths are fixed in the RTL; the lane scan-out paths need a flow
-  fix (run T1 record).
-- The size is 38% over the specification's 227,000 cells. Sixteen is the
-  shortest list length that meets the throughput goal (run L1 record).
-- No clock tree, routing, GDS, hand-off views or full sign-off run at any
-  level. The design is not signed off.
+- The size is 37% over the specification's 227,000 cells before the clock
+  tree and hold repair. Sixteen is the shortest list length that meets the
+  throughput goal (run L1 record).
+- No level has a clock tree in its main flow result, routing, GDS, hand-off
+  views or a full sign-off run. The design is not signed off.
 - The lane's hold at the SRAM write-data inputs (-13.5 ps with ideal clocks)
   and the 42 ps B0 setup margin (missed by 3 ps on reset-pin paths).
+- Two mutants of the top survive the default draw (28 of 30 caught, 19 of 20
+  in control logic), which is within the bars but still asks for better tests.
 
 ## Tools
 
