@@ -448,6 +448,9 @@ A first pass clears "list stored" at its start.
 A pass ends when all its tones have been accepted, or it has been aborted,
 and every accepted tone's LLR beat has been sent.
 BUSY then falls and the outcome is written.
+A START that is pending at that moment waits 16 cycles before it is decided,
+so BUSY stays low long enough for the fabric side to see it fall and set
+``IRQ_STATUS.DONE``.
 A first pass that ends complete sets "list stored".
 ABORT lowers both ready outputs in the same cycle, lets the beats in flight
 drain to the LLR stream and ends the pass with outcome aborted.
