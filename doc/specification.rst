@@ -331,13 +331,16 @@ beat is registered at cycle 6 + L/2, which is 14 at a length of 16.
 ---------------------------------
 
 The tracker update is the critical path of the lane.
-Each pair's metrics A and B, the smaller of the two and the two labels are
-registered in four copies.
+Each pair's metrics A and B, a flag that says which of the two is smaller,
+and the two labels are registered in four copies.
 Each copy feeds the 16 trackers of eight label bits (one layer), so that no
 metric fans out to all 64 trackers.
-A tracker selects one input from the two label bits of its own bit k (the
-pair's minimum when both candidates match its hypothesis, A or B when one
-does, none when neither does) and makes one 20-bit comparison a cycle.
+A tracker selects one input from the two label bits of its own bit k and
+the flag (the smaller of A and B when both candidates match its hypothesis,
+A or B when one does, none when neither does) and makes one 20-bit
+comparison a cycle.
+The first pair of a tone loads the trackers instead of comparing, which
+gives the same minima as starting from 2^20 - 1.
 No multicycle or false path is used inside the detector clock.
 
 3.6 Clock gating
