@@ -339,8 +339,9 @@ A tracker selects one input from the two label bits of its own bit k and
 the flag (the smaller of A and B when both candidates match its hypothesis,
 A or B when one does, none when neither does) and makes one 20-bit
 comparison a cycle.
-The first pair of a tone loads the trackers instead of comparing, which
-gives the same minima as starting from 2^20 - 1.
+The first pair of a tone clears the seen bits, and a tracker that has not
+seen a candidate takes its input without comparing, which gives the same
+minima as starting from 2^20 - 1.
 No multicycle or false path is used inside the detector clock.
 
 3.6 Clock gating
