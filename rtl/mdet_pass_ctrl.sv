@@ -112,7 +112,7 @@ module mdet_pass_ctrl
   // Requests wait while DET_RESET is up, so a pending START or ABORT is
   // decided as if written after the reset. A START also waits out the rest
   // after a pass end, so the fabric side always sees BUSY fall.
-  assign start_take = start_req_sync & !start_ack & !start_check & !det_reset & (rest_count == '0);
+  assign start_take = start_req_sync & !start_ack & !start_check & !det_reset & !pass_end & (rest_count == '0);
   assign abort_take = abort_req_sync & !abort_ack & !abort_check & !det_reset;
 
   always_ff @(posedge clk) begin

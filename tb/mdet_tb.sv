@@ -97,6 +97,11 @@ module mdet_tb;
   localparam realtime HCLK_PERIOD = 2.5;
   localparam realtime FOREVER     = 1.0e15;
 
+  // START offsets from the last LLR beat of a pass, in steps under a clk cycle
+  localparam int      NEAR_END_TRIALS = 40;
+  localparam realtime NEAR_END_FIRST  = -11.0;
+  localparam realtime NEAR_END_STEP   = 0.72;
+
   // Margins of the clk-to-hclk mirror. A mirrored level lags the detector by
   // up to four hclk cycles, a read adds one, and the detector's own register
   // two clk cycles. A complete pass ends with its last LLR beat and takes the
@@ -246,6 +251,7 @@ module mdet_tb;
   bit         pass_maybe_started = 1'b0;
   longint     pass_first_cycle = 0;
   longint     pass_last_cycle = 0;
+  realtime    pass_last_time = 0.0;
   realtime    pass_end_time = -1000.0;
   int         pass_count = 0;
   longint     accept_cycle [MAX_TONES];
@@ -290,6 +296,12 @@ module mdet_tb;
   realtime end_time = 0.0;
   bit      start_may_be_lost = 1'b0;
   bit      start_meets_reset = 1'b0;
+
+  // a re-detection START that the detector may refuse as busy or start
+  bit          start_either = 1'b0;
+  bit          either_open = 1'b0;
+  bit          either_ended = 1'b0;
+  logic [31:0] either_config = '0;
 
   // AHB-Lite master
   transfer_t transfer_queue [$];
@@ -534,6 +546,8 @@ module mdet_tb;
       kind = "re-detection";
     note($sformatf("pass %0d (%s, %0d of %0d tones) ended %s", pass.number, kind, pass_accepted,
                    pass.count, ending));
+    if (either_open && !either_ended)
+      either_begin(when);
   endfunction
 
   function automatic void detector_reset_begin();
@@ -583,6 +597,7 @@ module mdet_tb;
     if (tone == 0)
       pass_first_cycle = clk_cycle;
     pass_last_cycle = clk_cycle;
+    pass_last_time  = $realtime;
 
     // The accepting edge is sample n, and the LLR beat that the latency puts
     // after edge n + L is seen at sample n + L + 1.
@@ -843,6 +858,15 @@ module mdet_tb;
     return beat;
   endfunction
 
+  function automatic void list_feed(int count, int gap, int style);
+    list_total = 0;
+    list_sent  = 0;
+    list_held  = -1;
+    list_gap   = gap;
+    list_style = style;
+    list_total = (count < 0) ? stored_count : count;
+  endfunction
+
   always @(posedge clk) begin : driver_sample
     if (list_offering && list_valid && list_ready)
       list_sent++;
@@ -908,6 +932,31 @@ module mdet_tb;
     start_open = 1'b0;
   endfunction
 
+  function automatic void load_pass(bit redetect, int count, logic [31:0] settings);
+    pass_count++;
+    pass.number    = pass_count;
+    pass.redetect  = redetect;
+    pass.count     = redetect ? stored_count : count;
+    pass.qam_bits  = redetect ? stored_qam : int'(settings[5:4]);
+    pass.llr_shift = int'(settings[10:8]);
+    pass.llr_clip  = int'(settings[22:16]);
+    pass_accepted        = 0;
+    pass_abort_requested = 1'b0;
+    pass_aborted         = 1'b0;
+    pass_outcome_unknown = 1'b0;
+    pass_deadline_set    = 1'b0;
+    pass_maybe_started   = 1'b0;
+  endfunction
+
+  // A START that may be decided after the pass end waits for that end, and
+  // only the ready of its stream then tells whether it started.
+  function automatic void either_begin(realtime when);
+    load_pass(1'b1, 0, either_config);
+    pass_state   = PS_MAYBE;
+    either_ended = 1'b1;
+    track_set(TR_BUSY, when, -1, 0);
+  endfunction
+
   function automatic void do_start(realtime now);
     int pending;
     bit redetect;
@@ -933,6 +982,17 @@ module mdet_tb;
 
     redetect = config_reg[0];
     count    = int'(tones_reg[11:0]);
+    if (start_either && redetect) begin
+      start_open    = 1'b0;
+      either_open   = 1'b1;
+      either_ended  = 1'b0;
+      either_config = config_reg;
+      track_set(TR_ERROR + REFUSE_BUSY, now, -1, 0);
+      track_set(TR_IRQ_STATUS + 1, now, -1, 0);
+      if (pass_state == PS_IDLE)
+        either_begin(now);
+      return;
+    end
     if (pass_state != PS_IDLE || now < pass_end_time + END_MARGIN)
       reason = REFUSE_BUSY;
     else if (redetect && !list_stored)
@@ -953,19 +1013,7 @@ module mdet_tb;
       return;
     end
 
-    pass_count++;
-    pass.number    = pass_count;
-    pass.redetect  = redetect;
-    pass.count     = redetect ? stored_count : count;
-    pass.qam_bits  = redetect ? stored_qam : int'(config_reg[5:4]);
-    pass.llr_shift = int'(config_reg[10:8]);
-    pass.llr_clip  = int'(config_reg[22:16]);
-    pass_accepted        = 0;
-    pass_abort_requested = 1'b0;
-    pass_aborted         = 1'b0;
-    pass_outcome_unknown = 1'b0;
-    pass_deadline_set    = 1'b0;
-    pass_maybe_started   = 1'b0;
+    load_pass(redetect, count, config_reg);
     if (start_may_be_lost) begin
       pass_state = PS_MAYBE;
       start_open = 1'b0;
@@ -1454,6 +1502,7 @@ module mdet_tb;
   localparam int OP_FIGURE        = 23;
   localparam int OP_MEETS_RESET   = 24;
   localparam int OP_ONE_ANSWER    = 25;
+  localparam int OP_NEAR_END      = 26;
 
   typedef struct {
     int          kind;
@@ -1551,6 +1600,155 @@ module mdet_tb;
                      "the START that met rst_n was decided after the reset");
   endtask
 
+  // A re-detection START completes offset ns after the last LLR beat of the
+  // running first pass, whose last tone the bench holds back to time it. The
+  // START gets exactly one answer, and the pass end is reported either way.
+  task automatic near_end_trial(realtime offset);
+    realtime     clk_edge;
+    realtime     hclk_edge;
+    realtime     target;
+    realtime     error;
+    realtime     best_error;
+    realtime     write_time;
+    realtime     beat_time;
+    realtime     issue_time;
+    realtime     feed_time;
+    realtime     achieved;
+    int          edges;
+    int          number;
+    int          reads;
+    int          cycles;
+    int          first_pass;
+    bit          answer_busy;
+    bit          started;
+    bit          refused;
+    string       trial;
+    result_t     r;
+    logic [31:0] status;
+    logic [31:0] events;
+    logic [31:0] reasons;
+
+    first_pass = pass.number;
+    if (pass.redetect || pass_state != PS_RUNNING || pass_accepted != pass.count - 1) begin
+      fail("bench: a START near a pass end needs a first pass that waits for its last tone");
+      return;
+    end
+
+    // The write completes at an hclk edge and the tone is accepted at a clk
+    // edge, so the pair of edges that comes closest to the offset is taken.
+    @(posedge clk);
+    clk_edge = $realtime;
+    @(posedge hclk);
+    hclk_edge  = $realtime;
+    best_error = FOREVER;
+    write_time = 0.0;
+    beat_time  = 0.0;
+    for (int n = 3; n < 40; n++) begin
+      target = hclk_edge + n * HCLK_PERIOD - offset - LATENCY_FIRST * clk_period;
+      edges  = int'($floor((target - clk_edge) / clk_period + 0.5));
+      error  = target - (clk_edge + edges * clk_period);
+      if (error < 0)
+        error = -error;
+      if (clk_edge + (edges - 1) * clk_period > hclk_edge + 0.1 && error < best_error - 0.01) begin
+        best_error = error;
+        write_time = hclk_edge + n * HCLK_PERIOD;
+        beat_time  = clk_edge + edges * clk_period;
+      end
+    end
+
+    // a transfer queued before an hclk edge completes two edges later
+    issue_time   = write_time - 2.5 * HCLK_PERIOD + 0.1;
+    feed_time    = beat_time - clk_period + 0.2;
+    start_either = 1'b1;
+    if (feed_time < issue_time) begin
+      #(feed_time - $realtime);
+      list_feed(1, 0, LIST_MIXED);
+      #(issue_time - $realtime);
+      number = issue(transfer(REG_CTRL, 1'b1, 32'h1));
+    end
+    else begin
+      #(issue_time - $realtime);
+      number = issue(transfer(REG_CTRL, 1'b1, 32'h1));
+      #(feed_time - $realtime);
+      list_feed(1, 0, LIST_MIXED);
+    end
+    wait_transfer(number, r);
+    start_either = 1'b0;
+    cycles = 0;
+    while (pass.number == first_pass && pass_accepted < pass.count && cycles < 400) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (pass.number == first_pass && pass_accepted < pass.count)
+      fail($sformatf("pass %0d did not take its last tone", first_pass));
+    achieved = r.t_done - pass_last_time - LATENCY_FIRST * clk_period;
+    trial    = $sformatf("START at %0.3f ns from the last LLR beat of pass %0d", achieved,
+                         first_pass);
+    if (achieved - offset > 0.2 || offset - achieved > 0.2)
+      fail($sformatf("bench: %s, planned %0.3f ns", trial, offset));
+
+    // the answer, then the pass end and the ready of a started pass
+    reads = 0;
+    do begin
+      @(negedge hclk);
+      wait_transfer(issue(transfer(REG_STATUS, 1'b0, '0)), r);
+      reads++;
+    end while (r.rdata[2] && reads < 100);
+    answer_busy = r.rdata[0];
+    if (r.rdata[2])
+      fail($sformatf("%s: START_PENDING still reads 1 after %0d reads", trial, reads));
+    cycles = 0;
+    while (!either_ended && cycles < 400) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (!either_ended)
+      fail($sformatf("%s: the pass did not end", trial));
+    repeat (48)
+      @(posedge clk);
+
+    @(negedge hclk);
+    wait_transfer(issue(transfer(REG_STATUS, 1'b0, '0)), r);
+    status = r.rdata;
+    @(negedge hclk);
+    wait_transfer(issue(transfer(REG_IRQ_STATUS, 1'b0, '0)), r);
+    events = r.rdata;
+    @(negedge hclk);
+    wait_transfer(issue(transfer(REG_ERROR, 1'b0, '0)), r);
+    reasons = r.rdata;
+    @(negedge hclk);
+    wait_transfer(issue(transfer(REG_PASSES, 1'b0, '0)), r);
+
+    started = either_ended && pass_maybe_started;
+    refused = reasons[REFUSE_BUSY];
+    if (started && refused)
+      fail($sformatf("%s: it both started a pass and was refused with START_BUSY", trial));
+    else if (!started && !refused)
+      fail($sformatf("%s: it was neither started nor refused", trial));
+    if (started && !answer_busy)
+      fail($sformatf("%s: START_PENDING fell while BUSY read 0, and the pass started", trial));
+    if (status[0] != started)
+      fail($sformatf("%s: BUSY reads %0d, and the pass %s", trial, status[0],
+                     started ? "waits for its beats" : "did not start"));
+    if (events[1] != refused || reasons[2:1] != 2'b00)
+      fail($sformatf("%s: ERROR reads %h and IRQ_STATUS %h", trial, reasons, events));
+    if (!events[0])
+      fail($sformatf("%s: IRQ_STATUS.DONE is 0, so the end of pass %0d was not reported", trial,
+                     first_pass));
+    if (status[5:4] != 2'(OUTCOME_COMPLETE))
+      fail($sformatf("%s: OUTCOME reads %0d, expected complete", trial, status[5:4]));
+
+    track_close(TR_START_PENDING, 0, $realtime);
+    track_set(TR_BUSY, $realtime, int'(status[0]), 0);
+    track_set(TR_ERROR + REFUSE_BUSY, $realtime, int'(reasons[REFUSE_BUSY]), 0);
+    for (int b = 0; b < 2; b++)
+      track_set(TR_IRQ_STATUS + b, $realtime, int'(events[b]), 0);
+    if (!started && pass_state == PS_MAYBE)
+      pass_state = PS_IDLE;
+    either_open = 1'b0;
+    note($sformatf("%s was %s", trial, started ? "started" : "refused"));
+  endtask
+
   task automatic run_program();
     step_t       s;
     result_t     r;
@@ -1616,14 +1814,8 @@ module mdet_tb;
           @(posedge hclk);
         OP_POSEDGE_CLK:
           @(posedge clk);
-        OP_FEED_LIST: begin
-          list_total = 0;
-          list_sent  = 0;
-          list_held  = -1;
-          list_gap   = s.second;
-          list_style = s.third;
-          list_total = (s.first < 0) ? stored_count : s.first;
-        end
+        OP_FEED_LIST:
+          list_feed(s.first, s.second, s.third);
         OP_FEED_APRI: begin
           apri_total = 0;
           apri_sent  = 0;
@@ -1659,6 +1851,8 @@ module mdet_tb;
           start_meets_reset = s.first[0];
         OP_ONE_ANSWER:
           check_one_answer();
+        OP_NEAR_END:
+          near_end_trial(s.delay);
         OP_NOISE: begin
           list_noise = s.first[0];
           apri_noise = s.second[0];
@@ -1864,6 +2058,11 @@ module mdet_tb;
       reg_read(REG_IRQ_STATUS);
       for (int a = 0; a < 5; a++)
         reg_read(REG_LIST_BEATS + 12'(a * 4));
+    endfunction
+
+    function void start_near_end(realtime offset);
+      add(OP_NEAR_END);
+      steps[$].delay = offset;
     endfunction
 
     function void clear_events();
@@ -2416,6 +2615,21 @@ module mdet_tb;
       check_after_pass();
       clear_events();
       full_pass(1'b1, 3, 1, 50, 0, 0, APRI_UNIFORM, 1'b1);
+
+      // re-detection START swept across the end of a first pass
+      for (int trial = 0; trial < NEAR_END_TRIALS; trial++) begin
+        feed_list(8, 0, LIST_MIXED);
+        start(1'b0, trial % 4, 1, 30, 9);
+        wait_accepted(8);
+        clear_events();
+        reg_write(REG_CONFIG, config_word(1'b1, 0, 2, 40));
+        start_near_end(NEAR_END_FIRST + NEAR_END_STEP * trial);
+        feed_apri(-1, 0, APRI_MIXED);
+        wait_pass_end();
+        stop_streams();
+        check_after_pass();
+        clear_events();
+      end
 
       // enables follow a set status bit
       reg_write(REG_IRQ_ENABLE, 32'h0);
