@@ -17,7 +17,7 @@ unexport MODE
 YOSYS       := yosys -q
 OPENROAD    := openroad -no_init -no_splash -exit
 
-.PHONY: all lane top ci ci-flow check-lane check-top lane-picture top-picture lane-views lane-cts-views clean-lane clean-top FORCE
+.PHONY: all lane top ci ci-flow check-lane check-top lane-picture top-picture lane-views lane-cts-views lane-congestion-picture clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .SECONDARY:
@@ -183,6 +183,15 @@ check-top: $(BUILD)/mdet/7_place.odb
 
 lane-picture: $(BUILD)/mdet_lane/reports/7_place.png
 top-picture:  $(BUILD)/mdet/reports/7_place.png
+lane-congestion-picture: $(BUILD)/mdet_lane/reports/10_congestion.png
+
+# The lane at global route, with every gcell that kept an overflow in red
+$(BUILD)/mdet_lane/reports/10_congestion.png: $(BUILD)/mdet_lane/10_global_route.odb flow/picture.tcl \
+    flow/picture.py flow/congestion_picture.py
+	LEVEL=mdet_lane BUILD_DIR=$(BUILD)/mdet_lane PICTURE_STAGE=10_global_route $(OPENROAD) flow/picture.tcl \
+	  > $(BUILD)/mdet_lane/logs/congestion_picture.log 2>&1
+	$(PYTHON_EXE) flow/congestion_picture.py $(BUILD)/mdet_lane/picture_10_global_route.def \
+	  $(BUILD)/mdet_lane/reports/congestion.rpt $@ >> $(BUILD)/mdet_lane/logs/congestion_picture.log 2>&1
 
 $(BUILD)/%/reports/7_place.png: $(BUILD)/%/7_place.odb flow/picture.tcl flow/picture.py
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(OPENROAD) flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1

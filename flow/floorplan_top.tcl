@@ -142,8 +142,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # The stream outputs of each edge are gated by a reset synchronizer of their
 # own. The placer would leave it near the reset pin at the centre, so its
-# cells are fixed in the edge column beside the spine, row by row from the
-# middle, in the gaps between taps.
+# flops are fixed in the edge column beside the spine, row by row from the
+# middle, in the gaps between taps. Its gates stay free, since repair
+# resizes them.
 proc place_in_column {cells x0 x1 y_middle} {
   set block [ord::get_db_block]
   set rows {}
@@ -193,7 +194,7 @@ proc place_in_column {cells x0 x1 y_middle} {
       return
     }
   }
-  utl::error FLW 62 "[llength $cells] synchronizer cells found no room in the edge column"
+  utl::error FLW 62 "[llength $cells] synchronizer flops found no room in the edge column"
 }
 
 set core_box [$block getCoreArea]
@@ -202,12 +203,12 @@ set column_span [expr {round($edge_column * $dbu)}]
 foreach {instance edge} $edge_synchronizers {
   set cells {}
   foreach inst [$block getInsts] {
-    if {[string match "$instance/*" [$inst getName]]} {
+    if {[string match "$instance/*" [$inst getName]] && [[$inst getMaster] isSequential]} {
       lappend cells $inst
     }
   }
   if {![llength $cells]} {
-    utl::error FLW 63 "no cells of $instance"
+    utl::error FLW 63 "no flops of $instance"
   }
   if {$edge eq "west"} {
     place_in_column $cells [$core_box xMin] [expr {[$core_box xMin] + $column_span}] $spine_middle

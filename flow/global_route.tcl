@@ -14,7 +14,8 @@ open_stage 9_hold.odb
 # The reserved band is an M6 obstruction of the floorplan, which the router
 # treats as blocked, so no lane wire enters the top's tracks.
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
-global_route -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
 
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -global_routing

@@ -33,7 +33,7 @@ STYLES = [
 ]
 
 
-def main(def_file, png_file, extra_lefs):
+def load(def_file, extra_lefs):
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.lef_files = [os.path.join(PLATFORM, name) for name in LEF_FILES] + extra_lefs
@@ -54,7 +54,10 @@ def main(def_file, png_file, extra_lefs):
     config.produce_labels = False
     layout = db.Layout()
     layout.read(def_file, options)
+    return layout
 
+
+def save(layout, png_file, styles):
     # The view draws the kit's cells from their LEF geometry, without frames.
     view = lay.LayoutView()
     view.show_layout(layout, True)
@@ -71,7 +74,7 @@ def main(def_file, png_file, extra_lefs):
         found[info.name] = info
 
     view.clear_layers()
-    for name, frame, fill, dither in STYLES:
+    for name, frame, fill, dither in styles:
         if name not in found:
             continue
         node = lay.LayerPropertiesNode()
@@ -87,4 +90,4 @@ def main(def_file, png_file, extra_lefs):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2], sys.argv[3:])
+    save(load(sys.argv[1], sys.argv[3:]), sys.argv[2], STYLES)

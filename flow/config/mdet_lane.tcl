@@ -165,3 +165,7 @@ set hold_delay_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 
 # the kit's own reduction of every routing layer's capacity
 set layer_adjustment  0.25
+
+# Each extra iteration against overflow takes about a minute here, so the
+# router stops after ten and the stage records what overflow is left.
+set congestion_iterations 10
