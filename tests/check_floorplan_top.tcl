@@ -3,39 +3,7 @@
 # Placed top held to its floorplan and scan targets
 # ============================================================================
 
-# CHECK_ODB names the placed database and CHECK_CONFIG the settings, so that
-# a scratch copy of either can be checked as well.
-set level $::env(LEVEL)
-set odb_file $::env(CHECK_ODB)
-if {[info exists ::env(CHECK_CONFIG)]} {
-  set config $::env(CHECK_CONFIG)
-} else {
-  set config flow/config/$level.tcl
-}
-source flow/platform.tcl
-source $config
-
-read_db $odb_file
-set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-set dbu   [$block getDbUnitsPerMicron]
-
-set passed 0
-set failed 0
-
-proc result {name ok detail} {
-  if {$ok} {
-    incr ::passed
-    puts [format "PASS  %-22s %s" $name $detail]
-  } else {
-    incr ::failed
-    puts [format "FAIL  %-22s %s" $name $detail]
-  }
-}
-
-proc um {value} {
-  return [expr {double($value) / $::dbu}]
-}
+source tests/check_common.tcl
 
 proc matches {name patterns} {
   foreach pattern $patterns {
@@ -313,44 +281,7 @@ set util [expr {$cell_area / $row_area}]
 result utilization [expr {$util <= $density_limit}] \
   [format "%.3f of the rows, at most %.2f" $util $density_limit]
 
-set bin [expr {10 * $dbu}]
-array set free {}
-array set used {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set y_bin [expr {[$box yMin] / $bin}]
-  for {set x [$box xMin]} {$x < [$box xMax]} {set x $x1} {
-    set x1 [expr {min([$box xMax], ($x / $bin + 1) * $bin)}]
-    set key [expr {$x / $bin}],$y_bin
-    if {![info exists free($key)]} {
-      set free($key) 0.0
-    }
-    set free($key) [expr {$free($key) + double($x1 - $x) * [$box dy]}]
-  }
-}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set key [expr {($x + [$master getWidth] / 2) / $bin}],[expr {($y + [$master getHeight] / 2) / $bin}]
-  if {![info exists used($key)]} {
-    set used($key) 0.0
-  }
-  set used($key) [expr {$used($key) + double([$master getWidth]) * [$master getHeight]}]
-}
-set densest 0.0
-set densest_bin ""
-foreach key [array names used] {
-  if {[info exists free($key)] && $free($key) >= 0.5 * $bin * $bin} {
-    set density [expr {$used($key) / $free($key)}]
-    if {$density > $densest} {
-      set densest $density
-      set densest_bin $key
-    }
-  }
-}
+lassign [densest_bin] densest densest_bin
 result local_density [expr {$densest <= $density_limit}] \
   [format "%.3f in the densest 10 um bin (%s), at most %.2f" $densest $densest_bin $density_limit]
 
