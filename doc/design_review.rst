@@ -105,9 +105,10 @@ The findings, and the ceilings that were left as they are, are listed below.
        since the macros block only M1 to M4. The logic strip on the far edge
        keeps all of M6 for the list read, the metric broadcast and the
        straps.
-     - The lane's congestion map at global route and its static IR drop at
-       sign-off, recorded in runs/. Both come after routing and have not
-       run yet.
+     - The lane's congestion map at global route (run L2 in runs/: 35,154
+       overflow over the macro row, where the band and the macros leave no
+       horizontal layer, so the floorplan is open again) and its static IR
+       drop at sign-off, which has not run yet.
    * - R7. Each SRAM was counted at 6.4 mW, not 4
      - The configured macro power is added to the view's own, and the view
        charges 1.345 pJ on each clock edge, 2.4 mW at 900 MHz with the clock
@@ -129,7 +130,8 @@ The findings, and the ceilings that were left as they are, are listed below.
        to ease hold. The placement leaves room for hold buffers at the macro
        channels.
      - The first placed lane's cell count and hold-buffer count, recorded in
-       runs/.
+       runs/ (runs L1 and L2: 35,566 placed, 39,402 with 2,705 hold
+       buffers).
    * - Cell ceilings, not changed
      - The ceilings (54,000 cells a lane, 22,000 at the top) were called
        twice the planned sizes.

@@ -104,27 +104,28 @@ Section 7 gives the rate, latency and outline that follow from each length.
 -----------------
 
 ``LIST_LEN`` is set to 16.
-The counts that the choice rests on are listed below (runs L1 and T1).
+The counts that the choice rests on are listed below (runs L1, L2 and T2).
 
 ===================================== ==========
 Count at ``LIST_LEN`` 16              Cells
 ===================================== ==========
 Lane, first synthesis                 34,590
 Lane, placed before the clock tree    35,566
+Lane, placed and hold-repaired        39,402
 Top's own logic, first synthesis      18,488
-Top's own logic, placed               27,677
-Total placed, eight lanes and the top 312,205
+Top's own logic, placed               27,313
+Total placed, eight lanes and the top 311,841
+Total with hold-repaired lanes        342,529
 ===================================== ==========
 
-The total is 38% above 227,000, and hold repair after the clock tree will add
-to it (design review, R8).
+The total is 37% above 227,000 before the clock tree and 51% above it with
+the lanes hold-repaired (design review, R8; 2,705 hold buffers a lane, run
+L2).
 A length of 12 or 14 would bring it closer, but the top takes one beat a
 cycle, so it would carry only 12 or 14 candidates a cycle against the goal of
 15.8 (section 7.1).
 Sixteen is therefore the shortest length that meets the goal, and the
 nearest to 227,000 that the design can take.
-The count of the placed, hold-repaired lane will be added once the lane has
-a clock tree.
 
 2. Function
 ===========

@@ -14,17 +14,19 @@ Every flow run that reached a checkpoint is listed below, newest last.
 Timing is at SS 0.63 V 100 C with 5% OCV derates, 32 ps setup uncertainty,
 scan flops and clock gates in, and ideal clocks before the clock tree.
 Hold is at the FF corner.
-Overflow and DRC counts come from routing, which no run has reached yet.
+Overflow comes from global routing, and DRC counts from detailed routing, which no run has reached yet.
 Each run that decided something has a record of its own, named in the last
 column.
 
-=== ========= ======= ======= ======== ========= ========= ======== === ========== =======
-Run Level     Commit  Stage   WNS (ps) TNS (ps)  Hold (ps) Overflow DRC Area (um2) Record
-=== ========= ======= ======= ======== ========= ========= ======== === ========== =======
-L1  mdet_lane 3f0207b 7_place +39.2    0         -13.5     n/a      n/a 4,612.9    lane_l1
-T1  mdet      0ede409 7_place -367.7   -38,947.1 +2.1      n/a      n/a 4,501.5    top_t1
-T2  mdet      d414b7f 7_place +28.1    0         +3.9      n/a      n/a 4,430.4    top_t2
-=== ========= ======= ======= ======== ========= ========= ======== === ========== =======
+=== ========= ======= =============== ======== ========= ========= ======== === ========== =======
+Run Level     Commit  Stage           WNS (ps) TNS (ps)  Hold (ps) Overflow DRC Area (um2) Record
+=== ========= ======= =============== ======== ========= ========= ======== === ========== =======
+L1  mdet_lane 3f0207b 7_place         +39.2    0         -13.5     n/a      n/a 4,612.9    lane_l1
+T1  mdet      0ede409 7_place         -367.7   -38,947.1 +2.1      n/a      n/a 4,501.5    top_t1
+T2  mdet      d414b7f 7_place         +28.1    0         +3.9      n/a      n/a 4,430.4    top_t2
+L2  mdet_lane 65db658 9_hold          -9.2     -20.5     +9.4      n/a      n/a 4,994.1    lane_l2
+L2  mdet_lane 65db658 10_global_route -229.5   n/a       -139.4    35,154   n/a 4,994.1    lane_l2
+=== ========= ======= =============== ======== ========= ========= ======== === ========== =======
 
 Area is the standard-cell area without taps and macros.
 Run T1 used the RTL of commit 9d241e0, before the stream outputs got reset

@@ -34,7 +34,8 @@ a clock tree or routing yet.
 | Lane latency | 18 cycles or less | 16 | lane bench, 37433aa |
 | Lane outline | near 1.6:1, 52% utilization | 1.600, 51.9% at floorplan | L1 3f0207b |
 | SLVT share | 32% or less on every level | lane 0.4%, top 0.3% | L1, T2 |
-| Size | about 227,000 cells, 48 SRAMs | 311,841 placed cells before the clock tree (8 x 35,566 + 27,313), 48 SRAMs | L1, T2 |
+| Size | about 227,000 cells, 48 SRAMs | 311,841 placed cells before the clock tree, 342,529 with the lanes hold-repaired (39,402 a lane), 48 SRAMs | L1, L2, T2 |
+| Lane routing | no overflow | 35,154 overflow at global route | L2 65db658 |
 | Static IR drop | 3% (2% top, 1% lane) | not run | |
 | Sign-off | SIGNOFF PASS at every level | not run in full | |
 
@@ -45,18 +46,26 @@ RTL of both levels at `LIST_LEN` 16; the bit-exact reference model; both
 testbenches, which pass under sign-off's bench check with every drawn mutant
 caught at the lane and 28 of 30 at the top; the constraints; the flow through
 placement at both levels, with placed timing met at 900 MHz (lane +39.2 ps,
-top +28.1 ps); the lane's floorplan and scan checker; CI.
+top +28.1 ps); the floorplan and scan checkers of both levels; CI.
 
 Open:
 - The size is 37% over the specification's 227,000 cells before the clock
-  tree and hold repair. Sixteen is the shortest list length that meets the
-  throughput goal (run L1 record).
-- No level has a clock tree in its main flow result, routing, GDS, hand-off
-  views or a full sign-off run. The design is not signed off.
-- The lane's hold at the SRAM write-data inputs (-13.5 ps with ideal clocks)
-  and the 42 ps B0 setup margin (missed by 3 ps on reset-pin paths).
-- Two mutants of the top survive the default draw (28 of 30 caught, 19 of 20
-  in control logic), which is within the bars but still asks for better tests.
+  tree and 51% over with the lanes hold-repaired. Sixteen is the shortest
+  list length that meets the throughput goal (runs L1 and L2).
+- The lane's global route overflows (35,154) over the macro row, where the
+  macros and the top's M6 band leave no horizontal layer. The lane
+  floorplan must be decided again (run L2).
+- After the lane's clock tree and hold repair, setup misses by 9.2 ps on
+  clock-gate enables fed from lane inputs, which needs an RTL register or a
+  new lane input budget (run L2).
+- No level has routing, GDS, hand-off views or a full sign-off run, and the
+  top has no clock tree. The design is not signed off.
+- Mutants that survive a draw: a tone-stage clock-gate enable stuck at 1, a
+  lane tracker-done reset lost, and the rest counter after a pass end stuck
+  running. The first two are argued invisible at the ports; the third only
+  delays a START decision, which the interface does not bound.
+- The interface gives no figure for the cycles from a pass's last LLR beat to
+  BUSY falling, so a change of the drain length is not caught.
 
 ## Tools
 
@@ -77,9 +86,11 @@ checks at both levels, the lane bench at list lengths 12, 16 and 20, the lane
 through global placement with its floorplan and scan checks, and sign-off's
 early run at both levels.
 
-Other targets: `make lane` and `make top` (through placement, a checkpoint a
-stage under `build/`), `make lane-STAGE` and `make top-STAGE`, `make
-check-lane`, `make lane-picture`.
+Other targets: `make lane` (through the clock tree and hold repair) and
+`make top` (through placement), with a checkpoint a stage under `build/`;
+`make lane-STAGE` and `make top-STAGE`; `make check-lane` and `make
+check-top`; `make lane-picture`, `make top-picture` and `make
+lane-congestion-picture`.
 
 ## Contents
 
