@@ -107,9 +107,10 @@ set retime_cell       SDFHx1_ASAP7_75t_L
 # Global placement
 # ----------------------------------------------------------------------------
 
-# Repair adds about a twentieth to the cell area, so the placer aims below
-# the local density limit.
-set place_density     0.65
+# The spine is less than a fifth full, but its control logic gathers at the
+# middle channel's mouth, where repair then adds the south pins' port
+# buffers. The placer therefore aims well below the local density limit.
+set place_density     0.50
 set place_padding     0
 
 # ----------------------------------------------------------------------------
