@@ -27,6 +27,7 @@ T2  mdet      d414b7f 7_place         +28.1    0         +3.9      n/a      n/a 
 L2  mdet_lane 65db658 9_hold          -9.2     -20.5     +9.4      n/a      n/a 4,994.1    lane_l2
 L2  mdet_lane 65db658 10_global_route -229.5   n/a       -139.4    35,154   n/a 4,994.1    lane_l2
 T3  mdet      c9fe417 7_place         +43.1    0         +2.5      n/a      n/a 4,439.7    top_t3
+T4  mdet      e462b78 7_place         +27.2    0         +3.9      n/a      n/a 4,424.1    top_t4
 === ========= ======= =============== ======== ========= ========= ======== === ========== =======
 
 Area is the standard-cell area without taps and macros.

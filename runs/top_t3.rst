@@ -51,14 +51,18 @@ Densest 10 um bin      not run  0.877
 The densest bin, x 420 to 430 um and y 120 to 130 um, holds the bottom rows
 of the spine right above the middle channel, through which the AHB-Lite,
 clock, reset and test pins of the south edge reach the spine.
-Their port buffers are moved straight up out of the channel, which has no
-rows, into the nearest spine rows, and pile up there.
-Only half of the bin is rows, so a small pile reads as a high density.
-An earlier placement of the same floorplan passed all 20 checks.
+A count of the cells whose centres lie in the bin gives 156 cells of the
+AHB-Lite slave, 90 of the counters, 50 port buffers and a few others, 45.8
+um2 on 52 um2 of rows.
+Timing-driven placement pulls the slave and the counters towards the south
+pins, and repair then moves the port buffers straight up out of the channel,
+which has no rows, into the same rows.
+Only half of the bin is rows, so the pile reads as a high density.
+The spine is less than a fifth full, so the placer can aim lower there.
 
 4. Open
 =======
 
 - The local density at the middle channel's mouth breaks the 70% limit that
-  keeps room for B0's ECO cells. The port buffers of the south pins need to
-  be spread along the spine.
+  keeps room for B0's ECO cells. The next run places the top at a target
+  density of 0.50 in place of 0.65.

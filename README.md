@@ -26,16 +26,16 @@ a clock tree or routing yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane WNS +39.2 ps, top WNS +43.1 ps (placed) | L1 3f0207b, T3 c9fe417 |
+| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane WNS +39.2 ps, top WNS +27.2 ps (placed) | L1 3f0207b, T4 e462b78 |
 | Detector clock, B0 | 935 MHz by ECO | not started | |
-| Fabric clock | 400 MHz, asynchronous | met at placement | T3 c9fe417 |
-| Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 6c656dc |
+| Fabric clock | 400 MHz, asynchronous | met at placement | T4 e462b78 |
+| Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 60082cc |
 | Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane bench, 37433aa |
 | Lane latency | 18 cycles or less | 16 | lane bench, 37433aa |
 | Lane outline | near 1.6:1, 52% utilization | 1.600, 51.9% at floorplan | L1 3f0207b |
-| SLVT share | 32% or less on every level | lane 0.9% (hold-repaired), top 0.1% | L2, T3 |
+| SLVT share | 32% or less on every level | lane 0.9% (hold-repaired), top 0.1% | L2, T4 |
 | Size | about 227,000 cells, 48 SRAMs | 311,841 placed cells before the clock tree, 342,529 with the lanes hold-repaired (39,402 a lane), 48 SRAMs | L1, L2, T2 |
-| Local placement density | at most 70% | lane 66.6% placed, 77.0% hold-repaired; top 87.7% in one bin | L1, L2, T3 |
+| Local placement density | at most 70% | lane 66.6% placed, 77.0% hold-repaired; top 67.2% | L1, L2, T4 |
 | Lane routing | no overflow | 35,154 overflow at global route | L2 65db658 |
 | Static IR drop | 3% (2% top, 1% lane) | not run | |
 | Sign-off | SIGNOFF PASS at every level | not run in full | |
@@ -45,9 +45,11 @@ a clock tree or routing yet.
 Closed: the specification, the interface and the design review table; the
 RTL of both levels at `LIST_LEN` 16; the bit-exact reference model; both
 testbenches, which pass under sign-off's bench check with every drawn mutant
-caught at the lane and 28 of 30 at the top; the constraints; the flow through
+caught at the lane and 27 of 30 at the top (20 of 20 in control logic); the
+constraints; the flow through
 placement at both levels, with placed timing met at 900 MHz (lane +39.2 ps,
-top +43.1 ps); the floorplan and scan checkers of both levels; CI.
+top +27.2 ps); the floorplan and scan checkers of both levels, which pass on
+the placed lane (19 checks) and top (20); CI.
 
 Open:
 - The size is 37% over the specification's 227,000 cells before the clock
@@ -59,10 +61,10 @@ Open:
 - After the lane's clock tree and hold repair, setup misses by 9.2 ps on
   clock-gate enables fed from lane inputs, which needs an RTL register or a
   new lane input budget (run L2).
-- The top's local density reaches 87.7% in one bin at the middle channel's
-  mouth, where the south pins' port buffers pile up, against the 70% that
-  keeps room for B0's ECO cells (run T3). The lane reaches 77.0% at a
-  channel mouth after hold repair (run L2).
+- The lane's local density reaches 77.0% at a channel mouth after hold
+  repair, against the 70% that keeps room for B0's ECO cells (run L2).
+- The 42 ps setup margin for B0 is not yet kept: lane +39.2 ps on reset-pin
+  paths (run L1), top +27.2 ps on the east edge's reset gates (run T4).
 - No level has routing, GDS, hand-off views or a full sign-off run, and the
   top has no clock tree. The design is not signed off.
 - Mutants that survive a draw: a tone-stage clock-gate enable stuck at 1, a
