@@ -10,7 +10,7 @@
     "inc": [],
     "data": ["tests/cases/lane_vectors.hex"],
     "seconds": 20,
-    "plusargs": ["+test=workload", "+test=bubbles", "+test=qam", "+test=strong", "+test=counts", "+test=reset", "+test=vectors"]
+    "plusargs": ["+test=workload", "+test=bubbles", "+test=qam", "+test=strong", "+test=clip", "+test=counts", "+test=reset", "+test=vectors"]
   },
   "spec": "doc/specification.rst",
   "model": "model/mdet_model.py",

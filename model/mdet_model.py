@@ -80,9 +80,9 @@ def detect_tone(labels, distances, apriori, qam_bits, llr_shift, llr_clip):
             difference = signed(minimum[k][1] - minimum[k][0], METRIC_BITS + 1)
             value = (difference >> llr_shift) - la
         elif seen[k][0]:
-            value = llr_clip - la
+            value = llr_clip
         elif seen[k][1]:
-            value = -llr_clip - la
+            value = -llr_clip
         else:
             value = 0
         llrs.append(saturate(value))

@@ -22,7 +22,6 @@ module mdet_lane_apriori
   output logic [LABEL_BITS-1:0][LLR_BITS-1:0] llr_apriori
 );
 
-  logic                                apriori_clk;
   logic                                penalty_clk;
   logic                                llr_clk;
   logic [LABEL_BITS-1:0][LLR_BITS-1:0] apriori;
@@ -36,15 +35,21 @@ module mdet_lane_apriori
   // Input register
   // ------------------------------------------------------------------------
 
-  mdet_clock_gate u_apriori_gate (
-    .clk         (clk),
-    .enable      (apriori_load),
-    .test_enable (scan_en),
-    .gated_clk   (apriori_clk)
-  );
+  // One clock gate for every eight bits of a-priori input, placed next to
+  // its registers, since the load enable comes from a lane input.
+  for (genvar g = 0; g < LABEL_BITS / 8; g++) begin : g_apriori_gate
+    logic apriori_clk;
 
-  always_ff @(posedge apriori_clk) begin
-    apriori <= tone_apriori;
+    mdet_clock_gate u_apriori_gate (
+      .clk         (clk),
+      .enable      (apriori_load),
+      .test_enable (scan_en),
+      .gated_clk   (apriori_clk)
+    );
+
+    always_ff @(posedge apriori_clk) begin
+      apriori[g*8 +: 8] <= tone_apriori[g*8*LLR_BITS +: 8*LLR_BITS];
+    end
   end
 
   // ------------------------------------------------------------------------

@@ -104,20 +104,21 @@ module mdet_lane_llr
   // ------------------------------------------------------------------------
 
   for (genvar k = 0; k < LABEL_BITS; k++) begin : g_subtract
-    logic [CLAMP_BITS-1:0] extrinsic;
-    logic [SUM_BITS-1:0]   sum;
-    logic                  in_range;
+    logic [SUM_BITS-1:0] sum;
+    logic                in_range;
+    logic [LLR_BITS-1:0] extrinsic;
 
-    // clip value when one hypothesis was never seen
-    assign extrinsic = !layer_used[k % 8]                      ? '0 :
-                       (stage_seen[k][0] && stage_seen[k][1]) ? clamped[k] :
-                       stage_seen[k][0]                        ? {2'b00, llr_clip} :
-                                                                 -{2'b00, llr_clip};
-
-    assign sum      = {extrinsic[CLAMP_BITS-1], extrinsic} - {{2{llr_apriori[k][LLR_BITS-1]}}, llr_apriori[k]};
+    assign sum      = {clamped[k][CLAMP_BITS-1], clamped[k]} - {{2{llr_apriori[k][LLR_BITS-1]}}, llr_apriori[k]};
     assign in_range = (&sum[SUM_BITS-1:LLR_BITS-1]) | ~(|sum[SUM_BITS-1:LLR_BITS-1]);
 
-    assign result_next[k] = in_range ? sum[LLR_BITS-1:0] : {sum[SUM_BITS-1], {(LLR_BITS-1){~sum[SUM_BITS-1]}}};
+    assign extrinsic = in_range ? sum[LLR_BITS-1:0] : {sum[SUM_BITS-1], {(LLR_BITS-1){~sum[SUM_BITS-1]}}};
+
+    // A missing hypothesis gives the clip alone, signed towards the one that
+    // was seen. The clip is a fixed substitute and holds no a-priori part.
+    assign result_next[k] = !layer_used[k % 8]                      ? '0 :
+                            (stage_seen[k][0] && stage_seen[k][1]) ? extrinsic :
+                            stage_seen[k][0]                        ? {1'b0, llr_clip} :
+                                                                      -{1'b0, llr_clip};
   end
 
   mdet_clock_gate u_subtract_gate (

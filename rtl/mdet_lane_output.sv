@@ -17,12 +17,19 @@ module mdet_lane_output
   output logic [BEAT_BITS-1:0] llr_data
 );
 
+  logic in_reset;
   logic data_enable;
   logic data_clk;
 
-  // The data register is also clocked in the cycle after a beat and during
-  // reset, so it returns to zero whenever llr_valid is low.
-  assign data_enable = result_valid | llr_valid | ~rst_n;
+  // The data register is also clocked in the cycle after a beat and from the
+  // second cycle of a reset, so it returns to zero whenever llr_valid is low.
+  // The reset reaches the enable through a register, because the clock gate
+  // sits early in the tree and the reset input arrives late.
+  always_ff @(posedge clk) begin
+    in_reset <= ~rst_n;
+  end
+
+  assign data_enable = result_valid | llr_valid | in_reset;
 
   mdet_clock_gate u_gate (
     .clk         (clk),

@@ -34,8 +34,8 @@ module mdet_lane_tb;
     int    llr_clip;
     list_t list;
     beat_t apriori;
-    bit    from_file;
-    beat_t file_llr;
+    bit    known;
+    beat_t known_llr;
   } expect_t;
 
   // ==========================================================================
@@ -137,9 +137,9 @@ module mdet_lane_tb;
         if (best[0] >= 0 && best[1] >= 0)
           value = ((best[1] - best[0]) >>> llr_shift) - la;
         else if (best[0] >= 0)
-          value = llr_clip - la;
+          value = llr_clip;
         else
-          value = -llr_clip - la;
+          value = -llr_clip;
         if (value > 127)
           value = 127;
         if (value < -128)
@@ -306,6 +306,58 @@ module mdet_lane_tb;
     return apriori;
   endfunction
 
+  // Clip rule. Every candidate of a clip list carries the same label, so
+  // each bit sees one hypothesis only and its LLR is the clip with the sign
+  // of that hypothesis, whatever La_k is. At a clip of 32, La_k = +80 on a
+  // bit that every candidate holds at 0 must give +32, not 32 - 80 = -48.
+  localparam logic [31:0] CLIP_LABEL = 32'hC3A5_5A3C;
+  localparam logic [31:0] CLIP_AGREE = 32'h9966_F00F;
+
+  function automatic list_t clip_list(bit inverted);
+    list_t list;
+    list = random_list(LABEL_SINGLE, DIST_RANDOM, 2);
+    for (int i = 0; i < candidates; i++)
+      list[32*i +: 32] = inverted ? ~CLIP_LABEL : CLIP_LABEL;
+    return list;
+  endfunction
+
+  // La_k has the sign of the hypothesis seen where CLIP_AGREE is 1 and the
+  // other sign where it is 0, or the reverse with opposed set. Most
+  // magnitudes exceed the clips of the run, and 128 (-128 only, +127 on the
+  // positive side) exceeds even a clip of 127.
+  function automatic beat_t clip_apriori(bit inverted, bit opposed);
+    beat_t       apriori;
+    logic [31:0] label;
+    int          magnitude [32];
+    bit          positive;
+    int          la;
+
+    magnitude = '{80, 128, 33, 127, 0, 100, 31, 64, 128, 90, 32, 120, 1, 128, 48, 127,
+                  70, 128, 40, 110, 128, 60, 126, 96, 2, 128, 85, 127, 50, 128, 35, 115};
+    label     = inverted ? ~CLIP_LABEL : CLIP_LABEL;
+    for (int k = 0; k < label_bits; k++) begin
+      positive = CLIP_AGREE[k] ^ opposed ^ label[k];
+      la       = positive ? (magnitude[k] > 127 ? 127 : magnitude[k]) : -magnitude[k];
+      apriori[8*k +: 8] = la[7:0];
+    end
+    return apriori;
+  endfunction
+
+  function automatic beat_t clip_llr(bit inverted, int qam_bits, int llr_clip);
+    beat_t       llr;
+    logic [31:0] label;
+    int          value;
+
+    label = inverted ? ~CLIP_LABEL : CLIP_LABEL;
+    for (int k = 0; k < label_bits; k++) begin
+      value = label[k] ? -llr_clip : llr_clip;
+      if (k % 8 >= 2 * (qam_bits + 1))
+        value = 0;
+      llr[8*k +: 8] = value[7:0];
+    end
+    return llr;
+  endfunction
+
   // ==========================================================================
   // Scoreboard
   // ==========================================================================
@@ -341,7 +393,11 @@ module mdet_lane_tb;
   always @(posedge clk) begin
     cycle      <= cycle + 1;
     reset_edge <= !rst_n;
-    if (!rst_n)
+
+    // Judging starts at the second reset edge, because the output register
+    // clears its data from the second cycle of a reset and holds an unknown
+    // value before that at power-up.
+    if (!rst_n && reset_edge)
       judged <= 1'b1;
     if (cycle >= WATCHDOG_CYCLES) begin
       $display("ERROR watchdog at cycle %0d, %0d beats outstanding", cycle, pending.size());
@@ -371,17 +427,18 @@ module mdet_lane_tb;
                      beat.pass, kind, beat.address, beat.sampled);
   endfunction
 
-  // A beat from the vector file must match both models.
+  // A beat with a known result, from the vector file or a directed case,
+  // must match both that result and the scoreboard.
   function automatic void compare_beat(expect_t beat, beat_t got);
     beat_t expected;
     string bits;
 
     expected = reference_llr(beat.list, beat.apriori, beat.qam_bits, beat.llr_shift,
                              beat.llr_clip);
-    if (beat.from_file && expected !== beat.file_llr) begin
-      fail($sformatf("%s: the two reference models disagree, file %h, scoreboard %h",
-                     describe(beat), beat.file_llr, expected));
-      expected = beat.file_llr;
+    if (beat.known && expected !== beat.known_llr) begin
+      fail($sformatf("%s: the scoreboard disagrees with the known result, known %h, scoreboard %h",
+                     describe(beat), beat.known_llr, expected));
+      expected = beat.known_llr;
     end
 
     bits = "";
@@ -544,7 +601,7 @@ module mdet_lane_tb;
   endtask
 
   // Drives one beat in the coming edge and leaves gap - 1 idle cycles after it.
-  task automatic send_tone(list_t data, int gap, bit from_file = 1'b0, beat_t file_llr = '0);
+  task automatic send_tone(list_t data, int gap, bit known = 1'b0, beat_t known_llr = '0);
     expect_t beat;
     beat_t   apriori;
     list_t   list;
@@ -576,8 +633,8 @@ module mdet_lane_tb;
     beat.llr_clip  = pass_clip;
     beat.list      = list;
     beat.apriori   = apriori;
-    beat.from_file = from_file;
-    beat.file_llr  = file_llr;
+    beat.known     = known;
+    beat.known_llr = known_llr;
     pending.push_back(beat);
 
     if (!pass_redetect && !test_mode) begin
@@ -694,6 +751,43 @@ module mdet_lane_tb;
       start_pass(1'b1, 3, r, 90);
       for (int n = 0; n < 48; n++)
         send_tone(near_tie_apriori(stored_list[n]), PAIRS);
+    end
+  endtask
+
+  // Clip lists at every third address, between random ones, so that the
+  // LLR stage sees clip and two-sided bits in consecutive tones. Each
+  // re-detection sends four a-priori beats on the clip lists: both labels,
+  // each with La_k of the seen sign and of the other sign.
+  task automatic run_clip();
+    int clips [5];
+    int shifts [5];
+    int qams [5];
+
+    clips  = '{32, 32, 127, 0, 90};
+    shifts = '{2, 2, 7, 0, 5};
+    qams   = '{3, 3, 3, 3, 1};
+
+    start_pass(1'b0, qams[0], shifts[0], clips[0]);
+    for (int n = 0; n < 12; n++) begin
+      int slot;
+      slot = n / 3;
+      if (n % 3 == 0)
+        send_tone(clip_list(slot[1]), PAIRS, 1'b1, clip_llr(slot[1], qams[0], clips[0]));
+      else
+        send_tone(any_list(shifts[0]), PAIRS);
+    end
+
+    for (int r = 1; r < 5; r++) begin
+      start_pass(1'b1, qams[r], shifts[r], clips[r]);
+      for (int n = 0; n < 12; n++) begin
+        int slot;
+        slot = n / 3;
+        if (n % 3 == 0)
+          send_tone(clip_apriori(slot[1], slot[0] ^ r[0]), PAIRS, 1'b1,
+                    clip_llr(slot[1], qams[r], clips[r]));
+        else
+          send_tone(any_apriori(stored_list[n]), PAIRS);
+      end
     end
   endtask
 
@@ -873,6 +967,8 @@ module mdet_lane_tb;
       run_qam();
     else if (test == "strong")
       run_strong();
+    else if (test == "clip")
+      run_clip();
     else if (test == "counts")
       run_counts();
     else if (test == "reset")
@@ -888,8 +984,9 @@ module mdet_lane_tb;
 
     if (test == "workload" && rate_cycles != 0)
       $display("FIGURE candidates_per_cycle %0.3f", real'(rate_candidates) / real'(rate_cycles));
+    // counted to the receiver's sampling edge, one after the output register loads
     if (max_latency >= 0)
-      $display("FIGURE latency_cycles %0d", max_latency);
+      $display("FIGURE latency_cycles %0d", max_latency + 1);
     $display("run %s: %0d tones, %0d LLR beats checked, %0d lost to reset, %0d errors",
              test, tone_count, checked, lost, errors);
     if (errors == 0 && checked > 0 && checked + lost == tone_count)

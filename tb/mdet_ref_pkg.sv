@@ -106,9 +106,9 @@ package mdet_ref_pkg;
       else if (seen[k][0] && seen[k][1])
         value = ((minimum[k][1] - minimum[k][0]) >>> llr_shift) - la[k];
       else if (seen[k][0])
-        value = llr_clip - la[k];
+        value = llr_clip;
       else
-        value = -llr_clip - la[k];
+        value = -llr_clip;
       llr[LLR_BITS*k +: LLR_BITS] = 8'(saturate(value));
     end
     return llr;

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/lane_lengths}
 LENGTHS=${LENGTHS:-"12 16 20"}
-RUNS=${RUNS:-"workload bubbles qam strong counts reset vectors"}
+RUNS=${RUNS:-"workload bubbles qam strong counts reset vectors clip"}
 PERIOD_NS=1.111
 KIT_VERILOG=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog
 failures=0

@@ -62,17 +62,27 @@ def test_positive_difference_saturates():
 
 
 def test_clip_rule():
-    # bit 0 sees only hypothesis 1: V = -clip - La
+    # bit 0 sees only hypothesis 1 and bit 2 only hypothesis 0: the clip
+    # alone, whatever the a-priori value
     labels, distances = [0b01, 0b11], [500, 300]
-    assert model.detect_tone(labels, distances, apriori({0: 5}), 3, 0, 127)[0] == -128
-    assert model.detect_tone(labels, distances, apriori({0: -100}), 3, 0, 127)[0] == -27
-    # bit 2 sees only hypothesis 0: V = clip - La
-    assert model.detect_tone(labels, distances, apriori({2: -128}), 3, 0, 0)[2] == 127
-    assert model.detect_tone(labels, distances, apriori({2: 100}), 3, 0, 20)[2] == -80
+    assert model.detect_tone(labels, distances, apriori({0: 5}), 3, 0, 127)[0] == -127
+    assert model.detect_tone(labels, distances, apriori({0: -100}), 3, 0, 127)[0] == -127
+    assert model.detect_tone(labels, distances, apriori({2: -128}), 3, 0, 0)[2] == 0
+    assert model.detect_tone(labels, distances, apriori({2: 100}), 3, 0, 20)[2] == 20
     # bit 1 sees both: (300 - 500) >>> shift
     assert model.detect_tone(labels, distances, None, 3, 0, 127)[1] == -128
     assert model.detect_tone(labels, distances, None, 3, 3, 127)[1] == -25
     assert model.detect_tone(labels, distances, None, 3, 6, 127)[1] == -4
+
+
+def test_clip_keeps_sign_when_decoder_agrees():
+    # Every candidate holds bit 0 at 0 and bit 1 at 1, and the decoder agrees
+    # with the list more strongly than the clip. Subtracting La would turn
+    # both signs round.
+    labels, distances = [0b10, 0b10], [100, 200]
+    llrs = model.detect_tone(labels, distances, apriori({0: 80, 1: -80}), 3, 0, 32)
+    assert llrs[0] == 32
+    assert llrs[1] == -32
 
 
 def test_design_review_r1():
@@ -88,8 +98,7 @@ def test_design_review_r1():
     # saturated both minima to 65535 and given -96.
     llrs = model.detect_tone(labels, distances, la, 3, 7, 20)
     assert llrs[0] == 12
-    assert llrs[1:5] == [127] * 4
-    assert llrs[5:] == [20] * 27
+    assert llrs[1:] == [20] * 31
 
 
 # ----------------------------------------------------------------------------
