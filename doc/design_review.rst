@@ -16,6 +16,10 @@ through it.
 Each finding below was shown with a failing case.
 The plan was then fixed, and the fixes stand in Felis-MDET specification.
 
+Findings R9 to R12 came from a second reading of the plan and the
+requirements, with a case for each, after the RTL existed. Each was then
+shown on the design by a directed test or a measured figure.
+
 The findings, and the ceilings that were left as they are, are listed below.
 
 .. list-table::
@@ -132,6 +136,59 @@ The findings, and the ceilings that were left as they are, are listed below.
      - The first placed lane's cell count and hold-buffer count, recorded in
        runs/ (runs L1 and L2: 35,566 placed, 39,402 with 2,705 hold
        buffers).
+   * - R9. The clip of a missing hypothesis took the a-priori value off
+     - With ``LLR_CLIP`` 32, every candidate of a tone holds bit k at 0, and
+       the first pass sends +32. The decoder agrees and returns La_k = +80.
+       In the re-detection hypothesis 1 is still missing, and the planned
+       rule gave 32 - 80 = -48, which tells the decoder the bit is 1. The
+       stronger the decoder's agreement, the stronger the contradiction.
+       The model followed the same rule, so no comparison showed it.
+     - High
+     - A missing hypothesis gives +``LLR_CLIP`` or -``LLR_CLIP`` alone,
+       signed towards the hypothesis that was seen, since the clip is a
+       fixed substitute with no a-priori part.
+     - The model's unit test of this case (``LLR_CLIP`` 32, La_k of +80 and
+       -80). Lane run ``clip``: lists whose candidates share one label, with
+       a-priori values beyond the clip of both signs, every LLR exact.
+   * - R10. A pass end was lost when the next START came as it ended
+     - A START waits while pass 1 drains. ``BUSY`` falls at clk edge n, the
+       request is taken at n + 1 and ``BUSY`` rises again at n + 3. It is
+       low for 2.2 ns, while ``hclk`` samples every 2.5 ns, so the mirrored
+       ``BUSY`` never falls and ``IRQ_STATUS.DONE`` is never set for pass 1.
+       Software that waits for two completions hangs.
+     - High
+     - No START is decided in the 16 clk cycles after a pass end, so
+       ``BUSY`` stays low for 17 clk periods, three ``hclk`` samples for any
+       ``hclk`` period up to 6 ns.
+     - Top run ``refusals``: a START swept across the pass end (40 trials
+       0.72 ns apart and 30 finer ones), each requiring ``DONE`` for the
+       pass that ended. The run fails with no rest or a rest of 2 cycles.
+   * - R11. A transfer taken while the AHB-Lite slave left reset was lost
+     - The slave leaves reset two ``hclk`` edges after ``hresetn`` rises. An
+       interconnect whose ``HREADY`` is high outside this slave's data
+       phases takes a CONFIG write at the first edge. The control flops are
+       still in reset, so the write is dropped and completes with OKAY. A
+       START there is lost and reads return zero.
+     - High
+     - An address phase taken while the slave is in reset is held in flops
+       outside its reset and carried out in the slave's first cycle out of
+       reset, with ``ahb_readyout`` low in its data phase until then.
+     - Top run ``rst_fab``: writes, reads, a counter read, an ERROR transfer
+       and a START at each of the first three edges after ``hresetn``,
+       through an interconnect and with ``HREADY`` taken from
+       ``HREADYOUT``. Before the fix the run failed 357 checks.
+   * - R12. Lengths 12, 14 and 20 could not meet the locked figures
+     - The top takes one beat a cycle, so at 12 or 14 it carries 12 or 14
+       candidates a cycle against the goal of 15.8. At 20 the lane's LLR
+       output register loads at cycle 18 and the receiver samples it at
+       cycle 19, against the bound of 18 cycles between the port sampling
+       edges.
+     - Medium
+     - Only 16 and 18 can be chosen, and 20 only once a lane pipeline stage
+       has been removed. Latency is counted between the sampling edges at
+       the ports. The length is 16.
+     - The lane bench's latency figure (17 cycles at 16, bound 18). The lane
+       bench at 12, 16 and 20 (``tests/lane_lengths.sh``) for function.
    * - Cell ceilings, not changed
      - The ceilings (54,000 cells a lane, 22,000 at the top) were called
        twice the planned sizes.

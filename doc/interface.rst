@@ -145,20 +145,21 @@ There is no ready, because the decoder takes every beat.
 ``llr_data`` is zero in every cycle in which ``llr_valid`` is low.
 Both come from the LLR output register, ANDed with the detector's synchronized
 reset like the ready outputs.
-The latency from the cycle in which a beat is accepted to the cycle in which
-its LLR beat is valid is fixed for each pass kind, as listed below.
+The latency of an LLR beat is fixed for each pass kind, as listed below.
 
 ================ ========================= =====================
 Pass kind        Latency                   At ``LIST_LEN`` = 16
 ================ ========================= =====================
-First pass       ``LIST_LEN/2 + 13``       21 cycles
-Re-detection     ``LIST_LEN/2 + 19``       27 cycles
+First pass       ``LIST_LEN/2 + 14``       22 cycles
+Re-detection     ``LIST_LEN/2 + 20``       28 cycles
 ================ ========================= =====================
 
-The latency counts clock edges from the edge that accepts the beat to the
-edge after which ``llr_valid`` is high.
-Inside a lane the same latency is ``LIST_LEN/2 + 6`` in a first pass and
-``LIST_LEN/2 + 8`` in a re-detection.
+Latency is counted between the sampling edges at the ports, from the clock
+edge that accepts the beat to the edge at which the decoder samples its LLR
+beat, the first edge with ``llr_valid`` high.
+Inside a lane, counted the same way between the lane's ports, it is
+``LIST_LEN/2 + 7`` in a first pass and ``LIST_LEN/2 + 9`` in a
+re-detection.
 
 5. Registers
 ============
@@ -256,7 +257,7 @@ word, an address with bits 1:0 not zero, and an offset outside the map.
 Writes to read-only registers are ignored with an OKAY response.
 
 Writes and reads of registers other than the counters complete with no wait
-state.
+state, except in the first cycles after a fabric reset (section 8.2).
 A write is seen by a read in the next transfer.
 A counter read inserts wait states while a snapshot of the counter is taken in
 the detector domain, and returns the count at some cycle between its address
@@ -309,6 +310,10 @@ and the LLR beats of all accepted tones have been sent.
 The detector decides no START in the 16 ``clk`` cycles after a pass end, so
 ``BUSY`` is seen to fall and ``IRQ_STATUS.DONE`` is set for every pass, even
 when a START is pending at its end.
+``BUSY`` then stays low for at least 17 ``clk`` periods, which span three
+``hclk`` periods for any ``hclk`` period up to 6 ns.
+That is what the status synchronizer and its two-sample filter need to see the
+fall at any phase of ``hclk``.
 ``PASSES`` counts the passes that end complete.
 
 7.3 Abort
@@ -345,6 +350,15 @@ the fabric side.
 a pass ends.
 A START or ABORT that is pending during a detector reset is decided after
 the reset ends, as if written then.
+This includes a START written while ``DET_RESET`` reads 1.
+It also includes a START that the detector took in the last cycles before the
+reset, if its answer had not yet reached the fabric side.
+The pass that the reset ended is then not reported, because ``BUSY`` crosses
+with the answer and never reads 1 for it, and ``IRQ_STATUS.DONE`` is not set.
+A START whose answer reached the fabric side before the reset reads as
+started, and the reset ends its pass as above.
+While ``START_PENDING`` reads 1, software must wait for the answer, since a
+second START is refused with ``ERROR.START_BUSY``.
 
 8.2 Fabric reset
 ----------------
@@ -353,8 +367,18 @@ the reset ends, as if written then.
 A fabric reset alone returns the AHB-Lite registers to their reset values,
 abandons a transfer in progress and leaves a running pass to finish.
 ``ahb_readyout`` is low from the assertion of ``hresetn`` until the slave
-leaves reset, two ``hclk`` edges after ``hresetn`` rises, so a transfer
-started in the first cycle after the reset waits and is then carried out.
+leaves reset, two ``hclk`` edges after ``hresetn`` rises.
+Where ``ahb_ready`` is ``ahb_readyout`` itself, a master that starts a
+transfer in these cycles waits for it.
+Where ``ahb_ready`` comes from an interconnect, the bus can take an address
+phase for the slave at either of these two edges.
+Such a transfer is recorded and carried out in the slave's first cycle out of
+reset, and ``ahb_readyout`` stays low in its data phase until then.
+This adds up to two wait states ahead of the usual response, so every
+transfer started after ``hresetn`` rises is carried out.
+Masters must drive ``ahb_trans`` IDLE while ``hresetn`` is low, as AHB-Lite
+requires, because the recording flops are cleared by that and have no reset
+of their own.
 The live status fields are read from the detector domain, so ``BUSY`` reads
 1 after the reset while the pass runs, and a START written in the first
 cycle after the reset is refused with ``ERROR.START_BUSY``.

@@ -78,10 +78,19 @@ module mdet_ahb_slave
   localparam logic [31:0] ID_VALUE        = {16'h4D44, ID_LANES, ID_LIST_LEN};
 
   // bus decode
+  logic        response_ready;
   logic        sample;
   logic        transfer;
+  logic [3:0]  bus_word;
+  logic        bus_legal;
+  logic        ready_last;
+  logic        held;
+  logic [3:0]  held_word;
+  logic        held_legal;
+  logic        held_write;
   logic [3:0]  word;
   logic        legal;
+  logic        write;
   logic        bad;
   logic        write_phase;
   logic        read_phase;
@@ -165,19 +174,52 @@ module mdet_ahb_slave
   // Address phase
   // ------------------------------------------------------------------------
 
+  assign bus_word  = ahb_addr[5:2];
+  assign bus_legal = (ahb_trans == TRANS_NONSEQ)
+                   & (ahb_size == SIZE_WORD)
+                   & (ahb_burst == BURST_SINGLE)
+                   & (ahb_addr[1:0] == 2'b00)
+                   & (ahb_addr[11:6] == 6'd0)
+                   & (bus_word <= WORD_LAST);
+
+  // The interconnect can take an address phase for this slave in the two
+  // cycles in which hresetn has risen but the slave is still in reset. Such a
+  // phase is held here and carried out in the first cycle out of reset, with
+  // HREADYOUT low until then. A held phase outlives only the one edge at which
+  // its own data phase holds HREADY low. That and the IDLE that masters drive
+  // during reset clear these flops without a reset of their own, also where
+  // HREADY is this slave's HREADYOUT and stays low throughout the reset.
+  always_ff @(posedge hclk) begin
+    ready_last <= ahb_ready;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (hrst_n) begin
+      held <= 1'b0;
+    end else if (ahb_ready) begin
+      held <= ahb_sel & ahb_trans[1];
+    end else begin
+      held <= held & ready_last;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n & ahb_ready) begin
+      held_word  <= bus_word;
+      held_legal <= bus_legal;
+      held_write <= ahb_write;
+    end
+  end
+
   // Nothing is sampled while this slave inserts wait states.
-  assign sample       = ahb_ready & ahb_readyout;
-  assign transfer     = sample & ahb_sel & ahb_trans[1];
-  assign word         = ahb_addr[5:2];
-  assign legal        = (ahb_trans == TRANS_NONSEQ)
-                      & (ahb_size == SIZE_WORD)
-                      & (ahb_burst == BURST_SINGLE)
-                      & (ahb_addr[1:0] == 2'b00)
-                      & (ahb_addr[11:6] == 6'd0)
-                      & (word <= WORD_LAST);
+  assign sample       = ahb_ready & response_ready;
+  assign transfer     = held | (sample & ahb_sel & ahb_trans[1]);
+  assign word         = held ? held_word : bus_word;
+  assign legal        = held ? held_legal : bus_legal;
+  assign write        = held ? held_write : ahb_write;
   assign bad          = transfer & !legal;
-  assign write_phase  = transfer & legal & ahb_write;
-  assign read_phase   = transfer & legal & !ahb_write;
+  assign write_phase  = transfer & legal & write;
+  assign read_phase   = transfer & legal & !write;
   assign counter_read = read_phase & (word >= WORD_COUNTERS);
   assign counter_wait = counter_read & !seen_det_reset;
 
@@ -215,7 +257,7 @@ module mdet_ahb_slave
       read_irq_enable <= 1'b0;
       read_irq_status <= 1'b0;
       read_counter    <= 1'b0;
-    end else if (ahb_readyout) begin
+    end else if (response_ready) begin
       read_id         <= read_phase & (word == WORD_ID);
       read_config     <= read_phase & (word == WORD_CONFIG);
       read_tones      <= read_phase & (word == WORD_TONES);
@@ -462,17 +504,19 @@ module mdet_ahb_slave
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      ahb_readyout <= 1'b1;
-      ahb_resp     <= 1'b0;
-    end else if (ahb_readyout) begin
-      ahb_readyout <= !(bad | counter_wait);
-      ahb_resp     <= bad;
+      response_ready <= 1'b1;
+      ahb_resp       <= 1'b0;
+    end else if (response_ready) begin
+      response_ready <= !(bad | counter_wait);
+      ahb_resp       <= bad;
     end else if (ahb_resp) begin
-      ahb_readyout <= 1'b1;
+      response_ready <= 1'b1;
     end else if (snap_answer | snap_abandon) begin
-      ahb_readyout <= 1'b1;
+      response_ready <= 1'b1;
     end
   end
+
+  assign ahb_readyout = response_ready & !held;
 
   // ------------------------------------------------------------------------
   // Read data

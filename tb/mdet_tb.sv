@@ -14,6 +14,8 @@ module mdet_tb;
   // Constants
   // ==========================================================================
 
+  // edges from acceptance to the load of the LLR output register, one short
+  // of the interface's count to the decoder's sampling edge
   localparam int LATENCY_FIRST    = LIST_LEN/2 + 13;
   localparam int LATENCY_REDETECT = LIST_LEN/2 + 19;
   localparam int MAX_REPORTS      = 40;
@@ -102,6 +104,16 @@ module mdet_tb;
   localparam realtime NEAR_END_FIRST  = -11.0;
   localparam realtime NEAR_END_STEP   = 0.72;
 
+  // A second sweep, planned in steps of 0.1 ns, over the offsets at which the
+  // request reaches the detector in the cycles around the pass end. It spans
+  // more than one hclk period, so the fall of BUSY meets many hclk phases.
+  localparam int      FINE_TRIALS     = 30;
+  localparam realtime FINE_FIRST      = -2.6;
+  localparam realtime FINE_STEP       = 0.1;
+
+  // first-pass STARTs with rst_n swept across their acceptance
+  localparam int      ACROSS_TRIALS   = 48;
+
   // Margins of the clk-to-hclk mirror. A mirrored level lags the detector by
   // up to four hclk cycles, a read adds one, and the detector's own register
   // two clk cycles. A complete pass ends with its last LLR beat and takes the
@@ -142,10 +154,14 @@ module mdet_tb;
   logic                   irq;
   logic [SCAN_CHAINS-1:0] scan_out;
   logic                   bus_wait     = 1'b0;
+  logic                   slave_phase  = 1'b0;
+  logic                   ready_direct = 1'b0;
 
-  // The bench is the only master and this the only slave, so HREADY is the
-  // slave's own HREADYOUT except while another slave's wait states are shown.
-  assign ahb_ready = bus_wait ? 1'b0 : ahb_readyout;
+  // HREADY is muxed as an AHB-Lite interconnect does it: the slave's own
+  // HREADYOUT in its data phases, and otherwise another slave's wait states or
+  // a ready bus, also while this slave is still leaving reset. Some steps wire
+  // it straight from HREADYOUT instead, as a bus with one slave may.
+  assign ahb_ready = (slave_phase || ready_direct) ? (ahb_readyout && !bus_wait) : !bus_wait;
 
   mdet dut (
     .clk          (clk),
@@ -296,6 +312,9 @@ module mdet_tb;
   realtime end_time = 0.0;
   bit      start_may_be_lost = 1'b0;
   bit      start_meets_reset = 1'b0;
+  bit      start_across_reset = 1'b0;
+  bit      across_ended = 1'b0;
+  int      across_counts [2] = '{0, 0};
 
   // a re-detection START that the detector may refuse as busy or start
   bit          start_either = 1'b0;
@@ -318,6 +337,10 @@ module mdet_tb;
   int        data_det_mask = 0;
   bit        present_in_reset = 1'b0;
   int        release_edges = 0;
+  bit        data_early = 1'b0;
+  int        data_lead = 0;
+  int        early_taken = 0;
+  int        early_mark = 0;
 
   // stream drivers
   int         list_total = 0;
@@ -564,8 +587,16 @@ module mdet_tb;
       start_open = 1'b0;
       end_open   = 1'b0;
     end
-    else if (pass_state != PS_IDLE)
+    else if (pass_state == PS_MAYBE && start_across_reset) begin
+      // The START may have been taken and ended by this reset, or may be
+      // decided after it, and only the ports tell which.
+      track_set(TR_OUTCOME, now, OUTCOME_RESET, SYNC_MARGIN);
+      track_set(TR_IRQ_STATUS + 0, now, -1, 0);
+    end
+    else if (pass_state != PS_IDLE) begin
+      across_ended = start_across_reset;
       end_pass(OUTCOME_RESET, now, SYNC_MARGIN);
+    end
     else
       track_set(TR_OUTCOME, now, OUTCOME_RESET, SYNC_MARGIN);
     list_stored = 1'b0;
@@ -1014,7 +1045,7 @@ module mdet_tb;
     end
 
     load_pass(redetect, count, config_reg);
-    if (start_may_be_lost) begin
+    if (start_may_be_lost || start_across_reset) begin
       pass_state = PS_MAYBE;
       start_open = 1'b0;
       track_set(TR_BUSY, now, -1, 0);
@@ -1362,10 +1393,16 @@ module mdet_tb;
       // the slave leaves reset two hclk edges after hresetn rises
       if (release_edges < 3)
         release_edges++;
+      // A transfer taken before the slave left reset may wait with OKAY until
+      // the slave can carry it out, and is then answered as usual.
       if (data_valid) begin
-        data_cycles++;
-        if (judge_hclk)
-          check_response_cycle();
+        if (data_early && data_lead < 3 && !ahb_readyout && !ahb_resp)
+          data_lead++;
+        else begin
+          data_cycles++;
+          if (judge_hclk)
+            check_response_cycle();
+        end
       end
       else if (judge_hclk && release_edges <= 2) begin
         if (ahb_readyout)
@@ -1383,6 +1420,10 @@ module mdet_tb;
           data_phase       = address_phase;
           data_valid       = 1'b1;
           data_cycles      = 0;
+          data_early       = release_edges <= 2;
+          data_lead        = 0;
+          if (data_early && address_phase.sel && address_phase.trans == HT_NONSEQ)
+            early_taken++;
           data_kind        = classify(address_phase);
           data_resets      = detector_resets;
           data_det_mask    = track_mask(TR_DET_RESET, $realtime);
@@ -1419,7 +1460,8 @@ module mdet_tb;
     end
     ahb_prot  = 4'($urandom_range(15));
     ahb_wdata = (data_valid && data_phase.write) ? data_phase.wdata : $urandom;
-    bus_wait  = data_valid && data_kind == RESP_OTHER && data_cycles < data_phase.other_waits;
+    bus_wait    = data_valid && data_kind == RESP_OTHER && data_cycles < data_phase.other_waits;
+    slave_phase = data_valid && data_phase.sel;
   end
 
   // ==========================================================================
@@ -1503,6 +1545,11 @@ module mdet_tb;
   localparam int OP_MEETS_RESET   = 24;
   localparam int OP_ONE_ANSWER    = 25;
   localparam int OP_NEAR_END      = 26;
+  localparam int OP_EARLY         = 27;
+  localparam int OP_ACROSS        = 28;
+  localparam int OP_ACROSS_CHECK  = 29;
+  localparam int OP_ACROSS_BOTH   = 30;
+  localparam int OP_DIRECT        = 31;
 
   typedef struct {
     int          kind;
@@ -1598,6 +1645,70 @@ module mdet_tb;
     if (started != refused)
       note(started ? "the START that met rst_n started its pass" :
                      "the START that met rst_n was decided after the reset");
+  endtask
+
+  // A first-pass START that met rst_n around its acceptance gives exactly one
+  // pass: either the one that the reset ended, reported by IRQ_STATUS.DONE, or
+  // one decided after the reset, whose ready rises. Never both, and never none.
+  task automatic check_across_reset();
+    result_t     r;
+    logic [31:0] status;
+    logic [31:0] events;
+    logic [31:0] reasons;
+    int          reads;
+    bit          after;
+    bit          ended;
+
+    reads = 0;
+    do begin
+      @(negedge hclk);
+      wait_transfer(issue(transfer(REG_STATUS, 1'b0, '0)), r);
+      reads++;
+    end while ((r.rdata[2] || r.rdata[8]) && reads < 100);
+    if (r.rdata[2] || r.rdata[8])
+      fail($sformatf("STATUS still %h after %0d reads, after a START that met rst_n", r.rdata,
+                     reads));
+    repeat (48)
+      @(posedge clk);
+
+    @(negedge hclk);
+    wait_transfer(issue(transfer(REG_STATUS, 1'b0, '0)), r);
+    status = r.rdata;
+    @(negedge hclk);
+    wait_transfer(issue(transfer(REG_IRQ_STATUS, 1'b0, '0)), r);
+    events = r.rdata;
+    @(negedge hclk);
+    wait_transfer(issue(transfer(REG_ERROR, 1'b0, '0)), r);
+    reasons = r.rdata;
+
+    after = (pass_state == PS_RUNNING) && !across_ended;
+    ended = events[0];
+    if (after && ended)
+      fail("a START that met rst_n was reported ended by the reset and then started a pass");
+    else if (!after && !ended)
+      fail("a START that met rst_n neither ended by the reset nor started after it");
+    if (status[0] != after)
+      fail($sformatf("BUSY reads %0d after a START that met rst_n, and the pass %s", status[0],
+                     after ? "runs" : "ended"));
+    if (status[5:4] != 2'(OUTCOME_RESET))
+      fail($sformatf("OUTCOME reads %0d after a START that met rst_n, expected reset",
+                     status[5:4]));
+    if (reasons[2:0] != 3'd0 || events[1])
+      fail($sformatf("ERROR reads %h and IRQ_STATUS %h after a START that met rst_n", reasons,
+                     events));
+
+    track_set(TR_BUSY, $realtime, int'(after), 0);
+    for (int b = 0; b < 2; b++)
+      track_set(TR_IRQ_STATUS + b, $realtime, int'(events[b]), 0);
+    if (pass_state == PS_MAYBE)
+      pass_state = PS_IDLE;
+    if (after)
+      list_feed(pass.count, 0, LIST_MIXED);
+    across_counts[after]++;
+    note(after ? "first-pass START across rst_n: decided after the reset" :
+                 "first-pass START across rst_n: taken, and its pass ended by the reset");
+    start_across_reset = 1'b0;
+    across_ended       = 1'b0;
   endtask
 
   // A re-detection START completes offset ns after the last LLR beat of the
@@ -1853,6 +1964,22 @@ module mdet_tb;
           check_one_answer();
         OP_NEAR_END:
           near_end_trial(s.delay);
+        OP_DIRECT:
+          ready_direct = s.first[0];
+        OP_ACROSS:
+          start_across_reset = 1'b1;
+        OP_ACROSS_CHECK:
+          check_across_reset();
+        OP_ACROSS_BOTH:
+          if (across_counts[0] == 0 || across_counts[1] == 0)
+            fail($sformatf("bench: of the STARTs that met rst_n, %0d ended by the reset and %0d started after it, so the sweep missed one side",
+                           across_counts[0], across_counts[1]));
+        OP_EARLY: begin
+          if (s.first >= 0 && early_taken - early_mark != s.first)
+            fail($sformatf("bench: %0d transfers taken before the slave left reset, expected %0d",
+                           early_taken - early_mark, s.first));
+          early_mark = early_taken;
+        end
         OP_NOISE: begin
           list_noise = s.first[0];
           apri_noise = s.second[0];
@@ -2068,6 +2195,38 @@ module mdet_tb;
     function void clear_events();
       reg_write(REG_IRQ_STATUS, 32'h3);
       reg_write(REG_ERROR, 32'h7);
+    endfunction
+
+    // A fabric reset whose first queued transfer is offered for hclk edge 1,
+    // 2 or 3 after hresetn rises. The slave is still in reset at edges 1 and
+    // 2, and with HREADY wired from HREADYOUT the bus takes it at edge 3.
+    function void release_begin(int taken, bit direct);
+      add(OP_DIRECT, int'(direct));
+      add(OP_EARLY, -1);
+      delay(0.3);
+      set_hresetn(1'b0);
+      hclk_cycles(3);
+      at_negedge();
+      if (taken == 1)
+        add(OP_PRESENT, 1);
+      if (taken == 3) begin
+        delay(0.2);
+        set_hresetn(1'b1);
+        at_posedge();
+        delay(0.1);
+      end
+    endfunction
+
+    function void release_end(int taken, bit direct);
+      if (taken < 3) begin
+        at_posedge();
+        at_negedge();
+        delay(0.2);
+        set_hresetn(1'b1);
+        add(OP_PRESENT, 0);
+      end
+      wait_queued();
+      add(OP_EARLY, (taken < 3 && !direct) ? 1 : 0);
     endfunction
 
     // One complete pass: stimulus, START, end and a read of every status
@@ -2301,6 +2460,33 @@ module mdet_tb;
         check_after_pass();
         clear_events();
       end
+
+      // rst_n swept across the acceptance of a first-pass START. The request
+      // rises at the hclk edge that completes the write, and the detector
+      // raises BUSY and its acknowledge at the fourth clk edge after it. The
+      // wait before the write moves the hclk phase against clk.
+      for (int trial = 0; trial < ACROSS_TRIALS; trial++) begin
+        reg_write(REG_CONFIG, config_word(1'b0, trial % 4, 2, 25 + trial));
+        reg_write(REG_TONES, 12 + trial % 5);
+        add(OP_ACROSS);
+        hclk_cycles(trial / 6);
+        at_negedge();
+        queue_write(REG_CTRL, 32'h1);
+        for (int e = 0; e < 3; e++)
+          at_posedge();
+        clk_cycles(2 + trial % 6);
+        delay(0.2);
+        set_rst_n(1'b0);
+        clk_cycles(1 + (trial / 6) % 2);
+        delay(0.2);
+        set_rst_n(1'b1);
+        wait_queued();
+        add(OP_ACROSS_CHECK);
+        wait_pass_end();
+        check_after_pass();
+        clear_events();
+      end
+      add(OP_ACROSS_BOTH);
     endfunction
 
     function void build_rst_fab();
@@ -2389,6 +2575,82 @@ module mdet_tb;
       wait_status(ST_START_PENDING, 0, 100, "the answer to START after the fabric reset");
       wait_pass_end();
       check_after_pass();
+      clear_events();
+
+      // transfers offered in each of the first cycles after hresetn rises,
+      // through an interconnect and with HREADY wired from HREADYOUT
+      for (int trial = 0; trial < 6; trial++) begin
+        int  taken;
+        bit  direct;
+
+        taken  = 1 + trial % 3;
+        direct = trial >= 3;
+        release_begin(taken, direct);
+        queue_write(REG_CONFIG, 32'h0035_0621 + 32'(trial << 8));
+        queue_read(REG_CONFIG);
+        queue_read(REG_ID);
+        release_end(taken, direct);
+        expect_bits(1, CONFIG_MASK, (32'h0035_0621 + 32'(trial << 8)) & CONFIG_MASK,
+                    "CONFIG written in the first cycles after hresetn");
+
+        release_begin(taken, direct);
+        queue_read(REG_ID);
+        queue_read(REG_TONES);
+        release_end(taken, direct);
+        expect_bits(0, 32'hFFFF_FFFF, ID_VALUE, "ID read in the first cycles after hresetn");
+
+        release_begin(taken, direct);
+        queue_read(REG_PASSES);
+        queue_read(REG_LLR_BEATS);
+        release_end(taken, direct);
+
+        release_begin(taken, direct);
+        queue_write(12'h100, 32'h1);
+        queue_read(REG_ID);
+        release_end(taken, direct);
+
+        // START on the reset values is refused for its count
+        release_begin(taken, direct);
+        queue_write(REG_CTRL, 32'h1);
+        release_end(taken, direct);
+        wait_status(ST_START_PENDING, 0, 100, "the answer to START in the first cycles after hresetn");
+        reg_read(REG_ERROR);
+        expect_bits(-1, 32'h7, 32'h4, "ERROR after START in the first cycles after hresetn");
+        clear_events();
+
+        // configuration and START from the first cycle, then the pass runs
+        release_begin(taken, direct);
+        queue_write(REG_TONES, 16 + trial);
+        queue_write(REG_CONFIG, config_word(1'b0, trial % 4, trial + 1, 30 + trial));
+        queue_write(REG_CTRL, 32'h1);
+        release_end(taken, direct);
+        feed_list(16 + trial, 0, LIST_MIXED);
+        wait_status(ST_START_PENDING, 0, 100, "the answer to START after the fabric reset");
+        wait_pass_end();
+        check_after_pass();
+        clear_events();
+      end
+
+      // A START seen during the reset and then held off by HREADY still
+      // belongs to the master, so the slave carries it out once, when taken.
+      release_begin(1, 1'b0);
+      queue_write(REG_CTRL, 32'h1);
+      at_posedge();
+      at_posedge();
+      delay(0.1);
+      add(OP_DIRECT, 1);
+      hclk_cycles(2);
+      at_negedge();
+      delay(0.2);
+      set_hresetn(1'b1);
+      add(OP_PRESENT, 0);
+      wait_queued();
+      add(OP_EARLY, 0);
+      wait_status(ST_START_PENDING, 0, 100, "the answer to START held off by HREADY");
+      reg_read(REG_ERROR);
+      expect_bits(-1, 32'h7, 32'h4, "ERROR after a START held off by HREADY in reset");
+      clear_events();
+      add(OP_DIRECT, 0);
     endfunction
 
     function void build_abort();
@@ -2617,13 +2879,16 @@ module mdet_tb;
       full_pass(1'b1, 3, 1, 50, 0, 0, APRI_UNIFORM, 1'b1);
 
       // re-detection START swept across the end of a first pass
-      for (int trial = 0; trial < NEAR_END_TRIALS; trial++) begin
+      for (int trial = 0; trial < NEAR_END_TRIALS + FINE_TRIALS; trial++) begin
         feed_list(8, 0, LIST_MIXED);
         start(1'b0, trial % 4, 1, 30, 9);
         wait_accepted(8);
         clear_events();
         reg_write(REG_CONFIG, config_word(1'b1, 0, 2, 40));
-        start_near_end(NEAR_END_FIRST + NEAR_END_STEP * trial);
+        if (trial < NEAR_END_TRIALS)
+          start_near_end(NEAR_END_FIRST + NEAR_END_STEP * trial);
+        else
+          start_near_end(FINE_FIRST + FINE_STEP * (trial - NEAR_END_TRIALS));
         feed_apri(-1, 0, APRI_MIXED);
         wait_pass_end();
         stop_streams();
@@ -2821,7 +3086,7 @@ module mdet_tb;
     void'($value$plusargs("test=%s", test_name));
 
     want = tone_llr(example_list(), example_apri(), 3, 7, 20);
-    if (beat_value(want, 0) != 12 || beat_value(want, 1) != 127 || beat_value(want, 5) != 20)
+    if (beat_value(want, 0) != 12 || beat_value(want, 1) != 20 || beat_value(want, 5) != 20)
       fail("reference does not reproduce the specification's worked example");
 
     script = new;
