@@ -82,19 +82,28 @@ set_load 10.0 [all_outputs]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Every lane input goes straight to a register and every output comes from
-# one, so the top gets 70% of the period on each side of the boundary.
+# Every lane data input goes straight to a register and every output comes
+# from one, so the top gets 70% of the period on each side of the boundary.
+# The reset and the beat strobe fan out over the whole lane, the strobe to
+# the clock gates of the input registers, which sit early in the tree. The
+# top drives both from a register at the lane's column, so they get half.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set outside_max [expr {0.70 * $clk_period}]
+set strobe_max  [expr {0.50 * $clk_period}]
 
-# pass configuration and reset
-set control_inputs [get_ports {rst_n cfg_start cfg_redetect cfg_qam_bits[*] cfg_llr_shift[*] cfg_llr_clip[*]}]
+# reset and beat strobe
+set strobe_inputs [get_ports {rst_n tone_valid}]
+set_input_delay {*}$outside -max $strobe_max $strobe_inputs
+set_input_delay {*}$outside -min 0.0         $strobe_inputs
+
+# pass configuration
+set control_inputs [get_ports {cfg_start cfg_redetect cfg_qam_bits[*] cfg_llr_shift[*] cfg_llr_clip[*]}]
 set_input_delay {*}$outside -max $outside_max $control_inputs
 set_input_delay {*}$outside -min 0.0          $control_inputs
 
 # list or a-priori beat
-set beat_inputs [get_ports {tone_valid tone_data[*]}]
+set beat_inputs [get_ports {tone_data[*]}]
 set_input_delay {*}$outside -max $outside_max $beat_inputs
 set_input_delay {*}$outside -min 0.0          $beat_inputs
 

@@ -94,9 +94,14 @@ L      Beat bits   Label memories Dist memories SRAMs a lane SRAMs, die
 20     960         5              3             8            64
 ====== =========== ============== ============= ============ ==========
 
-The length is set once, from the cell counts of the first synthesis and of
-the first placed and hold-repaired lane, to the value that brings the placed
-total nearest 227,000 cells.
+The RTL and the lane testbench work at every even length from 12 to 20, but
+only 16 and 18 can be chosen.
+A length of 12 or 14 carries only 12 or 14 candidates a cycle through the top
+against the goal of 15.8, and a length of 20 exceeds the lane's latency bound
+by one cycle (section 7.2) unless a pipeline stage of the lane is removed.
+Between 16 and 18 the length is set once, from the cell counts of the first
+synthesis and of the first placed and hold-repaired lane, to the value that
+brings the placed total nearest 227,000 cells.
 The floorplan scripts take the macro count from the netlist.
 Section 7 gives the rate, latency and outline that follow from each length.
 
@@ -121,11 +126,8 @@ Total with hold-repaired lanes        342,529
 The total is 37% above 227,000 before the clock tree and 51% above it with
 the lanes hold-repaired (design review, R8; 2,705 hold buffers a lane, run
 L2).
-A length of 12 or 14 would bring it closer, but the top takes one beat a
-cycle, so it would carry only 12 or 14 candidates a cycle against the goal of
-15.8 (section 7.1).
-Sixteen is therefore the shortest length that meets the goal, and the
-nearest to 227,000 that the design can take.
+Sixteen is the shorter of the two lengths that can be chosen (section 1.4),
+and the nearer to 227,000.
 
 2. Function
 ===========
@@ -198,12 +200,17 @@ After the last candidate of a tone, ``LLR_k`` is formed as follows.
    ``min[k][1] - min[k][0]`` is taken as a signed 21-bit value and shifted
    right arithmetically by ``LLR_SHIFT``, which rounds towards minus infinity.
    ``V = (difference >>> LLR_SHIFT) - La_k``.
-3. If only ``seen[k][0]`` is 1, ``V = LLR_CLIP - La_k``.
-4. If only ``seen[k][1]`` is 1, ``V = -LLR_CLIP - La_k``.
-5. ``LLR_k`` is V saturated to the range -128 to 127.
+   ``LLR_k`` is V saturated to the range -128 to 127.
+3. If only ``seen[k][0]`` is 1, ``LLR_k = LLR_CLIP``.
+4. If only ``seen[k][1]`` is 1, ``LLR_k = -LLR_CLIP``.
 
 The clip of rule 3 and rule 4 carries the sign of the hypothesis that was
 seen, positive when only 0 was seen.
+The clip stands in for the missing hypothesis and holds no a-priori part, so
+nothing is subtracted from it.
+Subtracting ``La_k`` would turn the sign round whenever the decoder agrees
+with the list more strongly than the clip (``LLR_CLIP`` 32 and ``La_k`` +80
+would give -48 for a bit that the list and the decoder both hold at 0).
 Every candidate sets one flag of each bit, so at least one flag is set.
 ``LLR_SHIFT`` (0 to 7) and ``LLR_CLIP`` (0 to 127) come from the pass's own
 START, and m from the last first pass.
@@ -237,8 +244,7 @@ The LLRs follow.
 Bits      Trackers                        V                                     LLR
 ========= =============================== ===================================== ======
 0         min0 129,436, min1 143,324      (13,888 >>> 7) - 96 = 108 - 96        12
-1 to 4    only hypothesis 0 seen          20 - (-128) = 148                     127
-5 to 31   only hypothesis 0 seen          20 - 0                                20
+1 to 31   only hypothesis 0 seen          ``LLR_CLIP``                          20
 ========= =============================== ===================================== ======
 
 Had the two minima of bit 0 been the other way round, the difference would
@@ -352,8 +358,19 @@ The tracker banks, the candidate register, the a-priori registers, the LLR
 stage registers and the output register are clock-gated through the clock
 gate wrapper.
 Valid bits are never gated.
+The candidate register has one gate for every two candidates and the a-priori
+input register one for every eight bits, since their enable comes from
+``tone_valid`` and must reach gates that sit low in the tree, next to their
+own registers.
 The output data register is also clocked in the cycle after each beat and
-during reset, so ``llr_data`` is zero whenever ``llr_valid`` is low.
+from the second edge of a reset, so ``llr_data`` is zero whenever
+``llr_valid`` is low.
+The reset reaches that clock enable through a register, because the gate
+sits early in the tree.
+A reset that meets a beat clears ``llr_data`` at its first edge, since the
+data input is zero while ``rst_n`` is low.
+Only at power-up, before that second edge, can ``llr_data`` hold a value
+with ``llr_valid`` low.
 The SRAM clocks are never gated, so that the power report counts each macro
 at 4 mW (section 7.8).
 
@@ -361,9 +378,10 @@ at 4 mW (section 7.8).
 ------------------
 
 The lane's ``rst_n`` is a synchronous reset, registered in the top.
+It is at least two cycles long.
 It clears the valid pipeline and the pass state, holds ``llr_valid`` low and
-``llr_data`` at zero, and leaves the datapath registers and the memory
-contents as they are.
+``llr_data`` at zero (from its second edge, section 3.6), and leaves the
+datapath registers and the memory contents as they are.
 Whether the stored lists are still valid is decided in the top (section 4.3).
 After a reset the lane takes no beat before its next ``cfg_start``, and a beat
 must never arrive in the cycle of a ``cfg_start``.
@@ -512,8 +530,9 @@ zero, so a read never waits on a detector in reset.
 
 The stream latencies of Felis-MDET interface, section 4.2 follow from the spine
 stages.
-The count starts at the edge that accepts the beat into the input register at
-the port and ends at the LLR output register, for a lane in column c.
+The count starts at the edge that samples the beat into the input register
+at the port and ends at the edge at which the decoder samples the LLR beat,
+for a lane in column c.
 
 ================================== =============== ===============
 Segment                            First pass      Re-detection
@@ -524,12 +543,13 @@ Lane input register (lane cycle 0) 1               1
 Lane, input to output register     L/2 + 6         L/2 + 8
 LLR merge stages, column c to 3    4 - c           4 - c
 LLR output register                1               1
-Total                              L/2 + 13        L/2 + 19
+Decoder's sampling edge            1               1
+Total                              L/2 + 14        L/2 + 20
 ================================== =============== ===============
 
 The top adds 7 cycles to the lane's latency in a first pass and 11 in a
 re-detection, for every column.
-At a length of 16 the totals are 21 and 27 cycles.
+At a length of 16 the totals are 22 and 28 cycles.
 
 5. Clocks, resets, modes and test
 =================================
@@ -679,7 +699,8 @@ Region         Place                                 Contents
 ============== ===================================== ==================================================
 Pins           South edge, on M5                     Configuration and clock pins at the centre
 Macro row      Along the pin edge, 84 um deep        Six macros, each with its pin edge turned to its
-                                                     own 12 um channel that opens towards the logic
+                                                     own channel of at least 12 um that opens
+                                                     towards the logic
 Channel mouths Ends of the channels, facing the      Candidate register, SRAM write and read
                logic                                 registers, hold buffers
 Logic strip    Along the far edge, about 38 um deep  Metric pipeline, tracker array, LLR stage and
@@ -687,6 +708,14 @@ Logic strip    Along the far edge, about 38 um deep  Metric pipeline, tracker ar
 ============== ===================================== ==================================================
 
 Two macros never share a channel.
+The left half of the row faces west and the right half east, and the two
+halves stand back to back, two macro halos (2.16 um) apart, with no cells
+between them.
+The width that the row leaves is shared out among the channels, which makes
+each channel about 15 um wide.
+Logic in a gap between the backs would sit under the band with macros on
+both sides, and its nets could leave only across the macros, where the band
+and the macros leave no horizontal layer (run L2 in runs/).
 The macros block only M1 to M4, so the pins reach the logic over them on M5,
 about 90 um.
 
@@ -750,17 +779,24 @@ at A0's 900 MHz.
 
 The decoder schedule bounds a lane's latency, from the a-priori beat at the
 lane input to the LLR beat at its output, at 18 cycles.
-The re-detection latency of a lane is 8 + L/2 cycles.
+Latency is counted between the sampling edges at the ports: from the clock
+edge at which the lane's input register samples the beat to the edge at which
+the receiver samples the LLR beat, one edge after the LLR output register
+has loaded it.
+The re-detection latency of a lane is then 9 + L/2 cycles.
 
 ====== ====================== ======================== ======
-L      First pass (6 + L/2)   Re-detection (8 + L/2)   Spare
+L      First pass (7 + L/2)   Re-detection (9 + L/2)   Spare
 ====== ====================== ======================== ======
-12     12                     14                       4
-14     13                     15                       3
-16     14                     16                       2
-18     15                     17                       1
-20     16                     18                       0
+12     13                     15                       3
+14     14                     16                       2
+16     15                     17                       1
+18     16                     18                       0
+20     17                     19                       -1
 ====== ====================== ======================== ======
+
+A length of 20 misses the bound by one cycle, so it can be chosen only
+after one pipeline stage of the lane has been removed.
 
 7.3 Metric width
 ----------------
@@ -782,6 +818,9 @@ At 1.6:1 the core is sqrt(23,898 x 1.6) = 195.5 um by 122.2 um, rounded to
 196 x 122 um (51.97% utilization).
 The macro row with one 12 um channel for each macro is
 6 x (16.72 + 12) = 172.3 um long, which leaves 23.7 um of the 196 um edge.
+Less the 2.16 um between the two halves, that width widens each channel by
+about 3.6 um, to about 15.6 um before the macros are snapped to the site and
+M5 grid (15.12 um in the floorplan of run L3).
 The logic strip is 122 - 84 = 38 um deep.
 
 At 18 or 20 the lane has eight macros.
@@ -815,14 +854,23 @@ List stream            clk    40%        444 ps of 1,111    428 ps of 1,070
 A-priori, LLR streams  clk    50%        556 ps of 1,111    535 ps of 1,070
 AHB-Lite, ``irq``      hclk   1.1 ns     1.1 ns of 2.5 ns   1.1 ns of 2.5 ns
 Lane ports             clk    70%        778 ps of 1,111    749 ps of 1,070
+Lane reset and strobe  clk    50%        556 ps of 1,111    535 ps of 1,070
 Every port, shift mode both   30%        3.0 ns of 10 ns    3.0 ns of 10 ns
 ====================== ====== ========== ================== ==================
 
 The lane budgets are a starting split.
-Every lane input goes straight to a register and every lane output comes
-straight from one, so the lane's 30% (333 ps in A0, 321 ps in B0) is a
+Every lane data input goes straight to a register and every lane output
+comes straight from one, so the lane's 30% (333 ps in A0, 321 ps in B0) is a
 clock-to-output or a setup time and a short wire, and most of the wire lies
 in the top.
+The lane's reset and beat strobe (``rst_n`` and ``tone_valid``) fan out over
+the whole lane, the strobe to
+the clock gates of the candidate and a-priori registers, and those gates sit
+about 120 ps early in the tree.
+After the lane's first clock tree the strobe missed its 30% by 54 ps and
+the reset by 22 ps (run L3), so both take half the period inside the lane.
+The top drives both from a register at the lane's column, a short wire from
+the lane's pin edge.
 Flat timing of the assembled netlist judges the paths across the boundary.
 
 7.7 B0 margin and cell mix
@@ -893,6 +941,9 @@ rst_fab      Top        ``hresetn`` alone mid-pass, a START in the first cycle a
                         it, and ``hresetn`` one cycle after a START write
 workload     Lane, top  Sustained traffic that measures candidates a cycle and
                         latency and gives the activity for power
+clip         Lane       Re-detections of lists whose candidates all share a label,
+                        with a-priori values beyond the clip of either sign, and
+                        exact LLRs of plus or minus ``LLR_CLIP``
 ============ ========== ============================================================
 
 The workload run must reach 1.98 candidates a cycle in a lane and 15.8 at the

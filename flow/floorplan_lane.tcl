@@ -91,28 +91,38 @@ if {[llength $ordered] != [llength $srams]} {
 
 # The left half faces its pins west (R0) and the right half east (MY), so
 # each macro has its own channel and the two halves meet back to back.
+# The halves stand two halos apart, and the rest of the row's width widens
+# the channels. Logic left in a gap between the backs sits under the band,
+# walled in by macros, and its nets can leave it only across them.
 set count      [llength $ordered]
 set left_count [expr {($count + 1) / 2}]
-set row_gap    [expr {$core_width - $count * ($sram_width + $channel_width)}]
-if {$row_gap < 0} {
-  utl::error FLW 12 "the macro row needs [expr {$count * ($sram_width + $channel_width)}] um of $core_width"
+set grid_x     [lindex $outline_grid 0]
+set spare      [expr {$core_width - $count * ($sram_width + $grid_x) - 2 * $macro_halo}]
+set channel    [snap_down [expr {$spare / $count}] $grid_x]
+if {$channel < $channel_width} {
+  utl::error FLW 12 "the macro row leaves channels of $channel um, less than $channel_width"
 }
 
 # Macro origins sit on the site and M5 grid in x, and on the M4 tracks in y,
 # so that every pin of a macro meets a track.
-set grid_x    [lindex $outline_grid 0]
 set sram_y    [snap_up $core_y0 [um [[$tech findLayer M4] getPitch]]]
 set positions {}
 set x $core_x0
 for {set i 0} {$i < $left_count} {incr i} {
-  set x [snap_up [expr {$x + $channel_width}] $grid_x]
+  set x [snap_up [expr {$x + $channel}] $grid_x]
   lappend positions [lindex $ordered $i] $x R0
   set x [expr {$x + $sram_width}]
 }
-set x $core_x1
-for {set i [expr {$count - 1}]} {$i >= $left_count} {incr i -1} {
-  set x [snap_down [expr {$x - $channel_width - $sram_width}] $grid_x]
+set left_end    $x
+set right_start [snap_up [expr {$x + 2 * $macro_halo}] $grid_x]
+set row_gap     [expr {$right_start - $left_end}]
+set x $right_start
+for {set i $left_count} {$i < $count} {incr i} {
   lappend positions [lindex $ordered $i] $x MY
+  set x [snap_up [expr {$x + $sram_width + $channel}] $grid_x]
+}
+if {$x - $channel > $core_x1 + 1e-6} {
+  utl::error FLW 15 "the last channel of the macro row ends [expr {$x - $channel - $core_x1}] um beyond the core"
 }
 
 foreach {inst x orient} $positions {
@@ -151,6 +161,9 @@ foreach {x0 x1} $channels {
   create_blockage -region [list $x0 $core_y0 $x1 $mouth] -soft
 }
 
+# The sliver between the backs of the two halves takes no cells.
+create_blockage -region [list $left_end $core_y0 $right_start [expr {$sram_y + $sram_height}]]
+
 # Room for hold buffers: about five per macro input, inside one channel.
 set sram_inputs 0
 foreach mterm [$sram getMTerms] {
@@ -160,7 +173,7 @@ foreach mterm [$sram getMTerms] {
 }
 set hold_master [[ord::get_db] findMaster $hold_cell]
 set hold_area   [expr {$sram_inputs * $hold_per_input * [um [$hold_master getWidth]] * [um [$hold_master getHeight]]}]
-set channel_room [expr {($channel_width - 2 * $macro_halo) * ($sram_height - $macro_halo) * $density_limit}]
+set channel_room [expr {($channel - 2 * $macro_halo) * ($sram_height - $macro_halo) * $density_limit}]
 if {$hold_area > $channel_room} {
   utl::error FLW 13 "hold buffers need $hold_area um2 of a channel's $channel_room"
 }
@@ -278,6 +291,7 @@ puts $record [format "macro_area_um2       %.1f" $sram_area]
 puts $record [format "utilization          %.3f" [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]]
 puts $record [format "macros               %d" $count]
 puts $record [format "row_gap_um           %.3f" $row_gap]
+puts $record [format "channel_width_um     %.3f" $channel]
 puts $record "channels_um          $channel_text"
 puts $record [format "mouth_um             %.3f" $mouth]
 puts $record [format "band_um              0.000-%.3f on %s" $band_top $band_layer]

@@ -29,12 +29,12 @@ step() {
 
 function_checks() {
   step model python3 -m pytest -q tests/test_model.py
-  step lane_bench signoff run signoff/mdet_lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_lane
+  step lane_bench signoff run signoff/mdet_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_lane
   step lane_lengths bash tests/lane_lengths.sh
 }
 
 top_checks() {
-  step top_bench signoff run signoff/mdet.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_top
+  step top_bench signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_top
 }
 
 # ----------------------------------------------------------------------------

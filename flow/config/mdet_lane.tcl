@@ -119,9 +119,11 @@ set slew_margin       20
 set cap_margin        20
 set slvt_limit        0.20
 
-# Repair buffers over the macro row are left to the legalizer, which finds
-# the channels beside them.
-set rows_by_column    0
+# Repair buffers that land over a macro move along y only, to the rows at
+# its top edge. Left to the legalizer, the port buffers went sideways into
+# the channels at the pin edge, and their nets then crossed the macros under
+# the band, where no horizontal layer is free.
+set rows_by_column    1
 
 # ----------------------------------------------------------------------------
 # Detailed placement
@@ -163,9 +165,34 @@ set hold_delay_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 # Global routing
 # ----------------------------------------------------------------------------
 
-# the kit's own reduction of every routing layer's capacity
-set layer_adjustment  0.25
+# Reduction of every routing layer's capacity. Over the macro row M5 is the
+# only vertical layer, and it carries little more than the straight wires
+# from the pins, so it is derated least. At the kit's 0.25 the router made
+# the pin nets' sideways steps across the macros, where no horizontal layer
+# is free (run L3).
+set layer_adjustment  0.15
+set layer_adjustments {M5 0.10}
+
+# The routed wires load the tracker banks' wide fanouts, so the stage
+# repairs slew, setup and hold again on them.
+set route_repair      1
 
 # Each extra iteration against overflow takes about a minute here, so the
 # router stops after ten and the stage records what overflow is left.
 set congestion_iterations 10
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set route_threads     4
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# Plain filler only: decap cells carry M1 shapes that the router never saw.
+set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# The kit ships no layout of its memories, so they stay empty in the GDS.
+set empty_cells       {fakeram_*}
