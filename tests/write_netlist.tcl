@@ -1,0 +1,7 @@
+# ============================================================================
+# write_netlist.tcl
+# Verilog netlist of one checkpoint
+# ============================================================================
+
+read_db $::env(NETLIST_ODB)
+write_verilog $::env(NETLIST_OUT)
