@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 
 FLOW_HOME   ?= /opt/orfs/flow
 PYTHON_EXE  ?= python3
-BUILD       := build
+BUILD       ?= build
 export FLOW_HOME
 
 # The SDC reads MODE for sign-off only, so the flow must never inherit it.
@@ -17,7 +17,7 @@ unexport MODE
 YOSYS       := yosys -q
 OPENROAD    := openroad -no_init -no_splash -exit
 
-.PHONY: all lane top ci ci-flow check-lane check-top lane-picture top-picture lane-views lane-cts-views lane-congestion-picture clean-lane clean-top FORCE
+.PHONY: all lane top ci ci-flow check-lane check-top lane-picture top-picture lane-views lane-cts-views lane-final-views lane-handoff top-handoff lane-congestion-picture power-sources clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .SECONDARY:
@@ -41,14 +41,24 @@ endef
 # section(LEVEL, TITLE): the Common section and one stage's section of the settings
 section = awk -v title='$(2)' 'rule && /^\# [A-Z]/ { on = ($$0 == "\# " title || $$0 == "\# Common") } { rule = /^\# -+$$/ } on' flow/config/$(1).tcl
 
+# setting(LEVEL, NAME): one value of the level's settings
+setting = $(shell cd $(CURDIR) && echo 'source flow/config/$(1).tcl; puts $$$(2)' | tclsh)
+
 # rtl(LEVEL): the level's RTL files, as its settings list them
-rtl = $(shell cd $(CURDIR) && echo 'source flow/config/$(1).tcl; puts $$rtl_files' | tclsh)
+rtl = $(call setting,$(1),rtl_files)
 
 SHARED      := flow/open.tcl flow/platform.tcl
 sdc         = constraints/$(1).sdc
 fp_script   = flow/floorplan_$(if $(filter mdet_lane,$(1)),lane,top).tcl
 pdn_script  = flow/pdn_$(if $(filter mdet_lane,$(1)),lane,top).tcl
 block_views = $(if $(filter mdet,$(1)),$(BUILD)/mdet_lane/abstract/mdet_lane.lef $(foreach corner,slow typical fast,$(BUILD)/mdet_lane/abstract/mdet_lane_$(corner).lib))
+
+# From the clock tree on, the top times the lane by views with its clock
+# latency, from the folder that the top's settings name, and its tree
+# balances against the insertion written beside them.
+clocked_dir   = $(BUILD)/mdet_lane/$(call setting,mdet,block_clocked_views)
+clocked_views = $(if $(filter mdet,$(1)),$(foreach corner,slow fast,$(clocked_dir)/mdet_lane_$(corner).lib $(clocked_dir)/mdet_lane_$(corner)_clock.txt))
+block_gds     = $(if $(filter mdet,$(1)),$(BUILD)/mdet_lane/12_final.gds)
 
 $(BUILD)/%/stamps/1_synth: FORCE
 	$(call stamp,cat $(call rtl,$*) flow/synth.tcl flow/platform.tcl; $(call section,$*,Synthesis))
@@ -71,14 +81,20 @@ $(BUILD)/%/stamps/6_repair: $(BUILD)/%/5_global_place.odb FORCE
 $(BUILD)/%/stamps/7_place: $(BUILD)/%/6_repair.odb FORCE
 	$(call stamp,cat $< flow/detail_place.tcl $(SHARED) $(call sdc,$*); $(call section,$*,Detailed placement))
 
-$(BUILD)/%/stamps/8_cts: $(BUILD)/%/7_place.odb FORCE
-	$(call stamp,cat $< flow/clock_tree.tcl $(SHARED) $(call sdc,$*); $(call section,$*,Floorplan); $(call section,$*,Repair); $(call section,$*,Detailed placement); $(call section,$*,Clock tree))
+$(BUILD)/%/stamps/8_cts: $(BUILD)/%/7_place.odb $$(call clocked_views,$$*) FORCE
+	$(call stamp,cat $< flow/clock_tree.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Floorplan); $(call section,$*,Repair); $(call section,$*,Detailed placement); $(call section,$*,Clock tree))
 
-$(BUILD)/%/stamps/9_hold: $(BUILD)/%/8_cts.odb FORCE
-	$(call stamp,cat $< flow/hold_repair.tcl $(SHARED) $(call sdc,$*); $(call section,$*,Repair); $(call section,$*,Detailed placement); $(call section,$*,Clock tree); $(call section,$*,Hold repair))
+$(BUILD)/%/stamps/9_hold: $(BUILD)/%/8_cts.odb $$(call clocked_views,$$*) FORCE
+	$(call stamp,cat $< flow/hold_repair.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Repair); $(call section,$*,Detailed placement); $(call section,$*,Clock tree); $(call section,$*,Hold repair))
 
-$(BUILD)/%/stamps/10_global_route: $(BUILD)/%/9_hold.odb FORCE
-	$(call stamp,cat $< flow/global_route.tcl $(SHARED) $(call sdc,$*); $(call section,$*,Clock tree); $(call section,$*,Global routing))
+$(BUILD)/%/stamps/10_global_route: $(BUILD)/%/9_hold.odb $$(call clocked_views,$$*) FORCE
+	$(call stamp,cat $< flow/global_route.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Repair); $(call section,$*,Detailed placement); $(call section,$*,Clock tree); $(call section,$*,Hold repair); $(call section,$*,Global routing))
+
+$(BUILD)/%/stamps/11_detail_route: $(BUILD)/%/10_global_route.odb $$(call clocked_views,$$*) FORCE
+	$(call stamp,cat $< flow/detail_route.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Clock tree); $(call section,$*,Detailed routing))
+
+$(BUILD)/%/stamps/12_final: $(BUILD)/%/11_detail_route.odb $$(call clocked_views,$$*) FORCE
+	$(call stamp,cat $< flow/final.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Clock tree); $(call section,$*,Final))
 
 # ============================================================================
 # Stages
@@ -124,6 +140,18 @@ $(BUILD)/%/9_hold.odb: $(BUILD)/%/stamps/9_hold
 $(BUILD)/%/10_global_route.odb: $(BUILD)/%/stamps/10_global_route
 	$(call run,$*,10_global_route,$(OPENROAD) flow/global_route.tcl)
 
+$(BUILD)/%/11_detail_route.odb: $(BUILD)/%/stamps/11_detail_route
+	$(call run,$*,11_detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+# The final stage also writes the DEF, and the netlist, SPEF and SDC in final/.
+$(BUILD)/%/12_final.odb: $(BUILD)/%/stamps/12_final
+	$(call run,$*,12_final,$(OPENROAD) flow/final.tcl)
+
+# The GDS is streamed from the final DEF with the kit's cell layouts and, at
+# the top, the lane's own GDS.
+$(BUILD)/%/12_final.gds: $(BUILD)/%/12_final.odb $$(call block_gds,$$*) flow/stream.tcl flow/stream.py
+	$(call run,$*,12_final_gds,tclsh flow/stream.tcl)
+
 # ============================================================================
 # Levels
 # ============================================================================
@@ -134,7 +162,8 @@ top:  $(BUILD)/mdet/7_place.odb
 # lane-synth, lane-floorplan, ..., lane-place and the same for the top
 STAGE_FILES := synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb scan:4_scan.odb \
                global_place:5_global_place.odb repair:6_repair.odb place:7_place.odb \
-               cts:8_cts.odb hold:9_hold.odb global_route:10_global_route.odb
+               cts:8_cts.odb hold:9_hold.odb global_route:10_global_route.odb \
+               detail_route:11_detail_route.odb final:12_final.odb gds:12_final.gds
 $(foreach item,$(STAGE_FILES),$(eval lane-$(firstword $(subst :, ,$(item))): $(BUILD)/mdet_lane/$(lastword $(subst :, ,$(item)))))
 $(foreach item,$(STAGE_FILES),$(eval top-$(firstword $(subst :, ,$(item))): $(BUILD)/mdet/$(lastword $(subst :, ,$(item)))))
 
@@ -153,11 +182,36 @@ CTS_VIEWS := ABSTRACT_SOURCE=9_hold ABSTRACT_DIR=$(BUILD)/mdet_lane/abstract_cts
 $(BUILD)/mdet_lane/abstract_cts/mdet_lane.lef: $(BUILD)/mdet_lane/9_hold.odb flow/abstract.tcl
 	$(call run,mdet_lane,abstract_cts_lef,$(CTS_VIEWS) $(OPENROAD) flow/abstract.tcl)
 
-$(BUILD)/mdet_lane/abstract_cts/mdet_lane_%.lib: $(BUILD)/mdet_lane/9_hold.odb flow/abstract.tcl
+$(BUILD)/mdet_lane/abstract_cts/mdet_lane_%.lib $(BUILD)/mdet_lane/abstract_cts/mdet_lane_%_clock.txt: \
+    $(BUILD)/mdet_lane/9_hold.odb flow/abstract.tcl
 	$(call run,mdet_lane,abstract_cts_$*,$(CTS_VIEWS) ABSTRACT_CORNER=$* $(OPENROAD) flow/abstract.tcl)
 
 lane-cts-views: $(BUILD)/mdet_lane/abstract_cts/mdet_lane.lef \
                 $(foreach corner,slow typical fast,$(BUILD)/mdet_lane/abstract_cts/mdet_lane_$(corner).lib)
+
+# The hand-off views of the final lane: the LEF with the top's M6 band open,
+# and one timing view a corner on the extracted parasitics, beside the
+# netlist, SPEF and SDC of the final stage.
+FINAL_VIEWS := ABSTRACT_SOURCE=12_final ABSTRACT_DIR=$(BUILD)/mdet_lane/final
+
+$(BUILD)/mdet_lane/final/mdet_lane.lef: $(BUILD)/mdet_lane/12_final.odb flow/abstract.tcl
+	$(call run,mdet_lane,final_lef,$(FINAL_VIEWS) $(OPENROAD) flow/abstract.tcl)
+
+$(BUILD)/mdet_lane/final/mdet_lane_%.lib $(BUILD)/mdet_lane/final/mdet_lane_%_clock.txt: \
+    $(BUILD)/mdet_lane/12_final.odb flow/abstract.tcl
+	$(call run,mdet_lane,final_$*,$(FINAL_VIEWS) ABSTRACT_CORNER=$* $(OPENROAD) flow/abstract.tcl)
+
+lane-final-views: $(BUILD)/mdet_lane/final/mdet_lane.lef \
+                  $(foreach corner,slow typical fast,$(BUILD)/mdet_lane/final/mdet_lane_$(corner).lib)
+
+lane-handoff: lane-final-views $(BUILD)/mdet_lane/12_final.gds
+top-handoff:  $(BUILD)/mdet/12_final.gds
+
+# The top's sign-off supply sources, one point a rail every 40 um on its M9
+# straps, written from the top's power grid into the sign-off configuration.
+power-sources: $(BUILD)/mdet/3_pdn.odb flow/power_sources.tcl
+	LEVEL=mdet BUILD_DIR=$(BUILD)/mdet $(OPENROAD) flow/power_sources.tcl \
+	  > $(BUILD)/mdet/logs/power_sources.log 2>&1
 
 # ============================================================================
 # Checks and pictures

@@ -1,6 +1,6 @@
 # ============================================================================
 # abstract.tcl
-# Placed lane abstract: LEF and a timing view a corner
+# Lane abstract: LEF and a timing view a corner
 # ============================================================================
 
 set level $::env(LEVEL)
@@ -10,7 +10,8 @@ source flow/config/$level.tcl
 set_thread_count $threads
 
 # The placed lane gives the views that the top is placed with. Views from a
-# stage with a built tree carry the lane's clock latency in every arc.
+# stage with a built tree carry the lane's clock latency in every arc, and
+# those of the final lane are timed on its extracted parasitics.
 if {[info exists ::env(ABSTRACT_SOURCE)]} {
   set source $::env(ABSTRACT_SOURCE)
 } else {
@@ -71,9 +72,26 @@ if {[info exists ::env(ABSTRACT_CORNER)]} {
   if {$tree_built} {
     set_propagated_clock [get_clocks clk]
   }
-  estimate_parasitics -placement
+
+  # The kit's extraction rules hold one RC set, so the typical view reads
+  # the slow corner's SPEF.
+  if {$source eq "12_final"} {
+    set spef_corner [expr {$corner eq "typical" ? "slow" : $corner}]
+    read_spef $build/final/${design}_$spef_corner.spef
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${design}_$corner -cell_name $design \
     $views/${design}_$corner.lib
+
+  # The lane's insertion, from its clock pin to the mean of its registers,
+  # which the top's tree balances against.
+  if {$tree_built} {
+    source /opt/signoff/sdc.tcl
+    set channel [open $views/${design}_${corner}_clock.txt w]
+    puts $channel [format "register_mean  %.1f" [mean_clock_arrival clk]]
+    close $channel
+  }
   exit
 }
 

@@ -5,6 +5,7 @@
 
 set ::clock_tree_built 1
 source flow/open.tcl
+source flow/block_views.tcl
 open_stage 8_cts.odb
 
 set block [ord::get_db_block]
@@ -19,8 +20,12 @@ estimate_parasitics -placement
 # Both corners stay loaded, so the buffers that fix the fast corner are
 # placed where the slow corner's setup allows.
 set cells_before [llength [$block getInsts]]
+set repair_options {}
+if {[info exists hold_buffer_percent]} {
+  lappend repair_options -max_buffer_percent $hold_buffer_percent
+}
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose {*}$repair_options
 set_dont_use $hold_delay_cells
 
 detailed_placement -max_displacement $max_displacement

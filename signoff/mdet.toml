@@ -3,22 +3,30 @@
 # Sign-off configuration of the detector top
 # ============================================================================
 
-include = "signoff/mdet.limits.toml"
+include = ["signoff/mdet.limits.toml", "signoff/mdet.power.toml"]
 design  = "designs/mdet.json"
 
+# The build folder, which a run elsewhere names with -D build=FOLDER, and
+# the folder of the lane's views: abstract for the placed top's early run,
+# abstract_cts with the hold-repaired lane's clock latency, and final for
+# sign-off of the routed top.
+[vars]
+build      = "build"
+lane_views = "abstract"
+
 [files]
-synth = "build/mdet/1_synth.v"
-odb   = "build/mdet/6_final.odb"
-gds   = "build/mdet/6_final.gds"
+synth = "$build/mdet/1_synth.v"
+odb   = "$build/mdet/12_final.odb"
+gds   = "$build/mdet/12_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
 
 [[macro]]
 name = "mdet_lane"
-lef  = "build/mdet_lane/abstract/mdet_lane.lef"
-gds  = "build/mdet_lane/6_final.gds"
-lib  = { slow = "build/mdet_lane/abstract/mdet_lane_slow.lib", typical = "build/mdet_lane/abstract/mdet_lane_typical.lib", fast = "build/mdet_lane/abstract/mdet_lane_fast.lib" }
+lef  = "$build/mdet_lane/$lane_views/mdet_lane.lef"
+gds  = "$build/mdet_lane/12_final.gds"
+lib  = { slow = "$build/mdet_lane/$lane_views/mdet_lane_slow.lib", typical = "$build/mdet_lane/$lane_views/mdet_lane_typical.lib", fast = "$build/mdet_lane/$lane_views/mdet_lane_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes

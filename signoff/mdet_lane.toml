@@ -68,6 +68,14 @@ load_ff   = 10.0
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 70.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["cfg_*", "tone_data*", "scan_*", "test_mode"]
+modes     = ["shift"]
 input_pct = [0.0, 70.0]
 output_pct = [0.0, 70.0]
 driver    = "BUFx4_ASAP7_75t_R"

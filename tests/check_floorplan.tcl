@@ -259,12 +259,12 @@ foreach inst [$block getInsts] {
   if {$vt eq "SL"} {
     incr slvt
   }
-  if {[string match *DFF* $master] && $vt ne $vt_main} {
+  if {[regexp {^(S?DFF|SDF|DHL|DLL|ICG)} $master] && $vt ne $vt_main} {
     set flop_vt_ok 0
   }
 }
 set slvt_share [expr {double($slvt) / $cells}]
-result flop_vt $flop_vt_ok "every flop on ${vt_main}VT"
+result flop_vt $flop_vt_ok "every flop, latch and clock gate on ${vt_main}VT"
 result slvt_share [expr {$slvt_share <= $slvt_limit}] \
   [format "%.1f%% of %d cells, at most %.0f%%" [expr {100 * $slvt_share}] $cells [expr {100 * $slvt_limit}]]
 

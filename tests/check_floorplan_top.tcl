@@ -466,6 +466,21 @@ result scan_chains [expr {[dict size $visited] == [dict size $scan] && $ports ==
   "$ports chains, [dict size $visited] of [dict size $scan] scan flops on one"
 
 # ----------------------------------------------------------------------------
+# Cell mix
+# ----------------------------------------------------------------------------
+
+# Flops, latches and clock gates stay on the main Vt.
+set off_vt {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(S?DFF|SDF|DHL|DLL|ICG).*_ASAP7_75t_(L|R|SL)$} $master -> - vt] && $vt ne $vt_main} {
+    lappend off_vt [$inst getName]
+  }
+}
+result flop_vt [expr {![llength $off_vt]}] \
+  "[llength $off_vt] flops, latches or clock gates off ${vt_main}VT [lrange $off_vt 0 4]"
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

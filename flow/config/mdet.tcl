@@ -17,9 +17,12 @@ set threads           4
 set signal_layers     {M2 M7}
 set clock_layers      {M4 M7}
 
+# Flops stay on LVT. Without the last two patterns, repair's Vt swap took a
+# reset synchronizer flop to SLVT.
 set vt_main           L
 set vt_all            {L R SL}
-set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+                       DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
 
 # the lane is placed from its abstract: one LEF and a timing view a corner
 set hard_blocks       {mdet_lane}
@@ -132,3 +135,80 @@ set rows_by_column    1
 # ----------------------------------------------------------------------------
 
 set max_displacement  {20 10}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_wire_layer  M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_port        clk
+
+# The trunk's buffers are kept out of the builder's list, so that it takes
+# the taps as roots and leaves the trunk as placed.
+set trunk_buffer      BUFx16f_ASAP7_75t_L
+
+# The builder would move each clock gate to the middle of its registers,
+# up to 400 um from the dispatchers' enable logic at the spine's centre, so
+# the gates keep their placed sites.
+set clock_gates_stay  1
+
+# Each column's lanes hang on its tap by one buffer, and every register
+# group gets delay stages at its root until it meets the lane registers.
+set block_clock_pin   clk
+set block_clock_buffer BUFx12_ASAP7_75t_L
+set clock_delay_cell  BUFx4_ASAP7_75t_L
+
+# Rebuffering in the setup repair after the tree strung chains of 19
+# buffers onto the dispatchers' input nets and left four times the TNS of
+# a repair without it.
+set setup_rebuffer    0
+
+# From the clock tree on, the lane is timed by the views of its
+# hold-repaired database, which carry its clock latency.
+set block_clocked_views abstract_cts
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# The lane's views read hold at the lane boundary a few ps better than flat
+# timing of both netlists, so the top keeps the lane's margin too.
+set hold_margin       10.0
+set hold_delay_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# The 1,024 stream inputs have no hold time outside the block and meet
+# registers clocked 730 ps down the tree, so they alone take about 5,000
+# buffers, past the repair's default ceiling of a fifth of the instances.
+set hold_buffer_percent 50
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+set layer_adjustment  0.25
+set congestion_iterations 10
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# Detailed routing is half of the top's run time and scales with threads.
+set route_threads     6
+
+# With 3,400 overflows left at global route the first pass ends with about
+# 44,000 markers and takes 27 minutes, so the router stops after two passes
+# and the stage saves the database with what remains.
+set route_iterations  2
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# Plain filler only: decap cells carry M1 shapes that the router never saw.
+set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# The kit ships no layout of its memories, so they stay empty in the GDS.
+set empty_cells       {fakeram_*}

@@ -187,12 +187,16 @@ set congestion_iterations 10
 
 set route_threads     4
 
+# The ECO on the routed lane repairs setup to the same margin as placement.
+set eco_setup_margin  42
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 
 # Plain filler only: decap cells carry M1 shapes that the router never saw.
-set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # The kit ships no layout of its memories, so they stay empty in the GDS.
 set empty_cells       {fakeram_*}

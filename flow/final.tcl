@@ -1,0 +1,74 @@
+# ============================================================================
+# final.tcl
+# Fill, final checks, database and hand-off files
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/block_views.tcl
+open_stage 11_detail_route.odb
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+
+utl::teeStringBegin
+check_placement -verbose
+set violations [string trim [utl::teeStringEnd]]
+if {$violations ne ""} {
+  utl::error FLW 90 "placement is not legal after fill: $violations"
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+set antennas [check_antennas -report_file $build/reports/12_antenna.txt]
+if {$antennas} {
+  utl::error FLW 91 "$antennas antenna violations, see $build/reports/12_antenna.txt"
+}
+check_constraints
+check_macros
+check_supply
+
+# ----------------------------------------------------------------------------
+# Database, DEF and netlist
+# ----------------------------------------------------------------------------
+
+# Everything that needs the routing as the router left it is written ahead
+# of extraction, which drops the router's patches.
+save_stage 12_final.odb
+write_def $build/12_final.def
+
+# The netlist leaves out taps and fill, which have no timing view.
+set physical_only {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}
+      && [$master getName] ni $physical_only} {
+    lappend physical_only [$master getName]
+  }
+}
+file mkdir $build/final
+write_verilog -remove_cells $physical_only $build/final/$design.v
+write_sdc -no_timestamp $build/final/$design.sdc
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The kit's extraction rules hold one RC set, so the slow and fast SPEF
+# carry the same values and differ only in the corner that reads them.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {slow fast} {
+  write_spef $build/final/${design}_$corner.spef
+  read_spef -corner $corner $build/final/${design}_$corner.spef
+}
+
+report_stage 12_final
