@@ -17,7 +17,7 @@ unexport MODE
 YOSYS       := yosys -q
 OPENROAD    := openroad -no_init -no_splash -exit
 
-.PHONY: all lane top ci ci-flow check-lane check-top lane-picture top-picture lane-views lane-cts-views lane-final-views lane-handoff top-handoff lane-congestion-picture power-sources clean-lane clean-top FORCE
+.PHONY: all lane top signoff ci ci-flow check-lane check-top lane-picture top-picture lane-views lane-cts-views lane-final-views lane-handoff top-handoff lane-congestion-picture power-sources clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .SECONDARY:
@@ -269,6 +269,19 @@ lane-views: $(call block_views,mdet)
 # Every check of a landing; tests/ci.sh prints the tally.
 ci:
 	bash tests/ci.sh
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels to GDS, then the sign-off command at each level and the
+# project's own scripts. Every step runs, and the target fails if any did.
+signoff: lane-handoff top-handoff
+	@status=0; \
+	signoff run signoff/mdet_lane.toml -D build=$(BUILD) -j 6 --out $(BUILD)/signoff/mdet_lane || status=1; \
+	signoff run signoff/mdet.toml -D build=$(BUILD) -D lane_views=final -j 6 --out $(BUILD)/signoff/mdet || status=1; \
+	BUILD=$(BUILD) bash tests/signoff_scripts.sh || status=1; \
+	exit $$status
 
 # ============================================================================
 # Cleaning

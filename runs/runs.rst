@@ -14,7 +14,8 @@ Every flow run that reached a checkpoint is listed below, newest last.
 Timing is at SS 0.63 V 100 C with 5% OCV derates, 32 ps setup uncertainty,
 scan flops and clock gates in, and ideal clocks before the clock tree.
 Hold is at the FF corner.
-Overflow comes from global routing, and DRC counts from detailed routing, which no run has reached yet.
+Overflow comes from global routing, and DRC counts from detailed routing.
+Timing after detailed routing uses parasitics extracted from the routed wires.
 Each run that decided something has a record of its own, named in the last
 column.
 
@@ -28,6 +29,9 @@ L2  mdet_lane 65db658 9_hold          -9.2     -20.5     +9.4      n/a      n/a 
 L2  mdet_lane 65db658 10_global_route -229.5   n/a       -139.4    35,154   n/a 4,994.1    lane_l2
 T3  mdet      c9fe417 7_place         +43.1    0         +2.5      n/a      n/a 4,439.7    top_t3
 T4  mdet      e462b78 7_place         +27.2    0         +3.9      n/a      n/a 4,424.1    top_t4
+L3  mdet_lane 35a59b2 9_hold          +27.5    0         +9.9      n/a      n/a 5,067.9    lane_l3
+L3  mdet_lane 35a59b2 10_global_route +23.4    0         -3.2      0        n/a 5,137.8    lane_l3
+L3  mdet_lane 35a59b2 11_detail_route -14.0    -50.4     -14.0     0        0   5,137.8    lane_l3
 === ========= ======= =============== ======== ========= ========= ======== === ========== =======
 
 Area is the standard-cell area without taps and macros.
