@@ -138,13 +138,14 @@ not added to the flow.
 7. Sign-off
 ===========
 
-The full ``signoff run`` of the lane on this database ended with
-SIGNOFF FAIL.
-The checks that failed are listed below; lock, design, bench, coverage,
-mutants, structure, crossings, rtl, placement, macros, grid, routing, drc,
-lvs, power, parasitics, corners, constrained, exceptions and goals passed.
-Size, equivalence and gate simulation of the synthesized netlist, which the
-first run could not find, passed in a second run.
+The full ``signoff run`` of the lane on this database, with the misses
+below standing in ``signoff/pending``, ends with::
+
+    SIGNOFF OPEN mdet_lane (not signed off): 24 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its verdict lines are kept in ``lane_l3_signoff.txt`` and its main figures
+in ``signoff.csv``, which ``--record`` wrote.
+The open checks are listed below.
 
 =========== ====================================================================
 Check       Result
@@ -153,10 +154,11 @@ slack       setup -14.0 ps at SS (5 endpoints), hold -19.1 ps at FF (59)
 clocks      one register clock pin at 62.8 ps of slew at TT, against 60
 electrical  64 pins over the 0.32 ns slew limit in the metric unit
 ir          3.1% drop on VDD and 3.0% on VSS against 1%, at the pin edge
-sdc         shift mode held the reset and strobe to the 70% budget; fixed in
-            the sign-off configuration afterwards
-record      no recorded figures yet
 =========== ====================================================================
+
+A first run of the same databases also failed sdc, because the shift
+mode's port budget in the sign-off configuration still held the reset and
+the strobe to 70%; the configuration was corrected before the recorded run.
 
 The drop is worst at the port buffers in the channels next to the pin edge.
 They sit 40 um below the first M6 strap, where the band leaves the lane only

@@ -41,7 +41,7 @@ is placed only.
 | Lane routing | no overflow, no DRC | overflow 0, DRC 0, LVS and DRC decks pass | L3 35a59b2 |
 | Static IR drop | 3% (2% top, 1% lane) | lane 3.1% | L3 35a59b2 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.6% | e5513f8, 9072676 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF FAIL on slack, clocks, electrical and ir (pending rows); top not run | L3 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF OPEN: 24 checks pass, slack, clocks, electrical and ir open in `signoff/pending`; top not run | L3 35a59b2 |
 
 ## Status
 
@@ -150,4 +150,4 @@ placement), with a checkpoint a stage under `build/`; `make lane-STAGE` and
 | `constraints/` | SDC by level, modes selected by `MODE` |
 | `flow/` | synthesis and implementation scripts, settings by level |
 | `designs/`, `signoff/` | sign-off configurations and locked limits |
-| `runs/` | table of runs, run records, pictures |
+| `runs/` | table of runs, run records, pictures, sign-off figures that `signoff run --record` writes (`signoff.csv`) |
