@@ -1,0 +1,55 @@
+.. ============================================================================
+.. top_t5.rst
+.. Run T5: trial of the top's clock tree and routing
+.. ============================================================================
+
+=====================================
+Run T5: top, clock tree trial
+=====================================
+
+1. What was run
+===============
+
+Run T5 took the placed top of run T4, with the lane views of run L2, through
+an earlier state of the clock tree, hold repair, global routing and
+detailed routing scripts of commit 35a59b2.
+The top's RTL was that of run T4, before the AHB-Lite reset-release fix.
+
+2. Results
+==========
+
+The tree hangs each lane column on a tap of a placed trunk and balances the
+top's register groups against the lanes' registers by delay stages.
+Its report reads::
+
+    block_insertion      294.6 ps slow, 180.9 ps fast
+    balance_target       727.1 ps slow, 463.3 ps fast
+    delay_stages         389 of BUFx4_ASAP7_75t_L, 24.9 ps slow and 14.4 ps fast each
+    register_arrival     177.8 to 822.9 ps at slow
+
+The lane clock pins arrive at about 436 ps at the trunk taps, and each lane
+adds 295 ps to its registers, so every other register of the top was
+delayed to about 730 ps.
+
+=============== ====== ======== ========== ========== ========
+Stage           Cells  WNS (ps) TNS (ps)   Hold (ps)  Overflow
+=============== ====== ======== ========== ========== ========
+8_cts           29,796 -369.9   -2,111.0   -84.2      n/a
+9_hold          42,118 -364.2   -1,977.8   +9.7       n/a
+10_global_route 42,118 -574.7   -13,128.8  -229.5     3,421
+=============== ====== ======== ========== ========== ========
+
+Hold repair added 12,322 buffers.
+Detailed routing was still at 13,377 violations after its second
+optimization pass when the session ended, and was not finished.
+
+3. Next
+=======
+
+The lanes' clock pins must be fed early, from a trunk fast enough that the
+top's own registers need no delay stages, so that a lane's registers and
+the top's registers next to it arrive together near the top's natural
+insertion.
+The top's global routing needs the same look at its overflow as the lane's
+had before detailed routing is tried again, and a run on the current RTL and
+the lane of run L3.

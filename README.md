@@ -71,11 +71,11 @@ Open:
   timing ECO on the routed lane was tried three ways and the resizer or the
   router stopped each time (run L3), so it is not in the flow yet.
 - The top has no clock tree, routing, GDS or sign-off run on the current
-  RTL and lane. A trial of the top's tree, balanced against the lanes'
-  insertion by delaying the top's registers, put them 300 ps late and
-  missed setup by 364 ps after hold repair; the lanes' clock pins must
-  instead be fed early from the trunk. Flat timing of the assembled
-  hierarchy waits for it.
+  RTL and lane. A trial of the top's tree (run T5), balanced against the
+  lanes' insertion by delaying the top's registers, put them about 300 ps
+  late and missed setup by 364 ps after hold repair, and its detailed route
+  did not finish; the lanes' clock pins must instead be fed early from a
+  faster trunk. Flat timing of the assembled hierarchy waits for it.
 - The memory clocks lead the lane's registers by 20.6 to 78.1 ps against
   50 ps (run L3).
 - B0's 42 ps setup margin is not kept at either level, and no B0 ECO script
