@@ -969,16 +969,24 @@ slew, capacitance and fanout, placement, routing, antennas, the power grid,
 static IR drop, DRC and LVS.
 The project writes no copy or wrapper of these checks.
 
-The project's own scripts cover the rest:
+The project's own scripts cover the rest, and ``tests/signoff_scripts.sh``
+runs them (``--bad-inputs`` shows each failing on a planted fault):
 
-* a scan shift simulation through every chain of each level,
+* a scan shift simulation through every chain of each level
+  (``tests/scan_shift.sh``),
 * a four-state simulation in Icarus, in which no control output is unknown
-  after reset,
+  after reset (``tests/fourstate.sh``),
 * flat timing of the assembled netlist across the hierarchy, with each lane's
-  parasitics,
-* each target that the command does not measure, such as the SLVT share of
-  each level, the lane outline and utilization, the SRAM power floor of
-  section 7.8 and the ECO limits of section 1.2.
+  parasitics, which also reports the clock insertion and spread at the
+  registers on the lane ports (``tests/flat_timing.sh``); no limit is set on
+  that spread beyond the slack of the paths,
+* the SLVT share of each level (``tests/slvt_share.sh``) and the SRAM power
+  floor of section 7.8 (``tests/sram_power.py``).
+
+The lane outline and placed utilization are checked by
+``tests/check_floorplan.tcl``.
+The ECO limits of section 1.2 have no check yet, because no ECO round has
+run.
 
 A target that is not met yet stands in ``signoff/pending`` with its figure.
 The results of every run are recorded in runs/.
