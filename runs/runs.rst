@@ -34,6 +34,7 @@ L3  mdet_lane 35a59b2 10_global_route +23.4    0         -3.2      0        n/a 
 L3  mdet_lane 35a59b2 11_detail_route -14.0    -50.4     -14.0     0        0   5,137.8    lane_l3
 T5  mdet      35a59b2 9_hold          -364.2   -1,977.8  +9.7      n/a      n/a n/a        top_t5
 T5  mdet      35a59b2 10_global_route -574.7   -13,128.8 -229.5    3,421    n/a n/a        top_t5
+T6  mdet      268c89d 7_place         +7.2     0         +4.0      n/a      n/a 4,532.5    top_t6
 === ========= ======= =============== ======== ========= ========= ======== === ========== =======
 
 Area is the standard-cell area without taps and macros.

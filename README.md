@@ -22,22 +22,22 @@ strip along the far edge, and the reserved M6 band over the macro row.*
 The targets of the specification are listed against the latest measured
 figures.
 Lane figures come from run L3 (commit 35a59b2), routed to GDS and judged by
-the full `signoff run`; top figures come from run T4 (commit e462b78), which
-is placed only.
+the full `signoff run`; top figures come from run T6 (commit 268c89d), which
+is placed only, on the current RTL and the lane of run L3.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane after detailed routing: setup -14.0 ps, hold -19.1 ps (sign-off); top +27.2 ps placed | L3 35a59b2, T4 e462b78 |
+| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane after detailed routing: setup -14.0 ps, hold -19.1 ps (sign-off); top +7.2 ps placed | L3 35a59b2, T6 268c89d |
 | Detector clock, B0 | 935 MHz by ECO | not started | |
-| Fabric clock | 400 MHz, asynchronous | met at placement | T4 e462b78 |
+| Fabric clock | 400 MHz, asynchronous | met at placement | T6 268c89d |
 | Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 9072676 |
 | Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane bench, e5513f8 |
 | Lane latency | 18 cycles or less, between port sampling edges | 17 | lane bench, e5513f8 |
 | Lane outline | near 1.6:1, 52% utilization | 1.596, 52.0% at floorplan | L3 35a59b2 |
-| SLVT share | 32% or less on every level | lane 1.7% (routed), top 0.1% (placed) | L3, T4 |
+| SLVT share | 32% or less on every level | lane 1.7% (routed), top 0.3% (placed) | L3, T6 |
 | SRAM power | 4 mW or more each (design review R7) | 4.19 mW or more | L3 sign-off power report |
-| Size | about 227,000 cells, 48 SRAMs | lane 40,253 routed; 8 x 40,253 + 27,579 (top placed) = 349,603, 48 SRAMs | L3, T4 |
-| Local placement density | at most 70% | lane 69.6% placed; top 67.2% | L3, T4 |
+| Size | about 227,000 cells, 48 SRAMs | lane 40,253 routed; 8 x 40,253 + 29,149 (top placed) = 351,173, 48 SRAMs | L3, T6 |
+| Local placement density | at most 70% | lane 69.6% placed; top 73.9% | L3, T6 |
 | Lane routing | no overflow, no DRC | overflow 0, DRC 0, LVS and DRC decks pass | L3 35a59b2 |
 | Static IR drop | 3% (2% top, 1% lane) | lane 3.1% | L3 35a59b2 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.6% | e5513f8, 9072676 |
@@ -80,7 +80,9 @@ Open:
   50 ps (run L3).
 - B0's 42 ps setup margin is not kept at either level, and no B0 ECO script
   exists.
-- The size is 54% over the specification's 227,000 cells with routed lanes.
+- The size is 55% over the specification's 227,000 cells with routed lanes.
+- The placed top's local density reaches 73.9% near the middle of the spine
+  against 70% (run T6).
   Sixteen is the shorter of the two list lengths that can be chosen
   (specification, section 1.4).
 - `ahb_readyout` is low while `hresetn` is asserted, so that no transfer is
