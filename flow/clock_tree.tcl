@@ -179,6 +179,8 @@ if {[llength $block_pins]} {
     }
   }
 
+  # Buffers and nets are named apart: insert_buffer gives both the same
+  # number, and a buffer named like a net breaks the SPEF's node names.
   proc build_trunk {net first last} {
     global columns spine_y column_sinks trunk_buffer tap_nets dbu
     set pins {}
@@ -192,7 +194,7 @@ if {[llength $block_pins]} {
     set x [expr {([lindex $columns $first] + [lindex $columns $last]) / 2.0 / $dbu}]
     set name [expr {$first == $last ? "clock_tap_$first" : "clock_trunk_${first}_$last"}]
     insert_buffer -buffer_cell $trunk_buffer -net $net -load_pins $pins \
-      -location [list $x [expr {double($spine_y) / $dbu}]] -buffer_name $name -net_name $name
+      -location [list $x [expr {double($spine_y) / $dbu}]] -buffer_name ${name}_buffer -net_name $name
     set output [[lindex [dict get $column_sinks $first] 0] getNet]
     if {$first == $last} {
       lappend tap_nets [$output getName]
@@ -397,7 +399,7 @@ if {[llength $block_pins]} {
     estimate_parasitics -placement
     set x [expr {double([lindex $columns $column]) / $dbu}]
     insert_buffer -buffer_cell $block_clock_buffer -net [lindex $tap_nets $column] -load_pins $pins \
-      -location [list $x [expr {double($spine_y) / $dbu}]] -buffer_name block_clock_$column \
+      -location [list $x [expr {double($spine_y) / $dbu}]] -buffer_name block_clock_buffer_$column \
       -net_name block_clock_$column
     estimate_parasitics -placement
   }
@@ -474,7 +476,7 @@ if {[llength $block_pins]} {
     for {set stage 0} {$stage < $count} {incr stage} {
       insert_buffer -buffer_cell $clock_delay_cell -load_pins [sta_pin $root] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clock_delay -net_name clock_delay
+        -buffer_name clock_delay_buffer -net_name clock_delay
     }
   }
 

@@ -37,6 +37,22 @@ check_macros
 check_supply
 
 # ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+
+# An instance named exactly like a net makes that net's SPEF nodes read as
+# pins of the instance, and read_spef then drops the net's parasitics. Such
+# instances take a suffix before any file is written.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_buffer
+    incr renamed
+  }
+}
+utl::info FLW 92 "$renamed instances renamed apart from their nets"
+
+# ----------------------------------------------------------------------------
 # Database, DEF and netlist
 # ----------------------------------------------------------------------------
 
