@@ -19,23 +19,24 @@ Timing after detailed routing uses parasitics extracted from the routed wires.
 Each run that decided something has a record of its own, named in the last
 column.
 
-=== ========= ======= =============== ======== ========= ========= ======== === ========== =======
-Run Level     Commit  Stage           WNS (ps) TNS (ps)  Hold (ps) Overflow DRC Area (um2) Record
-=== ========= ======= =============== ======== ========= ========= ======== === ========== =======
-L1  mdet_lane 3f0207b 7_place         +39.2    0         -13.5     n/a      n/a 4,612.9    lane_l1
-T1  mdet      0ede409 7_place         -367.7   -38,947.1 +2.1      n/a      n/a 4,501.5    top_t1
-T2  mdet      d414b7f 7_place         +28.1    0         +3.9      n/a      n/a 4,430.4    top_t2
-L2  mdet_lane 65db658 9_hold          -9.2     -20.5     +9.4      n/a      n/a 4,994.1    lane_l2
-L2  mdet_lane 65db658 10_global_route -229.5   n/a       -139.4    35,154   n/a 4,994.1    lane_l2
-T3  mdet      c9fe417 7_place         +43.1    0         +2.5      n/a      n/a 4,439.7    top_t3
-T4  mdet      e462b78 7_place         +27.2    0         +3.9      n/a      n/a 4,424.1    top_t4
-L3  mdet_lane 35a59b2 9_hold          +27.5    0         +9.9      n/a      n/a 5,067.9    lane_l3
-L3  mdet_lane 35a59b2 10_global_route +23.4    0         -3.2      0        n/a 5,137.8    lane_l3
-L3  mdet_lane 35a59b2 11_detail_route -14.0    -50.4     -14.0     0        0   5,137.8    lane_l3
-T5  mdet      35a59b2 9_hold          -364.2   -1,977.8  +9.7      n/a      n/a n/a        top_t5
-T5  mdet      35a59b2 10_global_route -574.7   -13,128.8 -229.5    3,421    n/a n/a        top_t5
-T6  mdet      268c89d 7_place         +7.2     0         +4.0      n/a      n/a 4,532.5    top_t6
-=== ========= ======= =============== ======== ========= ========= ======== === ========== =======
+=== ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
+Run Level     Commit  Stage           WNS (ps) TNS (ps)  Hold (ps) Overflow DRC    Area (um2) Record
+=== ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
+L1  mdet_lane 3f0207b 7_place         +39.2    0         -13.5     n/a      n/a    4,612.9    lane_l1
+T1  mdet      0ede409 7_place         -367.7   -38,947.1 +2.1      n/a      n/a    4,501.5    top_t1
+T2  mdet      d414b7f 7_place         +28.1    0         +3.9      n/a      n/a    4,430.4    top_t2
+L2  mdet_lane 65db658 9_hold          -9.2     -20.5     +9.4      n/a      n/a    4,994.1    lane_l2
+L2  mdet_lane 65db658 10_global_route -229.5   n/a       -139.4    35,154   n/a    4,994.1    lane_l2
+T3  mdet      c9fe417 7_place         +43.1    0         +2.5      n/a      n/a    4,439.7    top_t3
+T4  mdet      e462b78 7_place         +27.2    0         +3.9      n/a      n/a    4,424.1    top_t4
+L3  mdet_lane 35a59b2 9_hold          +27.5    0         +9.9      n/a      n/a    5,067.9    lane_l3
+L3  mdet_lane 35a59b2 10_global_route +23.4    0         -3.2      0        n/a    5,137.8    lane_l3
+L3  mdet_lane 35a59b2 11_detail_route -14.0    -50.4     -14.0     0        0      5,137.8    lane_l3
+T5  mdet      35a59b2 9_hold          -364.2   -1,977.8  +9.7      n/a      n/a    n/a        top_t5
+T5  mdet      35a59b2 10_global_route -574.7   -13,128.8 -229.5    3,421    n/a    n/a        top_t5
+T5  mdet      35a59b2 12_final        -570.8   -14,126   -182.1    n/a      12,933 n/a        top_t5
+T6  mdet      268c89d 7_place         +7.2     0         +4.0      n/a      n/a    4,532.5    top_t6
+=== ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
 Run T1 used the RTL of commit 9d241e0, before the stream outputs got reset

@@ -161,8 +161,8 @@ set block_clock_buffer BUFx12_ASAP7_75t_L
 set clock_delay_cell  BUFx4_ASAP7_75t_L
 
 # Rebuffering in the setup repair after the tree strung chains of 19
-# buffers onto the dispatchers' input nets and left four times the TNS of
-# a repair without it.
+# buffers onto the dispatchers' input nets and left almost five times the
+# TNS of a repair without it.
 set setup_rebuffer    0
 
 # From the clock tree on, the lane is timed by the views of its
@@ -179,8 +179,9 @@ set hold_margin       10.0
 set hold_delay_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # The 1,024 stream inputs have no hold time outside the block and meet
-# registers clocked 730 ps down the tree, so they alone take about 5,000
-# buffers, past the repair's default ceiling of a fifth of the instances.
+# registers clocked 730 ps down the tree. Their input registers in the edge
+# columns took 6,500 of 12,300 hold buffers, past the repair's default
+# ceiling of a fifth of the instances.
 set hold_buffer_percent 50
 
 # ----------------------------------------------------------------------------
@@ -197,9 +198,9 @@ set congestion_iterations 10
 # Detailed routing is half of the top's run time and scales with threads.
 set route_threads     6
 
-# With 3,400 overflows left at global route the first pass ends with about
-# 44,000 markers and takes 27 minutes, so the router stops after two passes
-# and the stage saves the database with what remains.
+# With 3,400 overflows left at global route the router's first pass ended
+# with 43,854 markers after 27 minutes on six threads, so it stops after
+# pass 2 and the stage saves the database with what remains.
 set route_iterations  2
 
 # ----------------------------------------------------------------------------

@@ -73,9 +73,14 @@ Open:
 - The top has no clock tree, routing, GDS or sign-off run on the current
   RTL and lane. A trial of the top's tree (run T5), balanced against the
   lanes' insertion by delaying the top's registers, put them about 300 ps
-  late and missed setup by 364 ps after hold repair, and its detailed route
-  did not finish; the lanes' clock pins must instead be fed early from a
-  faster trunk. Flat timing of the assembled hierarchy waits for it.
+  late and missed setup by 364 ps after 12,322 hold buffers; capped at two
+  passes, its detailed route left 12,933 markers, and its sign-off timing
+  and layout run failed routing, slack, clocks and electrical. The lanes'
+  clock pins must instead be fed early from a faster trunk, the top's
+  global-route overflow (3,421, in the spine and the M6 band) must be
+  looked at before detailed routing, and the dispatchers' clock-gate
+  enables miss setup by 370 to 513 ps from the centre to the edges. Flat
+  timing of the assembled hierarchy waits for the top.
 - The memory clocks lead the lane's registers by 20.6 to 78.1 ps against
   50 ps (run L3).
 - B0's 42 ps setup margin is not kept at either level, and no B0 ECO script
