@@ -19,6 +19,7 @@ The plan was then fixed, and the fixes stand in Felis-MDET specification.
 Findings R9 to R12 came from a second reading of the plan and the
 requirements, with a case for each, after the RTL existed. Each was then
 shown on the design by a directed test or a measured figure.
+Findings R13 and R14 came from the first runs of both levels to GDS.
 
 The findings, and the ceilings that were left as they are, are listed below.
 
@@ -189,6 +190,25 @@ The findings, and the ceilings that were left as they are, are listed below.
        the ports. The length is 16.
      - The lane bench's latency figure (17 cycles at 16, bound 18). The lane
        bench at 12, 16 and 20 (``tests/lane_lengths.sh``) for function.
+   * - R13. The band left the lane's pin edge without supply straps
+     - The plan keeps the lane's M6 straps out of the band, a third of the
+       lane's height over the macro row. The memories, the channels and the
+       port buffers under it then take their supply along the 0.12 um M5
+       straps from the logic strip, 40 um away. The routed lane read 3.1%
+       of static drop at the port buffers against the lane's 1% (run L3).
+     - High
+     - Two pairs of M6 straps stay in the band, at about 6 and 28 um from
+       the pin edge, and are lane supply pins that the top's M7 straps
+       take. They use about 22 of the band's 645 M6 tracks.
+     - Sign-off's drop check on the routed lane (run L4).
+   * - R14. A 28 um spine is too narrow for the top's logic and buses
+     - The placed top reached a local density of 0.739 at the middle of
+       the spine against 0.70 (run T6), and global routing overflowed by
+       3,421 along the spine and the bands (run T5).
+     - Medium
+     - The spine is 36 um high, which keeps the die near the plan's first
+       estimate of about 285 um in height.
+     - The top's floorplan check and global route (run T7).
    * - Cell ceilings, not changed
      - The ceilings (54,000 cells a lane, 22,000 at the top) were called
        twice the planned sizes.

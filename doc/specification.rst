@@ -665,7 +665,7 @@ Region        Place                                    Contents
 ============= ======================================== ==================================================
 North lanes   Row above the spine, orientation R0      Lanes 0, 2, 4, 6
 South lanes   Row below the spine, orientation MX      Lanes 1, 3, 5, 7
-Spine         About 28 um high, full width             Tone bus stages, a-priori transport, LLR merge,
+Spine         36 um high, full width                   Tone bus stages, a-priori transport, LLR merge,
                                                        dispatcher, AHB-Lite slave and counters at the
                                                        centre, clock and reset roots
 West column   About 8 um wide at the west edge         List pins, list input register, ready logic
@@ -722,12 +722,13 @@ about 90 um.
 The top's reserved third of M6 is one band, a third of the lane's height
 (about 40.7 um), over the macro row next to the pin edge (design review, R6).
 There the top needs tracks beside the spine and the lane needs M6 least.
-The lane's M6 routing and straps stay out of the band, and the lane's
-abstract leaves it open.
+The lane's M6 routing stays out of the band, and the lane's abstract leaves
+it open except for two pairs of supply straps at about 6 and 28 um from the
+pin edge (design review, R13).
 The logic strip keeps all of M6 for the list read and the metric broadcast.
 
 The lane's supply grid is the M1 and M2 rails, M5 straps, which also reach the
-macros' M4 rails, and M6 straps outside the band.
+macros' M4 rails, M6 straps outside the band and the two pairs in it.
 The supply pins are on M6.
 
 The SRAM clock pins are clocked about 50 ps ahead of the lane's registers
@@ -830,9 +831,10 @@ does not fit.
 Either length needs the lane floorplan reviewed again before it is chosen.
 
 The lanes, channels and columns of the top take 4 x 196 + 3 x 12 + 2 x 8 =
-836 um by 2 x 122 + 28 = 272 um.
-The die estimate of 870 x 285 um leaves 34 um and 13 um for the margins
+836 um by 2 x 122 + 36 = 280 um.
+The die estimate of 870 x 285 um leaves 34 um and 5 um for the margins
 between each lane's core and its boundary and at the die edge.
+The spine was first planned at 28 um (design review, R14).
 
 7.5 M6 band
 -----------
@@ -980,11 +982,13 @@ runs them (``--bad-inputs`` shows each failing on a planted fault):
   parasitics, which also reports the clock insertion and spread at the
   registers on the lane ports (``tests/flat_timing.sh``); no limit is set on
   that spread beyond the slack of the paths,
+* the lane's outline and starting utilization on its floorplan database
+  (``tests/check_outline.sh``),
 * the SLVT share of each level (``tests/slvt_share.sh``) and the SRAM power
   floor of section 7.8 (``tests/sram_power.py``).
 
-The lane outline and placed utilization are checked by
-``tests/check_floorplan.tcl``.
+The placed lane's utilization, local density, channels and scan are checked
+by ``tests/check_floorplan.tcl``.
 The ECO limits of section 1.2 have no check yet, because no ECO round has
 run.
 

@@ -211,6 +211,75 @@ if {[llength $block_pins]} {
     }
   }
   build_trunk [$port_net getName] 0 [expr {[llength $columns] - 1}]
+
+  # Unbuffered, the trunk's spans of up to 210 um on the clock layer put the
+  # lane pins 436 ps down the tree (run T5). Every trunk load farther than
+  # the repeater distance from its driver gets repeaters along the way.
+  proc repeat_span {net_name} {
+    global trunk_buffer trunk_repeater_distance dbu repeaters
+    set net [[ord::get_db_block] findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [pin_point $driver] x0 y0
+    } else {
+      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [pin_point $load] x1 y1
+      set distance [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+      set count [expr {int(ceil($distance / $trunk_repeater_distance)) - 1}]
+      for {set stage $count} {$stage >= 1} {incr stage -1} {
+        set fraction [expr {double($stage) / ($count + 1)}]
+        set x [expr {($x0 + ($x1 - $x0) * $fraction) / $dbu}]
+        set y [expr {($y0 + ($y1 - $y0) * $fraction) / $dbu}]
+        insert_buffer -buffer_cell $trunk_buffer -load_pins [sta_pin $load] -location [list $x $y] \
+          -buffer_name clock_repeater_${repeaters}_buffer -net_name clock_repeater_$repeaters
+        set load [[[$load getNet] getFirstOutput] getInst]
+        set load [$load findITerm A]
+        incr repeaters
+      }
+    }
+  }
+  set repeaters 0
+  set trunk_nets [list [$port_net getName]]
+  foreach inst [$block getInsts] {
+    if {[string match clock_trunk_*_buffer [$inst getName]]} {
+      lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
+    }
+  }
+  foreach net_name $trunk_nets {
+    repeat_span $net_name
+  }
+
+  # The lanes hang on the trunk taps, while the top's own registers hang on
+  # a delay chain behind each tap, so that they start near the lanes'
+  # registers and the balancing below only trims.
+  set lane_tap_nets $tap_nets
+  set tap_nets {}
+  foreach net_name $lane_tap_nets {
+    set net [$block findNet $net_name]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins [sta_pin $iterm]
+      }
+    }
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set chain_net $net_name
+    for {set stage 0} {$stage < $column_delay_stages} {incr stage} {
+      insert_buffer -buffer_cell $clock_delay_cell -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${net_name}_delay_${stage}_buffer -net_name ${net_name}_delay_$stage
+      set chain_net ${net_name}_delay_$stage
+    }
+    lappend tap_nets $chain_net
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -330,8 +399,17 @@ if {[llength $memory_pins]} {
   }
 
   # The buffer sits at its tap. Its stage is first estimated, then measured on
-  # the memory itself, and the buffer moves once to another tap if the lead
-  # is off by more than the tolerance.
+  # the memory itself.
+  proc move_memory_buffer {buffer from to} {
+    global dbu
+    set buffer_input [sta::find_pin [[$buffer getInst] getName]/A]
+    disconnect_pin [sta::find_net [lindex $from 0]] $buffer_input
+    connect_pin [sta::find_net [lindex $to 0]] $buffer_input
+    lassign [tap_location $to] x y
+    [$buffer getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    estimate_parasitics -placement
+  }
+
   set index 0
   foreach pin $memory_pins {
     lassign [pin_point $pin] pin_x pin_y
@@ -348,20 +426,32 @@ if {[llength $memory_pins]} {
     set reached [pin_arrival $memory_pin]
     set lead [expr {$register_mean - $reached}]
     set attempts 1
-    if {abs($lead - $sram_clock_lead) > $memory_lead_tolerance} {
-      set second [best_tap $pin_x $pin_y [expr {$reached - [lindex $tap 1]}]]
-      if {$second ne $tap} {
-        set buffer_input [sta::find_pin [[$buffer getInst] getName]/A]
-        disconnect_pin [sta::find_net [lindex $tap 0]] $buffer_input
-        connect_pin [sta::find_net [lindex $second 0]] $buffer_input
-        lassign [tap_location $second] x y
-        [$buffer getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        estimate_parasitics -placement
-        set tap $second
-        set reached [pin_arrival $memory_pin]
-        set lead [expr {$register_mean - $reached}]
-        set attempts 2
+
+    # The buffer moves to the tap that the last measured stage points to,
+    # until the lead is within the tolerance, the taps repeat or the
+    # attempts run out, and it ends on the best tap measured.
+    set best [list $tap $reached]
+    set tried [list $tap]
+    while {abs($lead - $sram_clock_lead) > $memory_lead_tolerance && $attempts < $memory_attempts} {
+      set next [best_tap $pin_x $pin_y [expr {$reached - [lindex $tap 1]}]]
+      if {$next in $tried} {
+        break
       }
+      lappend tried $next
+      move_memory_buffer $buffer $tap $next
+      set tap $next
+      set reached [pin_arrival $memory_pin]
+      set lead [expr {$register_mean - $reached}]
+      incr attempts
+      if {abs($lead - $sram_clock_lead) < abs($register_mean - [lindex $best 1] - $sram_clock_lead)} {
+        set best [list $tap $reached]
+      }
+    }
+    if {[lindex $best 0] ne $tap} {
+      move_memory_buffer $buffer $tap [lindex $best 0]
+      set tap [lindex $best 0]
+      set reached [pin_arrival $memory_pin]
+      set lead [expr {$register_mean - $reached}]
     }
     puts $record [format "memory_clock  %-40s tap %.1f ps  pin %.1f ps  lead %.1f ps  attempts %d" \
       $memory [lindex $tap 1] $reached $lead $attempts]
@@ -393,12 +483,12 @@ if {[llength $block_pins]} {
     foreach iterm $block_pins {
       if {[nearest_column [lindex [pin_point $iterm] 0]] == $column} {
         lappend pins [sta_pin $iterm]
-        connect_pin [sta::find_net [lindex $tap_nets $column]] [sta_pin $iterm]
+        connect_pin [sta::find_net [lindex $lane_tap_nets $column]] [sta_pin $iterm]
       }
     }
     estimate_parasitics -placement
     set x [expr {double([lindex $columns $column]) / $dbu}]
-    insert_buffer -buffer_cell $block_clock_buffer -net [lindex $tap_nets $column] -load_pins $pins \
+    insert_buffer -buffer_cell $block_clock_buffer -net [lindex $lane_tap_nets $column] -load_pins $pins \
       -location [list $x [expr {double($spine_y) / $dbu}]] -buffer_name block_clock_buffer_$column \
       -net_name block_clock_$column
     estimate_parasitics -placement

@@ -16,6 +16,8 @@ TOP_NETLIST=${TOP_NETLIST:-$BUILD/mdet/final/mdet.v}
 LANE_SYNTH=${LANE_SYNTH:-$BUILD/mdet_lane/1_synth.v}
 TOP_SYNTH=${TOP_SYNTH:-$BUILD/mdet/1_synth.v}
 LANE_ODB=${LANE_ODB:-$BUILD/mdet_lane/12_final.odb}
+LANE_FLOORPLAN=${LANE_FLOORPLAN:-$BUILD/mdet_lane/2_floorplan.odb}
+LANE_SCAN=${LANE_SCAN:-$BUILD/mdet_lane/4_scan.odb}
 TOP_ODB=${TOP_ODB:-$BUILD/mdet/12_final.odb}
 POWER_REPORT=${POWER_REPORT:-$BUILD/signoff/mdet_lane/power/instances.tsv}
 FLAT_ARGS=${FLAT_ARGS:-}
@@ -72,6 +74,7 @@ if [ $bad_inputs -eq 0 ]; then
   check "fourstate mdet_lane" "" tests/fourstate.sh --level mdet_lane --netlist "$LANE_SYNTH"
   check "fourstate mdet" "" tests/fourstate.sh --level mdet --netlist "$TOP_SYNTH" --lane-netlist "$LANE_SYNTH"
   check "flat_timing" "" tests/flat_timing.sh --top-netlist "$TOP_NETLIST" --lane-netlist "$LANE_NETLIST" $FLAT_ARGS
+  check "check_outline" "" tests/check_outline.sh "$LANE_FLOORPLAN"
   check "slvt_share mdet_lane" "" tests/slvt_share.sh --level mdet_lane --odb "$LANE_ODB"
   check "slvt_share mdet" "" tests/slvt_share.sh --level mdet --odb "$TOP_ODB"
   check "sram_power" "" tests/sram_power.py --report "$POWER_REPORT"
@@ -83,8 +86,9 @@ fi
 
 # Each script is shown once on an input that it must reject: a cut chain
 # link and a flop held at X, a missing reset and an X on a beat valid, cells
-# three times slower, every cell swapped to SLVT, and a report with one SRAM
-# clock gated. The ungated report must pass beside it.
+# three times slower, the lane after scan insertion in place of its
+# floorplan, every cell swapped to SLVT, and a report with one SRAM clock
+# gated. The ungated report must pass beside it.
 if [ $bad_inputs -eq 1 ]; then
   check "scan_shift cut link" "of [0-9]+ chains" tests/scan_shift.sh --level mdet_lane --netlist "$LANE_NETLIST" --fault link
   check "scan_shift X flop" "of [0-9]+ chains" tests/scan_shift.sh --level mdet_lane --netlist "$LANE_NETLIST" --fault x
@@ -93,6 +97,7 @@ if [ $bad_inputs -eq 1 ]; then
     tests/fourstate.sh --level mdet_lane --netlist "$LANE_SYNTH" --fault xvalid
   check "flat_timing slow cells" "setup WNS -" tests/flat_timing.sh --corner slow --mode func \
     --top-netlist "$TOP_NETLIST" --lane-netlist "$LANE_NETLIST" $FLAT_ARGS --fault derate
+  check "check_outline after scan" "utilization" tests/check_outline.sh "$LANE_SCAN"
   check "slvt_share all SLVT" "SLVT" tests/slvt_share.sh --level mdet_lane --odb "$LANE_ODB" --fault slvt
   check "sram_power gated" "below the floor" tests/sram_power.py --report tests/cases/sram_power_gated.tsv
   check "sram_power ungated" "" tests/sram_power.py --report tests/cases/sram_power_ungated.tsv

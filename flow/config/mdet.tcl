@@ -56,7 +56,11 @@ set outline_grid      {0.432 0.54}
 # two rows of four lanes about the spine, north R0 and south MX
 set lane_master       mdet_lane
 set lane_columns      4
-set spine_height      28.0
+
+# A 28 um spine reached a local density of 0.739 at its middle (run T6) and
+# overflowed along its length at global route (run T5). At 36 um the die
+# stays near the first estimate of 285 um in height.
+set spine_height      36.0
 set channel_width     12.0
 set edge_column       8.0
 set lane_halo         1.08
@@ -148,6 +152,11 @@ set clock_port        clk
 # The trunk's buffers are kept out of the builder's list, so that it takes
 # the taps as roots and leaves the trunk as placed.
 set trunk_buffer      BUFx16f_ASAP7_75t_L
+set trunk_repeater_distance 70.0
+
+# The top's own sinks hang behind a chain of delay cells at each tap, about
+# the lane's insertion less the top's own tree.
+set column_delay_stages 6
 
 # The builder would move each clock gate to the middle of its registers,
 # up to 400 um from the dispatchers' enable logic at the spine's centre, so

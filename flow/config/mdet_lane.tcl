@@ -85,6 +85,13 @@ set rail_pitch        0.54
 set m5_strap          {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set m6_strap          {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
+# Rows of the band, in um from the pin edge, where the VDD and VSS M6
+# straps nearest to each stay: they feed the memories, channels and port
+# buffers under the band within about 11 um of M5, where the band without
+# straps left them 40 um of M5 from the logic strip and 3.1% of drop (run
+# L3). The two pairs take about 22 of the band's 645 M6 tracks from the top.
+set band_strap_rows   {6.0 28.0}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -141,8 +148,8 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # The memories are clocked 50 ps ahead of the registers, which eases hold on
 # their inputs while the read path has time to spare. Each hangs by a buffer
-# of its own beside its pin on an ungated tree net within 80 um, the stage
-# first estimated at 40 ps.
+# of its own on an ungated tree net within 80 um, the stage first
+# estimated at 40 ps.
 set clock_port        clk
 set sram_clock_pin    clk
 set sram_clock_lead   50.0
@@ -150,6 +157,10 @@ set memory_clock_buffer BUFx4_ASAP7_75t_L
 set memory_stage_delay 40.0
 set memory_tap_reach  80.0
 set memory_lead_tolerance 10.0
+
+# With one move allowed, the leads came out at 20.6 to 78.1 ps (run L3), so
+# the buffer may try up to six taps and keeps the best.
+set memory_attempts   6
 
 # ----------------------------------------------------------------------------
 # Hold repair
@@ -185,7 +196,7 @@ set congestion_iterations 10
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-set route_threads     4
+set route_threads     6
 
 # The ECO on the routed lane repairs setup to the same margin as placement.
 set eco_setup_margin  42

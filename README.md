@@ -103,8 +103,6 @@ Open:
   at the lane leave a tracker-bank clock enable stuck at 1, a lost reset of
   the pair valid and a configuration register loaded outside `cfg_start`,
   none visible at the ports under the lane's port rules.
-- `tests/check_floorplan.tcl` checks the placed utilization but not the
-  starting 52% at the floorplan.
 
 ## Tools
 
@@ -132,9 +130,10 @@ The whole sign-off, from a clean checkout:
 It builds both levels to GDS (`make lane-handoff top-handoff`), runs
 `signoff run` on the lane and on the top, and then the project's own
 scripts (`tests/signoff_scripts.sh`: scan shift through every chain, a
-four-state reset simulation, flat timing of the assembled hierarchy, SLVT
-share and SRAM power). `tests/signoff_scripts.sh --bad-inputs` shows each
-of those scripts failing on a planted fault. Each level's static drop split
+four-state reset simulation, flat timing of the assembled hierarchy, the
+lane's outline and starting utilization, SLVT share and SRAM power).
+`tests/signoff_scripts.sh --bad-inputs` shows each of those scripts failing
+on a planted fault. Each level's static drop split
 (2% top, 1% lane) is judged by sign-off's own drop check against the locked
 limits, so no project script repeats it.
 
