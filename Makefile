@@ -51,6 +51,7 @@ SHARED      := flow/open.tcl flow/platform.tcl
 sdc         = constraints/$(1).sdc
 fp_script   = flow/floorplan_$(if $(filter mdet_lane,$(1)),lane,top).tcl
 pdn_script  = flow/pdn_$(if $(filter mdet_lane,$(1)),lane,top).tcl
+clock_scripts = flow/clock_tree.tcl $(if $(filter mdet,$(1)),flow/clock_trunk.tcl flow/clock_blocks.tcl)
 block_views = $(if $(filter mdet,$(1)),$(BUILD)/mdet_lane/abstract/mdet_lane.lef $(foreach corner,slow typical fast,$(BUILD)/mdet_lane/abstract/mdet_lane_$(corner).lib))
 
 # From the clock tree on, the top times the lane by views with its clock
@@ -82,7 +83,7 @@ $(BUILD)/%/stamps/7_place: $(BUILD)/%/6_repair.odb FORCE
 	$(call stamp,cat $< flow/detail_place.tcl $(SHARED) $(call sdc,$*); $(call section,$*,Detailed placement))
 
 $(BUILD)/%/stamps/8_cts: $(BUILD)/%/7_place.odb $$(call clocked_views,$$*) FORCE
-	$(call stamp,cat $< flow/clock_tree.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Floorplan); $(call section,$*,Repair); $(call section,$*,Detailed placement); $(call section,$*,Clock tree))
+	$(call stamp,cat $< $(call clock_scripts,$*) flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Floorplan); $(call section,$*,Repair); $(call section,$*,Detailed placement); $(call section,$*,Clock tree))
 
 $(BUILD)/%/stamps/9_hold: $(BUILD)/%/8_cts.odb $$(call clocked_views,$$*) FORCE
 	$(call stamp,cat $< flow/hold_repair.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Repair); $(call section,$*,Detailed placement); $(call section,$*,Clock tree); $(call section,$*,Hold repair))

@@ -194,7 +194,7 @@ proc place_in_column {cells x0 x1 y_middle} {
       return
     }
   }
-  utl::error FLW 62 "[llength $cells] synchronizer flops found no room in the edge column"
+  utl::error FLW 62 "[llength $cells] cells found no room in the edge column"
 }
 
 set core_box [$block getCoreArea]
@@ -330,6 +330,76 @@ foreach span $south_channels {
   incr index
 }
 place_edge_pins [spread_pins [ports_matching $south_test] $test_tracks] $south_layer south
+
+# ----------------------------------------------------------------------------
+# Clock-gate enables
+# ----------------------------------------------------------------------------
+
+# A dispatcher's enable is its valid input, taken at an edge, and a ready
+# register, and it gates registers in that edge's column. The enable gate
+# also feeds the dispatcher's counters, so the placer drew it to the spine's
+# centre and the enable crossed the die twice (run T7). The clock gates get
+# a copy of that gate of their own, found through any buffers.
+set copies 0
+foreach module $gate_enable_copies {
+  set enable_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match $module/* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm ENA] getNet]
+      if {$net ni $enable_nets} {
+        lappend enable_nets $net
+      }
+    }
+  }
+  if {![llength $enable_nets]} {
+    utl::error FLW 64 "no clock gate in $module"
+  }
+  foreach net $enable_nets {
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL"} {
+      utl::error FLW 65 "the clock-gate enable [$net getName] in $module has no gate driving it"
+    }
+    set original [$driver getInst]
+    set copy [odb::dbInst_create $block [$original getMaster] [$original getName]_gate_copy]
+    foreach iterm [$original getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block [$net getName]_gate_copy]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    foreach iterm [$net getITerms] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"} {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+
+    # The copy stands fixed in the edge column beside the valid input, since
+    # the placer would draw it back towards the ready register.
+    set port ""
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+        set port [lindex [[$iterm getNet] getBTerms] 0]
+      }
+    }
+    if {$port eq ""} {
+      utl::error FLW 67 "the clock-gate enable gate of $module has no input from a port"
+    }
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$pin_box xMin] < ([$core_box xMin] + [$core_box xMax]) / 2} {
+      place_in_column [list $copy] [$core_box xMin] [expr {[$core_box xMin] + $column_span}] $pin_y
+    } else {
+      place_in_column [list $copy] [expr {[$core_box xMax] - $column_span}] [$core_box xMax] $pin_y
+    }
+    incr copies
+  }
+}
+utl::info FLW 66 "$copies clock-gate enable gates copied"
 
 # ----------------------------------------------------------------------------
 # Record

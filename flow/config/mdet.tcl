@@ -65,6 +65,9 @@ set channel_width     12.0
 set edge_column       8.0
 set lane_halo         1.08
 
+# modules whose clock gates get an enable gate of their own
+set gate_enable_copies {u_list_dispatch u_apri_dispatch}
+
 # reset synchronizers of the stream outputs, fixed in their edge columns
 set edge_synchronizers {u_reset_sync_west west u_reset_sync_east east}
 
@@ -154,14 +157,16 @@ set clock_port        clk
 set trunk_buffer      BUFx16f_ASAP7_75t_L
 set trunk_repeater_distance 70.0
 
-# The top's own sinks hang behind a chain of delay cells at each tap, about
-# the lane's insertion less the top's own tree.
-set column_delay_stages 6
+# The top's own sinks may hang behind a chain of delay cells at each tap.
+# The top's tree below a tap already reaches its registers later than the
+# lane's tree does, so the chain is empty and the lane feeds take the delay.
+set column_delay_stages 0
 
-# The builder would move each clock gate to the middle of its registers,
-# up to 400 um from the dispatchers' enable logic at the spine's centre, so
-# the gates keep their placed sites.
-set clock_gates_stay  1
+# Held at their enable logic, the dispatchers' clock gates at the spine's
+# centre drove registers 400 um away in the edge columns, and their groups
+# came 400 ps after the others, so the builder moves each gate to the
+# middle of its registers.
+set clock_gates_stay  0
 
 # Each column's lanes hang on its tap by one buffer, and every register
 # group gets delay stages at its root until it meets the lane registers.
@@ -197,20 +202,18 @@ set hold_buffer_percent 50
 # Global routing
 # ----------------------------------------------------------------------------
 
-set layer_adjustment  0.25
+# The lane's derates, which took it from overflow to none (run L3), and the
+# same repair of slew, setup and hold on the routed wires.
+set layer_adjustment  0.15
 set congestion_iterations 10
+set route_repair      1
 
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 
 # Detailed routing is half of the top's run time and scales with threads.
-set route_threads     6
-
-# With 3,400 overflows left at global route the router's first pass ended
-# with 43,854 markers after 27 minutes on six threads, so it stops after
-# pass 2 and the stage saves the database with what remains.
-set route_iterations  2
+set route_threads     8
 
 # ----------------------------------------------------------------------------
 # Final

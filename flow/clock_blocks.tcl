@@ -1,0 +1,285 @@
+# ============================================================================
+# clock_blocks.tcl
+# Lane clock feeds and register group balancing
+# ============================================================================
+
+# The lanes of a column hang together by one buffer on their tap net. Each
+# lane's own insertion, from its clock pin to the mean of its registers,
+# comes with its timing views, one figure a corner.
+foreach corner {slow fast} {
+  set channel [open $block_view_dir/${hard_blocks}_${corner}_clock.txt]
+  if {![regexp {register_mean\s+([-0-9.]+)} [read $channel] -> value]} {
+    utl::error FLW 74 "no register_mean in $block_view_dir/${hard_blocks}_${corner}_clock.txt"
+  }
+  close $channel
+  dict set block_insertion $corner $value
+}
+
+for {set column 0} {$column < [llength $columns]} {incr column} {
+  set pins {}
+  foreach iterm $block_pins {
+    if {[nearest_column [lindex [pin_point $iterm] 0]] == $column} {
+      lappend pins [sta_pin $iterm]
+      connect_pin [sta::find_net [lindex $lane_tap_nets $column]] [sta_pin $iterm]
+    }
+  }
+  estimate_parasitics -placement
+  set x [expr {double([lindex $columns $column]) / $dbu}]
+  insert_buffer -buffer_cell $block_clock_buffer -net [lindex $lane_tap_nets $column] -load_pins $pins \
+    -location [list $x [expr {double($spine_y) / $dbu}]] -buffer_name block_clock_buffer_$column \
+    -net_name block_clock_$column
+  estimate_parasitics -placement
+}
+set block_feeds {}
+foreach iterm $block_pins {
+  set feed [[[$iterm getNet] getFirstOutput] getInst]
+  if {[lsearch -exact $block_feeds [$feed findITerm A]] < 0} {
+    lappend block_feeds [$feed findITerm A]
+  }
+}
+
+# A group is the set of registers below one clock gate, or below one load
+# of a tap that reaches registers without a gate. Delay is added at the
+# group's root only.
+proc direct_groups {tap_net} {
+  set groups {}
+  foreach load [$tap_net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set direct {}
+    set queue [list $load]
+    while {[llength $queue]} {
+      set iterm [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend direct $iterm
+      } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+        foreach next [[[$inst findITerm Y] getNet] getITerms] {
+          if {[$next isInputSignal]} {
+            lappend queue $next
+          }
+        }
+      }
+    }
+    if {[llength $direct]} {
+      lappend groups [list $load $direct]
+    }
+  }
+  return $groups
+}
+
+proc registers_below {net} {
+  set registers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend registers $iterm
+      } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+# A stage of the delay cell goes in front of a root pin. The caller
+# estimates the parasitics again after a batch of stages.
+proc add_delay {root count} {
+  global clock_delay_cell dbu
+  lassign [pin_point $root] x y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins [sta_pin $root] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_delay_buffer -net_name clock_delay
+  }
+}
+
+proc lane_mean {feed corner} {
+  global block_insertion
+  set pins {}
+  foreach iterm [[[[$feed getInst] findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return [expr {[mean_latency $pins $corner] + [dict get $block_insertion $corner]}]
+}
+
+# Each root is a lane feed, measured by its lanes' register mean, a clock
+# gate anywhere in the tree, or the root of a group of ungated registers
+# below a tap. Every register of the clock must fall in one group.
+set roots {}
+foreach feed $block_feeds {
+  lappend roots [list $feed [list lane_mean $feed]]
+}
+set covered 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set registers [registers_below [[$inst findITerm GCLK] getNet]]
+    lappend roots [list [$inst findITerm CLK] [list mean_latency $registers]]
+    incr covered [llength $registers]
+  }
+}
+foreach net $tap_nets {
+  foreach group [direct_groups [$block findNet $net]] {
+    lassign $group root registers
+    lappend roots [list $root [list mean_latency $registers]]
+    incr covered [llength $registers]
+  }
+}
+set clocked 0
+foreach pin [all_registers -clock [get_clocks $clock_port] -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {![[[ord::get_db] findMaster $master] isBlock] && ![string match ICG* $master]} {
+    incr clocked
+  }
+}
+if {$covered != $clocked} {
+  utl::error FLW 76 "the register groups hold $covered of the $clocked registers on $clock_port"
+}
+
+proc measure_roots {corner} {
+  global roots
+  return [lmap item $roots {{*}[lindex $item 1] $corner}]
+}
+
+# The stages for a root that bring it nearest the target at both corners
+# at once, by the larger of its two distances.
+proc stage_count {slow fast} {
+  global target target_fast step step_fast
+  set best 0
+  set best_cost 1e9
+  for {set count 0} {$count <= 60} {incr count} {
+    set cost [expr {max(abs($slow + $count * $step - $target), abs($fast + $count * $step_fast - $target_fast))}]
+    if {$cost < $best_cost} {
+      set best $count
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Only delay can be added, so the target is set by the root that is
+# latest at the slow corner, at its own slow and fast arrivals. One stage
+# is measured at both corners on the earliest root, every root then gets
+# its stages, and a second pass corrects the remainder.
+set means      [measure_roots slow]
+set means_fast [measure_roots fast]
+set latest     [lsearch -exact $means [tcl::mathfunc::max {*}$means]]
+set target      [lindex $means $latest]
+set target_fast [lindex $means_fast $latest]
+set earliest [lsearch -exact $means [tcl::mathfunc::min {*}$means]]
+lassign [lindex $roots $earliest] root measure
+add_delay $root 1
+estimate_parasitics -placement
+set step      [expr {[{*}$measure slow] - [lindex $means $earliest]}]
+set step_fast [expr {[{*}$measure fast] - [lindex $means_fast $earliest]}]
+if {$step < 1.0 || $step_fast < 1.0} {
+  utl::error FLW 75 "a stage of $clock_delay_cell adds [format %.1f $step] ps"
+}
+set stages 1
+set means      [measure_roots slow]
+set means_fast [measure_roots fast]
+foreach pass {1 2} {
+  foreach item $roots mean $means mean_fast $means_fast {
+    set count [stage_count $mean $mean_fast]
+    if {$count > 0} {
+      add_delay [lindex $item 0] $count
+      incr stages $count
+    }
+  }
+  estimate_parasitics -placement
+  set means      [measure_roots slow]
+  set means_fast [measure_roots fast]
+}
+
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+
+# The builder moved clock gates to their registers, away from the enable
+# logic, and left those enable nets unbuffered.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+
+# Registers of the top on the lane's port paths, found through buffers and
+# gates up to three levels from each lane pin.
+proc port_registers {lane} {
+  set found {}
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set nets [list $net 0]
+    while {[llength $nets]} {
+      lassign $nets net depth
+      set nets [lrange $nets 2 end]
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst eq $lane || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[[$inst getMaster] isSequential]} {
+          if {[$iterm isOutputSignal] && [$other isInputSignal] || [$iterm isInputSignal] && [$other isOutputSignal]} {
+            set clock [$inst findITerm CLK]
+            if {$clock ne "NULL" && [lsearch -exact $found $clock] < 0} {
+              lappend found $clock
+            }
+          }
+          continue
+        }
+        if {$depth >= 3} {
+          continue
+        }
+        if {[$iterm isOutputSignal] && [$other isInputSignal]} {
+          set next [$inst findITerm Y]
+          if {$next ne "NULL" && [$next getNet] ne "NULL"} {
+            lappend nets [$next getNet] [expr {$depth + 1}]
+          }
+        } elseif {[$iterm isInputSignal] && [$other isOutputSignal]} {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+              lappend nets [$input getNet] [expr {$depth + 1}]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+puts $record [format "block_insertion      %.1f ps slow, %.1f ps fast" \
+  [dict get $block_insertion slow] [dict get $block_insertion fast]]
+puts $record [format "balance_target       %.1f ps slow, %.1f ps fast" $target $target_fast]
+puts $record [format "balance_roots        %d, from %.1f to %.1f ps slow, %.1f to %.1f ps fast" [llength $roots] \
+  [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+  [tcl::mathfunc::min {*}$means_fast] [tcl::mathfunc::max {*}$means_fast]]
+puts $record [format "delay_stages         %d of %s, %.1f ps slow and %.1f ps fast each" \
+  $stages $clock_delay_cell $step $step_fast]
+puts $record "lane                  column  pin slow  regs slow  top slow  pin fast  regs fast  top fast"
+foreach iterm [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $block_pins] {
+  set lane [$iterm getInst]
+  set registers [port_registers $lane]
+  set line [format "%-21s %6d" [$lane getName] [nearest_column [lindex [pin_point $iterm] 0]]]
+  foreach corner {slow fast} {
+    set pin [pin_latency [sta_pin $iterm] $corner]
+    append line [format "  %8.1f  %9.1f  %8.1f" $pin \
+      [expr {$pin + [dict get $block_insertion $corner]}] [mean_latency $registers $corner]]
+  }
+  puts $record $line
+}

@@ -1,0 +1,100 @@
+.. ============================================================================
+.. lane_l4.rst
+.. Run L4: lane with band straps, routed to GDS
+.. ============================================================================
+
+=====================================
+Run L4: lane, band straps to GDS
+=====================================
+
+1. What was run
+===============
+
+Run L4 took the lane from synthesis to GDS with the RTL of run L3 and the
+scripts and settings of commit 7f83450, stage by stage, with the
+detailed router on six threads.
+Two changes from run L3 reach the lane.
+The band over the macro row keeps two pairs of M6 supply straps (design
+review, R13), and the memory clock buffer may try up to six taps.
+The tree stage ran with the clock tree script of commit 7f83450.
+The later commits split the top's trunk and lane feeds into scripts of
+their own and leave the lane's path through the tree script as it was, so
+the lane's stages were not run again.
+
+2. Supply
+=========
+
+In run L3 the cells and memories under the band took their supply along
+40 um of the 0.12 um M5 straps from the logic strip, and the static drop
+was 3.1% at the port buffers at the pin edge.
+The straps kept in the band lie at 6.7 and 28.3 um from the pin edge, and
+the lane's LEF carries them as supply pins, which the top's M7 straps take.
+Sign-off's drop check on the routed lane reads::
+
+    drop/VDD   0.68614 % (at most 1), 4.8 mV at hold5095 (34.263, 0.81)
+    drop/VSS   0.55414 % (at most 1), 3.88 mV at input3055 (34.317, 0.54)
+
+3. Clock tree
+=============
+
+With one move of the memory clock buffer allowed, the memory clocks led
+the registers by 20.6 to 78.1 ps in run L3.
+With up to six taps tried and the best kept, the tree stage reads::
+
+    memory_clock  u_list_memory/g_distance\[0\].u_ram.u_ram tap 208.3 ps  pin 294.9 ps  lead 52.8 ps  attempts 3
+    memory_clock  u_list_memory/g_distance\[1\].u_ram.u_ram tap 218.4 ps  pin 295.7 ps  lead 52.0 ps  attempts 4
+    memory_clock  u_list_memory/g_label\[0\].u_ram.u_ram   tap 190.3 ps  pin 288.3 ps  lead 59.4 ps  attempts 3
+    memory_clock  u_list_memory/g_label\[1\].u_ram.u_ram   tap 183.3 ps  pin 304.4 ps  lead 43.3 ps  attempts 3
+    memory_clock  u_list_memory/g_label\[2\].u_ram.u_ram   tap 218.6 ps  pin 306.4 ps  lead 41.2 ps  attempts 3
+    memory_clock  u_list_memory/g_label\[3\].u_ram.u_ram   tap 190.3 ps  pin 293.6 ps  lead 54.1 ps  attempts 3
+    tree_buffers         631
+    register_mean_slow   348.3 ps
+    register_mean_fast   200.7 ps
+
+The leads are measured on placement estimates at the tree stage, against
+50 ps with a tolerance of 10 ps.
+The tree record of this stage was later overwritten by a run of the stage
+that was stopped, so these lines come from the stage's first record.
+
+4. Routing and timing
+=====================
+
+The table below gives the flow's own figures at each stage, with
+parasitics extracted from the routed wires after detailed routing.
+
+=============== ====== ======== ========= ======== ======
+Stage           Cells  WNS (ps) Hold (ps) Overflow DRC
+=============== ====== ======== ========= ======== ======
+7_place         35,190 +40.1    -12.8     n/a      n/a
+8_cts           36,283 +38.3    -35.1     n/a      n/a
+9_hold          38,982 +21.4    +9.8      n/a      n/a
+10_global_route 39,165 +40.8    +9.6      0        n/a
+11_detail_route 39,165 +15.5    +3.9      0        0
+=============== ====== ======== ========= ======== ======
+
+Global routing overflowed by 58 before its repair on the routed wires and
+by none after it.
+Detailed routing ended with no violation after 47 minutes on six threads.
+
+5. Sign-off before the ECO
+==========================
+
+``signoff run`` on the final database of this run, before any ECO, ended
+with SIGNOFF FAIL.
+Its failures were the stale pending rows of setup and static drop, which
+now pass, and the run record, whose figures differ from run L3's.
+The remaining misses are small:
+
+=========== ====================================================================
+Check       Result
+=========== ====================================================================
+slack       setup +17.0 ps at SS; hold -2.8 ps at FF on 7 endpoints, from
+            ``tone_data`` to the candidate register
+clocks      60.8 ps of slew at TT on 4 register clock pins of the candidate
+            register, against 60 ps
+electrical  11 pins over the 0.32 ns slew limit in the LLR unit, the worst
+            0.328 ns at SS
+=========== ====================================================================
+
+Twenty-four checks passed, drc and lvs among them, and SRAM power came to
+25.2 mW for the six macros.
