@@ -51,6 +51,9 @@ SHARED      := flow/open.tcl flow/platform.tcl
 sdc         = constraints/$(1).sdc
 fp_script   = flow/floorplan_$(if $(filter mdet_lane,$(1)),lane,top).tcl
 pdn_script  = flow/pdn_$(if $(filter mdet_lane,$(1)),lane,top).tcl
+# final_input(LEVEL): the database that the final stage starts from
+final_input = $(if $(filter 1,$(call setting,$(1),routed_eco)),11_eco,11_detail_route)
+
 clock_scripts = flow/clock_tree.tcl $(if $(filter mdet,$(1)),flow/clock_trunk.tcl flow/clock_blocks.tcl)
 block_views = $(if $(filter mdet,$(1)),$(BUILD)/mdet_lane/abstract/mdet_lane.lef $(foreach corner,slow typical fast,$(BUILD)/mdet_lane/abstract/mdet_lane_$(corner).lib))
 
@@ -94,7 +97,10 @@ $(BUILD)/%/stamps/10_global_route: $(BUILD)/%/9_hold.odb $$(call clocked_views,$
 $(BUILD)/%/stamps/11_detail_route: $(BUILD)/%/10_global_route.odb $$(call clocked_views,$$*) FORCE
 	$(call stamp,cat $< flow/detail_route.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Clock tree); $(call section,$*,Detailed routing))
 
-$(BUILD)/%/stamps/12_final: $(BUILD)/%/11_detail_route.odb $$(call clocked_views,$$*) FORCE
+$(BUILD)/%/stamps/11_eco: $(BUILD)/%/11_detail_route.odb $$(call clocked_views,$$*) FORCE
+	$(call stamp,cat $< flow/eco.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Repair); $(call section,$*,Clock tree); $(call section,$*,Hold repair); $(call section,$*,Global routing); $(call section,$*,Detailed routing); $(call section,$*,ECO))
+
+$(BUILD)/%/stamps/12_final: $(BUILD)/%/$$(call final_input,$$*).odb $$(call clocked_views,$$*) FORCE
 	$(call stamp,cat $< flow/final.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Clock tree); $(call section,$*,Final))
 
 # ============================================================================
@@ -144,6 +150,11 @@ $(BUILD)/%/10_global_route.odb: $(BUILD)/%/stamps/10_global_route
 $(BUILD)/%/11_detail_route.odb: $(BUILD)/%/stamps/11_detail_route
 	$(call run,$*,11_detail_route,$(OPENROAD) flow/detail_route.tcl)
 
+# The ECO repairs the last misses on the routed database of a level whose
+# settings ask for it.
+$(BUILD)/%/11_eco.odb: $(BUILD)/%/stamps/11_eco
+	$(call run,$*,11_eco,$(OPENROAD) flow/eco.tcl)
+
 # The final stage also writes the DEF, and the netlist, SPEF and SDC in final/.
 $(BUILD)/%/12_final.odb: $(BUILD)/%/stamps/12_final
 	$(call run,$*,12_final,$(OPENROAD) flow/final.tcl)
@@ -164,7 +175,7 @@ top:  $(BUILD)/mdet/7_place.odb
 STAGE_FILES := synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb scan:4_scan.odb \
                global_place:5_global_place.odb repair:6_repair.odb place:7_place.odb \
                cts:8_cts.odb hold:9_hold.odb global_route:10_global_route.odb \
-               detail_route:11_detail_route.odb final:12_final.odb gds:12_final.gds
+               detail_route:11_detail_route.odb eco:11_eco.odb final:12_final.odb gds:12_final.gds
 $(foreach item,$(STAGE_FILES),$(eval lane-$(firstword $(subst :, ,$(item))): $(BUILD)/mdet_lane/$(lastword $(subst :, ,$(item)))))
 $(foreach item,$(STAGE_FILES),$(eval top-$(firstword $(subst :, ,$(item))): $(BUILD)/mdet/$(lastword $(subst :, ,$(item)))))
 

@@ -6,7 +6,11 @@
 set ::clock_tree_built 1
 source flow/open.tcl
 source flow/block_views.tcl
-open_stage 11_detail_route.odb
+if {[info exists routed_eco] && $routed_eco} {
+  open_stage 11_eco.odb
+} else {
+  open_stage 11_detail_route.odb
+}
 
 set block [ord::get_db_block]
 

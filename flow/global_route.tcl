@@ -44,11 +44,14 @@ estimate_parasitics -global_routing
 # The routed wires load the drivers more than the placement estimate did,
 # so slew, setup and hold are repaired again, and the changed nets rerouted.
 if {[info exists route_repair] && $route_repair} {
+  if {![info exists route_hold_margin]} {
+    set route_hold_margin $hold_margin
+  }
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin -verbose
   set_dont_use $hold_delay_cells
   detailed_placement -max_displacement $max_displacement
   global_connect

@@ -98,3 +98,41 @@ electrical  11 pins over the 0.32 ns slew limit in the LLR unit, the worst
 
 Twenty-four checks passed, drc and lvs among them, and SRAM power came to
 25.2 mW for the six macros.
+
+6. Routed ECO
+=============
+
+The ECO stage (``flow/eco.tcl``) repairs the routed database on the
+detailed router's own parasitics, since extraction in the same session
+drops the router's patches.
+Clock buffers are only resized, repair adds buffers for slew and hold but
+none for setup, unchanged cells are locked during legalization, and the
+nets whose pins changed or moved are routed again incrementally.
+
+The ECO database of this run was made in two sessions.
+An earlier version of the stage ran in full: it resized one clock buffer
+from BUFx12 to BUFx16f, added 28 slew buffers and 138 hold buffers, resized
+105 cells and moved 46 (at most 6.21 um), and rerouted 539 nets.
+Its router first stopped on a pin without an access point (DRT-1231) on
+``u_llr/stage_seen[41]_reg/SE``, a net that was not touched, and after that
+net's wires were removed it ended with 127 markers, shorts and spacing
+between new and kept wires, which 61 iterations did not clear.
+A second session removed the wires of the 118 signal nets that the markers
+name and routed them again, which cleared all 127.
+The committed stage now does both steps itself, but it has not yet been run
+end to end.
+The flow's figures on the routed parasitics are listed below.
+
+======================================= ============== =============== =================
+Figure                                  Before         After the stage After the reroute
+======================================= ============== =============== =================
+Setup at SS / FF (ps)                   +15.5 / +111.7 +23.7 / +120.9  +17.0 / +125.1
+Hold at SS / FF (ps)                    +11.1 / +3.9   +7.7 / +4.2     +26.7 / +5.5
+Slew and capacitance misses             11 / 0         0 / 0           0 / 0
+Worst register clock slew, SS (TT) (ps) 65.8 (60.8)    50.0 (47.2)     53.2 (50.4)
+DRC markers                             0              127             0
+======================================= ============== =============== =================
+
+Setup stays short of the 42 ps margin that B0 needs, and hold at FF short
+of the 10 ps margin that the top's flat timing asks for.
+The largest move, 6.21 um, is over the 5 um that a B0 ECO round allows.

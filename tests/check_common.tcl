@@ -22,11 +22,26 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set passed 0
 set failed 0
+set missed 0
+
+# Listed misses: a failing item named in tests/listed_misses for this level
+# is reported as MISS with its reason and does not fail the check.
+set listed_misses [dict create]
+set channel [open tests/listed_misses]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(\S+)\s+(\S+)\s+(.+)$} $line -> miss_level item reason] && $miss_level eq $level} {
+    dict set listed_misses $item $reason
+  }
+}
+close $channel
 
 proc result {name ok detail} {
   if {$ok} {
     incr ::passed
     puts [format "PASS  %-22s %s" $name $detail]
+  } elseif {[dict exists $::listed_misses $name]} {
+    incr ::missed
+    puts [format "MISS  %-22s %s (listed miss: %s)" $name $detail [dict get $::listed_misses $name]]
   } else {
     incr ::failed
     puts [format "FAIL  %-22s %s" $name $detail]

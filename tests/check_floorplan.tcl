@@ -137,7 +137,7 @@ set band_want [expr {$die_h * $band_fraction}]
 result band [expr {abs($band_top - $band_want) < 0.5}] \
   [format "%s obstruction to %.2f um, a third of the height is %.2f" $band_layer $band_top $band_want]
 
-set straps_in_band 0
+set straps_in_band {}
 set top_layer_ok 1
 set max_level [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
 foreach net [$block getNets] {
@@ -151,12 +151,27 @@ foreach net [$block getNets] {
         set top_layer_ok 0
       }
       if {[$layer getName] eq $band_layer && [um [$wire yMin]] < $band_top} {
-        incr straps_in_band
+        lappend straps_in_band [expr {([um [$wire yMin]] + [um [$wire yMax]]) / 2}]
       }
     }
   }
 }
-result band_straps [expr {$straps_in_band == 0}] "$straps_in_band $band_layer supply shapes in the band"
+# Each row of the band keeps one VDD and one VSS strap within 3 um of it.
+set rows_ok [expr {[llength $straps_in_band] == 2 * [llength $band_strap_rows]}]
+foreach row $band_strap_rows {
+  set near 0
+  foreach y $straps_in_band {
+    if {abs($y - $row) <= 3.0} {
+      incr near
+    }
+  }
+  if {$near != 2} {
+    set rows_ok 0
+  }
+}
+result band_straps $rows_ok [format "%d %s supply straps in the band at %s um, two for each row of %s" \
+  [llength $straps_in_band] $band_layer [join [lmap y [lsort -real $straps_in_band] {format %.2f $y}] " "] \
+  [join $band_strap_rows " "]]
 result routing_layers [expr {$top_layer_ok && [lindex $signal_layers 1] eq "M6"}] \
   "signals [join $signal_layers -], supply at most [lindex $signal_layers 1]"
 
@@ -301,7 +316,7 @@ result scan_chains [expr {$chain_ok && [dict size $visited] == [dict size $scan]
 # Verdict
 # ----------------------------------------------------------------------------
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $missed listed misses"
 if {$failed} {
   exit 1
 }

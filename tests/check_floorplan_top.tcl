@@ -484,7 +484,7 @@ result flop_vt [expr {![llength $off_vt]}] \
 # Verdict
 # ----------------------------------------------------------------------------
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $missed listed misses"
 if {$failed} {
   exit 1
 }

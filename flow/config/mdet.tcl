@@ -208,6 +208,11 @@ set layer_adjustment  0.15
 set congestion_iterations 10
 set route_repair      1
 
+# On the routed wires, hold repair at the 10 ps margin stalled on a scan
+# input at +6.1 ps and added a buffer an iteration, 600 without gain, so
+# it stops at 5 ps there (run T7).
+set route_hold_margin 5.0
+
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
@@ -218,6 +223,9 @@ set route_threads     8
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
+
+# The top has no routed ECO stage yet.
+set routed_eco        0
 
 # Plain filler only: decap cells carry M1 shapes that the router never saw.
 set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -202,8 +202,25 @@ set route_threads     6
 set eco_setup_margin  42
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# A register clock pin slower than this at SS gets its clock buffer one size
+# up. The SS to TT ratio of these pins is at least 1.08, so sign-off's 60 ps
+# at TT is about 65 ps at SS.
+set eco_clock_slew    62.0
+set eco_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Set after a router crash only: every signal net is routed again along
+# its guides.
+set eco_reroute_all   0
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
+
+# The final stage starts from the routed ECO.
+set routed_eco        1
 
 # Plain filler only: decap cells carry M1 shapes that the router never saw.
 set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
