@@ -136,3 +136,29 @@ DRC markers                             0              127             0
 Setup stays short of the 42 ps margin that B0 needs, and hold at FF short
 of the 10 ps margin that the top's flat timing asks for.
 The largest move, 6.21 um, is over the 5 um that a B0 ECO round allows.
+
+7. Sign-off
+===========
+
+``signoff run`` on the final database from the ECO, with the pending rows
+of run L3 removed, ended with SIGNOFF PASS (runs/lane_l4_signoff.txt).
+Its figures went to runs/signoff.csv with ``--record``::
+
+    setup_slack_ns=0.028145 hold_slack_ns=0.000184 cell_area_um2=5039.3
+    power_mw=38.096 wire_length_um=4.3064e+05
+    SIGNOFF PASS mdet_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own scripts on this run pass for the lane: scan shift through
+its 4 chains of 1,108 and 1,109 flops, the four-state reset simulation,
+outline 1.596 at a starting utilization of 0.520, and 1.2% SLVT (488 of
+39,331 cells).
+
+8. Open
+=======
+
+Hold at FF passes by 0.2 ps, short of the 10 ps that the flow keeps for
+flat timing of the top, and setup keeps 28.1 ps of the 42 ps that B0
+needs.
+The placed lane's local density is 0.739 against 0.70, at the rows along
+the macro tops (bin 4,8), where it was 0.696 in run L3.
+The committed ECO stage has not run end to end.

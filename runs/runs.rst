@@ -36,6 +36,13 @@ T5  mdet      35a59b2 9_hold          -364.2   -1,977.8  +9.7      n/a      n/a 
 T5  mdet      35a59b2 10_global_route -574.7   -13,128.8 -229.5    3,421    n/a    n/a        top_t5
 T5  mdet      35a59b2 12_final        -570.8   -14,126   -182.1    n/a      12,933 n/a        top_t5
 T6  mdet      268c89d 7_place         +7.2     0         +4.0      n/a      n/a    4,532.5    top_t6
+L4  mdet_lane 7f83450 9_hold          +21.4    0         +9.8      n/a      n/a    5,006.5    lane_l4
+L4  mdet_lane 7f83450 10_global_route +40.8    0         +9.6      0        n/a    5,023.0    lane_l4
+L4  mdet_lane 7f83450 11_detail_route +15.5    0         +3.9      0        0      5,023.0    lane_l4
+L4  mdet_lane 736c069 11_eco          +17.0    0         +5.5      0        0      5,039.3    lane_l4
+T7  mdet      dc70982 7_place         +39.7    0         +3.9      n/a      n/a    4,579.1    top_t7
+T7  mdet      dc70982 9_hold          -41.1    -1,450.8  +9.8      n/a      n/a    5,740.3    top_t7
+T7  mdet      736c069 10_global_route -79.6    -387.4    +2.4      0        n/a    5,893.1    top_t7
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.

@@ -11,83 +11,101 @@ AHB-Lite slave for pass control and counters.
 Release A0 runs at 900 MHz; release B0 is to reach 935 MHz by timing ECO on
 the routed A0 databases.
 
-![Placed lane, run L3](runs/pictures/mdet_lane_placed_l3.png)
+![Lane at global route, run L4](runs/pictures/mdet_lane_congestion_l4.png)
 
-*The placed lane (run L3): six list SRAMs along the pin edge at the bottom,
-the two halves back to back, each macro with its own channel, the logic
-strip along the far edge, and the reserved M6 band over the macro row.*
+*The lane at global route (run L4): six list SRAMs along the pin edge at the
+bottom, each with its own channel, the logic strip along the far edge, the
+band over the macro row with its two pairs of M6 supply straps, and the
+gcells that overflowed before the repair on the routed wires in red.*
 
 ## Targets and results
 
 The targets of the specification are listed against the latest measured
 figures.
-Lane figures come from run L3 (commit 35a59b2), routed to GDS and judged by
-the full `signoff run`; top figures come from run T6 (commit 268c89d), which
-is placed only, on the current RTL and the lane of run L3.
+Lane figures come from run L4, routed to GDS with its ECO (commit 736c069)
+and judged by the full `signoff run`; top figures come from run T7 on the
+same commit, whose last finished stage is global routing.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane after detailed routing: setup -14.0 ps, hold -19.1 ps (sign-off); top +7.2 ps placed | L3 35a59b2, T6 268c89d |
-| Detector clock, B0 | 935 MHz by ECO | not started | |
-| Fabric clock | 400 MHz, asynchronous | met at placement | T6 268c89d |
+| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +28.1 ps, hold +0.2 ps (sign-off); top setup -79.6 ps, hold +2.4 ps at global route | L4 736c069, T7 736c069 |
+| Detector clock, B0 | 935 MHz by ECO | not started; the lane keeps 28 ps of the 42 ps that B0 needs | L4 |
+| Fabric clock | 400 MHz, asynchronous | met at placement | T7 |
 | Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 9072676 |
-| Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane bench, e5513f8 |
-| Lane latency | 18 cycles or less, between port sampling edges | 17 | lane bench, e5513f8 |
-| Lane outline | near 1.6:1, 52% utilization | 1.596, 52.0% at floorplan | L3 35a59b2 |
-| SLVT share | 32% or less on every level | lane 1.7% (routed), top 0.3% (placed) | L3, T6 |
-| SRAM power | 4 mW or more each (design review R7) | 4.19 mW or more | L3 sign-off power report |
-| Size | about 227,000 cells, 48 SRAMs | lane 40,253 routed; 8 x 40,253 + 29,149 (top placed) = 351,173, 48 SRAMs | L3, T6 |
-| Local placement density | at most 70% | lane 69.6% placed; top 73.9% | L3, T6 |
-| Lane routing | no overflow, no DRC | overflow 0, DRC 0, LVS and DRC decks pass | L3 35a59b2 |
-| Static IR drop | 3% (2% top, 1% lane) | lane 3.1% | L3 35a59b2 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.6% | e5513f8, 9072676 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF OPEN: 24 checks pass, slack, clocks, electrical and ir open in `signoff/pending`; top not run | L3 35a59b2 |
+| Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane sign-off bench, L4 |
+| Lane latency | 18 cycles or less, between port sampling edges | 17 | lane sign-off bench, L4 |
+| Lane outline | near 1.6:1, 52% utilization | 1.596, 52.0% at floorplan (`tests/check_outline.sh`) | L4 |
+| SLVT share | 32% or less on every level | lane 1.2% (routed); top 1.2% (global route) | L4, T7 |
+| SRAM power | 4 mW or more each (design review R7) | 25.2 mW for six, 4.19 mW or more each | L4 sign-off power report |
+| Size | about 227,000 cells, 48 SRAMs | lane 39,331 routed; 8 x 39,331 + 43,101 (top at global route) = 357,749, 48 SRAMs | L4, T7 |
+| Local placement density | at most 70% | lane 73.9% placed (listed miss); top 77.2% placed, at the middle channel's mouth | L4, T7 |
+| Routing | no overflow, no DRC | lane: overflow 0, DRC 0, LVS and DRC decks pass; top: overflow 0, detailed routing not finished | L4, T7 |
+| Static IR drop | 3% (2% top, 1% lane) | lane 0.69% (VDD), 0.55% (VSS); top not run | L4 |
+| Memory clock lead | about 50 ps (design review R8) | 41.2 to 59.4 ps at the tree stage | L4 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.6% | L4 sign-off, 9072676 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (28 checks, `signoff/pending` empty); top not run | L4 736c069 |
 
 ## Status
 
 Closed: the specification, the interface and the design review table,
-including the four cases of a second reading that held (R9 to R12); the RTL
-of both levels at `LIST_LEN` 16; the bit-exact reference model; both
-testbenches, which pass under sign-off's bench, coverage and mutant checks
-(lane 30 of 30 and 20 of 20, top 27 of 30 and 20 of 20); the constraints;
-the flow from RTL to GDS with a stage a script; the lane routed with no
-overflow and no DRC violation, its GDS passing sign-off's DRC and LVS decks;
-the lane's hand-off views (LEF with the M6 band open, one Liberty a corner
+including the four cases of a second reading that held (R9 to R12) and the
+two findings of the first runs to GDS (R13, R14); the RTL of both levels at
+`LIST_LEN` 16; the bit-exact reference model; both testbenches, which pass
+under sign-off's bench, coverage and mutant checks (lane 30 of 30 and 20 of
+20, top 27 of 30 and 20 of 20); the constraints; the flow from RTL to GDS
+with a stage a script, the lane's routed ECO among them; the lane routed,
+repaired and signed off (SIGNOFF PASS, run L4); the lane's hand-off views (LEF
+with the M6 band open but for its supply straps, one Liberty a corner
 written in a session of its own, netlist, SPEF and SDC); the project's own
-sign-off scripts, each seen to fail on a bad input; CI with coverage.
+sign-off scripts, each seen to fail on a bad input, of which the lane's
+pass on run L4 (scan shift, four-state reset, outline and starting
+utilization, SLVT share, SRAM power); CI with coverage.
 
 RTL freeze is declared for the lane at commit e5513f8: its runs to GDS call
 for no further RTL change, and from here a lane RTL change needs a reason
 from a report, a review or a failing test.
-The top's RTL is not frozen, because the top has not yet been run through
-its clock tree and routing on its current RTL.
+The top's RTL is not frozen, because its routed run has not been judged by
+sign-off, and the misses it shows at global route may still call for a
+change (a register for `apri_valid` at the east edge, below).
 
 Open:
-- The lane misses sign-off on setup (-14.0 ps at SS, five endpoints of the
-  re-detection select's 768-load tree), hold (-19.1 ps at FF, 59 endpoints
-  on tone_data inputs), one register clock slew (62.8 ps at TT against 60),
-  64 data slews in the metric unit, and static drop (3.1% against 1%, at
-  the port buffers under the band). Each stands in `signoff/pending`. The
-  timing ECO on the routed lane was tried three ways and the resizer or the
-  router stopped each time (run L3), so it is not in the flow yet.
-- The top has no clock tree, routing, GDS or sign-off run on the current
-  RTL and lane. A trial of the top's tree (run T5), balanced against the
-  lanes' insertion by delaying the top's registers, put them about 300 ps
-  late and missed setup by 364 ps after 12,322 hold buffers; capped at two
-  passes, its detailed route left 12,933 markers, and its sign-off timing
-  and layout run failed routing, slack, clocks and electrical. The lanes'
-  clock pins must instead be fed early from a faster trunk, the top's
-  global-route overflow (3,421, in the spine and the M6 band) must be
-  looked at before detailed routing, and the dispatchers' clock-gate
-  enables miss setup by 370 to 513 ps from the centre to the edges. Flat
-  timing of the assembled hierarchy waits for the top.
-- The memory clocks lead the lane's registers by 20.6 to 78.1 ps against
-  50 ps (run L3).
-- B0's 42 ps setup margin is not kept at either level, and no B0 ECO script
-  exists.
-- The size is 55% over the specification's 227,000 cells with routed lanes.
-- The placed top's local density reaches 73.9% near the middle of the spine
-  against 70% (run T6).
+- The top has no detailed route, GDS or sign-off run yet. Run T7 took it
+  through its clock tree, hold repair and global routing with no overflow
+  (runs/top_t7.rst), and its detailed routing had not finished when this
+  state was recorded.
+- The top's clock reaches its registers about 710 ps after the clock pin
+  (SS), to meet the lanes' registers, which lie 295 ps behind lane pins
+  that the trunk reaches at about 410 ps. The 5% derates on that depth cost
+  hold on every input and on every path into a lane, and took 10,290 hold
+  buffers at the tree stage and 1,033 more at global route (run T7). A
+  shallower top tree, or a lane tree with less insertion, would take most
+  of them away.
+- At global route the top misses setup on `scan_in[16]` and `scan_in[17]`
+  into the scan input of lane 4 (-79.6 and -52.7 ps), whose wires cross the
+  south lane row in a channel without rows for buffers, and on
+  `apri_valid` into the a-priori dispatcher's tone counter at the spine's
+  centre (-17.6 ps).
+- The top has no sign-off run, flat timing of the assembled hierarchy, top
+  IR drop or own-script run on its routed database yet.
+- The lane's ECO stage has not run end to end in its committed form: run
+  L4's ECO database came from an earlier version of the stage and a second
+  session that rerouted the nets named by its 127 DRC markers, which the
+  committed stage now does itself (runs/lane_l4.rst).
+- The lane's hold margin at FF is 0.2 ps at sign-off, below the 10 ps that
+  the flow keeps for flat timing of the top, and its setup margin is
+  28.1 ps, below the 42 ps that B0 needs.
+- The lane's local placement density is 73.9% against 70% in run L4, in the
+  rows along the macro tops where repair buffers over the macros are moved
+  (0.696 in run L3); `tests/listed_misses` lists it, so the floorplan check
+  reports it as a listed miss and CI does not fail on it. The lane must be
+  placed again at a lower target density.
+- The placed top's local density is 77.2% against 70% at the mouth of the
+  middle channel, where the south pins' port buffers gather (run T7), and
+  61.3% in an earlier placement of the same floorplan without the enable
+  gate copies.
+- B0: no B0 ECO script, and the 42 ps margin is not kept at either level.
+- The size is 58% over the specification's 227,000 cells with routed lanes
+  and the top at global route.
   Sixteen is the shorter of the two list lengths that can be chosen
   (specification, section 1.4).
 - `ahb_readyout` is low while `hresetn` is asserted, so that no transfer is
