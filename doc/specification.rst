@@ -989,8 +989,10 @@ runs them (``--bad-inputs`` shows each failing on a planted fault):
 
 The placed lane's utilization, local density, channels and scan are checked
 by ``tests/check_floorplan.tcl``.
-The ECO limits of section 1.2 have no check yet, because no ECO round has
-run.
+The ECO limits of section 1.2 are for B0's rounds and have no check yet.
+The lane's A0 ECO stage, which repairs the routed database before it is
+frozen, is not held to them, and in run L4 it changed 271 of about 39,300
+instances and moved one cell 6.21 um.
 
 A target that is not met yet stands in ``signoff/pending`` with its figure.
 The results of every run are recorded in runs/.

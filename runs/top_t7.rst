@@ -90,3 +90,24 @@ Stage           Cells  WNS (ps) TNS (ps)  Hold (ps) Overflow
 9_hold          41,667 -41.1    -1,450.8  +9.8      n/a
 10_global_route 43,101 -79.6    -387.4    +2.4      0
 =============== ====== ======== ========= ========= ========
+
+Detailed routing on eight threads ended its first pass with 41,184
+violations after 25 minutes, and its second pass was at 29,777 at 40% when
+it was stopped, since it could not end in this session.
+A diagnostic run of the first pass alone, with its marker report, was
+started on the same database to find where the markers lie.
+
+4. Open
+=======
+
+The top has no detailed route, final database, GDS, sign-off run or flat
+timing yet.
+Its global route had no overflow, so the markers of the first pass come
+from something that the global router does not see, and the next run
+starts from their report.
+The top's insertion of about 710 ps at SS costs hold buffers on every
+input and every path into a lane (11,323 in all), and the scan inputs into
+the north lanes and ``apri_valid`` into the dispatcher's tone counter miss
+setup at global route.
+The placed top's local density is 0.772 at the mouth of the middle
+channel, against 0.70.

@@ -39,7 +39,7 @@ same commit, whose last finished stage is global routing.
 | SRAM power | 4 mW or more each (design review R7) | 25.2 mW for six, 4.19 mW or more each | L4 sign-off power report |
 | Size | about 227,000 cells, 48 SRAMs | lane 39,331 routed; 8 x 39,331 + 43,101 (top at global route) = 357,749, 48 SRAMs | L4, T7 |
 | Local placement density | at most 70% | lane 73.9% placed (listed miss); top 77.2% placed, at the middle channel's mouth | L4, T7 |
-| Routing | no overflow, no DRC | lane: overflow 0, DRC 0, LVS and DRC decks pass; top: overflow 0, detailed routing not finished | L4, T7 |
+| Routing | no overflow, no DRC | lane: overflow 0, DRC 0, LVS and DRC decks pass; top: overflow 0, 41,184 violations after the first detailed-routing pass, not finished | L4, T7 |
 | Static IR drop | 3% (2% top, 1% lane) | lane 0.69% (VDD), 0.55% (VSS); top not run | L4 |
 | Memory clock lead | about 50 ps (design review R8) | 41.2 to 59.4 ps at the tree stage | L4 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.6% | L4 sign-off, 9072676 |
@@ -71,8 +71,9 @@ change (a register for `apri_valid` at the east edge, below).
 Open:
 - The top has no detailed route, GDS or sign-off run yet. Run T7 took it
   through its clock tree, hold repair and global routing with no overflow
-  (runs/top_t7.rst), and its detailed routing had not finished when this
-  state was recorded.
+  (runs/top_t7.rst). Its detailed routing ended the first pass with 41,184
+  violations after 25 minutes on eight threads and was stopped in the
+  second, which could not end in this session.
 - The top's clock reaches its registers about 710 ps after the clock pin
   (SS), to meet the lanes' registers, which lie 295 ps behind lane pins
   that the trunk reaches at about 410 ps. The 5% derates on that depth cost
