@@ -16,10 +16,15 @@ detailed router on six threads.
 Two changes from run L3 reach the lane.
 The band over the macro row keeps two pairs of M6 supply straps (design
 review, R13), and the memory clock buffer may try up to six taps.
-The tree stage ran with the clock tree script of commit 7f83450.
-The later commits split the top's trunk and lane feeds into scripts of
-their own and leave the lane's path through the tree script as it was, so
-the lane's stages were not run again.
+The tree stage ran with the clock tree script of commit 7f83450, and the
+global-route stage with the script of that commit.
+Later commits split the top's trunk and lane feeds into scripts of their
+own and gave the global-route repair a hold margin of its own, which the
+lane leaves at its hold margin.
+Both changes leave the lane's path through those scripts as it was, so the
+stamps of the two stages in this build were set by hand to the new
+digests and the lane's stages were not run again.
+A clean build runs them with the committed scripts.
 
 2. Supply
 =========
