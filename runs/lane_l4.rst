@@ -124,8 +124,12 @@ net's wires were removed it ended with 127 markers, shorts and spacing
 between new and kept wires, which 61 iterations did not clear.
 A second session removed the wires of the 118 signal nets that the markers
 name and routed them again, which cleared all 127.
-The committed stage now does both steps itself, but it has not yet been run
-end to end.
+The committed stage does both steps itself.
+Run end to end on the same routed lane, it reproduced the first session
+exactly, down to the 127 markers, but its reroute of the 118 named nets
+inside the same session went back to the same 127 markers after 64
+iterations, so the committed stage does not yet reproduce the clean
+database that sign-off judged.
 The flow's figures on the routed parasitics are listed below.
 
 ======================================= ============== =============== =================
@@ -166,4 +170,6 @@ flat timing of the top, and setup keeps 28.1 ps of the 42 ps that B0
 needs.
 The placed lane's local density is 0.739 against 0.70, at the rows along
 the macro tops (bin 4,8), where it was 0.696 in run L3.
-The committed ECO stage has not run end to end.
+The committed ECO stage, run end to end, leaves 127 DRC markers where the
+second session cleared them, so a clean build does not yet reproduce the
+signed-off lane.

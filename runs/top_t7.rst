@@ -94,8 +94,10 @@ Stage           Cells  WNS (ps) TNS (ps)  Hold (ps) Overflow
 Detailed routing on eight threads ended its first pass with 41,184
 violations after 25 minutes, and its second pass was at 29,777 at 40% when
 it was stopped, since it could not end in this session.
-A diagnostic run of the first pass alone, with its marker report, was
-started on the same database to find where the markers lie.
+A second run on the same database, meant to stop after the first pass and
+write its marker report, also went on into the second pass and was stopped
+before it wrote the report, so where the markers lie is not known yet.
+It repeated the first pass exactly, with 41,184 violations.
 
 4. Open
 =======

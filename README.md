@@ -88,10 +88,14 @@ Open:
   centre (-17.6 ps).
 - The top has no sign-off run, flat timing of the assembled hierarchy, top
   IR drop or own-script run on its routed database yet.
-- The lane's ECO stage has not run end to end in its committed form: run
-  L4's ECO database came from an earlier version of the stage and a second
-  session that rerouted the nets named by its 127 DRC markers, which the
-  committed stage now does itself (runs/lane_l4.rst).
+- The lane's committed ECO stage does not yet reproduce the signed-off
+  lane. Run L4's ECO database came from an earlier version of the stage and
+  a second session that rerouted the 118 nets named by its 127 DRC markers.
+  Run end to end, the committed stage reproduced the 127 markers exactly,
+  and its own reroute of those nets in the same session went back to 127
+  after 64 iterations (runs/lane_l4.rst). The stage does not stop on
+  markers, so `make signoff` from a clean checkout would carry 127 markers
+  into the lane's final database, where sign-off's routing check fails.
 - The lane's hold margin at FF is 0.2 ps at sign-off, below the 10 ps that
   the flow keeps for flat timing of the top, and its setup margin is
   28.1 ps, below the 42 ps that B0 needs.
