@@ -11,8 +11,9 @@ PYTHON_EXE  ?= python3
 BUILD       ?= build
 export FLOW_HOME
 
-# The SDC reads MODE for sign-off only, so the flow must never inherit it.
-unexport MODE
+# The SDC reads MODE for sign-off only and RELEASE for B0 only, so the flow
+# must never inherit them.
+unexport MODE RELEASE
 
 YOSYS       := yosys -q
 OPENROAD    := openroad -no_init -no_splash -exit
@@ -98,7 +99,7 @@ $(BUILD)/%/stamps/11_detail_route: $(BUILD)/%/10_global_route.odb $$(call clocke
 	$(call stamp,cat $< flow/detail_route.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Clock tree); $(call section,$*,Detailed routing))
 
 $(BUILD)/%/stamps/11_eco: $(BUILD)/%/11_detail_route.odb $$(call clocked_views,$$*) FORCE
-	$(call stamp,cat $< flow/eco.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Repair); $(call section,$*,Clock tree); $(call section,$*,Hold repair); $(call section,$*,Global routing); $(call section,$*,Detailed routing); $(call section,$*,ECO))
+	$(call stamp,cat $< flow/eco.tcl flow/eco_route.tcl flow/eco_procs.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Repair); $(call section,$*,Clock tree); $(call section,$*,Hold repair); $(call section,$*,Global routing); $(call section,$*,Detailed routing); $(call section,$*,ECO))
 
 $(BUILD)/%/stamps/12_final: $(BUILD)/%/$$(call final_input,$$*).odb $$(call clocked_views,$$*) FORCE
 	$(call stamp,cat $< flow/final.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Clock tree); $(call section,$*,Final))
@@ -151,9 +152,10 @@ $(BUILD)/%/11_detail_route.odb: $(BUILD)/%/stamps/11_detail_route
 	$(call run,$*,11_detail_route,$(OPENROAD) flow/detail_route.tcl)
 
 # The ECO repairs the last misses on the routed database of a level whose
-# settings ask for it.
+# settings ask for it, and routes the changed nets in a second session.
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/stamps/11_eco
 	$(call run,$*,11_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,$*,11_eco_route,$(OPENROAD) flow/eco_route.tcl)
 
 # The final stage also writes the DEF, and the netlist, SPEF and SDC in final/.
 $(BUILD)/%/12_final.odb: $(BUILD)/%/stamps/12_final

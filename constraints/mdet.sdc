@@ -22,7 +22,20 @@ if {$mode ni {func shift flow}} {
   error "mdet.sdc: unknown mode $mode"
 }
 
-set clk_period  [dict get {func 1111.0 shift 10000.0 flow 1111.0} $mode]
+# Release A0 runs the detector clock at 900 MHz. The B0 ECO and B0's
+# sign-off set RELEASE to B0 for 935 MHz, and the budgets of the ports
+# follow the period. The flow leaves RELEASE unset.
+if {[info exists ::env(RELEASE)]} {
+  set release $::env(RELEASE)
+} else {
+  set release A0
+}
+if {$release ni {A0 B0}} {
+  error "mdet.sdc: unknown release $release"
+}
+set func_period [dict get {A0 1111.0 B0 1069.5} $release]
+
+set clk_period  [dict get [list func $func_period shift 10000.0 flow $func_period] $mode]
 set hclk_period [dict get {func 2500.0 shift 10000.0 flow 2500.0} $mode]
 
 # ----------------------------------------------------------------------------

@@ -1,7 +1,14 @@
 # ============================================================================
 # eco.tcl
-# Timing ECO on the routed lane
+# Timing ECO on the routed lane: repair, legalization and guides
 # ============================================================================
+
+# The ECO takes two sessions. This one repairs the routed database, places
+# the changed cells, routes the changed nets globally, removes their wires
+# and saves 11_eco_patch.odb. flow/eco_route.tcl then routes them in a
+# session of its own: in run L4 the router, run in the session that had
+# routed globally, left 127 markers that 64 iterations did not clear, and
+# the same nets routed again in a new session ended clean.
 
 set ::clock_tree_built 1
 source flow/open.tcl
@@ -12,102 +19,7 @@ set block [ord::get_db_block]
 set_thread_count $route_threads
 set_wire_rc -clock -layer $clock_wire_layer
 
-# ----------------------------------------------------------------------------
-# Procedures
-# ----------------------------------------------------------------------------
-
-proc read_corners {spef} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc timing_summary {file} {
-  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $file
-  report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
-  report_check_types -max_slew -max_capacitance -violators -digits 1 >> $file
-  report_parasitic_annotation >> $file
-  set summary [dict create]
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    dict set summary setup_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-    dict set summary hold_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-  }
-  dict set summary setup_endpoints [sta::endpoint_violation_count max]
-  dict set summary hold_endpoints [sta::endpoint_violation_count min]
-  dict set summary slew_violations [sta::max_slew_violation_count]
-  dict set summary cap_violations [sta::max_capacitance_violation_count]
-  dict set summary clock_pin_slew [worst_clock_pin_slew]
-  dict for {key value} $summary {
-    utl::info FLW 100 [format "%-18s %.1f" $key $value]
-  }
-  return $summary
-}
-
-# Clock pins of registers, without the memories
-proc register_clock_pins {} {
-  set pins {}
-  foreach pin [all_registers -clock_pins] {
-    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc worst_clock_pin_slew {} {
-  set worst 0.0
-  foreach pin [register_clock_pins] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-proc is_signal {net} {
-  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
-}
-
-proc destroy_wire {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  odb::dbWire_destroy $wire
-  return 1
-}
-
-# A net with two pins or more and no wire is open.
-proc open_nets {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[is_signal $net] && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc count_lines {file pattern} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set channel [open $file]
-  set count [llength [regexp -all -inline -line $pattern [read $channel]]]
-  close $channel
-  return $count
-}
+source flow/eco_procs.tcl
 
 # ----------------------------------------------------------------------------
 # Timing before repair
@@ -138,6 +50,11 @@ if {![file exists $start_spef] || [file mtime $start_spef] < [file mtime $build/
 }
 read_corners $start_spef
 set before [timing_summary $build/reports/11_eco_before.rpt]
+
+# The routing session reports the figures before and after together.
+set channel [open $build/reports/11_eco_before.dict w]
+puts $channel $before
+close $channel
 
 # ----------------------------------------------------------------------------
 # Snapshot
@@ -230,9 +147,12 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
   -sequence sizeup,vt_swap,swap -skip_buffer_removal -verbose
 
-# hold
+# Hold is repaired to its own margin, and may spend setup down to a margin
+# of its own: held at the setup margin, which the routed lane no longer
+# had on some hold endpoints, repair left 7 of them 2.8 ps short at
+# sign-off (run L4).
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin -verbose
 set_dont_use $hold_delay_cells
 
 # Endpoints that hold repair leaves inside the margin get a delay cell
@@ -246,7 +166,7 @@ for {set round 0} {$round < 3} {incr round} {
   # taken out ahead of the setup checks.
   set ends {}
   foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                 -slack_max [expr {$hold_margin - 0.05}]] {
+                 -slack_max [expr {$eco_hold_margin - 0.05}]] {
     lappend ends [$end pin]
   }
   set pins {}
@@ -255,7 +175,7 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
-    if {[llength $setup] && [sta::time_sta_ui [[lindex $setup 0] slack]] >= $eco_setup_margin} {
+    if {[llength $setup] && [sta::time_sta_ui [[lindex $setup 0] slack]] >= $eco_hold_setup_margin} {
       lappend pins $pin
     }
   }
@@ -378,105 +298,15 @@ set to_route [open_nets]
 utl::info FLW 106 "[dict size $reroute] nets changed, $destroyed wires removed, $to_route nets to route"
 
 # ----------------------------------------------------------------------------
-# Detailed routing
+# Record
 # ----------------------------------------------------------------------------
 
-set drc_report $build/reports/11_eco_drc.rpt
-set route_options [list -output_drc $drc_report -verbose 1]
-if {[info exists route_iterations]} {
-  lappend route_options -droute_end_iter $route_iterations
-}
-
-# The router can stop on a pin without access point (DRT-1231) on nets that
-# the ECO did not touch. Their wires go as well, and the router runs again.
-proc route {options} {
-  set block [ord::get_db_block]
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$options} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    return 0
-  }
-  if {![string match *DRT-1231* "$message $log"]} {
-    utl::error FLW 107 "detailed routing failed: $message"
-  }
-  set nets [dict create]
-  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} "$log\n$message"] {
-    foreach word [regexp -all -inline {[^\s'"(),]+} $line] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net ne "NULL" && [is_signal $net]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  if {![dict size $nets]} {
-    utl::error FLW 108 "detailed routing stopped with DRT-1231 on no net found: $message"
-  }
-  dict for {name net} $nets {
-    destroy_wire $net
-  }
-  utl::warn FLW 109 "DRT-1231 on [dict size $nets] nets, routing again"
-  detailed_route {*}$options
-  return [dict size $nets]
-}
-
-set access_nets [route $route_options]
-set violations [count_lines $drc_report {^\s*violation type:}]
-
-# Markers between new and kept wires stayed put through the router's last
-# iterations (127 in a trial). The signal nets that the markers name lose
-# their wires, and the router runs once more.
-set marker_nets [dict create]
-if {$violations} {
-  set channel [open $drc_report]
-  set markers [read $channel]
-  close $channel
-  foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [is_signal $net]} {
-      dict set marker_nets $name $net
-    }
-  }
-  dict for {name net} $marker_nets {
-    destroy_wire $net
-  }
-  utl::info FLW 115 "$violations markers on [dict size $marker_nets] nets, routing them again"
-  incr access_nets [route $route_options]
-  set violations [count_lines $drc_report {^\s*violation type:}]
-}
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-set antenna_report $build/reports/11_eco_antenna.txt
-set antennas [check_antennas -report_file $antenna_report]
-if {$antennas && [info exists antenna_diode]} {
-  repair_antennas $antenna_diode -iterations 3
-  incr access_nets [route $route_options]
-  set violations [count_lines $drc_report {^\s*violation type:}]
-  set antennas [check_antennas -report_file $antenna_report]
-}
-
-# ----------------------------------------------------------------------------
-# Checks
-# ----------------------------------------------------------------------------
-
-set unrouted [open_nets]
-
-# Every port keeps its net, and that net its wire.
+# Every port keeps its net.
 set lost_ports {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
-  if {$net eq "NULL" || ![dict exists $ports $name] || [dict get $ports $name] ne [$net getName]
-      || ([is_signal $net] && [$net getWire] eq "NULL")} {
+  if {$net eq "NULL" || ![dict exists $ports $name] || [dict get $ports $name] ne [$net getName]} {
     lappend lost_ports $name
   }
 }
@@ -491,59 +321,13 @@ puts $record [format "%-22s %d" hold_cells_inserted $hold_inserted]
 puts $record [format "%-22s %d" clock_buffers_resized $clock_resized]
 puts $record [format "%-22s %d" nets_changed [dict size $reroute]]
 puts $record [format "%-22s %d" nets_routed $to_route]
-puts $record [format "%-22s %d" access_retry_nets $access_nets]
-puts $record [format "%-22s %d" marker_retry_nets [dict size $marker_nets]]
-puts $record [format "%-22s %d" drc_violations $violations]
-puts $record [format "%-22s %d" antenna_violations $antennas]
-puts $record [format "%-22s %d" unrouted_nets $unrouted]
 puts $record [format "%-22s %d" ports_lost [llength $lost_ports]]
 close $record
 
-if {$unrouted} {
-  utl::error FLW 110 "$unrouted nets have no wires after the ECO"
-}
-if {$antennas} {
-  utl::error FLW 111 "$antennas antenna violations remain, see $antenna_report"
-}
 if {[llength $lost_ports]} {
-  utl::error FLW 112 "ports lost their nets or wires: [join $lost_ports]"
+  utl::error FLW 112 "ports lost their nets: [join $lost_ports]"
 }
 
 check_macros
 check_supply
-save_stage 11_eco.odb
-
-# ----------------------------------------------------------------------------
-# Timing after repair
-# ----------------------------------------------------------------------------
-
-# The database is saved first, because extraction drops the router's
-# patches. The kit's rules hold one RC set, which serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/11_eco.spef
-read_corners $build/11_eco.spef
-set after [timing_summary $build/reports/11_eco_after.rpt]
-
-set record [open $build/reports/eco.txt a]
-puts $record ""
-puts $record [format "%-22s %10s %10s" figure before after]
-foreach key [dict keys $before] {
-  set first [dict get $before $key]
-  set last [dict get $after $key]
-  if {[string is integer -strict $first]} {
-    puts $record [format "%-22s %10d %10d" $key $first $last]
-  } else {
-    puts $record [format "%-22s %10.1f %10.1f" $key $first $last]
-  }
-}
-close $record
-
-foreach corner {slow fast} {
-  if {[dict get $after setup_$corner] < 0.0 || [dict get $after hold_$corner] < $hold_margin} {
-    utl::warn FLW 116 [format "%s corner after the ECO: setup %.1f ps, hold %.1f ps" $corner \
-      [dict get $after setup_$corner] [dict get $after hold_$corner]]
-  }
-}
-
-report_stage 11_eco
+save_stage 11_eco_patch.odb

@@ -164,47 +164,124 @@ proc check_supply {} {
   }
 }
 
+# The index of the row in ROWS (sorted by y, all of one height) that holds
+# the point, or -1. SLOTS maps each row slot above BASE to its rows.
+proc holding_row {x y rows_name slots_name base pitch} {
+  upvar $rows_name rows $slots_name slots
+  if {$y < $base} {
+    return -1
+  }
+  set slot [expr {($y - $base) / $pitch}]
+  if {![info exists slots($slot)]} {
+    return -1
+  }
+  foreach index $slots($slot) {
+    lassign [lindex $rows $index] x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $index
+    }
+  }
+  return -1
+}
+
 # Cells that repair puts over a block or into a channel without rows move
-# straight up or down into the nearest row that spans their x, ahead of
+# straight up or down into a row that spans their x, ahead of
 # legalization. The legalizer alone takes the nearest site in any
-# direction, often in an edge column far from the cell's nets.
+# direction, often in an edge column far from the cell's nets. Each cell
+# takes the nearest row whose 10 um stretch at its x stays within
+# row_fill_limit of cell area: all taken to the nearest row, the port
+# buffers of the lane's pins under the macros filled the rows along the
+# macro tops to a local density of 0.739 (run L4). Where no row has room,
+# the nearest one serves.
 proc move_into_rows {} {
+  global row_fill_limit
   set block [ord::get_db_block]
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+
+  # rows sorted by y, and the rows of each row slot
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  set moved 0
+  set rows [lsort -integer -index 1 $rows]
+  set base [lindex $rows 0 1]
+  set pitch [expr {[lindex $rows 0 3] - $base}]
+  array set slot_rows {}
+  set index 0
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1
+    lappend slot_rows([expr {($y0 - $base) / $pitch}]) $index
+    for {set x $x0} {$x < $x1} {set x $x_end} {
+      set x_end [expr {min($x1, ($x / $bin + 1) * $bin)}]
+      set key $index,[expr {$x / $bin}]
+      set free($key) [expr {[info exists free($key)] ? $free($key) : 0.0}]
+      set free($key) [expr {$free($key) + double($x_end - $x) * ($y1 - $y0)}]
+      set used($key) 0.0
+    }
+    incr index
+  }
+
+  # cell area already in each stretch, and the cells to move
+  set movers {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst getPlacementStatus] ni {PLACED UNPLACED}} {
+    if {[$master isBlock]} {
       continue
     }
     lassign [$inst getLocation] x y
     set x_mid [expr {$x + [$master getWidth] / 2}]
     set y_mid [expr {$y + [$master getHeight] / 2}]
-    set best ""
-    foreach row $rows {
-      lassign $row x0 y0 x1 y1
-      if {$x_mid < $x0 || $x_mid > $x1} {
-        continue
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set index [holding_row $x_mid $y_mid rows slot_rows $base $pitch]
+    if {$index >= 0} {
+      set key $index,[expr {$x_mid / $bin}]
+      if {[info exists used($key)]} {
+        set used($key) [expr {$used($key) + $area}]
       }
-      if {$y_mid >= $y0 && $y_mid <= $y1} {
-        set best ""
-        break
-      }
-      set distance [expr {min(abs($y_mid - $y0), abs($y_mid - $y1))}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $y0]
-      }
-    }
-    if {$best ne ""} {
-      $inst setLocation $x [lindex $best 1]
-      incr moved
+    } elseif {[$inst getPlacementStatus] in {PLACED UNPLACED}} {
+      lappend movers [list $inst $x $x_mid $y_mid $area]
     }
   }
-  utl::info FLW 9 "$moved cells moved into rows"
+
+  set moved 0
+  set crowded 0
+  foreach mover $movers {
+    lassign $mover inst x x_mid y_mid area
+    set candidates {}
+    set index 0
+    foreach row $rows {
+      lassign $row x0 y0 x1 y1
+      if {$x_mid >= $x0 && $x_mid <= $x1} {
+        lappend candidates [list [expr {min(abs($y_mid - $y0), abs($y_mid - $y1))}] $index]
+      }
+      incr index
+    }
+    if {![llength $candidates]} {
+      continue
+    }
+    set candidates [lsort -real -index 0 $candidates]
+    set best [lindex $candidates 0 1]
+    set found 0
+    foreach candidate $candidates {
+      set key [lindex $candidate 1],[expr {$x_mid / $bin}]
+      if {[info exists free($key)] && $used($key) + $area <= $row_fill_limit * $free($key)} {
+        set best [lindex $candidate 1]
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      incr crowded
+    }
+    set key $best,[expr {$x_mid / $bin}]
+    if {[info exists used($key)]} {
+      set used($key) [expr {$used($key) + $area}]
+    }
+    $inst setLocation $x [lindex $rows $best 1]
+    incr moved
+  }
+  utl::info FLW 9 "$moved cells moved into rows, $crowded of them into the nearest row for want of room"
 }
 
 # ----------------------------------------------------------------------------

@@ -24,12 +24,14 @@ set vt_all            {L R SL}
 set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
                        DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
 
-# the lane is placed from its abstract: one LEF and a timing view a corner
+# The lane is placed from its abstract, one LEF and a timing view a corner,
+# in the lane's folder beside the top's.
 set hard_blocks       {mdet_lane}
-set block_lefs        [list build/mdet_lane/abstract/mdet_lane.lef]
+set block_root        [expr {[info exists ::env(BUILD_DIR)] ? [file dirname $::env(BUILD_DIR)] : "build"}]
+set block_lefs        [list $block_root/mdet_lane/abstract/mdet_lane.lef]
 set block_libs        [dict create \
-                       slow build/mdet_lane/abstract/mdet_lane_slow.lib \
-                       fast build/mdet_lane/abstract/mdet_lane_fast.lib]
+                       slow $block_root/mdet_lane/abstract/mdet_lane_slow.lib \
+                       fast $block_root/mdet_lane/abstract/mdet_lane_fast.lib]
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -136,6 +138,10 @@ set slvt_limit        0.20
 # Repair buffers that land over a lane or in a channel move into the spine
 # or an edge column along y only, keeping their x.
 set rows_by_column    1
+
+# A moved cell takes the nearest row whose 10 um stretch stays within this
+# share of cell area, below the local density limit.
+set row_fill_limit    0.62
 
 # ----------------------------------------------------------------------------
 # Detailed placement

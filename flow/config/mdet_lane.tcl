@@ -111,8 +111,10 @@ set sync_first_stage  {*stage1*}
 # ----------------------------------------------------------------------------
 
 # Repair adds about a twentieth to the cell area, so the placer aims below
-# the local density limit.
-set place_density     0.65
+# the local density limit. At 0.65 the placer itself reached 0.703 in the
+# rows along the macro tops, and the repair buffers moved there from over
+# the macros took them to 0.739 (run L4), so it aims at 0.58.
+set place_density     0.58
 set place_padding     0
 
 # ----------------------------------------------------------------------------
@@ -131,6 +133,10 @@ set slvt_limit        0.20
 # the channels at the pin edge, and their nets then crossed the macros under
 # the band, where no horizontal layer is free.
 set rows_by_column    1
+
+# A moved cell takes the nearest row whose 10 um stretch stays within this
+# share of cell area, below the local density limit.
+set row_fill_limit    0.62
 
 # ----------------------------------------------------------------------------
 # Detailed placement
@@ -166,10 +172,13 @@ set memory_attempts   6
 # Hold repair
 # ----------------------------------------------------------------------------
 
-# Hold is repaired 10 ps past the limit, since flat timing of the top reads
-# a block's hold a few ps worse than the block alone. The kit's delay cells
-# serve hold repair only.
-set hold_margin       10.0
+# Hold is repaired 16 ps past the limit. Flat timing of the top reads a
+# block's hold a few ps worse than the block alone, detailed routing took
+# 6 ps of the margin kept at global route, and sign-off read hold at FF
+# 5.3 ps worse than the flow's routed parasitics (run L4). Run L4's routed
+# lane, repaired here at 10 ps, had 1,322 endpoints under 16 ps for the
+# routed ECO to repair. The kit's delay cells serve hold repair only.
+set hold_margin       16.0
 set hold_delay_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
@@ -210,6 +219,13 @@ set eco_setup_margin  42
 # at TT is about 65 ps at SS.
 set eco_clock_slew    62.0
 set eco_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Hold on the routed lane is repaired 16 ps past the limit: sign-off read
+# the lane's hold at FF 5.3 ps worse than the flow's parasitics did (run
+# L4), and flat timing of the top reads a block's hold a few ps worse than
+# the block alone. Hold repair may spend setup down to 10 ps.
+set eco_hold_margin   16.0
+set eco_hold_setup_margin 10.0
 
 # Set after a router crash only: every signal net is routed again along
 # its guides.

@@ -1,0 +1,156 @@
+# ============================================================================
+# eco_procs.tcl
+# Procedures shared by the two sessions of the routed ECO
+# ============================================================================
+
+proc read_corners {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc timing_summary {file} {
+  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $file
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
+  report_check_types -max_slew -max_capacitance -violators -digits 1 >> $file
+  report_parasitic_annotation >> $file
+  set summary [dict create]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    dict set summary setup_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    dict set summary hold_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+  }
+  dict set summary setup_endpoints [sta::endpoint_violation_count max]
+  dict set summary hold_endpoints [sta::endpoint_violation_count min]
+  dict set summary slew_violations [sta::max_slew_violation_count]
+  dict set summary cap_violations [sta::max_capacitance_violation_count]
+  dict set summary clock_pin_slew [worst_clock_pin_slew]
+  dict for {key value} $summary {
+    utl::info FLW 100 [format "%-18s %.1f" $key $value]
+  }
+  return $summary
+}
+
+# Clock pins of registers, without the memories
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc worst_clock_pin_slew {} {
+  set worst 0.0
+  foreach pin [register_clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc is_signal {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# A net with two pins or more and no wire is open.
+proc open_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[is_signal $net] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc count_lines {file pattern} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [llength [regexp -all -inline -line $pattern [read $channel]]]
+  close $channel
+  return $count
+}
+
+# The signal nets that the router's marker report names
+proc marker_nets {report} {
+  set nets [dict create]
+  if {![file exists $report]} {
+    return $nets
+  }
+  set channel [open $report]
+  set markers [read $channel]
+  close $channel
+  set block [ord::get_db_block]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [is_signal $net]} {
+      dict set nets $name $net
+    }
+  }
+  return $nets
+}
+
+# The router can stop on a pin without access point (DRT-1231) on nets that
+# the ECO did not touch. Their wires go as well, and the router runs again.
+# Returns the number of such nets.
+proc route {options} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$options} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return 0
+  }
+  if {![string match *DRT-1231* "$message $log"]} {
+    utl::error FLW 107 "detailed routing failed: $message"
+  }
+  set nets [dict create]
+  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} "$log\n$message"] {
+    foreach word [regexp -all -inline {[^\s'"(),]+} $line] {
+      set net [$block findNet $word]
+      if {$net eq "NULL"} {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && [is_signal $net]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  if {![dict size $nets]} {
+    utl::error FLW 108 "detailed routing stopped with DRT-1231 on no net found: $message"
+  }
+  dict for {name net} $nets {
+    destroy_wire $net
+  }
+  utl::warn FLW 109 "DRT-1231 on [dict size $nets] nets, routing again"
+  detailed_route {*}$options
+  return [dict size $nets]
+}

@@ -1,0 +1,177 @@
+# ============================================================================
+# eco_route.tcl
+# Timing ECO on the routed lane: detailed routing of the changed nets
+# ============================================================================
+
+# Second session of the ECO (flow/eco.tcl is the first). It routes the nets
+# that the first session left without wires, along the guides saved with
+# 11_eco_patch.odb, and saves 11_eco.odb only when no marker is left.
+
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/block_views.tcl
+source flow/eco_procs.tcl
+open_stage 11_eco_patch.odb
+
+set block [ord::get_db_block]
+set_thread_count $route_threads
+set_wire_rc -clock -layer $clock_wire_layer
+
+if {![grt::have_routes]} {
+  utl::error FLW 120 "11_eco_patch.odb holds no global routes"
+}
+
+# Every net to route must have the guides of the first session's
+# incremental global route.
+set to_route 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[is_signal $net] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr to_route
+    if {![llength [$net getGuides]]} {
+      lappend unguided [$net getName]
+    }
+  }
+}
+if {[llength $unguided]} {
+  utl::error FLW 121 "[llength $unguided] nets to route have no guides, such as [lindex $unguided 0]"
+}
+utl::info FLW 122 "$to_route nets to route"
+
+set drc_report $build/reports/11_eco_drc.rpt
+set route_options [list -output_drc $drc_report -verbose 1]
+if {[info exists route_iterations]} {
+  lappend route_options -droute_end_iter $route_iterations
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set access_nets [route $route_options]
+set violations [count_lines $drc_report {^\s*violation type:}]
+
+# The signal nets that markers name lose their wires and are routed once
+# more.
+set marker_retry 0
+if {$violations} {
+  set nets [marker_nets $drc_report]
+  dict for {name net} $nets {
+    destroy_wire $net
+  }
+  set marker_retry [dict size $nets]
+  utl::info FLW 115 "$violations markers on $marker_retry nets, routing them again"
+  incr access_nets [route $route_options]
+  set violations [count_lines $drc_report {^\s*violation type:}]
+}
+
+# If markers are still left, every signal net but the clock nets is routed
+# again along its guides, as a full detailed route.
+set full_reroute 0
+if {$violations} {
+  foreach net [$block getNets] {
+    if {[is_signal $net] && [$net getSigType] ne "CLOCK"} {
+      incr full_reroute [destroy_wire $net]
+    }
+  }
+  utl::warn FLW 123 "$violations markers left, routing $full_reroute signal nets again"
+  incr access_nets [route $route_options]
+  set violations [count_lines $drc_report {^\s*violation type:}]
+}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+set antenna_report $build/reports/11_eco_antenna.txt
+set antennas [check_antennas -report_file $antenna_report]
+if {$antennas && [info exists antenna_diode]} {
+  repair_antennas $antenna_diode -iterations 3
+  incr access_nets [route $route_options]
+  set violations [count_lines $drc_report {^\s*violation type:}]
+  set antennas [check_antennas -report_file $antenna_report]
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+set unrouted [open_nets]
+
+# Every port's signal net keeps a wire.
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [is_signal $net] && [$net getWire] eq "NULL"} {
+    lappend bare_ports [$bterm getName]
+  }
+}
+
+set record [open $build/reports/eco.txt a]
+puts $record [format "%-22s %d" access_retry_nets $access_nets]
+puts $record [format "%-22s %d" marker_retry_nets $marker_retry]
+puts $record [format "%-22s %d" full_reroute_nets $full_reroute]
+puts $record [format "%-22s %d" drc_violations $violations]
+puts $record [format "%-22s %d" antenna_violations $antennas]
+puts $record [format "%-22s %d" unrouted_nets $unrouted]
+puts $record [format "%-22s %d" ports_without_wire [llength $bare_ports]]
+close $record
+
+# A database with markers is kept apart for analysis, and the stage fails.
+if {$violations} {
+  save_stage 11_eco_markers.odb
+  utl::error FLW 124 "$violations DRC markers remain after the ECO, see $drc_report"
+}
+if {$unrouted} {
+  utl::error FLW 110 "$unrouted nets have no wires after the ECO"
+}
+if {$antennas} {
+  utl::error FLW 111 "$antennas antenna violations remain, see $antenna_report"
+}
+if {[llength $bare_ports]} {
+  utl::error FLW 125 "port nets without wires: [join $bare_ports]"
+}
+
+check_macros
+check_supply
+save_stage 11_eco.odb
+
+# ----------------------------------------------------------------------------
+# Timing after repair
+# ----------------------------------------------------------------------------
+
+# The database is saved first, because extraction drops the router's
+# patches. The kit's rules hold one RC set, which serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/11_eco.spef
+read_corners $build/11_eco.spef
+set after [timing_summary $build/reports/11_eco_after.rpt]
+
+set channel [open $build/reports/11_eco_before.dict]
+set before [read $channel]
+close $channel
+
+set record [open $build/reports/eco.txt a]
+puts $record ""
+puts $record [format "%-22s %10s %10s" figure before after]
+foreach key [dict keys $before] {
+  set first [dict get $before $key]
+  set last [dict get $after $key]
+  if {[string is integer -strict $first]} {
+    puts $record [format "%-22s %10d %10d" $key $first $last]
+  } else {
+    puts $record [format "%-22s %10.1f %10.1f" $key $first $last]
+  }
+}
+close $record
+
+foreach corner {slow fast} {
+  if {[dict get $after setup_$corner] < 0.0 || [dict get $after hold_$corner] < $eco_hold_margin} {
+    utl::warn FLW 116 [format "%s corner after the ECO: setup %.1f ps, hold %.1f ps" $corner \
+      [dict get $after setup_$corner] [dict get $after hold_$corner]]
+  }
+}
+
+report_stage 11_eco
