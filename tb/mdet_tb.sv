@@ -111,6 +111,14 @@ module mdet_tb;
   localparam realtime FINE_FIRST      = -2.6;
   localparam realtime FINE_STEP       = 0.1;
 
+  // A third sweep writes the START 10 to 16 clk cycles ahead of the last LLR
+  // beat. The START is refused, or else its ready must still rise within 32
+  // clk cycles of the write, which a START decided after the pass end and
+  // its 16 cycles of rest cannot meet.
+  localparam int      EARLY_TRIALS    = 16;
+  localparam realtime EARLY_FIRST     = -17.6;
+  localparam realtime EARLY_STEP      = 0.4;
+
   // first-pass STARTs with rst_n swept across their acceptance
   localparam int      ACROSS_TRIALS   = 48;
 
@@ -321,6 +329,11 @@ module mdet_tb;
   bit          either_open = 1'b0;
   bit          either_ended = 1'b0;
   logic [31:0] either_config = '0;
+  realtime     either_written = 0.0;
+
+  // the ready of a pass must rise within 32 clk cycles of its START write
+  bit      write_deadline_set = 1'b0;
+  realtime write_deadline = 0.0;
 
   // AHB-Lite master
   transfer_t transfer_queue [$];
@@ -599,7 +612,8 @@ module mdet_tb;
     end
     else
       track_set(TR_OUTCOME, now, OUTCOME_RESET, SYNC_MARGIN);
-    list_stored = 1'b0;
+    list_stored        = 1'b0;
+    write_deadline_set = 1'b0;
     track_set(TR_LIST_STORED, now, 0, SYNC_MARGIN);
     track_set(TR_DET_RESET, now, 1, SYNC_MARGIN);
     expected.delete();
@@ -700,6 +714,10 @@ module mdet_tb;
           if (other_ready)
             fail("ready of the other stream is high while a pass starts");
           if (own_ready) begin
+            if (write_deadline_set && $realtime > write_deadline + 0.001)
+              fail($sformatf("pass %0d: ready rose %0.1f clk cycles after the START write, more than 32",
+                             pass.number, ($realtime - write_deadline) / clk_period + 32.0));
+            write_deadline_set = 1'b0;
             pass_state         = PS_RUNNING;
             pass_maybe_started = 1'b1;
             track_close(TR_BUSY, 1, $realtime + SYNC_MARGIN);
@@ -950,8 +968,9 @@ module mdet_tb;
     if (data_valid && data_kind == RESP_OKAY && data_phase.write && data_phase.addr == REG_CTRL &&
         data_phase.wdata[1:0] == 2'b01 && start_may_be_lost)
       do_start(now);
-    config_reg = '0;
-    tones_reg  = '0;
+    config_reg         = '0;
+    tones_reg          = '0;
+    write_deadline_set = 1'b0;
     track_set(TR_START_PENDING, now, 0, 2 * HCLK_PERIOD);
     track_set(TR_ABORT_PENDING, now, 0, 2 * HCLK_PERIOD);
     for (int b = 0; b < 3; b++)
@@ -977,12 +996,23 @@ module mdet_tb;
     pass_outcome_unknown = 1'b0;
     pass_deadline_set    = 1'b0;
     pass_maybe_started   = 1'b0;
+    write_deadline_set   = 1'b0;
+  endfunction
+
+  // A START written while the detector may still be in reset is decided as
+  // if written after the reset, so it gets no deadline.
+  function automatic void arm_write_deadline(realtime written);
+    if (rst_n && !track_mask(TR_DET_RESET, written)[1]) begin
+      write_deadline_set = 1'b1;
+      write_deadline     = written + 32 * clk_period;
+    end
   endfunction
 
   // A START that may be decided after the pass end waits for that end, and
   // only the ready of its stream then tells whether it started.
   function automatic void either_begin(realtime when);
     load_pass(1'b1, 0, either_config);
+    arm_write_deadline(either_written);
     pass_state   = PS_MAYBE;
     either_ended = 1'b1;
     track_set(TR_BUSY, when, -1, 0);
@@ -1014,10 +1044,11 @@ module mdet_tb;
     redetect = config_reg[0];
     count    = int'(tones_reg[11:0]);
     if (start_either && redetect) begin
-      start_open    = 1'b0;
-      either_open   = 1'b1;
-      either_ended  = 1'b0;
-      either_config = config_reg;
+      start_open     = 1'b0;
+      either_open    = 1'b1;
+      either_ended   = 1'b0;
+      either_config  = config_reg;
+      either_written = now;
       track_set(TR_ERROR + REFUSE_BUSY, now, -1, 0);
       track_set(TR_IRQ_STATUS + 1, now, -1, 0);
       if (pass_state == PS_IDLE)
@@ -1054,6 +1085,7 @@ module mdet_tb;
     end
     else begin
       pass_state = PS_ARMED;
+      arm_write_deadline(now);
       track_set(TR_BUSY, now, 1, -1);
       if (!redetect) begin
         list_stored = 1'b0;
@@ -2879,7 +2911,7 @@ module mdet_tb;
       full_pass(1'b1, 3, 1, 50, 0, 0, APRI_UNIFORM, 1'b1);
 
       // re-detection START swept across the end of a first pass
-      for (int trial = 0; trial < NEAR_END_TRIALS + FINE_TRIALS; trial++) begin
+      for (int trial = 0; trial < NEAR_END_TRIALS + FINE_TRIALS + EARLY_TRIALS; trial++) begin
         feed_list(8, 0, LIST_MIXED);
         start(1'b0, trial % 4, 1, 30, 9);
         wait_accepted(8);
@@ -2887,8 +2919,13 @@ module mdet_tb;
         reg_write(REG_CONFIG, config_word(1'b1, 0, 2, 40));
         if (trial < NEAR_END_TRIALS)
           start_near_end(NEAR_END_FIRST + NEAR_END_STEP * trial);
-        else
+        else if (trial < NEAR_END_TRIALS + FINE_TRIALS)
           start_near_end(FINE_FIRST + FINE_STEP * (trial - NEAR_END_TRIALS));
+        else begin
+          // the last tone held 0 to 15 cycles more, for first passes of many lengths
+          clk_cycles((7 * trial) % 16);
+          start_near_end(EARLY_FIRST + EARLY_STEP * (trial - NEAR_END_TRIALS - FINE_TRIALS));
+        end
         feed_apri(-1, 0, APRI_MIXED);
         wait_pass_end();
         stop_streams();
