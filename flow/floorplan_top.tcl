@@ -194,7 +194,9 @@ proc place_in_column {cells x0 x1 y_middle} {
       return
     }
   }
-  utl::error FLW 62 "[llength $cells] cells found no room in the edge column"
+  set dbu [$block getDbUnitsPerMicron]
+  utl::error FLW 62 [format "%d cells found no room between x %.2f and %.2f um" [llength $cells] \
+    [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
 }
 
 set core_box [$block getCoreArea]
@@ -215,6 +217,40 @@ foreach {instance edge} $edge_synchronizers {
   } else {
     place_in_column $cells [expr {[$core_box xMax] - $column_span}] [$core_box xMax] $spine_middle
   }
+}
+
+# ----------------------------------------------------------------------------
+# Edge dispatchers
+# ----------------------------------------------------------------------------
+
+# A dispatcher's control registers stand fixed in the spine next to the
+# edge column of its stream. Drawn to the spine's centre by their lane
+# strobes, they left about 400 um of wire between apri_valid and the tone
+# counter, which missed setup by 51.5 ps (run T8). The data register bank
+# stays free.
+set dispatch_span [expr {round($edge_dispatch_width * $dbu)}]
+foreach {instance edge} $edge_dispatchers {
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[string match "$instance/*" $name] && ![string match "$instance/*beat_data*" $name]
+        && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend cells $inst
+    }
+  }
+  if {![llength $cells]} {
+    utl::error FLW 68 "no control registers in $instance"
+  }
+  if {$edge eq "west"} {
+    set x0 [expr {[$core_box xMin] + $column_span}]
+    set x1 [expr {$x0 + $dispatch_span}]
+  } else {
+    set x1 [expr {[$core_box xMax] - $column_span}]
+    set x0 [expr {$x1 - $dispatch_span}]
+  }
+  place_in_column $cells $x0 $x1 $spine_middle
+  utl::info FLW 69 "[llength $cells] control registers of $instance fixed at the $edge end of the spine"
 }
 
 # ----------------------------------------------------------------------------

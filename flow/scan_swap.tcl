@@ -33,9 +33,18 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
   }
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
   odb::dbInst_destroy $inst
 
+  # A flop that the floorplan placed keeps its place.
   set scan [odb::dbInst_create $block $scan_master $name]
+  if {$status ne "NONE"} {
+    $scan setOrient $orient
+    $scan setLocation {*}$location
+    $scan setPlacementStatus $status
+  }
   foreach {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan findITerm $pin] connect $net

@@ -73,6 +73,10 @@ set gate_enable_copies {u_list_dispatch u_apri_dispatch}
 # reset synchronizers of the stream outputs, fixed in their edge columns
 set edge_synchronizers {u_reset_sync_west west u_reset_sync_east east}
 
+# dispatchers whose control registers stand in the spine at their stream's edge
+set edge_dispatchers  {u_apri_dispatch east}
+set edge_dispatch_width 10.0
+
 # pins by interface and edge
 set west_pins         {list_*}
 set east_pins         {apri_* llr_*}
@@ -225,6 +229,12 @@ set route_hold_margin 5.0
 
 # Detailed routing is half of the top's run time and scales with threads.
 set route_threads     8
+
+# In run T7 the router left 41,184 markers after its first pass, 14,524
+# after the second and 11,691 after the third, at about 25 minutes a pass.
+# It stops after the first pass, so that the markers are reported and the
+# top reaches sign-off while their cause is found.
+set route_iterations  0
 
 # ----------------------------------------------------------------------------
 # Final
