@@ -670,12 +670,18 @@ Spine         36 um high, full width                   Tone bus stages, a-priori
                                                        centre, clock and reset roots
 West column   About 8 um wide at the west edge         List pins, list input register, ready logic
 East column   About 8 um wide at the east edge         A-priori input register, LLR output register
+East spine    East end of the spine                    Control registers of the a-priori dispatcher
 Channels      12 um between lane columns               AHB-Lite, clock, reset and scan wires from the
                                                        south edge, no logic
 ============= ======================================== ==================================================
 
 Lane 2c and lane 2c+1 sit in column c, mirrored about the spine, each with
 its pin edge facing the spine.
+The a-priori dispatcher's control registers (ready, tone counter, turn and
+strobes) are fixed at the spine's east end, next to ``apri_valid``, while its
+data register and the rest of the dispatcher stay free.
+Left to the placer, they sat at the spine's centre, about 400 um from the
+pin, and ``apri_valid`` missed its budget there (run T8 in runs/).
 The list stream pins are on the west edge, the a-priori and LLR streams on
 the east edge, and AHB-Lite, clocks, resets and test on the south edge.
 
@@ -906,6 +912,20 @@ The macro clocks are never gated, so the view's share is always counted
 A project check holds each macro's total at 4 mW or more in the lane's power
 report.
 Eight lanes of six macros count 48 x 4.02 = 193 mW.
+
+7.9 Hold margins
+----------------
+
+Hold is repaired past its limit at FF by a margin at each level, because the
+flow reads hold from other parasitics than sign-off does.
+In run L4 the lane's hold at FF was 9.8 ps at the hold stage and 3.9 ps after
+detailed routing, and sign-off read 5.3 ps less than the flow on the same
+routed lane.
+Flat timing of the assembled top reads a block's hold a few ps below the
+block's own figure, so the lane's margin also serves the top.
+The lane repairs hold to 16 ps at the hold stage, on the global routes and in
+its routed ECO, where hold repair may spend setup down to 10 ps.
+The top keeps 10 ps at the hold stage and 5 ps on its global routes.
 
 8. Verification
 ===============

@@ -145,7 +145,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # flops are fixed in the edge column beside the spine, row by row from the
 # middle, in the gaps between taps. Its gates stay free, since repair
 # resizes them.
-proc place_in_column {cells x0 x1 y_middle} {
+# A cell takes at least min_width, so that a flop that scan insertion later
+# swaps for a wider one still fits its place.
+proc place_in_column {cells x0 x1 y_middle {min_width 0}} {
   set block [ord::get_db_block]
   set rows {}
   foreach row [$block getRows] {
@@ -167,7 +169,7 @@ proc place_in_column {cells x0 x1 y_middle} {
     }
     set x [expr {[$box xMin] + (($x0 - [$box xMin] + $step - 1) / $step) * $step}]
     while {[llength $cells]} {
-      set width [[[lindex $cells 0] getMaster] getWidth]
+      set width [expr {max([[[lindex $cells 0] getMaster] getWidth], $min_width)}]
       if {$x + $width > $x1} {
         break
       }
@@ -227,8 +229,10 @@ foreach {instance edge} $edge_synchronizers {
 # edge column of its stream. Drawn to the spine's centre by their lane
 # strobes, they left about 400 um of wire between apri_valid and the tone
 # counter, which missed setup by 51.5 ps (run T8). The data register bank
-# stays free.
+# stays free. Each takes the width of the scan flop that replaces it: placed
+# at their own width, the flops overlapped once swapped (run T9).
 set dispatch_span [expr {round($edge_dispatch_width * $dbu)}]
+set scan_width [[[ord::get_db] findMaster $scan_flop_master] getWidth]
 foreach {instance edge} $edge_dispatchers {
   set cells {}
   foreach inst [$block getInsts] {
@@ -249,7 +253,7 @@ foreach {instance edge} $edge_dispatchers {
     set x1 [expr {[$core_box xMax] - $column_span}]
     set x0 [expr {$x1 - $dispatch_span}]
   }
-  place_in_column $cells $x0 $x1 $spine_middle
+  place_in_column $cells $x0 $x1 $spine_middle $scan_width
   utl::info FLW 69 "[llength $cells] control registers of $instance fixed at the $edge end of the spine"
 }
 

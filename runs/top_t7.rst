@@ -98,6 +98,12 @@ A second run on the same database, meant to stop after the first pass and
 write its marker report, also went on into the second pass and was stopped
 before it wrote the report, so where the markers lie is not known yet.
 It repeated the first pass exactly, with 41,184 violations.
+A third run of the stage, from the same database with no limit on its
+passes, repeated the first pass and went on to 14,524 violations after the
+second and 11,691 after the third, about 25 minutes a pass under load.
+At that rate the router would not have ended within the session, so it was
+stopped in its fourth pass, and the top's later runs stop the router after
+its first pass so that the markers are reported.
 
 4. Open
 =======

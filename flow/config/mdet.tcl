@@ -73,13 +73,10 @@ set gate_enable_copies {u_list_dispatch u_apri_dispatch}
 # reset synchronizers of the stream outputs, fixed in their edge columns
 set edge_synchronizers {u_reset_sync_west west u_reset_sync_east east}
 
-# Dispatchers whose control registers stand in the spine at their stream's
-# edge. With the a-priori dispatcher's 31 registers fixed there (run T9),
-# global placement took 54 minutes in 29 routability rounds against 8 in
-# 4, and legalization then failed its padding check (DPL-0011) on 27 of
-# them, so none is fixed until that is understood.
-set edge_dispatchers  {}
+# dispatchers whose control registers stand in the spine at their stream's edge
+set edge_dispatchers  {u_apri_dispatch east}
 set edge_dispatch_width 10.0
+set scan_flop_master  SDFHx1_ASAP7_75t_L
 
 # pins by interface and edge
 set west_pins         {list_*}
