@@ -43,8 +43,23 @@ L4  mdet_lane 736c069 11_eco          +17.0    0         +5.5      0        0   
 T7  mdet      dc70982 7_place         +39.7    0         +3.9      n/a      n/a    4,579.1    top_t7
 T7  mdet      dc70982 9_hold          -41.1    -1,450.8  +9.8      n/a      n/a    5,740.3    top_t7
 T7  mdet      736c069 10_global_route -79.6    -387.4    +2.4      0        n/a    5,893.1    top_t7
+T7  mdet      736c069 11_detail_route n/a      n/a       n/a       0        11,691 n/a        top_t7
+L5  mdet_lane 7f19e6d 7_place         +45.0    0         -12.4     n/a      n/a    4,592.9    lane_l5
+L5  mdet_lane 7f19e6d 9_hold          +27.9    0         +15.6     n/a      n/a    5,137.4    lane_l5
+L5  mdet_lane 7f19e6d 10_global_route +8.7     0         +6.2      0        n/a    5,195.3    lane_l5
+L5  mdet_lane 7f19e6d 11_detail_route +6.8     0         -4.0      0        2      5,195.3    lane_l5
+T8  mdet      7f19e6d 7_place         +41.5    0         +3.9      n/a      n/a    4,580.5    top_t10
+T8  mdet      7f19e6d 9_hold          -58.9    -1,247.8  +9.8      n/a      n/a    5,778.0    top_t10
+T10 mdet      362c4c7 7_place         +43.5    0         +2.3      n/a      n/a    4,618.1    top_t10
+T10 mdet      362c4c7 9_hold          -58.8    -86.3     +9.4      n/a      n/a    5,658.7    top_t10
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
 Run T1 used the RTL of commit 9d241e0, before the stream outputs got reset
 synchronizers of their own at the two edges.
+Run T7's detailed routing was stopped in its fourth pass, and its DRC
+figure is the router's count after the third.
+Runs T8 and T10 placed the top against the lane of run L5.
+Run T9 (commit dcec5f4) fixed the a-priori dispatcher's registers at the
+plain flops' width, which overlapped once the scan flops replaced them;
+its legalization failed, so it has no row (runs/top_t10.rst).

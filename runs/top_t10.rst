@@ -1,0 +1,68 @@
+.. ============================================================================
+.. top_t10.rst
+.. Runs T8 to T10: top against lane L5, edge dispatcher
+.. ============================================================================
+
+=====================================
+Runs T8 to T10: top, edge dispatcher
+=====================================
+
+1. What was run
+===============
+
+Runs T8 to T10 placed the top against the placed and hold-repaired views of
+lane run L5, with the floorplan of run T7.
+Run T8 (commit 7f19e6d) took it through hold repair with the settings of
+run T7 and the new fill limit for moved cells.
+Runs T9 and T10 fixed the a-priori dispatcher's control registers at the
+spine's east end (section 2), and run T10 (commit 362c4c7) went on to
+global routing and one pass of detailed routing.
+
+2. Edge dispatcher
+==================
+
+In run T8 the dispatcher's 31 control registers sat at the spine's centre,
+where their strobes to the lanes drew them, about 400 um from
+``apri_valid`` at the east edge.
+At the hold stage the pin's path into the tone counter missed setup::
+
+    Startpoint: apri_valid (input port clocked by clk)
+    Endpoint: u_apri_dispatch/tones_left[1]_reg
+    -51.5   slack (VIOLATED)
+
+The floorplan now fixes those registers in the spine beside the east edge
+column, and leaves the dispatcher's data register bank free.
+Run T9 placed them at the width of the plain flops, and the wider scan flops
+that replaced them overlapped.
+Global placement then ran 29 routability rounds in 54 minutes, against 4 in
+8 minutes in run T8, since no placement could spread the overlapping fixed
+cells, and legalization failed on 27 overlaps (DPL-0011).
+Run T10 places each at the scan flop's width.
+Its global placement took 12 minutes, and the placed top passes every
+floorplan check, with a local density of 0.611 (0.632 in run T8, 0.772 in
+run T7, before moved cells took rows with room).
+
+At the hold stage the same path now reads::
+
+    Startpoint: apri_valid (input port clocked by clk)
+    56.0   slack (MET)
+
+The table below compares the two runs at the hold stage.
+
+============================ ========== ===========
+Figure                       Run T8     Run T10
+============================ ========== ===========
+Setup WNS at SS (ps)         -58.9      -58.8
+Setup TNS at SS (ps)         -1,247.8   -86.3
+Worst ``apri_valid`` path    -51.5      +56.0
+Hold at FF (ps)              +9.8       +9.4
+Hold buffers                 10,832     8,739
+Cells                        42,170     39,697
+============================ ========== ===========
+
+The remaining misses at the hold stage are ``scan_in[17]`` and
+``scan_in[16]`` into the scan input of lane 4 (-58.8 and -27.5 ps).
+The flow times scan shift at the functional period, because it leaves
+``scan_en`` free, while sign-off's shift mode runs at 10 ns and its
+functional mode holds ``scan_en`` at 0, so these two paths are not judged
+at 900 MHz there.
