@@ -82,17 +82,24 @@ between the memory output ``stored_list[569]`` and its memory
 ``g_distance[0]``, and one between the port net ``llr_data[145]`` and the
 memory ``g_label[3]``.
 
+.. image:: pictures/mdet_lane_congestion_l5.png
+
+The lane at global route is pictured above, with the gcells that kept an
+overflow before the repair on the routed wires in red, at the pin edge.
+
 5. Routed ECO
 =============
 
 The repair session found 247 endpoints under the 16 ps hold margin,
 added 254 hold buffers and 33 slew buffers, resized 94 cells and moved 49,
 at most 1.62 um, and left 769 nets to route.
-The routing session routed them along the saved guides with 2 markers
-left, then 1 after the retry of the marker nets, a short on M4 between
-``stored_list[569]`` and the memory ``g_distance[0]`` at its pin edge.
-Routed again, that one net came back with 3 markers.
-The stage then turns to its last step, which routes every signal net again.
+The routing session routed them along the saved guides and ended with 1
+marker, the same short on M4 between ``stored_list[569]`` and the memory
+``g_distance[0]`` that detailed routing had left.
+Routed again alone, that net started from 26 violations and ended with 2.
+The stage then went on to route all 42,534 signal nets again, and that
+route was in its second pass, after 16,076 violations in its first, when
+this record was written.
 
 A trial of the split stage on run L4's routed lane, with the same margins,
 added 1,381 hold buffers and left 491 markers after routing 2,976 nets in

@@ -42,6 +42,11 @@ Its global placement took 12 minutes, and the placed top passes every
 floorplan check, with a local density of 0.611 (0.632 in run T8, 0.772 in
 run T7, before moved cells took rows with room).
 
+.. image:: pictures/mdet_placed_t10.png
+
+The placed top of run T10 is pictured above, with the lanes in blue, the
+channels hatched and the spine's cells in grey.
+
 At the hold stage the same path now reads::
 
     Startpoint: apri_valid (input port clocked by clk)
@@ -66,3 +71,21 @@ The flow times scan shift at the functional period, because it leaves
 ``scan_en`` free, while sign-off's shift mode runs at 10 ns and its
 functional mode holds ``scan_en`` at 0, so these two paths are not judged
 at 900 MHz there.
+
+3. Global routing
+=================
+
+Run T10's global route ended with an overflow of 39 before its repair on
+the routed wires (run T7: 1), after 16 minutes.
+The repair's first step, repair_design on all 42,912 nets, had run for more
+than 40 minutes on one thread when this record was written, where run T7's
+whole stage took 35 minutes, so the routed top of this run has no figures
+yet.
+
+4. Open
+=======
+
+The top has no detailed route, final database, GDS or sign-off run.
+Its router stops after one pass, so that the markers of the first pass are
+reported; their cause is not known yet.
+The slow repair at global route must be understood before the next run.

@@ -22,28 +22,33 @@ gcells that overflowed before the repair on the routed wires in red.*
 
 The targets of the specification are listed against the latest measured
 figures.
-Lane figures come from run L4, routed to GDS with its ECO (commit 736c069)
-and judged by the full `signoff run`; top figures come from run T7 on the
-same commit, whose last finished stage is global routing.
+The signed-off lane is run L4 (scripts of commit 736c069), routed to GDS
+with its ECO and judged by the full `signoff run`.
+The committed flow has since changed the lane's placement, hold margin and
+ECO stage (run L5, commit 7f19e6d), and run L5 has not reached its final
+database yet.
+Top figures come from run T10 (commit 362c4c7), placed against run L5's
+views, whose last finished stage is named in each row.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +28.1 ps, hold +0.2 ps (sign-off); top setup -79.6 ps, hold +2.4 ps at global route | L4 736c069, T7 736c069 |
-| Detector clock, B0 | 935 MHz by ECO | not started; the lane keeps 28 ps of the 42 ps that B0 needs | L4 |
-| Fabric clock | 400 MHz, asynchronous | met at placement | T7 |
+| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +28.1 ps, hold +0.2 ps (sign-off, L4); lane +6.8 ps, hold -4.0 ps at detailed routing (L5); top -58.8 ps at the hold stage, on two scan inputs that sign-off times at 10 ns, hold +9.4 ps | L4 736c069, L5 7f19e6d, T10 362c4c7 |
+| Detector clock, B0 | 935 MHz by ECO | not started; both SDCs take `RELEASE=B0`; the lane keeps 28 ps (L4) of the 42 ps that B0 needs | L4 |
+| Fabric clock | 400 MHz, asynchronous | met at placement | T10 |
 | Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 9072676 |
 | Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane sign-off bench, L4 |
 | Lane latency | 18 cycles or less, between port sampling edges | 17 | lane sign-off bench, L4 |
-| Lane outline | near 1.6:1, 52% utilization | 1.596, 52.0% at floorplan (`tests/check_outline.sh`) | L4 |
-| SLVT share | 32% or less on every level | lane 1.2% (routed); top 1.2% (global route) | L4, T7 |
+| Lane outline | near 1.6:1, 52% utilization | 1.596, 52.0% at floorplan (`tests/check_outline.sh`) | L4, L5 |
+| SLVT share | 32% or less on every level | lane 1.2% (routed, L4), 0.8% (L5 at detailed routing); top 0.8% at the hold stage | L4, L5, T10 |
 | SRAM power | 4 mW or more each (design review R7) | 25.2 mW for six, 4.19 mW or more each | L4 sign-off power report |
-| Size | about 227,000 cells, 48 SRAMs | lane 39,331 routed; 8 x 39,331 + 43,101 (top at global route) = 357,749, 48 SRAMs | L4, T7 |
-| Local placement density | at most 70% | lane 73.9% placed (listed miss); top 77.2% placed, at the middle channel's mouth | L4, T7 |
-| Routing | no overflow, no DRC | lane: overflow 0, DRC 0, LVS and DRC decks pass; top: overflow 0, 41,184 violations after the first detailed-routing pass, not finished | L4, T7 |
+| Size | about 227,000 cells, 48 SRAMs | lane 39,331 routed (L4), 41,884 (L5); 8 x 41,884 + 39,697 (top at the hold stage) = 374,769, 48 SRAMs | L4, L5, T10 |
+| Local placement density | at most 70% | lane 67.1% placed (L5; 73.9% in L4); top 61.1% placed (T10; 77.2% in T7) | L5, T10 |
+| Routing | no overflow, no DRC | lane L4: overflow 0, DRC 0, LVS and DRC decks pass; lane L5: overflow 0, 2 markers after detailed routing; top: see Open | L4, L5 |
 | Static IR drop | 3% (2% top, 1% lane) | lane 0.69% (VDD), 0.55% (VSS); top not run | L4 |
-| Memory clock lead | about 50 ps (design review R8) | 41.2 to 59.4 ps at the tree stage | L4 |
+| Memory clock lead | about 50 ps (design review R8) | 41.2 to 59.4 ps (L4), 40.6 to 63.6 ps (L5) at the tree stage | L4, L5 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.6% | L4 sign-off, 9072676 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (28 checks, `signoff/pending` empty); top not run | L4 736c069 |
+| Mutants | sign-off's bars | lane 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | 62b068e |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L4, 28 checks, `signoff/pending` empty); L5 and top not run | L4 736c069 |
 
 ## Status
 
@@ -51,66 +56,57 @@ Closed: the specification, the interface and the design review table,
 including the four cases of a second reading that held (R9 to R12) and the
 two findings of the first runs to GDS (R13, R14); the RTL of both levels at
 `LIST_LEN` 16; the bit-exact reference model; both testbenches, which pass
-under sign-off's bench, coverage and mutant checks (lane 30 of 30 and 20 of
-20, top 27 of 30 and 20 of 20); the constraints; the flow from RTL to GDS
-with a stage a script, the lane's routed ECO among them; the lane routed,
-repaired and signed off (SIGNOFF PASS, run L4); the lane's hand-off views (LEF
-with the M6 band open but for its supply straps, one Liberty a corner
-written in a session of its own, netlist, SPEF and SDC); the project's own
-sign-off scripts, each seen to fail on a bad input, of which the lane's
-pass on run L4 (scan shift, four-state reset, outline and starting
-utilization, SLVT share, SRAM power); CI with coverage.
+under sign-off's bench, coverage and mutant checks; the constraints, with
+`RELEASE` for B0's period; the flow from RTL to GDS with a stage a script,
+the lane's routed ECO among them; the lane of run L4 routed, repaired and
+signed off (SIGNOFF PASS); the lane's hand-off views (LEF with the M6 band
+open but for its supply straps, one Liberty a corner written in a session
+of its own, netlist, SPEF and SDC); the project's own sign-off scripts, each
+seen to fail on a bad input, of which the lane's pass on run L4 (scan
+shift, four-state reset, outline and starting utilization, SLVT share, SRAM
+power); CI with coverage.
 
 RTL freeze is declared for the lane at commit e5513f8: its runs to GDS call
 for no further RTL change, and from here a lane RTL change needs a reason
 from a report, a review or a failing test.
-The top's RTL is not frozen, because its routed run has not been judged by
-sign-off, and the misses it shows at global route may still call for a
-change (a register for `apri_valid` at the east edge, below).
+The top's RTL is not frozen, because no routed top has been judged by
+sign-off yet.
+The miss on `apri_valid` that might have called for a register at the east
+edge is met by the floorplan instead (run T10), so no top RTL change is
+pending.
 
 Open:
-- The top has no detailed route, GDS or sign-off run yet. Run T7 took it
-  through its clock tree, hold repair and global routing with no overflow
-  (runs/top_t7.rst). Its detailed routing ended the first pass with 41,184
-  violations after 25 minutes on eight threads and was stopped in the
-  second, which could not end in this session.
-- The top's clock reaches its registers about 710 ps after the clock pin
-  (SS), to meet the lanes' registers, which lie 295 ps behind lane pins
-  that the trunk reaches at about 410 ps. The 5% derates on that depth cost
-  hold on every input and on every path into a lane, and took 10,290 hold
-  buffers at the tree stage and 1,033 more at global route (run T7). A
-  shallower top tree, or a lane tree with less insertion, would take most
-  of them away.
-- At global route the top misses setup on `scan_in[16]` and `scan_in[17]`
-  into the scan input of lane 4 (-79.6 and -52.7 ps), whose wires cross the
-  south lane row in a channel without rows for buffers, and on
-  `apri_valid` into the a-priori dispatcher's tone counter at the spine's
-  centre (-17.6 ps).
+- The lane of run L5, which the committed flow builds, has not reached its
+  final database. Its detailed routing left 2 markers, shorts on M4 over two
+  memories. Its ECO repaired hold to 16 ps with 254 buffers, routed the 769
+  changed nets in a session of its own and retried the marker nets, which
+  left 2, and was routing every signal net again when these records were
+  written (runs/lane_l5.rst). The stage fails if markers remain, so
+  `make signoff` from a clean checkout stops there until the cause is found.
+- Run L5's setup after detailed routing is +6.8 ps, against +15.5 ps in run
+  L4, because the buffers of the 16 ps hold margin sit on the candidate
+  register's setup paths; B0 needs 42 ps.
+- The top has no detailed route, GDS or sign-off run yet. Run T7's routing
+  went from 41,184 violations after its first pass to 14,524 and 11,691,
+  about 25 minutes a pass, and was stopped (runs/top_t7.rst). The top's
+  router now stops after its first pass, so that its markers are reported
+  and the top reaches sign-off while their cause is found. Run T10 was in
+  global routing when these records were written.
+- The top's clock reaches its registers about 720 ps after the clock pin
+  (SS), to meet the lanes' registers, which lie about 300 ps behind lane
+  pins that the trunk reaches at about 410 ps. The 5% derates on that depth
+  cost hold on every input and on every path into a lane (8,739 hold buffers
+  at the hold stage in run T10). A shallower top tree, or a lane tree with
+  less insertion, would take most of them away.
+- The flow times scan shift at the functional period, so `scan_in[16]` and
+  `scan_in[17]` into lane 4 miss by 58.8 and 27.5 ps at the top's hold stage
+  (run T10); sign-off times shift at 10 ns.
 - The top has no sign-off run, flat timing of the assembled hierarchy, top
-  IR drop or own-script run on its routed database yet.
-- The lane's committed ECO stage does not yet reproduce the signed-off
-  lane. Run L4's ECO database came from an earlier version of the stage and
-  a second session that rerouted the 118 nets named by its 127 DRC markers.
-  Run end to end, the committed stage reproduced the 127 markers exactly,
-  and its own reroute of those nets in the same session went back to 127
-  after 64 iterations (runs/lane_l4.rst). The stage does not stop on
-  markers, so `make signoff` from a clean checkout would carry 127 markers
-  into the lane's final database, where sign-off's routing check fails.
-- The lane's hold margin at FF is 0.2 ps at sign-off, below the 10 ps that
-  the flow keeps for flat timing of the top, and its setup margin is
-  28.1 ps, below the 42 ps that B0 needs.
-- The lane's local placement density is 73.9% against 70% in run L4, in the
-  rows along the macro tops where repair buffers over the macros are moved
-  (0.696 in run L3); `tests/listed_misses` lists it, so the floorplan check
-  reports it as a listed miss and CI does not fail on it. The lane must be
-  placed again at a lower target density.
-- The placed top's local density is 77.2% against 70% at the mouth of the
-  middle channel, where the south pins' port buffers gather (run T7), and
-  61.3% in an earlier placement of the same floorplan without the enable
-  gate copies.
-- B0: no B0 ECO script, and the 42 ps margin is not kept at either level.
-- The size is 58% over the specification's 227,000 cells with routed lanes
-  and the top at global route.
+  IR drop or own-script run on a routed database yet.
+- B0: no B0 ECO script yet; both SDCs take `RELEASE=B0`, and the 42 ps
+  margin is not kept at either level.
+- The size is 65% over the specification's 227,000 cells with the lanes of
+  run L5 and the top at its hold stage.
   Sixteen is the shorter of the two list lengths that can be chosen
   (specification, section 1.4).
 - `ahb_readyout` is low while `hresetn` is asserted, so that no transfer is
@@ -119,13 +115,17 @@ Open:
 - A pass end is reported because no START is decided in the 16 clk cycles
   after it, which holds for `hclk` periods up to 6 ns; it is a timing margin
   and not a handshake.
-- Mutants that survive a draw: a tone-stage clock-gate enable stuck at 1, a
-  lane tracker-done reset lost, and the rest counter after a pass end stuck
-  running. The first two are argued invisible at the ports; the third only
-  delays a START decision, which the interface does not bound. Other draws
-  at the lane leave a tracker-bank clock enable stuck at 1, a lost reset of
-  the pair valid and a configuration register loaded outside `cfg_start`,
-  none visible at the ports under the lane's port rules.
+- Mutants that survive a draw and change no port value under legal
+  stimulus: at the top, a tone-stage clock-gate enable stuck at 1 (the
+  register is read only in cycles where it loaded in both designs) and a
+  lane tracker-done reset lost (the lane reset always spans two edges, and
+  the stage it reaches is reloaded before it is read); at the lane, in
+  other draws, a tracker-bank clock enable stuck at 1, a lost reset of the
+  pair valid and a configuration register loaded outside `cfg_start`. The
+  rest counter stuck running after a pass end, a survivor before, is now
+  caught by the check that a pass's ready rises within 32 clk cycles of its
+  START write (interface, section 7.1); it is caught in 6 of the 16 trials
+  that aim at it.
 
 ## Tools
 
