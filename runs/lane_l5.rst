@@ -106,6 +106,15 @@ added 1,381 hold buffers and left 491 markers after routing 2,976 nets in
 the new session, so the new session alone does not clear the markers that
 an ECO leaves; it was stopped during its retry of the marker nets.
 
+The short lies 1.2 um below the memory's output pin ``rd_out[57]``, a
+0.024 um stub on M4 at the memory's edge, which faces its channel (the
+memory stands in MY), and the net leaves it for the candidate logic above
+the macro row.
+Run L4 routed the same memories clean.
+Whether the 16 ps margin put more hold buffers into the channels beside
+the memories' pins, and so crowded the router off the pin's track, is not
+checked yet.
+
 6. Open
 =======
 

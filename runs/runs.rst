@@ -52,6 +52,7 @@ T8  mdet      7f19e6d 7_place         +41.5    0         +3.9      n/a      n/a 
 T8  mdet      7f19e6d 9_hold          -58.9    -1,247.8  +9.8      n/a      n/a    5,778.0    top_t10
 T10 mdet      362c4c7 7_place         +43.5    0         +2.3      n/a      n/a    4,618.1    top_t10
 T10 mdet      362c4c7 9_hold          -58.8    -86.3     +9.4      n/a      n/a    5,658.7    top_t10
+T10 mdet      362c4c7 10_global_route n/a      n/a       n/a       39       n/a    n/a        top_t10
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -63,3 +64,5 @@ Runs T8 and T10 placed the top against the lane of run L5.
 Run T9 (commit dcec5f4) fixed the a-priori dispatcher's registers at the
 plain flops' width, which overlapped once the scan flops replaced them;
 its legalization failed, so it has no row (runs/top_t10.rst).
+Run T10's global-route stage stopped with GRT-0232 after its repair, and its
+overflow is the one before the repair.

@@ -75,17 +75,32 @@ at 900 MHz there.
 3. Global routing
 =================
 
-Run T10's global route ended with an overflow of 39 before its repair on
-the routed wires (run T7: 1), after 16 minutes.
-The repair's first step, repair_design on all 42,912 nets, had run for more
-than 40 minutes on one thread when this record was written, where run T7's
-whole stage took 35 minutes, so the routed top of this run has no figures
-yet.
+Run T10's global route ended with an overflow of 39 after 16 minutes (run
+T7: 1), in the spine at x 260 to 300 um, on M2, M4 and M6::
+
+    M2   1452622   716483   49.32%   2 / 0 / 20
+    M4   1356303   712665   52.54%   2 / 0 / 13
+    M6   1513197   412790   27.28%   1 / 0 /  6
+    Total                            5 / 0 / 39
+
+The repair on the routed wires then ran for about 45 minutes on one thread,
+and the incremental global route that follows it stopped the stage::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+So the stage saved no database, and the run has no routed figures.
+Run T7, with the same floorplan and settings but for the edge dispatcher
+and the fill limit for moved cells, had an overflow of 1 before its repair
+and none after it.
+Which of the two changes moved the congestion to the spine at x 260 to
+300 um, under lane column 1, is not known yet; the placed picture shows a
+denser band of cells there.
 
 4. Open
 =======
 
-The top has no detailed route, final database, GDS or sign-off run.
-Its router stops after one pass, so that the markers of the first pass are
-reported; their cause is not known yet.
-The slow repair at global route must be understood before the next run.
+The top has no global route, detailed route, final database, GDS or
+sign-off run from this run.
+The congestion in the spine at x 260 to 300 um must be found and removed
+before the next run, and the router stops after one pass, so that the
+markers of the first pass are reported.

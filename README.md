@@ -90,8 +90,10 @@ Open:
   went from 41,184 violations after its first pass to 14,524 and 11,691,
   about 25 minutes a pass, and was stopped (runs/top_t7.rst). The top's
   router now stops after its first pass, so that its markers are reported
-  and the top reaches sign-off while their cause is found. Run T10 was in
-  global routing when these records were written.
+  and the top reaches sign-off while their cause is found. Run T10's global
+  route overflowed by 39 in the spine at x 260 to 300 um, and the stage
+  stopped with GRT-0232 in the reroute after its repair, so T10 has no
+  routed database (runs/top_t10.rst).
 - The top's clock reaches its registers about 720 ps after the clock pin
   (SS), to meet the lanes' registers, which lie about 300 ps behind lane
   pins that the trunk reaches at about 410 ps. The 5% derates on that depth
