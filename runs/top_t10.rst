@@ -92,9 +92,27 @@ So the stage saved no database, and the run has no routed figures.
 Run T7, with the same floorplan and settings but for the edge dispatcher
 and the fill limit for moved cells, had an overflow of 1 before its repair
 and none after it.
-Which of the two changes moved the congestion to the spine at x 260 to
-300 um, under lane column 1, is not known yet; the placed picture shows a
-denser band of cells there.
+The placed picture shows a denser band of cells there.
+A count of the hold-repaired cells in that stretch of the spine (x 255 to
+305 um) finds the a-priori transport stages of all four columns, which
+belong at their own columns, and the dispatcher's free data register bank
+beside them:
+
+==================================== =====
+Module                               Cells
+==================================== =====
+Tone stages of columns 0, 1 and 2    1,155
+A-priori stages of columns 0 to 3    1,292
+Merge stages of columns 0 and 1      281
+A-priori dispatcher (data bank)      143
+List dispatcher                      97
+Hold buffers of the a-priori stages  168
+==================================== =====
+
+With its control registers fixed at the east end, the dispatcher no
+longer holds its data bank and the a-priori stages near the centre, and
+the placer gathered them under column 1 instead, so each column's
+a-priori stage must be held at its own column in the next run.
 
 4. Open
 =======
