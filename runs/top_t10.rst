@@ -109,10 +109,10 @@ List dispatcher                      97
 Hold buffers of the a-priori stages  168
 ==================================== =====
 
-With its control registers fixed at the east end, the dispatcher no
-longer holds its data bank and the a-priori stages near the centre, and
-the placer gathered them under column 1 instead, so each column's
-a-priori stage must be held at its own column in the next run.
+The same count was not made on run T7's placement, so whether fixing the
+dispatcher's control registers at the east end drew the stages there is
+not known; either way each column's a-priori stage must be held at its own
+column in the next run.
 
 4. Open
 =======
