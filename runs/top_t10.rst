@@ -109,10 +109,13 @@ List dispatcher                      97
 Hold buffers of the a-priori stages  168
 ==================================== =====
 
-The same count was not made on run T7's placement, so whether fixing the
-dispatcher's control registers at the east end drew the stages there is
-not known; either way each column's a-priori stage must be held at its own
-column in the next run.
+Run T7's hold-repaired top, which routed with an overflow of 1, holds the
+a-priori stages of all four columns in the same stretch too (1,367 cells),
+but only 402 cells of the tone stages, against 1,155 in run T10.
+So the a-priori transport gathered there in both runs, and run T10 added
+the tone stages of three columns on top of it.
+Why the tone stages moved is not known yet.
+Each column's stages must be held at their own column in the next run.
 
 4. Open
 =======
