@@ -93,9 +93,9 @@ Open:
   and the top reaches sign-off while their cause is found. Run T10's global
   route overflowed by 39 in the spine at x 260 to 300 um, and the stage
   stopped with GRT-0232 in the reroute after its repair, so T10 has no
-  routed database. The a-priori stages of all four columns gathered there,
-  under column 1, and each must be held at its own column
-  (runs/top_t10.rst).
+  routed database. The a-priori stages of all four columns and the tone
+  stages of three gathered there, under column 1, and each column's stages
+  must be held at their own column (runs/top_t10.rst).
 - The top's clock reaches its registers about 720 ps after the clock pin
   (SS), to meet the lanes' registers, which lie about 300 ps behind lane
   pins that the trunk reaches at about 410 ps. The 5% derates on that depth
