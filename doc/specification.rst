@@ -670,18 +670,12 @@ Spine         36 um high, full width                   Tone bus stages, a-priori
                                                        centre, clock and reset roots
 West column   About 8 um wide at the west edge         List pins, list input register, ready logic
 East column   About 8 um wide at the east edge         A-priori input register, LLR output register
-East spine    East end of the spine                    Control registers of the a-priori dispatcher
 Channels      12 um between lane columns               AHB-Lite, clock, reset and scan wires from the
                                                        south edge, no logic
 ============= ======================================== ==================================================
 
 Lane 2c and lane 2c+1 sit in column c, mirrored about the spine, each with
 its pin edge facing the spine.
-The a-priori dispatcher's control registers (ready, tone counter, turn and
-strobes) are fixed at the spine's east end, next to ``apri_valid``, while its
-data register and the rest of the dispatcher stay free.
-Left to the placer, they sat at the spine's centre, about 400 um from the
-pin, and ``apri_valid`` missed its budget there (run T8 in runs/).
 The list stream pins are on the west edge, the a-priori and LLR streams on
 the east edge, and AHB-Lite, clocks, resets and test on the south edge.
 

@@ -114,8 +114,21 @@ a-priori stages of all four columns in the same stretch too (1,367 cells),
 but only 402 cells of the tone stages, against 1,155 in run T10.
 So the a-priori transport gathered there in both runs, and run T10 added
 the tone stages of three columns on top of it.
-Why the tone stages moved is not known yet.
-Each column's stages must be held at their own column in the next run.
+The same floorplan placed again without the edge dispatcher (run T11, with
+the settings of commit e8cca9e) gives the counts below at the placement
+stage, beside runs T7 and T10.
+
+============ ====== ====== ======
+Cells        T7     T10    T11
+============ ====== ====== ======
+Tone stages  403    1,135  375
+A-priori     1,334  1,237  1,320
+All          2,663  3,447  2,609
+============ ====== ====== ======
+
+So the fixed dispatcher registers drew the tone stages there.
+The edge dispatcher is off again in the committed settings, and each
+column's stages must be held at their own column before it comes back.
 
 4. Open
 =======

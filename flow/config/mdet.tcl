@@ -73,8 +73,12 @@ set gate_enable_copies {u_list_dispatch u_apri_dispatch}
 # reset synchronizers of the stream outputs, fixed in their edge columns
 set edge_synchronizers {u_reset_sync_west west u_reset_sync_east east}
 
-# dispatchers whose control registers stand in the spine at their stream's edge
-set edge_dispatchers  {u_apri_dispatch east}
+# Dispatchers whose control registers stand in the spine at their stream's
+# edge. With the a-priori dispatcher's there, apri_valid met its budget, but
+# the tone stages of three columns gathered under column 1 with the
+# a-priori stages, and global routing overflowed there (run T10), so none
+# stands there until the column stages are held at their columns.
+set edge_dispatchers  {}
 set edge_dispatch_width 10.0
 set scan_flop_master  SDFHx1_ASAP7_75t_L
 

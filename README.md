@@ -72,8 +72,8 @@ from a report, a review or a failing test.
 The top's RTL is not frozen, because no routed top has been judged by
 sign-off yet.
 The miss on `apri_valid` that might have called for a register at the east
-edge is met by the floorplan instead (run T10), so no top RTL change is
-pending.
+edge was met by the floorplan in run T10, at the cost of a congested spine,
+so whether it calls for an RTL change is still open.
 
 Open:
 - The lane of run L5, which the committed flow builds, has not reached its
@@ -94,8 +94,11 @@ Open:
   route overflowed by 39 in the spine at x 260 to 300 um, and the stage
   stopped with GRT-0232 in the reroute after its repair, so T10 has no
   routed database. The a-priori stages of all four columns and the tone
-  stages of three gathered there, under column 1, and each column's stages
-  must be held at their own column (runs/top_t10.rst).
+  stages of three gathered there, under column 1. Placed again without the
+  edge dispatcher (run T11), the tone stages stay spread as in run T7, so
+  the edge dispatcher is off again in the committed settings, and
+  `apri_valid` misses again until each column's stages are held at their
+  own column (runs/top_t10.rst).
 - The top's clock reaches its registers about 720 ps after the clock pin
   (SS), to meet the lanes' registers, which lie about 300 ps behind lane
   pins that the trunk reaches at about 410 ps. The 5% derates on that depth
