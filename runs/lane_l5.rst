@@ -97,9 +97,16 @@ The routing session routed them along the saved guides and ended with 1
 marker, the same short on M4 between ``stored_list[569]`` and the memory
 ``g_distance[0]`` that detailed routing had left.
 Routed again alone, that net started from 26 violations and ended with 2.
-The stage then went on to route all 42,534 signal nets again, and that
-route was in its second pass, after 16,076 violations in its first, when
-this record was written.
+The stage then routed all 42,534 signal nets again along their guides.
+That route took 51 minutes on six threads and went from 16,076 violations
+after its first pass to 3 after its last, all on the same net::
+
+    violation type: Short
+        srcs: net:stored_list\[569\] inst:u_list_memory/g_distance\[0\].u_ram.u_ram
+        bbox = (147.5890, 15.8400) - (147.6160, 15.8640) on Layer M4
+
+The stage then saved its database apart (``11_eco_markers.odb``) and
+failed, as it must with markers left, so the run has no ECO database.
 
 A trial of the split stage on run L4's routed lane, with the same margins,
 added 1,381 hold buffers and left 491 markers after routing 2,976 nets in
@@ -118,8 +125,10 @@ checked yet.
 6. Open
 =======
 
-The lane of this run has no ECO database, final database or sign-off run
-yet.
+The lane of this run has no ECO database, final database or sign-off run.
+Its one failing net survives every step that the ECO stage has, so the
+stage cannot clear it by rerouting, and `make signoff` from a clean
+checkout stops at the lane's ECO.
 The markers at a memory's output pin on M4 are new in this run, and the
 next run must find why the router takes M4 beside the memory's edge.
 Setup at detailed routing is +6.8 ps, well short of the 42 ps that B0

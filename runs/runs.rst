@@ -48,6 +48,7 @@ L5  mdet_lane 7f19e6d 7_place         +45.0    0         -12.4     n/a      n/a 
 L5  mdet_lane 7f19e6d 9_hold          +27.9    0         +15.6     n/a      n/a    5,137.4    lane_l5
 L5  mdet_lane 7f19e6d 10_global_route +8.7     0         +6.2      0        n/a    5,195.3    lane_l5
 L5  mdet_lane 7f19e6d 11_detail_route +6.8     0         -4.0      0        2      5,195.3    lane_l5
+L5  mdet_lane 7f19e6d 11_eco          n/a      n/a       n/a       0        3      n/a        lane_l5
 T8  mdet      7f19e6d 7_place         +41.5    0         +3.9      n/a      n/a    4,580.5    top_t10
 T8  mdet      7f19e6d 9_hold          -58.9    -1,247.8  +9.8      n/a      n/a    5,778.0    top_t10
 T10 mdet      362c4c7 7_place         +43.5    0         +2.3      n/a      n/a    4,618.1    top_t10
@@ -66,3 +67,5 @@ plain flops' width, which overlapped once the scan flops replaced them;
 its legalization failed, so it has no row (runs/top_t10.rst).
 Run T10's global-route stage stopped with GRT-0232 after its repair, and its
 overflow is the one before the repair.
+Run L5's ECO stage failed with 3 markers left, and its timing after the
+repair was not measured.

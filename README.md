@@ -25,8 +25,8 @@ figures.
 The signed-off lane is run L4 (scripts of commit 736c069), routed to GDS
 with its ECO and judged by the full `signoff run`.
 The committed flow has since changed the lane's placement, hold margin and
-ECO stage (run L5, commit 7f19e6d), and run L5 has not reached its final
-database yet.
+ECO stage (run L5, commit 7f19e6d), and run L5's ECO stage failed with 3
+markers left, so it has no final database.
 Top figures come from run T10 (commit 362c4c7), placed against run L5's
 views, whose last finished stage is named in each row.
 
@@ -43,7 +43,7 @@ views, whose last finished stage is named in each row.
 | SRAM power | 4 mW or more each (design review R7) | 25.2 mW for six, 4.19 mW or more each | L4 sign-off power report |
 | Size | about 227,000 cells, 48 SRAMs | lane 39,331 routed (L4), 41,884 (L5); 8 x 41,884 + 39,697 (top at the hold stage) = 374,769, 48 SRAMs | L4, L5, T10 |
 | Local placement density | at most 70% | lane 67.1% placed (L5; 73.9% in L4); top 61.1% placed (T10; 77.2% in T7) | L5, T10 |
-| Routing | no overflow, no DRC | lane L4: overflow 0, DRC 0, LVS and DRC decks pass; lane L5: overflow 0, 2 markers after detailed routing; top: see Open | L4, L5 |
+| Routing | no overflow, no DRC | lane L4: overflow 0, DRC 0, LVS and DRC decks pass; lane L5: overflow 0, 2 markers after detailed routing, 3 after its ECO, which fails; top: see Open | L4, L5 |
 | Static IR drop | 3% (2% top, 1% lane) | lane 0.69% (VDD), 0.55% (VSS); top not run | L4 |
 | Memory clock lead | about 50 ps (design review R8) | 41.2 to 59.4 ps (L4), 40.6 to 63.6 ps (L5) at the tree stage | L4, L5 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.6% | L4 sign-off, 9072676 |
@@ -76,13 +76,15 @@ edge was met by the floorplan in run T10, at the cost of a congested spine,
 so whether it calls for an RTL change is still open.
 
 Open:
-- The lane of run L5, which the committed flow builds, has not reached its
-  final database. Its detailed routing left 2 markers, shorts on M4 over two
-  memories. Its ECO repaired hold to 16 ps with 254 buffers, routed the 769
-  changed nets in a session of its own and retried the marker nets, which
-  left 2, and was routing every signal net again when these records were
-  written (runs/lane_l5.rst). The stage fails if markers remain, so
-  `make signoff` from a clean checkout stops there until the cause is found.
+- The lane of run L5, which the committed flow builds, has no final
+  database. Its detailed routing left 2 markers, shorts on M4 over two
+  memories. Its ECO repaired hold to 16 ps with 254 buffers and routed the
+  769 changed nets in a session of its own, with 1 marker left; the retry
+  of that net left 2, and the route of all 42,534 signal nets that follows
+  left 3, all shorts between `stored_list[569]` and the memory
+  `g_distance[0]` beside its output pin on M4 (runs/lane_l5.rst). The stage
+  fails with markers left, so `make signoff` from a clean checkout stops
+  at the lane's ECO until that pin's access is fixed.
 - Run L5's setup after detailed routing is +6.8 ps, against +15.5 ps in run
   L4, because the buffers of the 16 ps hold margin sit on the candidate
   register's setup paths; B0 needs 42 ps.
