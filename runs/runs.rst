@@ -54,6 +54,8 @@ T8  mdet      7f19e6d 9_hold          -58.9    -1,247.8  +9.8      n/a      n/a 
 T10 mdet      362c4c7 7_place         +43.5    0         +2.3      n/a      n/a    4,618.1    top_t10
 T10 mdet      362c4c7 9_hold          -58.8    -86.3     +9.4      n/a      n/a    5,658.7    top_t10
 T10 mdet      362c4c7 10_global_route n/a      n/a       n/a       39       n/a    n/a        top_t10
+T11 mdet      e8cca9e 7_place         +41.5    0         +3.9      n/a      n/a    4,580.5    top_t10
+T11 mdet      e8cca9e 9_hold          -58.9    -1,247.8  +9.8      n/a      n/a    5,778.0    top_t10
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -61,7 +63,8 @@ Run T1 used the RTL of commit 9d241e0, before the stream outputs got reset
 synchronizers of their own at the two edges.
 Run T7's detailed routing was stopped in its fourth pass, and its DRC
 figure is the router's count after the third.
-Runs T8 and T10 placed the top against the lane of run L5.
+Runs T8, T10 and T11 placed the top against the lane of run L5, and run
+T11 repeated run T8's figures exactly.
 Run T9 (commit dcec5f4) fixed the a-priori dispatcher's registers at the
 plain flops' width, which overlapped once the scan flops replaced them;
 its legalization failed, so it has no row (runs/top_t10.rst).
