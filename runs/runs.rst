@@ -56,6 +56,7 @@ T10 mdet      362c4c7 9_hold          -58.8    -86.3     +9.4      n/a      n/a 
 T10 mdet      362c4c7 10_global_route n/a      n/a       n/a       39       n/a    n/a        top_t10
 T11 mdet      e8cca9e 7_place         +41.5    0         +3.9      n/a      n/a    4,580.5    top_t10
 T11 mdet      e8cca9e 9_hold          -58.9    -1,247.8  +9.8      n/a      n/a    5,778.0    top_t10
+T11 mdet      e8cca9e 10_global_route -137.9   -2,346.7  -25.3     0        n/a    5,871.0    top_t10
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.

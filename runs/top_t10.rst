@@ -130,6 +130,13 @@ So the fixed dispatcher registers drew the tone stages there.
 The edge dispatcher is off again in the committed settings, and each
 column's stages must be held at their own column before it comes back.
 
+Run T11 routed globally with no overflow, before and after its repair, in
+29 minutes.
+Its repair added 292 slew buffers, 6 setup buffers and 274 hold buffers,
+and the stage reads setup -137.9 ps at SS on ``scan_in[17]``, -84.0 ps on
+``apri_valid`` into the tone counter, and hold -25.3 ps, so the top's misses
+at global route are larger than run T7's (-79.6, -17.6 and +2.4 ps).
+
 4. Open
 =======
 
