@@ -57,6 +57,7 @@ T10 mdet      362c4c7 10_global_route n/a      n/a       n/a       39       n/a 
 T11 mdet      e8cca9e 7_place         +41.5    0         +3.9      n/a      n/a    4,580.5    top_t10
 T11 mdet      e8cca9e 9_hold          -58.9    -1,247.8  +9.8      n/a      n/a    5,778.0    top_t10
 T11 mdet      e8cca9e 10_global_route -137.9   -2,346.7  -25.3     0        n/a    5,871.0    top_t10
+T11 mdet      e8cca9e 11_detail_route -132.6   -3,667.7  -15.1     0        38,287 5,871.0    top_t10
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -73,3 +74,5 @@ Run T10's global-route stage stopped with GRT-0232 after its repair, and its
 overflow is the one before the repair.
 Run L5's ECO stage failed with 3 markers left, and its timing after the
 repair was not measured.
+Run T11's detailed routing stopped after one pass by its settings, so its
+timing is read on wires that still carry 38,287 markers.

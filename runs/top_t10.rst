@@ -137,11 +137,26 @@ and the stage reads setup -137.9 ps at SS on ``scan_in[17]``, -84.0 ps on
 ``apri_valid`` into the tone counter, and hold -25.3 ps, so the top's misses
 at global route are larger than run T7's (-79.6, -17.6 and +2.4 ps).
 
+Run T11's detailed routing stopped after its first pass, as set, and the
+stage took 38 minutes on eight threads, with 38,287 markers and no open
+net.
+On those wires the stage reads setup -132.6 ps (TNS -3,667.7 ps) and hold
+-15.1 ps.
+Sorted by where they lie, 36,044 of them (94%) are in the spine, 1,663 in
+the west column, 522 in the east column, and only 58 at the lanes' pin
+edges and in the channels.
+By layer the spine holds 10,786 on M2, 7,584 on M4, 6,522 on M3, 4,790 on
+M6 and 3,333 on M5.
+The densest 20 um tiles lie at the spine's centre (x 400 to 440 um, up to
+1,615 markers a tile) and under column 1 (x 260 to 300 um).
+So the spine is short of tracks for its horizontal buses, although global
+routing at a derate of 0.15 found no overflow there, and the next run must
+derate the spine's layers further for global routing or widen the spine.
+
 4. Open
 =======
 
-The top has no global route, detailed route, final database, GDS or
-sign-off run from this run.
+Runs T10 and T11 have no final database, GDS or sign-off run.
 The congestion in the spine at x 260 to 300 um must be found and removed
 before the next run, and the router stops after one pass, so that the
 markers of the first pass are reported.

@@ -100,7 +100,11 @@ Open:
   edge dispatcher (run T11), the tone stages stay spread as in run T7, so
   the edge dispatcher is off again in the committed settings, and
   `apri_valid` misses again until each column's stages are held at their
-  own column (runs/top_t10.rst).
+  own column (runs/top_t10.rst). Run T11 (without it) routed globally with
+  no overflow, and its one routing pass left 38,287 markers, 94% of them in
+  the spine, on M2 to M6, densest at its centre and under column 1: the
+  spine is short of tracks for its horizontal buses although global routing
+  at a derate of 0.15 saw no overflow there.
 - The top's clock reaches its registers about 720 ps after the clock pin
   (SS), to meet the lanes' registers, which lie about 300 ps behind lane
   pins that the trunk reaches at about 410 ps. The 5% derates on that depth
