@@ -9,6 +9,45 @@ source flow/block_views.tcl
 open_stage 9_hold.odb
 
 # ----------------------------------------------------------------------------
+# Memory pin edges
+# ----------------------------------------------------------------------------
+
+# The router dropped M5 wires to M4 on tracks just inside a memory's pin
+# edge, so that the via's M4 landing shorted the memory's M4 obstruction
+# (run L5). An M5 obstruction over that strip keeps such vias out.
+if {[info exists sram_pin_keepout]} {
+  lassign $sram_pin_keepout keepout_layer keepout_width
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $keepout_layer]
+  set strip [expr {round($keepout_width * [$block getDbUnitsPerMicron])}]
+  set strips 0
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set pin_box [$iterm getBBox]
+        break
+      }
+    }
+    if {[$pin_box xMin] == [$box xMin]} {
+      set x0 [$box xMin]
+      set x1 [expr {$x0 + $strip}]
+    } elseif {[$pin_box xMax] == [$box xMax]} {
+      set x1 [$box xMax]
+      set x0 [expr {$x1 - $strip}]
+    } else {
+      utl::error FLW 126 "[$inst getName] has no pin on its left or right edge"
+    }
+    odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]
+    incr strips
+  }
+  utl::info FLW 127 "$strips memory pin edges kept clear on $keepout_layer"
+}
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 

@@ -193,6 +193,9 @@ set hold_delay_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 set layer_adjustment  0.15
 set layer_adjustments {M5 0.10}
 
+# M5 strip inside each memory's pin edge, in um, closed to the router
+set sram_pin_keepout  {M5 0.5}
+
 # The routed wires load the tracker banks' wide fanouts, so the stage
 # repairs slew, setup and hold again on them.
 set route_repair      1
