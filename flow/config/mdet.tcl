@@ -60,9 +60,11 @@ set lane_master       mdet_lane
 set lane_columns      4
 
 # A 28 um spine reached a local density of 0.739 at its middle (run T6) and
-# overflowed along its length at global route (run T5). At 36 um the die
-# stays near the first estimate of 285 um in height.
-set spine_height      36.0
+# overflowed along its length at global route (run T5). At 36 um it routed
+# globally with M2 and M4 about half used over the die, and one detailed
+# routing pass left 38,287 markers, 94% of them in the spine (run T11).
+# At 50 um it has 39% more horizontal tracks, and the die grows by 5%.
+set spine_height      50.0
 set channel_width     12.0
 set edge_column       8.0
 set lane_halo         1.08
@@ -218,8 +220,11 @@ set hold_buffer_percent 50
 # ----------------------------------------------------------------------------
 
 # The lane's derates, which took it from overflow to none (run L3), and the
-# same repair of slew, setup and hold on the routed wires.
+# same repair of slew, setup and hold on the routed wires. At 0.15 on M2
+# global routing saw no overflow in a spine that detailed routing could not
+# finish (run T11), since M2 also carries the cells' pin access there.
 set layer_adjustment  0.15
+set layer_adjustments {M2 0.30}
 set congestion_iterations 10
 set route_repair      1
 
