@@ -63,7 +63,7 @@ block_views = $(if $(filter mdet,$(1)),$(BUILD)/mdet_lane/abstract/mdet_lane.lef
 # balances against the insertion written beside them.
 clocked_dir   = $(BUILD)/mdet_lane/$(call setting,mdet,block_clocked_views)
 clocked_views = $(if $(filter mdet,$(1)),$(foreach corner,slow fast,$(clocked_dir)/mdet_lane_$(corner).lib $(clocked_dir)/mdet_lane_$(corner)_clock.txt))
-block_gds     = $(if $(filter mdet,$(1)),$(BUILD)/mdet_lane/12_final.gds)
+block_gds     = $(if $(filter mdet,$(1)),$(BUILD)/mdet_lane/12_final.gds $(clocked_dir)/mdet_lane.lef)
 
 $(BUILD)/%/stamps/1_synth: FORCE
 	$(call stamp,cat $(call rtl,$*) flow/synth.tcl flow/platform.tcl; $(call section,$*,Synthesis))
@@ -162,7 +162,7 @@ $(BUILD)/%/12_final.odb: $(BUILD)/%/stamps/12_final
 	$(call run,$*,12_final,$(OPENROAD) flow/final.tcl)
 
 # The GDS is streamed from the final DEF with the kit's cell layouts and, at
-# the top, the lane's own GDS.
+# the top, the lane's own GDS and the LEF of the lane's timing views.
 $(BUILD)/%/12_final.gds: $(BUILD)/%/12_final.odb $$(call block_gds,$$*) flow/stream.tcl flow/stream.py
 	$(call run,$*,12_final_gds,tclsh flow/stream.tcl)
 

@@ -12,6 +12,7 @@ sources.VDD = [
   ["M9", 10.940, 168.540],
   ["M9", 10.940, 208.540],
   ["M9", 10.940, 248.540],
+  ["M9", 10.940, 288.540],
   ["M9", 50.940, 8.540],
   ["M9", 50.940, 48.540],
   ["M9", 50.940, 88.540],
@@ -19,6 +20,7 @@ sources.VDD = [
   ["M9", 50.940, 168.540],
   ["M9", 50.940, 208.540],
   ["M9", 50.940, 248.540],
+  ["M9", 50.940, 288.540],
   ["M9", 90.940, 8.540],
   ["M9", 90.940, 48.540],
   ["M9", 90.940, 88.540],
@@ -26,6 +28,7 @@ sources.VDD = [
   ["M9", 90.940, 168.540],
   ["M9", 90.940, 208.540],
   ["M9", 90.940, 248.540],
+  ["M9", 90.940, 288.540],
   ["M9", 130.940, 8.540],
   ["M9", 130.940, 48.540],
   ["M9", 130.940, 88.540],
@@ -33,6 +36,7 @@ sources.VDD = [
   ["M9", 130.940, 168.540],
   ["M9", 130.940, 208.540],
   ["M9", 130.940, 248.540],
+  ["M9", 130.940, 288.540],
   ["M9", 170.940, 8.540],
   ["M9", 170.940, 48.540],
   ["M9", 170.940, 88.540],
@@ -40,6 +44,7 @@ sources.VDD = [
   ["M9", 170.940, 168.540],
   ["M9", 170.940, 208.540],
   ["M9", 170.940, 248.540],
+  ["M9", 170.940, 288.540],
   ["M9", 210.940, 8.540],
   ["M9", 210.940, 48.540],
   ["M9", 210.940, 88.540],
@@ -47,6 +52,7 @@ sources.VDD = [
   ["M9", 210.940, 168.540],
   ["M9", 210.940, 208.540],
   ["M9", 210.940, 248.540],
+  ["M9", 210.940, 288.540],
   ["M9", 250.940, 8.540],
   ["M9", 250.940, 48.540],
   ["M9", 250.940, 88.540],
@@ -54,6 +60,7 @@ sources.VDD = [
   ["M9", 250.940, 168.540],
   ["M9", 250.940, 208.540],
   ["M9", 250.940, 248.540],
+  ["M9", 250.940, 288.540],
   ["M9", 290.940, 8.540],
   ["M9", 290.940, 48.540],
   ["M9", 290.940, 88.540],
@@ -61,6 +68,7 @@ sources.VDD = [
   ["M9", 290.940, 168.540],
   ["M9", 290.940, 208.540],
   ["M9", 290.940, 248.540],
+  ["M9", 290.940, 288.540],
   ["M9", 330.940, 8.540],
   ["M9", 330.940, 48.540],
   ["M9", 330.940, 88.540],
@@ -68,6 +76,7 @@ sources.VDD = [
   ["M9", 330.940, 168.540],
   ["M9", 330.940, 208.540],
   ["M9", 330.940, 248.540],
+  ["M9", 330.940, 288.540],
   ["M9", 370.940, 8.540],
   ["M9", 370.940, 48.540],
   ["M9", 370.940, 88.540],
@@ -75,6 +84,7 @@ sources.VDD = [
   ["M9", 370.940, 168.540],
   ["M9", 370.940, 208.540],
   ["M9", 370.940, 248.540],
+  ["M9", 370.940, 288.540],
   ["M9", 410.940, 8.540],
   ["M9", 410.940, 48.540],
   ["M9", 410.940, 88.540],
@@ -82,6 +92,7 @@ sources.VDD = [
   ["M9", 410.940, 168.540],
   ["M9", 410.940, 208.540],
   ["M9", 410.940, 248.540],
+  ["M9", 410.940, 288.540],
   ["M9", 450.940, 8.540],
   ["M9", 450.940, 48.540],
   ["M9", 450.940, 88.540],
@@ -89,6 +100,7 @@ sources.VDD = [
   ["M9", 450.940, 168.540],
   ["M9", 450.940, 208.540],
   ["M9", 450.940, 248.540],
+  ["M9", 450.940, 288.540],
   ["M9", 490.940, 8.540],
   ["M9", 490.940, 48.540],
   ["M9", 490.940, 88.540],
@@ -96,6 +108,7 @@ sources.VDD = [
   ["M9", 490.940, 168.540],
   ["M9", 490.940, 208.540],
   ["M9", 490.940, 248.540],
+  ["M9", 490.940, 288.540],
   ["M9", 530.940, 8.540],
   ["M9", 530.940, 48.540],
   ["M9", 530.940, 88.540],
@@ -103,6 +116,7 @@ sources.VDD = [
   ["M9", 530.940, 168.540],
   ["M9", 530.940, 208.540],
   ["M9", 530.940, 248.540],
+  ["M9", 530.940, 288.540],
   ["M9", 570.940, 8.540],
   ["M9", 570.940, 48.540],
   ["M9", 570.940, 88.540],
@@ -110,6 +124,7 @@ sources.VDD = [
   ["M9", 570.940, 168.540],
   ["M9", 570.940, 208.540],
   ["M9", 570.940, 248.540],
+  ["M9", 570.940, 288.540],
   ["M9", 610.940, 8.540],
   ["M9", 610.940, 48.540],
   ["M9", 610.940, 88.540],
@@ -117,6 +132,7 @@ sources.VDD = [
   ["M9", 610.940, 168.540],
   ["M9", 610.940, 208.540],
   ["M9", 610.940, 248.540],
+  ["M9", 610.940, 288.540],
   ["M9", 650.940, 8.540],
   ["M9", 650.940, 48.540],
   ["M9", 650.940, 88.540],
@@ -124,6 +140,7 @@ sources.VDD = [
   ["M9", 650.940, 168.540],
   ["M9", 650.940, 208.540],
   ["M9", 650.940, 248.540],
+  ["M9", 650.940, 288.540],
   ["M9", 690.940, 8.540],
   ["M9", 690.940, 48.540],
   ["M9", 690.940, 88.540],
@@ -131,6 +148,7 @@ sources.VDD = [
   ["M9", 690.940, 168.540],
   ["M9", 690.940, 208.540],
   ["M9", 690.940, 248.540],
+  ["M9", 690.940, 288.540],
   ["M9", 730.940, 8.540],
   ["M9", 730.940, 48.540],
   ["M9", 730.940, 88.540],
@@ -138,6 +156,7 @@ sources.VDD = [
   ["M9", 730.940, 168.540],
   ["M9", 730.940, 208.540],
   ["M9", 730.940, 248.540],
+  ["M9", 730.940, 288.540],
   ["M9", 770.940, 8.540],
   ["M9", 770.940, 48.540],
   ["M9", 770.940, 88.540],
@@ -145,6 +164,7 @@ sources.VDD = [
   ["M9", 770.940, 168.540],
   ["M9", 770.940, 208.540],
   ["M9", 770.940, 248.540],
+  ["M9", 770.940, 288.540],
   ["M9", 810.940, 8.540],
   ["M9", 810.940, 48.540],
   ["M9", 810.940, 88.540],
@@ -152,6 +172,7 @@ sources.VDD = [
   ["M9", 810.940, 168.540],
   ["M9", 810.940, 208.540],
   ["M9", 810.940, 248.540],
+  ["M9", 810.940, 288.540],
 ]
 sources.VSS = [
   ["M9", 8.540, 8.540],
@@ -161,6 +182,7 @@ sources.VSS = [
   ["M9", 8.540, 168.540],
   ["M9", 8.540, 208.540],
   ["M9", 8.540, 248.540],
+  ["M9", 8.540, 288.540],
   ["M9", 48.540, 8.540],
   ["M9", 48.540, 48.540],
   ["M9", 48.540, 88.540],
@@ -168,6 +190,7 @@ sources.VSS = [
   ["M9", 48.540, 168.540],
   ["M9", 48.540, 208.540],
   ["M9", 48.540, 248.540],
+  ["M9", 48.540, 288.540],
   ["M9", 88.540, 8.540],
   ["M9", 88.540, 48.540],
   ["M9", 88.540, 88.540],
@@ -175,6 +198,7 @@ sources.VSS = [
   ["M9", 88.540, 168.540],
   ["M9", 88.540, 208.540],
   ["M9", 88.540, 248.540],
+  ["M9", 88.540, 288.540],
   ["M9", 128.540, 8.540],
   ["M9", 128.540, 48.540],
   ["M9", 128.540, 88.540],
@@ -182,6 +206,7 @@ sources.VSS = [
   ["M9", 128.540, 168.540],
   ["M9", 128.540, 208.540],
   ["M9", 128.540, 248.540],
+  ["M9", 128.540, 288.540],
   ["M9", 168.540, 8.540],
   ["M9", 168.540, 48.540],
   ["M9", 168.540, 88.540],
@@ -189,6 +214,7 @@ sources.VSS = [
   ["M9", 168.540, 168.540],
   ["M9", 168.540, 208.540],
   ["M9", 168.540, 248.540],
+  ["M9", 168.540, 288.540],
   ["M9", 208.540, 8.540],
   ["M9", 208.540, 48.540],
   ["M9", 208.540, 88.540],
@@ -196,6 +222,7 @@ sources.VSS = [
   ["M9", 208.540, 168.540],
   ["M9", 208.540, 208.540],
   ["M9", 208.540, 248.540],
+  ["M9", 208.540, 288.540],
   ["M9", 248.540, 8.540],
   ["M9", 248.540, 48.540],
   ["M9", 248.540, 88.540],
@@ -203,6 +230,7 @@ sources.VSS = [
   ["M9", 248.540, 168.540],
   ["M9", 248.540, 208.540],
   ["M9", 248.540, 248.540],
+  ["M9", 248.540, 288.540],
   ["M9", 288.540, 8.540],
   ["M9", 288.540, 48.540],
   ["M9", 288.540, 88.540],
@@ -210,6 +238,7 @@ sources.VSS = [
   ["M9", 288.540, 168.540],
   ["M9", 288.540, 208.540],
   ["M9", 288.540, 248.540],
+  ["M9", 288.540, 288.540],
   ["M9", 328.540, 8.540],
   ["M9", 328.540, 48.540],
   ["M9", 328.540, 88.540],
@@ -217,6 +246,7 @@ sources.VSS = [
   ["M9", 328.540, 168.540],
   ["M9", 328.540, 208.540],
   ["M9", 328.540, 248.540],
+  ["M9", 328.540, 288.540],
   ["M9", 368.540, 8.540],
   ["M9", 368.540, 48.540],
   ["M9", 368.540, 88.540],
@@ -224,6 +254,7 @@ sources.VSS = [
   ["M9", 368.540, 168.540],
   ["M9", 368.540, 208.540],
   ["M9", 368.540, 248.540],
+  ["M9", 368.540, 288.540],
   ["M9", 408.540, 8.540],
   ["M9", 408.540, 48.540],
   ["M9", 408.540, 88.540],
@@ -231,6 +262,7 @@ sources.VSS = [
   ["M9", 408.540, 168.540],
   ["M9", 408.540, 208.540],
   ["M9", 408.540, 248.540],
+  ["M9", 408.540, 288.540],
   ["M9", 448.540, 8.540],
   ["M9", 448.540, 48.540],
   ["M9", 448.540, 88.540],
@@ -238,6 +270,7 @@ sources.VSS = [
   ["M9", 448.540, 168.540],
   ["M9", 448.540, 208.540],
   ["M9", 448.540, 248.540],
+  ["M9", 448.540, 288.540],
   ["M9", 488.540, 8.540],
   ["M9", 488.540, 48.540],
   ["M9", 488.540, 88.540],
@@ -245,6 +278,7 @@ sources.VSS = [
   ["M9", 488.540, 168.540],
   ["M9", 488.540, 208.540],
   ["M9", 488.540, 248.540],
+  ["M9", 488.540, 288.540],
   ["M9", 528.540, 8.540],
   ["M9", 528.540, 48.540],
   ["M9", 528.540, 88.540],
@@ -252,6 +286,7 @@ sources.VSS = [
   ["M9", 528.540, 168.540],
   ["M9", 528.540, 208.540],
   ["M9", 528.540, 248.540],
+  ["M9", 528.540, 288.540],
   ["M9", 568.540, 8.540],
   ["M9", 568.540, 48.540],
   ["M9", 568.540, 88.540],
@@ -259,6 +294,7 @@ sources.VSS = [
   ["M9", 568.540, 168.540],
   ["M9", 568.540, 208.540],
   ["M9", 568.540, 248.540],
+  ["M9", 568.540, 288.540],
   ["M9", 608.540, 8.540],
   ["M9", 608.540, 48.540],
   ["M9", 608.540, 88.540],
@@ -266,6 +302,7 @@ sources.VSS = [
   ["M9", 608.540, 168.540],
   ["M9", 608.540, 208.540],
   ["M9", 608.540, 248.540],
+  ["M9", 608.540, 288.540],
   ["M9", 648.540, 8.540],
   ["M9", 648.540, 48.540],
   ["M9", 648.540, 88.540],
@@ -273,6 +310,7 @@ sources.VSS = [
   ["M9", 648.540, 168.540],
   ["M9", 648.540, 208.540],
   ["M9", 648.540, 248.540],
+  ["M9", 648.540, 288.540],
   ["M9", 688.540, 8.540],
   ["M9", 688.540, 48.540],
   ["M9", 688.540, 88.540],
@@ -280,6 +318,7 @@ sources.VSS = [
   ["M9", 688.540, 168.540],
   ["M9", 688.540, 208.540],
   ["M9", 688.540, 248.540],
+  ["M9", 688.540, 288.540],
   ["M9", 728.540, 8.540],
   ["M9", 728.540, 48.540],
   ["M9", 728.540, 88.540],
@@ -287,6 +326,7 @@ sources.VSS = [
   ["M9", 728.540, 168.540],
   ["M9", 728.540, 208.540],
   ["M9", 728.540, 248.540],
+  ["M9", 728.540, 288.540],
   ["M9", 768.540, 8.540],
   ["M9", 768.540, 48.540],
   ["M9", 768.540, 88.540],
@@ -294,6 +334,7 @@ sources.VSS = [
   ["M9", 768.540, 168.540],
   ["M9", 768.540, 208.540],
   ["M9", 768.540, 248.540],
+  ["M9", 768.540, 288.540],
   ["M9", 808.540, 8.540],
   ["M9", 808.540, 48.540],
   ["M9", 808.540, 88.540],
@@ -301,4 +342,5 @@ sources.VSS = [
   ["M9", 808.540, 168.540],
   ["M9", 808.540, 208.540],
   ["M9", 808.540, 248.540],
+  ["M9", 808.540, 288.540],
 ]
