@@ -60,3 +60,11 @@ reason = "scan flops are swapped in and stitched after synthesis"
 what   = "unread_input"
 names  = ["ahb_prot"]
 reason = "the slave gives every access the same treatment, so HPROT carries nothing for it"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_wdata[12]", "ahb_wdata[13]", "ahb_wdata[14]", "ahb_wdata[15]",
+          "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]",
+          "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]",
+          "ahb_wdata[31]"]
+reason = "no register of the map has a field in write data bits 15 to 12 or 31 to 23"
