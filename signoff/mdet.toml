@@ -68,3 +68,23 @@ names  = ["ahb_wdata[12]", "ahb_wdata[13]", "ahb_wdata[14]", "ahb_wdata[15]",
           "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]",
           "ahb_wdata[31]"]
 reason = "no register of the map has a field in write data bits 15 to 12 or 31 to 23"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.start_req_reg", "u_ahb_slave.abort_req_reg", "u_ahb_slave.snap_req_reg",
+          "u_pass_ctrl.start_ack_reg", "u_pass_ctrl.abort_ack_reg", "u_counters.snap_ack_reg",
+          "u_pass_ctrl.busy_reg", "u_pass_ctrl.det_reset_reg", "u_pass_ctrl.list_stored_reg",
+          "u_pass_ctrl.outcome[*]_reg"]
+reason = "request and acknowledge levels of the four-phase handshakes, and status levels read by the fabric, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.shadow_redetect_reg", "u_ahb_slave.shadow_qam_bits[*]_reg",
+          "u_ahb_slave.shadow_llr_shift[*]_reg", "u_ahb_slave.shadow_llr_clip[*]_reg",
+          "u_ahb_slave.shadow_count[*]_reg", "u_ahb_slave.snap_select[*]_reg",
+          "u_pass_ctrl.start_result[*]_reg", "u_counters.snapshot[*]_reg"]
+reason = "held from before a request is raised until its acknowledge returns, and loaded on the far side only in a cycle that the synchronized request or acknowledge enables"
