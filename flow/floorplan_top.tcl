@@ -146,8 +146,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # middle, in the gaps between taps. Its gates stay free, since repair
 # resizes them.
 # A cell takes at least min_width, so that a flop that scan insertion later
-# swaps for a wider one still fits its place.
-proc place_in_column {cells x0 x1 y_middle {min_width 0}} {
+# swaps for a wider one still fits its place, and a share fill of the row.
+proc place_in_column {cells x0 x1 y_middle {min_width 0} {fill 1.0}} {
   set block [ord::get_db_block]
   set rows {}
   foreach row [$block getRows] {
@@ -190,7 +190,7 @@ proc place_in_column {cells x0 x1 y_middle {min_width 0}} {
       $inst setPlacementStatus FIRM
       lappend taken [list $x [expr {$x + $width}]]
       set cells [lrange $cells 1 end]
-      set x [expr {$x + $width}]
+      set x [expr {$x + (int(ceil($width / $fill)) + $step - 1) / $step * $step}]
     }
     if {![llength $cells]} {
       return
@@ -255,6 +255,39 @@ foreach {instance edge} $edge_dispatchers {
   }
   place_in_column $cells $x0 $x1 $spine_middle $scan_width
   utl::info FLW 69 "[llength $cells] control registers of $instance fixed at the $edge end of the spine"
+}
+
+# ----------------------------------------------------------------------------
+# Column stages
+# ----------------------------------------------------------------------------
+
+# Left free, the a-priori stages of all four columns gathered under column 1,
+# since their transport has no tap that holds it at a column, and the tone
+# stages of two or three columns followed them west (runs T10 to T12). The
+# stages' flops are fixed in a band about the spine's middle under their own
+# column, spread over twice their width so that their gates fit between.
+for {set column 0} {$column < $lane_columns} {incr column} {
+  set prefixes [lmap module $column_stages {string cat "gen_column\[$column\]." $module /}]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        lappend cells $inst
+      }
+    }
+  }
+  if {![llength $cells]} {
+    utl::error FLW 129 "no stage registers in column $column"
+  }
+  set x0 [expr {round([lindex $column_x $column] * $dbu)}]
+  set x1 [expr {$x0 + round($lane_width * $dbu)}]
+  place_in_column $cells $x0 $x1 $spine_middle $scan_width $stage_fill
+  utl::info FLW 128 "[llength $cells] stage registers fixed in the spine under column $column"
 }
 
 # ----------------------------------------------------------------------------

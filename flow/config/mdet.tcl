@@ -76,13 +76,16 @@ set gate_enable_copies {u_list_dispatch u_apri_dispatch}
 set edge_synchronizers {u_reset_sync_west west u_reset_sync_east east}
 
 # Dispatchers whose control registers stand in the spine at their stream's
-# edge. With the a-priori dispatcher's there, apri_valid met its budget, but
-# the tone stages of three columns gathered under column 1 with the
-# a-priori stages, and global routing overflowed there (run T10), so none
-# stands there until the column stages are held at their columns.
-set edge_dispatchers  {}
+# edge. Drawn to the centre, the a-priori dispatcher's missed apri_valid's
+# budget by 51.5 to 85.6 ps (runs T8, T11, T12), and fixed at the east edge
+# they met it with 56.0 ps to spare (run T10).
+set edge_dispatchers  {u_apri_dispatch east}
 set edge_dispatch_width 10.0
 set scan_flop_master  SDFHx1_ASAP7_75t_L
+
+# stage registers fixed under their own column, at this share of each row
+set column_stages     {u_tone_stage u_apri_stage u_merge_stage}
+set stage_fill        0.5
 
 # pins by interface and edge
 set west_pins         {list_*}
