@@ -119,14 +119,23 @@ set lef $views/$design.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
 # Every used layer is blocked over the whole lane, except the band, which
-# the top routes on M6 over the macro row.
+# the top routes on M6 over the macro row. The writer ends each obstruction
+# at the last row with cells in it, which differs between the placed and the
+# filled lane, so every obstruction is widened to the outline, and the views
+# of all stages carry the same obstructions.
 set channel [open $lef]
 set text [read $channel]
 close $channel
 set band_um [format "%.3f" [expr {double($band_top) / $dbu}]]
+set width_um  [format "%.3f" [expr {double([[$block getDieArea] xMax]) / $dbu}]]
+set height_um [format "%.3f" [expr {double([[$block getDieArea] yMax]) / $dbu}]]
 set obs   [string first "\n  OBS" $text]
 set head  [string range $text 0 $obs-1]
 set tail  [string range $text $obs end]
+set widened [regsub -all {RECT\s+0\s+0\s+\S+\s+\S+\s+;} $tail "RECT  0 0 $width_um $height_um ;" tail]
+if {$widened != [regexp -all {RECT} $tail]} {
+  utl::error FLW 130 "$lef has obstructions that do not start at the lane's origin"
+}
 set pattern "(LAYER $band_layer ;\\s*RECT\\s+\\S+\\s+)(\\S+)(\\s)"
 if {$obs < 0 || ![regsub $pattern $tail "\\1$band_um\\3" tail]} {
   utl::error FLW 51 "no $band_layer obstruction in $lef"
