@@ -116,41 +116,46 @@ proc marker_nets {report} {
 }
 
 # The router can stop on a pin without access point (DRT-1231) on nets that
-# the ECO did not touch. Their wires go as well, and the router runs again.
-# Returns the number of such nets.
+# the ECO did not touch. Their wires go as well, and the router runs again,
+# up to eco_access_retries times, since each new run can stop on another
+# pin (run L6). Returns the number of such nets.
 proc route {options} {
   set block [ord::get_db_block]
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$options} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    return 0
-  }
-  if {![string match *DRT-1231* "$message $log"]} {
-    utl::error FLW 107 "detailed routing failed: $message"
-  }
-  set nets [dict create]
-  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} "$log\n$message"] {
-    foreach word [regexp -all -inline {[^\s'"(),]+} $line] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
+  set retries [expr {[info exists ::eco_access_retries] ? $::eco_access_retries : 1}]
+  set retried 0
+  for {set attempt 0} {$attempt <= $retries} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$options} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return $retried
+    }
+    if {![string match *DRT-1231* "$message $log"]} {
+      utl::error FLW 107 "detailed routing failed: $message"
+    }
+    set nets [dict create]
+    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} "$log\n$message"] {
+      foreach word [regexp -all -inline {[^\s'"(),]+} $line] {
+        set net [$block findNet $word]
+        if {$net eq "NULL"} {
+          set iterm [$block findITerm $word]
+          if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+          }
+        }
+        if {$net ne "NULL" && [is_signal $net]} {
+          dict set nets [$net getName] $net
         }
       }
-      if {$net ne "NULL" && [is_signal $net]} {
-        dict set nets [$net getName] $net
-      }
     }
+    if {![dict size $nets]} {
+      utl::error FLW 108 "detailed routing stopped with DRT-1231 on no net found: $message"
+    }
+    dict for {name net} $nets {
+      destroy_wire $net
+    }
+    incr retried [dict size $nets]
+    utl::warn FLW 109 "DRT-1231 on [dict size $nets] nets, routing again"
   }
-  if {![dict size $nets]} {
-    utl::error FLW 108 "detailed routing stopped with DRT-1231 on no net found: $message"
-  }
-  dict for {name net} $nets {
-    destroy_wire $net
-  }
-  utl::warn FLW 109 "DRT-1231 on [dict size $nets] nets, routing again"
-  detailed_route {*}$options
-  return [dict size $nets]
+  utl::error FLW 131 "detailed routing stopped with DRT-1231 after $retries retries"
 }

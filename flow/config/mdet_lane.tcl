@@ -234,6 +234,11 @@ set eco_hold_setup_margin 10.0
 # its guides.
 set eco_reroute_all   0
 
+# Each run of the router can stop on one more pin without access point
+# (DRT-1231), and run L6 met two in a row, so the router may start again
+# six times, each time without the named nets' wires.
+set eco_access_retries 6
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
