@@ -206,9 +206,12 @@ The findings, and the ceilings that were left as they are, are listed below.
        the spine against 0.70 (run T6), and global routing overflowed by
        3,421 along the spine and the bands (run T5).
      - Medium
-     - The spine is 36 um high, which keeps the die near the plan's first
-       estimate of about 285 um in height.
-     - The top's floorplan check and global route (run T7).
+     - The spine is 50 um high. At 36 um the top routed globally with no
+       overflow, but one detailed routing pass left 38,287 markers, 94% of
+       them in the spine (run T11). At 50 um the same pass left 24,896
+       (run T12), and the die is 300 um high.
+     - The top's floorplan check, global route and detailed routing (runs
+       T7, T11, T12).
    * - Cell ceilings, not changed
      - The ceilings (54,000 cells a lane, 22,000 at the top) were called
        twice the planned sizes.

@@ -665,7 +665,7 @@ Region        Place                                    Contents
 ============= ======================================== ==================================================
 North lanes   Row above the spine, orientation R0      Lanes 0, 2, 4, 6
 South lanes   Row below the spine, orientation MX      Lanes 1, 3, 5, 7
-Spine         36 um high, full width                   Tone bus stages, a-priori transport, LLR merge,
+Spine         50 um high, full width                   Tone bus stages, a-priori transport, LLR merge,
                                                        dispatcher, AHB-Lite slave and counters at the
                                                        centre, clock and reset roots
 West column   About 8 um wide at the west edge         List pins, list input register, ready logic
@@ -831,10 +831,10 @@ does not fit.
 Either length needs the lane floorplan reviewed again before it is chosen.
 
 The lanes, channels and columns of the top take 4 x 196 + 3 x 12 + 2 x 8 =
-836 um by 2 x 122 + 36 = 280 um.
-The die estimate of 870 x 285 um leaves 34 um and 5 um for the margins
-between each lane's core and its boundary and at the die edge.
-The spine was first planned at 28 um (design review, R14).
+836 um by 2 x 122 + 50 = 294 um.
+The die of 845 x 300 um leaves the margins between each lane's core and its
+boundary and at the die edge.
+The spine was first planned at 28 um and then 36 um (design review, R14).
 
 7.5 M6 band
 -----------

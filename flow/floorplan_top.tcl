@@ -264,9 +264,9 @@ foreach {instance edge} $edge_dispatchers {
 # Left free, the a-priori stages of all four columns gathered under column 1,
 # since their transport has no tap that holds it at a column, and the tone
 # stages of two or three columns followed them west (runs T10 to T12). The
-# stages' flops are fixed in a band about the spine's middle under their own
-# column, spread over twice their width so that their gates fit between.
-for {set column 0} {$column < $lane_columns} {incr column} {
+# settings can fix the stages' flops in a band about the spine's middle
+# under their own column, spread over 1 / stage_fill of their width.
+for {set column 0} {[llength $column_stages] && $column < $lane_columns} {incr column} {
   set prefixes [lmap module $column_stages {string cat "gen_column\[$column\]." $module /}]
   set cells {}
   foreach inst [$block getInsts] {

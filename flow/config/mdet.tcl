@@ -78,13 +78,17 @@ set edge_synchronizers {u_reset_sync_west west u_reset_sync_east east}
 # Dispatchers whose control registers stand in the spine at their stream's
 # edge. Drawn to the centre, the a-priori dispatcher's missed apri_valid's
 # budget by 51.5 to 85.6 ps (runs T8, T11, T12), and fixed at the east edge
-# they met it with 56.0 ps to spare (run T10).
-set edge_dispatchers  {u_apri_dispatch east}
+# they met it with 56.0 ps to spare (run T10), but the tone stages of three
+# columns then gathered under column 1 with the a-priori stages.
+set edge_dispatchers  {}
 set edge_dispatch_width 10.0
 set scan_flop_master  SDFHx1_ASAP7_75t_L
 
-# stage registers fixed under their own column, at this share of each row
-set column_stages     {u_tone_stage u_apri_stage u_merge_stage}
+# Stage registers fixed under their own column. With the tone, a-priori and
+# merge stages fixed at half of each row, global placement stalled at an
+# overflow of about 0.5 and diverged after 75 minutes (GPL-0305, run T13),
+# so none is fixed until that is understood.
+set column_stages     {}
 set stage_fill        0.5
 
 # pins by interface and edge
