@@ -18,7 +18,7 @@ unexport MODE RELEASE
 YOSYS       := yosys -q
 OPENROAD    := openroad -no_init -no_splash -exit
 
-.PHONY: all lane top signoff ci ci-flow check-lane check-top lane-picture top-picture lane-views lane-cts-views lane-final-views lane-handoff top-handoff lane-congestion-picture power-sources clean-lane clean-top FORCE
+.PHONY: all lane top lane-b0 signoff ci ci-flow check-lane check-top lane-picture top-picture lane-views lane-cts-views lane-final-views lane-handoff top-handoff lane-congestion-picture power-sources clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .SECONDARY:
@@ -285,14 +285,36 @@ ci:
 	bash tests/ci.sh
 
 # ============================================================================
+# Release B0
+# ============================================================================
+
+# A B0 round repairs the final A0 lane at 935 MHz in a folder of its own, so
+# that the A0 database stays as make built it. Its first session repairs
+# and places, its second routes, fills and writes the hand-off files.
+B0_LANE := $(BUILD)/mdet_lane_b0
+B0_RUN  := BUILD_DIR=$(BUILD)/mdet_lane LEVEL=mdet_lane
+
+$(B0_LANE)/12_final.odb: $(BUILD)/mdet_lane/12_final.odb flow/b0_eco.tcl flow/b0_eco_route.tcl \
+    flow/eco_procs.tcl $(SHARED) constraints/mdet_lane.sdc flow/config/mdet_lane.tcl
+	$(call run,mdet_lane_b0,b0_eco,$(B0_RUN) $(OPENROAD) flow/b0_eco.tcl)
+	$(call run,mdet_lane_b0,b0_eco_route,$(B0_RUN) $(OPENROAD) flow/b0_eco_route.tcl)
+
+$(B0_LANE)/12_final.gds: $(B0_LANE)/12_final.odb flow/stream.tcl flow/stream.py
+	$(call run,mdet_lane_b0,12_final_gds,LEVEL=mdet_lane tclsh flow/stream.tcl)
+
+lane-b0: $(B0_LANE)/12_final.gds
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
-# Both levels to GDS, then the sign-off command at each level and the
-# project's own scripts. Every step runs, and the target fails if any did.
-signoff: lane-handoff top-handoff
+# Both levels to GDS and the lane's B0 round, then the sign-off command at
+# each level and on B0, and the project's own scripts. Every step runs, and
+# the target fails if any did.
+signoff: lane-handoff top-handoff lane-b0
 	@status=0; \
 	signoff run signoff/mdet_lane.toml -D build=$(BUILD) -j 6 --out $(BUILD)/signoff/mdet_lane || status=1; \
+	signoff run signoff/mdet_lane_b0.toml -D build=$(BUILD) -j 6 --out $(BUILD)/signoff/mdet_lane_b0 || status=1; \
 	signoff run signoff/mdet.toml -D build=$(BUILD) -D lane_views=final -j 6 --out $(BUILD)/signoff/mdet || status=1; \
 	BUILD=$(BUILD) bash tests/signoff_scripts.sh || status=1; \
 	exit $$status

@@ -1,0 +1,251 @@
+# ============================================================================
+# b0_eco_route.tcl
+# B0 timing ECO round: routing, fill and hand-off files
+# ============================================================================
+
+# Second session of a B0 round (flow/b0_eco.tcl is the first). It routes
+# the nets that the first session left without wires, fills the rows, and
+# writes the round's database, DEF, netlist, SDC and SPEF beside
+# b0_patch.odb.
+
+set ::clock_tree_built 1
+set ::env(RELEASE) B0
+source flow/open.tcl
+source flow/eco_procs.tcl
+
+set build [file normalize [expr {[info exists ::env(B0_DIR)] ? $::env(B0_DIR) : "$build/../mdet_lane_b0"}]]
+open_stage b0_patch.odb
+
+set block [ord::get_db_block]
+set b0_threads [expr {[info exists ::env(B0_THREADS)] ? $::env(B0_THREADS) : 4}]
+set_thread_count $b0_threads
+set_wire_rc -clock -layer $clock_wire_layer
+
+if {![grt::have_routes]} {
+  utl::error FLW 220 "b0_patch.odb holds no global routes"
+}
+
+set channel [open $build/reports/b0_patch.dict]
+set figures [read $channel]
+close $channel
+
+# Every net to route must have the guides of the first session.
+set to_route 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[is_signal $net] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr to_route
+    if {![llength [$net getGuides]]} {
+      lappend unguided [$net getName]
+    }
+  }
+}
+if {[llength $unguided]} {
+  utl::error FLW 221 "[llength $unguided] nets to route have no guides, such as [lindex $unguided 0]"
+}
+utl::info FLW 222 "$to_route nets to route"
+
+set drc_report $build/reports/b0_drc.rpt
+set route_options [list -output_drc $drc_report -verbose 1]
+if {[info exists route_iterations]} {
+  lappend route_options -droute_end_iter $route_iterations
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set access_nets [route $route_options]
+set violations [count_lines $drc_report {^\s*violation type:}]
+
+# The signal nets that markers name lose their wires and are routed once
+# more.
+set marker_retry 0
+if {$violations} {
+  set nets [marker_nets $drc_report]
+  dict for {name net} $nets {
+    destroy_wire $net
+  }
+  set marker_retry [dict size $nets]
+  utl::info FLW 223 "$violations markers on $marker_retry nets, routing them again"
+  incr access_nets [route $route_options]
+  set violations [count_lines $drc_report {^\s*violation type:}]
+}
+
+# If markers are still left, every signal net but the clock nets is routed
+# again along its guides, as a full detailed route.
+set full_reroute 0
+if {$violations} {
+  foreach net [$block getNets] {
+    if {[is_signal $net] && [$net getSigType] ne "CLOCK"} {
+      incr full_reroute [destroy_wire $net]
+    }
+  }
+  utl::warn FLW 224 "$violations markers left, routing $full_reroute signal nets again"
+  incr access_nets [route $route_options]
+  set violations [count_lines $drc_report {^\s*violation type:}]
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+set unrouted [open_nets]
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [is_signal $net] && [$net getWire] eq "NULL"} {
+    lappend bare_ports [$bterm getName]
+  }
+}
+
+# A database with markers is kept apart for analysis, and the round fails.
+if {$violations} {
+  save_stage b0_markers.odb
+  utl::error FLW 225 "$violations DRC markers remain after the round, see $drc_report"
+}
+if {$unrouted} {
+  utl::error FLW 226 "$unrouted nets have no wires after the round"
+}
+if {[llength $bare_ports]} {
+  utl::error FLW 227 "port nets without wires: [join $bare_ports]"
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+
+utl::teeStringBegin
+check_placement -verbose
+set placement [string trim [utl::teeStringEnd]]
+if {$placement ne ""} {
+  utl::error FLW 228 "placement is not legal after fill: $placement"
+}
+
+set antennas [check_antennas -report_file $build/reports/b0_antenna.txt]
+if {$antennas} {
+  utl::error FLW 229 "$antennas antenna violations, see $build/reports/b0_antenna.txt"
+}
+check_constraints
+check_macros
+check_supply
+
+# An instance named exactly like a net makes that net's SPEF nodes read as
+# pins of the instance, so such instances take a suffix, as in A0.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_buffer
+    incr renamed
+  }
+}
+utl::info FLW 230 "$renamed instances renamed apart from their nets"
+
+# ----------------------------------------------------------------------------
+# Database, DEF and netlist
+# ----------------------------------------------------------------------------
+
+# Everything that needs the routing as the router left it is written ahead
+# of extraction, which drops the router's patches.
+save_stage 12_final.odb
+write_def $build/12_final.def
+
+set physical_only {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}
+      && [$master getName] ni $physical_only} {
+    lappend physical_only [$master getName]
+  }
+}
+file mkdir $build/final
+write_verilog -remove_cells $physical_only $build/final/$design.v
+write_sdc -no_timestamp $build/final/$design.sdc
+
+# ----------------------------------------------------------------------------
+# Parasitics and timing after repair
+# ----------------------------------------------------------------------------
+
+# The kit's extraction rules hold one RC set, so the slow and fast SPEF
+# carry the same values and differ only in the corner that reads them.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {slow fast} {
+  write_spef $build/final/${design}_$corner.spef
+  read_spef -corner $corner $build/final/${design}_$corner.spef
+}
+
+set after [timing_summary $build/reports/b0_after.rpt]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  dict set after tns_$corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+}
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+
+# One line a round, the earlier rounds' lines first. Instance counts are
+# taken against the A0 database, slacks in ps.
+set before [dict get $figures before]
+set columns {round added removed resized moved move_um
+             setup_slow_before setup_slow_after tns_slow_before tns_slow_after
+             setup_fast_before setup_fast_after tns_fast_before tns_fast_after
+             hold_slow_before hold_slow_after hold_fast_before hold_fast_after drc}
+set line [format "%5d %5d %7d %7d %5d %7.2f" [dict get $figures round] [dict get $figures added] \
+  [dict get $figures removed] [dict get $figures resized] [dict get $figures moved] \
+  [dict get $figures largest_move]]
+foreach key {setup_slow tns_slow setup_fast tns_fast hold_slow hold_fast} {
+  append line [format " %17.1f %16.1f" [dict get $before $key] [dict get $after $key]]
+}
+append line [format " %5d" $violations]
+
+set header [format "%5s %5s %7s %7s %5s %7s" {*}[lrange $columns 0 5]]
+foreach {first last} [lrange $columns 6 end-1] {
+  append header [format " %17s %16s" $first $last]
+}
+append header [format " %5s" drc]
+
+set record [open $build/reports/b0_rounds.txt w]
+puts $record $header
+foreach earlier [dict get $figures history] {
+  puts $record $earlier
+}
+puts $record $line
+close $record
+
+set record [open $build/reports/b0_eco.txt w]
+foreach key {round added removed resized moved largest_move changed budget buffered restored nets_changed nets_routed} {
+  puts $record [format "%-22s %s" $key [dict get $figures $key]]
+}
+puts $record [format "%-22s %d" access_retry_nets $access_nets]
+puts $record [format "%-22s %d" marker_retry_nets $marker_retry]
+puts $record [format "%-22s %d" full_reroute_nets $full_reroute]
+puts $record [format "%-22s %d" drc_violations $violations]
+puts $record [format "%-22s %d" antenna_violations $antennas]
+puts $record [format "%-22s %d" renamed $renamed]
+puts $record ""
+puts $record [format "%-22s %10s %10s" figure before after]
+foreach key [dict keys $before] {
+  set first [dict get $before $key]
+  set last [dict get $after $key]
+  if {[string is integer -strict $first]} {
+    puts $record [format "%-22s %10d %10d" $key $first $last]
+  } else {
+    puts $record [format "%-22s %10.1f %10.1f" $key $first $last]
+  }
+}
+close $record
+
+foreach corner {slow fast} {
+  if {[dict get $after setup_$corner] < 0.0 || [dict get $after hold_$corner] < 0.0} {
+    utl::warn FLW 231 [format "%s corner after the round: setup %.1f ps, hold %.1f ps" $corner \
+      [dict get $after setup_$corner] [dict get $after hold_$corner]]
+  }
+}
+
+report_stage 12_final
