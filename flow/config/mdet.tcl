@@ -137,10 +137,11 @@ set retime_cell       SDFHx1_ASAP7_75t_L
 # Global placement
 # ----------------------------------------------------------------------------
 
-# The spine is less than a fifth full, but its control logic gathers at the
-# middle channel's mouth, where repair then adds the south pins' port
-# buffers. The placer therefore aims well below the local density limit.
-set place_density     0.50
+# The spine is less than a fifth full, but its cells gather along its two
+# edges at the lanes' pins, where the outer 10 um held three quarters of
+# them and its middle stayed nearly empty at a target of 0.50 (run T12).
+# The lower target spreads those strips towards the middle.
+set place_density     0.30
 set place_padding     0
 
 # ----------------------------------------------------------------------------
