@@ -58,6 +58,14 @@ T11 mdet      e8cca9e 7_place         +41.5    0         +3.9      n/a      n/a 
 T11 mdet      e8cca9e 9_hold          -58.9    -1,247.8  +9.8      n/a      n/a    5,778.0    top_t10
 T11 mdet      e8cca9e 10_global_route -137.9   -2,346.7  -25.3     0        n/a    5,871.0    top_t10
 T11 mdet      e8cca9e 11_detail_route -132.6   -3,667.7  -15.1     0        38,287 5,871.0    top_t10
+L6  mdet_lane 6af3787 10_global_route -10.3    -10.3     +4.0      0        n/a    5,194.2    lane_l6
+L6  mdet_lane 6af3787 11_detail_route -4.9     -21.1     -7.3      0        0      5,194.2    lane_l6
+T11 mdet      6598c0f 12_final        -132.6   -3,667.7  -15.1     0        38,287 n/a        top_t11
+T12 mdet      38bca7b 7_place         +41.9    0         +3.9      n/a      n/a    4,571.7    top_t12
+T12 mdet      38bca7b 9_hold          -49.6    -839.4    +9.6      n/a      n/a    5,495.3    top_t12
+T12 mdet      38bca7b 10_global_route -85.6    -2,365.8  +4.8      0        n/a    5,545.4    top_t12
+T12 mdet      38bca7b 11_detail_route -30.0    -229.7    -64.9     0        24,896 5,545.4    top_t12
+T12 mdet      38bca7b 12_final        -30.0    -229.7    -64.9     0        24,896 n/a        top_t12
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -76,3 +84,11 @@ Run L5's ECO stage failed with 3 markers left, and its timing after the
 repair was not measured.
 Run T11's detailed routing stopped after one pass by its settings, so its
 timing is read on wires that still carry 38,287 markers.
+Run T11's final stage ran with the scripts of commit 6598c0f on its routed
+database, and its lanes at sign-off are those of run L4.
+Run L6 repeats run L5 through hold repair, and its global route had an
+overflow of 54 before the repair on routed wires and none after it.
+Run T12's DRC figure is the router's count after its one pass, and its
+final stage ran on that database.
+Run T13 (commit 4376cab) stopped in global placement with GPL-0305, so it
+has no row (runs/top_t12.rst).

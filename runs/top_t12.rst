@@ -1,0 +1,151 @@
+.. ============================================================================
+.. top_t12.rst
+.. Runs T12 and T13: taller spine, fixed column stages
+.. ============================================================================
+
+=======================================
+Runs T12 and T13: spine height, stages
+=======================================
+
+1. What was run
+===============
+
+Run T11 (runs/top_t10.rst) routed globally with no overflow, but its one
+detailed routing pass left 38,287 markers, 94% of them in the 36 um spine.
+Run T12 (commit 38bca7b) raised the spine to 50 um and derated M2 by 0.30
+at global routing, where the lane's flat 0.15 had seen no overflow in a spine that
+detailed routing could not finish.
+It went through one pass of detailed routing and the final stage.
+Run T13 (commit 4376cab) took run T12's floorplan and fixed the registers
+of each column's stages under their own column, with the a-priori
+dispatcher's control registers at the east edge, and stopped in global
+placement.
+Both placed the top against the placed and hold-repaired views of lane run
+L6, whose stages up to hold repair are those of run L5.
+
+2. Spine height
+===============
+
+At 36 um the spine has about 1,000 M2, 750 M4 and 560 M6 tracks across it,
+and the tone bus (768 bits), the a-priori transport (256) and the LLR merge
+(256) run along it beside the cells' own wiring.
+Over the die M2 and M4 were about half used at global routing in run T11,
+and most of that use lies in the spine.
+At 50 um the spine has 39% more horizontal tracks, and the die grows from
+286 to 300 um in height.
+
+The global route of run T12, after its repair on the routed wires, reads::
+
+    M2             1490280        627740           42.12%             0 /  0 /  0
+    M4             1707437        804154           47.10%             0 /  0 /  0
+    M6             1758644        384037           21.84%             0 /  0 /  0
+    Total         10805085       2610458           24.16%             0 /  0 /  0
+
+The table below compares runs T11 and T12.
+
+============================== ============ ============
+Figure                         Run T11      Run T12
+============================== ============ ============
+Spine height (um)              36           50
+Local density, placed          0.632        0.580
+Hold buffers                   10,832       7,225
+Cells after hold repair        42,170       37,723
+Setup WNS at global route (ps) -137.9       -85.6
+Hold at global route (ps)      -25.3        +4.8
+Global route stage (s)         about 1,800  1,041
+Markers after one pass         38,287       24,896
+Markers in the spine           36,044       24,293
+============================== ============ ============
+
+The markers fell by 35%, and on every layer (M2 11,401 to 6,795, M4 7,852
+to 5,401, M6 4,798 to 3,958).
+They are densest at x 200 to 300 um and 400 to 500 um, under column 1 and
+at the centre, as in run T11.
+The worst setup paths at global route are ``scan_in[17]`` into lane 4's scan
+input (-49.6 ps at the hold stage, a shift path that the flow times at the
+functional period) and ``apri_valid`` into the a-priori dispatcher's tone
+counter (-85.6 ps at global route, -29.3 ps after the routing pass).
+The dispatcher's 31 control registers stand at x 420 um, at the spine's
+centre, while its data bank is at the east edge and ``apri_valid`` enters
+there, so five wire buffers of about 75 ps each carry the pin to the centre.
+
+One pass of detailed routing took 39 minutes on 8 threads.
+So at 50 um the spine is still short of tracks for a clean route, and its
+densest stretches coincide with the gathered stages (section 3).
+
+.. image:: pictures/mdet_placed_t12.png
+
+The placed top of run T12 is pictured above, with the lanes in blue, the
+channels hatched and the spine's cells in grey.
+The cells crowd the spine's two edges, where the lanes' pins are, and leave
+its middle nearly empty.
+The table below gives the share of the spine's row area that cells fill
+after hold repair, in 5 um strips from its south edge.
+
+============== ======= =====
+Strip (um)     Cells   Fill
+============== ======= =====
+124.7 to 129.7 8,216   0.297
+129.7 to 134.7 5,838   0.200
+134.7 to 139.7 2,287   0.080
+139.7 to 144.7 1,828   0.061
+144.7 to 149.7 1,528   0.053
+149.7 to 154.7 1,426   0.048
+154.7 to 159.7 871     0.027
+159.7 to 164.7 885     0.028
+164.7 to 169.7 4,412   0.153
+169.7 to 174.7 6,307   0.238
+============== ======= =====
+
+The outer 10 um at each edge hold three quarters of the cells, so the
+extra 14 um of height went mostly unused by cells, and the markers' densest
+20 um tiles lie at y 120 to 140 um, along the south edge.
+The densest 10 um bin reads 0.580 in the floorplan check, below its limit
+of 0.70, so neither the placer's target of 0.50 nor the limit holds the
+cells off the edges, where the lane pins that they serve are.
+
+3. Column stages
+================
+
+Counted by their median x, the stages of run T12's hold-repaired top stand
+as listed below, against the columns at x 8.6, 218.6, 428.5 and 638.5 um,
+each 197.6 um wide.
+
+====================== ========= ========= ========= =========
+Stage median x (um)    Column 0  Column 1  Column 2  Column 3
+====================== ========= ========= ========= =========
+Tone stage             163       313       385       530
+A-priori stage         267       276       281       286
+Merge stage            255       339       545       830
+====================== ========= ========= ========= =========
+
+The a-priori stages of all four columns stand under column 1, because the
+transport has no tap at a column that would hold them, and the tone stages
+of columns 2 and 3 lie west of their columns.
+Run T13 fixed the 1,291 to 1,297 stage registers of each column in a band
+about the spine's middle under that column, at half of each row, and the
+a-priori dispatcher's control registers at the east edge.
+Global placement then ran 22 routability rounds, and its overflow stalled
+at about 0.5 in the timing-driven rounds that followed, until it stopped
+after 75 minutes::
+
+    [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+Run T12's placement needed 4 routability rounds and 12 minutes.
+The estimated congestion of run T13 started at 2.68, against 1.10 for run
+T12, and came down only to 1.11.
+So the fixed bands, in which every register's pins meet in a narrow strip,
+look to the placer like a congested region that inflation cannot relieve.
+The cause was not found, so stage fixing and the edge dispatcher are off in
+the committed settings (commit 2dad58a), which are run T12's.
+
+4. Not done
+===========
+
+Run T12's markers were not routed further, so it is not known how far more
+passes bring them down.
+Nothing yet spreads the cells over the spine's middle, such as partial
+placement blockages along the lanes' pin edges.
+No run tried the stages held by region constraints in place of fixed
+registers, or a wider band.

@@ -163,8 +163,9 @@ The whole sign-off, from a clean checkout:
 
     make signoff
 
-It builds both levels to GDS (`make lane-handoff top-handoff`), runs
-`signoff run` on the lane and on the top, and then the project's own
+It builds both levels to GDS (`make lane-handoff top-handoff`) and the
+lane's B0 round (`make lane-b0`), runs `signoff run` on the lane, on B0 and
+on the top, and then the project's own
 scripts (`tests/signoff_scripts.sh`: scan shift through every chain, a
 four-state reset simulation, flat timing of the assembled hierarchy, the
 lane's outline and starting utilization, SLVT share and SRAM power).
@@ -176,7 +177,8 @@ limits, so no project script repeats it.
 Other targets: `make lane` (through hold repair) and `make top` (through
 placement), with a checkpoint a stage under `build/`; `make lane-STAGE` and
 `make top-STAGE` for every stage up to `final` and `gds`;
-`make lane-final-views`; `make check-lane` and `make check-top`;
+`make lane-final-views`; `make lane-b0`, a B0 timing ECO round on the final
+lane in `build/mdet_lane_b0/`; `make check-lane` and `make check-top`;
 `make lane-picture`, `make top-picture` and `make lane-congestion-picture`;
 `make power-sources`, which writes the top's sign-off supply points.
 
