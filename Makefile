@@ -102,7 +102,7 @@ $(BUILD)/%/stamps/11_eco: $(BUILD)/%/11_detail_route.odb $$(call clocked_views,$
 	$(call stamp,cat $< flow/eco.tcl flow/eco_route.tcl flow/eco_procs.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Repair); $(call section,$*,Clock tree); $(call section,$*,Hold repair); $(call section,$*,Global routing); $(call section,$*,Detailed routing); $(call section,$*,ECO))
 
 $(BUILD)/%/stamps/12_final: $(BUILD)/%/$$(call final_input,$$*).odb $$(call clocked_views,$$*) FORCE
-	$(call stamp,cat $< flow/final.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Clock tree); $(call section,$*,Final))
+	$(call stamp,cat $< flow/final.tcl flow/final_procs.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Clock tree); $(call section,$*,Final))
 
 # ============================================================================
 # Stages
@@ -295,7 +295,7 @@ B0_LANE := $(BUILD)/mdet_lane_b0
 B0_RUN  := BUILD_DIR=$(BUILD)/mdet_lane LEVEL=mdet_lane
 
 $(B0_LANE)/12_final.odb: $(BUILD)/mdet_lane/12_final.odb flow/b0_eco.tcl flow/b0_eco_route.tcl \
-    flow/eco_procs.tcl $(SHARED) constraints/mdet_lane.sdc flow/config/mdet_lane.tcl
+    flow/eco_procs.tcl flow/final_procs.tcl $(SHARED) constraints/mdet_lane.sdc flow/config/mdet_lane.tcl
 	$(call run,mdet_lane_b0,b0_eco,$(B0_RUN) $(OPENROAD) flow/b0_eco.tcl)
 	$(call run,mdet_lane_b0,b0_eco_route,$(B0_RUN) $(OPENROAD) flow/b0_eco_route.tcl)
 

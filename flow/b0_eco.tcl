@@ -89,16 +89,8 @@ if {$start eq $frozen} {
 }
 set budget [expr {int(0.03 * [dict size $reference])}]
 
-set connections [dict create]
-foreach net [$block getNets] {
-  if {[is_signal $net]} {
-    dict set connections [$net getName] [net_pins $net]
-  }
-}
-set ports [dict create]
-foreach bterm [$block getBTerms] {
-  dict set ports [$bterm getName] [[$bterm getNet] getName]
-}
+set connections [net_connections]
+set ports [port_connections]
 
 # ----------------------------------------------------------------------------
 # Held objects

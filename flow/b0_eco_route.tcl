@@ -12,6 +12,7 @@ set ::clock_tree_built 1
 set ::env(RELEASE) B0
 source flow/open.tcl
 source flow/eco_procs.tcl
+source flow/final_procs.tcl
 
 set build [file normalize [expr {[info exists ::env(B0_DIR)] ? $::env(B0_DIR) : "$build/../mdet_lane_b0"}]]
 open_stage b0_patch.odb
@@ -29,22 +30,9 @@ set channel [open $build/reports/b0_patch.dict]
 set figures [read $channel]
 close $channel
 
-# Every net to route must have the guides of the first session.
-set to_route 0
-set unguided {}
-foreach net [$block getNets] {
-  if {[is_signal $net] && [$net getWire] eq "NULL"
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    incr to_route
-    if {![llength [$net getGuides]]} {
-      lappend unguided [$net getName]
-    }
-  }
-}
-if {[llength $unguided]} {
-  utl::error FLW 221 "[llength $unguided] nets to route have no guides, such as [lindex $unguided 0]"
-}
-utl::info FLW 222 "$to_route nets to route"
+# Every net to route must have the guides of the first session's
+# incremental global route.
+set to_route [nets_to_route]
 
 set drc_report $build/reports/b0_drc.rpt
 set route_options [list -output_drc $drc_report -verbose 1]
@@ -56,36 +44,11 @@ if {[info exists route_iterations]} {
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-set access_nets [route $route_options]
-set violations [count_lines $drc_report {^\s*violation type:}]
-
-# The signal nets that markers name lose their wires and are routed once
-# more.
-set marker_retry 0
-if {$violations} {
-  set nets [marker_nets $drc_report]
-  dict for {name net} $nets {
-    destroy_wire $net
-  }
-  set marker_retry [dict size $nets]
-  utl::info FLW 223 "$violations markers on $marker_retry nets, routing them again"
-  incr access_nets [route $route_options]
-  set violations [count_lines $drc_report {^\s*violation type:}]
-}
-
-# If markers are still left, every signal net but the clock nets is routed
-# again along its guides, as a full detailed route.
-set full_reroute 0
-if {$violations} {
-  foreach net [$block getNets] {
-    if {[is_signal $net] && [$net getSigType] ne "CLOCK"} {
-      incr full_reroute [destroy_wire $net]
-    }
-  }
-  utl::warn FLW 224 "$violations markers left, routing $full_reroute signal nets again"
-  incr access_nets [route $route_options]
-  set violations [count_lines $drc_report {^\s*violation type:}]
-}
+set routed       [route_changed_nets $route_options $drc_report]
+set access_nets  [dict get $routed access_nets]
+set marker_retry [dict get $routed marker_retry]
+set full_reroute [dict get $routed full_reroute]
+set violations   [dict get $routed violations]
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -134,50 +97,15 @@ check_constraints
 check_macros
 check_supply
 
-# An instance named exactly like a net makes that net's SPEF nodes read as
-# pins of the instance, so such instances take a suffix, as in A0.
-set renamed 0
-foreach inst [$block getInsts] {
-  if {[$block findNet [$inst getName]] ne "NULL"} {
-    $inst rename [$inst getName]_buffer
-    incr renamed
-  }
-}
-utl::info FLW 230 "$renamed instances renamed apart from their nets"
-
 # ----------------------------------------------------------------------------
-# Database, DEF and netlist
+# Database, DEF, netlist and parasitics
 # ----------------------------------------------------------------------------
 
-# Everything that needs the routing as the router left it is written ahead
-# of extraction, which drops the router's patches.
-save_stage 12_final.odb
-write_def $build/12_final.def
-
-set physical_only {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}
-      && [$master getName] ni $physical_only} {
-    lappend physical_only [$master getName]
-  }
-}
-file mkdir $build/final
-write_verilog -remove_cells $physical_only $build/final/$design.v
-write_sdc -no_timestamp $build/final/$design.sdc
+set renamed [write_final_files]
 
 # ----------------------------------------------------------------------------
-# Parasitics and timing after repair
+# Timing after repair
 # ----------------------------------------------------------------------------
-
-# The kit's extraction rules hold one RC set, so the slow and fast SPEF
-# carry the same values and differ only in the corner that reads them.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow fast} {
-  write_spef $build/final/${design}_$corner.spef
-  read_spef -corner $corner $build/final/${design}_$corner.spef
-}
 
 set after [timing_summary $build/reports/b0_after.rpt]
 foreach corner {slow fast} {

@@ -66,16 +66,8 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
-set connections [dict create]
-foreach net [$block getNets] {
-  if {[is_signal $net]} {
-    dict set connections [$net getName] [net_pins $net]
-  }
-}
-set ports [dict create]
-foreach bterm [$block getBTerms] {
-  dict set ports [$bterm getName] [[$bterm getNet] getName]
-}
+set connections [net_connections]
+set ports [port_connections]
 
 # Repair leaves the port nets alone, because an earlier ECO on the routed
 # lane lost the pin of a port net.

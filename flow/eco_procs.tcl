@@ -74,6 +74,45 @@ proc destroy_wire {net} {
   return 1
 }
 
+# Pins of every signal net, and the net of every port
+proc net_connections {} {
+  set connections [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[is_signal $net]} {
+      dict set connections [$net getName] [net_pins $net]
+    }
+  }
+  return $connections
+}
+
+proc port_connections {} {
+  set ports [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    dict set ports [$bterm getName] [[$bterm getNet] getName]
+  }
+  return $ports
+}
+
+# The open nets, each of which must have guides. Returns their number.
+proc nets_to_route {} {
+  set to_route 0
+  set unguided {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[is_signal $net] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr to_route
+      if {![llength [$net getGuides]]} {
+        lappend unguided [$net getName]
+      }
+    }
+  }
+  if {[llength $unguided]} {
+    utl::error FLW 121 "[llength $unguided] nets to route have no guides, such as [lindex $unguided 0]"
+  }
+  utl::info FLW 122 "$to_route nets to route"
+  return $to_route
+}
+
 # A net with two pins or more and no wire is open.
 proc open_nets {} {
   set count 0
@@ -158,4 +197,40 @@ proc route {options} {
     utl::warn FLW 109 "DRT-1231 on [dict size $nets] nets, routing again"
   }
   utl::error FLW 131 "detailed routing stopped with DRT-1231 after $retries retries"
+}
+
+# Routes the nets without wires along their guides, then once more the nets
+# that markers name, and then, if markers are still left, every signal net
+# but the clock nets, as a full detailed route. Returns the nets of each
+# retry and the markers left.
+proc route_changed_nets {route_options drc_report} {
+  set block [ord::get_db_block]
+  set access_nets [route $route_options]
+  set violations [count_lines $drc_report {^\s*violation type:}]
+
+  set marker_retry 0
+  if {$violations} {
+    set nets [marker_nets $drc_report]
+    dict for {name net} $nets {
+      destroy_wire $net
+    }
+    set marker_retry [dict size $nets]
+    utl::info FLW 115 "$violations markers on $marker_retry nets, routing them again"
+    incr access_nets [route $route_options]
+    set violations [count_lines $drc_report {^\s*violation type:}]
+  }
+
+  set full_reroute 0
+  if {$violations} {
+    foreach net [$block getNets] {
+      if {[is_signal $net] && [$net getSigType] ne "CLOCK"} {
+        incr full_reroute [destroy_wire $net]
+      }
+    }
+    utl::warn FLW 123 "$violations markers left, routing $full_reroute signal nets again"
+    incr access_nets [route $route_options]
+    set violations [count_lines $drc_report {^\s*violation type:}]
+  }
+  return [dict create access_nets $access_nets marker_retry $marker_retry \
+    full_reroute $full_reroute violations $violations]
 }

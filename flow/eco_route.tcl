@@ -23,21 +23,7 @@ if {![grt::have_routes]} {
 
 # Every net to route must have the guides of the first session's
 # incremental global route.
-set to_route 0
-set unguided {}
-foreach net [$block getNets] {
-  if {[is_signal $net] && [$net getWire] eq "NULL"
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    incr to_route
-    if {![llength [$net getGuides]]} {
-      lappend unguided [$net getName]
-    }
-  }
-}
-if {[llength $unguided]} {
-  utl::error FLW 121 "[llength $unguided] nets to route have no guides, such as [lindex $unguided 0]"
-}
-utl::info FLW 122 "$to_route nets to route"
+set to_route [nets_to_route]
 
 set drc_report $build/reports/11_eco_drc.rpt
 set route_options [list -output_drc $drc_report -verbose 1]
@@ -49,36 +35,11 @@ if {[info exists route_iterations]} {
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-set access_nets [route $route_options]
-set violations [count_lines $drc_report {^\s*violation type:}]
-
-# The signal nets that markers name lose their wires and are routed once
-# more.
-set marker_retry 0
-if {$violations} {
-  set nets [marker_nets $drc_report]
-  dict for {name net} $nets {
-    destroy_wire $net
-  }
-  set marker_retry [dict size $nets]
-  utl::info FLW 115 "$violations markers on $marker_retry nets, routing them again"
-  incr access_nets [route $route_options]
-  set violations [count_lines $drc_report {^\s*violation type:}]
-}
-
-# If markers are still left, every signal net but the clock nets is routed
-# again along its guides, as a full detailed route.
-set full_reroute 0
-if {$violations} {
-  foreach net [$block getNets] {
-    if {[is_signal $net] && [$net getSigType] ne "CLOCK"} {
-      incr full_reroute [destroy_wire $net]
-    }
-  }
-  utl::warn FLW 123 "$violations markers left, routing $full_reroute signal nets again"
-  incr access_nets [route $route_options]
-  set violations [count_lines $drc_report {^\s*violation type:}]
-}
+set routed       [route_changed_nets $route_options $drc_report]
+set access_nets  [dict get $routed access_nets]
+set marker_retry [dict get $routed marker_retry]
+set full_reroute [dict get $routed full_reroute]
+set violations   [dict get $routed violations]
 
 # ----------------------------------------------------------------------------
 # Antennas
