@@ -24,31 +24,34 @@ The targets of the specification are listed against the latest measured
 figures.
 The signed-off lane is run L4 (scripts of commit 736c069), routed to GDS
 with its ECO and judged by the full `signoff run`.
-The committed flow has since changed the lane's placement, hold margin and
-ECO stage (run L5, commit 7f19e6d), and run L5's ECO stage failed with 3
-markers left, so it has no final database.
-Top figures come from run T10 (commit 362c4c7), placed against run L5's
-views, whose last finished stage is named in each row.
+The committed flow builds the lane of run L6 (commit 51150bf), which
+routed with no marker but whose ECO stage has not finished clean, so it
+has no final database.
+The top's figures come from run T11 (commit 6598c0f, 36 um spine), the
+first top taken to GDS and through the full `signoff run`, with run L4's
+lanes, and from run T12 (commit 38bca7b, 50 um spine), whose settings the
+committed flow keeps but for its placement density.
+The last stage that a figure comes from is named in its row.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +28.1 ps, hold +0.2 ps (sign-off, L4); lane +6.8 ps, hold -4.0 ps at detailed routing (L5); top -58.8 ps at the hold stage, on two scan inputs that sign-off times at 10 ns, hold +9.4 ps | L4 736c069, L5 7f19e6d, T10 362c4c7 |
-| Detector clock, B0 | 935 MHz by ECO | not started; both SDCs take `RELEASE=B0`; the lane keeps 28 ps (L4) of the 42 ps that B0 needs | L4 |
+| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +28.1 ps, hold +0.2 ps (sign-off, L4); lane -4.9 ps, hold -7.3 ps after detailed routing, before its ECO (L6); top setup -100.5 ps on `apri_valid`, hold -15.1 ps (sign-off, T11, on routing with markers); top -30.0 ps, hold -64.9 ps after one routing pass (T12) | L4 736c069, L6 6af3787, T11 6598c0f, T12 38bca7b |
+| Detector clock, B0 | 935 MHz by ECO | lane round 2 on run L4: setup +9.5 ps, hold +1.8 ps at 1069.5 ps in sign-off's frozen and timing groups, 673 of 1,180 cells; no full B0 sign-off run, no top round | B0 rounds on L4, 07d389d |
 | Fabric clock | 400 MHz, asynchronous | met at placement | T10 |
 | Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 9072676 |
 | Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane sign-off bench, L4 |
 | Lane latency | 18 cycles or less, between port sampling edges | 17 | lane sign-off bench, L4 |
-| Lane outline | near 1.6:1, 52% utilization | 1.596, 52.0% at floorplan (`tests/check_outline.sh`) | L4, L5 |
-| SLVT share | 32% or less on every level | lane 1.2% (routed, L4), 0.8% (L5 at detailed routing); top 0.8% at the hold stage | L4, L5, T10 |
+| Lane outline | near 1.6:1, 52% utilization | 1.596, 52.0% at floorplan (`tests/check_outline.sh`) | L4, L6 |
+| SLVT share | 32% or less on every level | lane 1.2% (routed, L4); top 1.0% (final, T11) | L4, T11 |
 | SRAM power | 4 mW or more each (design review R7) | 25.2 mW for six, 4.19 mW or more each | L4 sign-off power report |
-| Size | about 227,000 cells, 48 SRAMs | lane 39,331 routed (L4), 41,884 (L5); 8 x 41,884 + 39,697 (top at the hold stage) = 374,769, 48 SRAMs | L4, L5, T10 |
-| Local placement density | at most 70% | lane 67.1% placed (L5; 73.9% in L4); top 61.1% placed (T10; 77.2% in T7) | L5, T10 |
-| Routing | no overflow, no DRC | lane L4: overflow 0, DRC 0, LVS and DRC decks pass; lane L5: overflow 0, 2 markers after detailed routing, 3 after its ECO, which fails; top: see Open | L4, L5 |
-| Static IR drop | 3% (2% top, 1% lane) | lane 0.69% (VDD), 0.55% (VSS); top not run | L4 |
-| Memory clock lead | about 50 ps (design review R8) | 41.2 to 59.4 ps (L4), 40.6 to 63.6 ps (L5) at the tree stage | L4, L5 |
+| Size | about 227,000 cells, 48 SRAMs | lane 39,331 routed (L4), 41,846 (L6 at detailed routing); 8 x 41,846 + 38,101 (top at global route, T12) = 372,869, 48 SRAMs | L4, L6, T12 |
+| Local placement density | at most 70% | lane 67.1% placed (L5, L6); top 58.0% placed (T12) | L6, T12 |
+| Routing | no overflow, no DRC | lane L4: overflow 0, DRC 0, LVS and DRC decks pass; lane L6: overflow 0, no marker after detailed routing, ECO route not clean; top: overflow 0, 38,287 markers after one pass at 36 um (T11) and 24,896 at 50 um (T12) | L4, L6, T11, T12 |
+| Static IR drop | 3% (2% top, 1% lane) | lane 0.69% (VDD), 0.55% (VSS); top passes sign-off's check at 2% with the lanes by their Liberty power only, an estimate | L4, T11 |
+| Memory clock lead | about 50 ps (design review R8) | 41.2 to 59.4 ps (L4), 40.6 to 63.6 ps (L5, L6) at the tree stage | L4, L6 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.6% | L4 sign-off, 9072676 |
-| Mutants | sign-off's bars | lane 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20 | 62b068e |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L4, 28 checks, `signoff/pending` empty); L5 and top not run | L4 736c069 |
+| Mutants | sign-off's bars | lane 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20; top mutants pass in sign-off (T11) | 62b068e, T11 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L4, 28 checks); top SIGNOFF FAIL (T11, 18 checks passed; structure and crossings have since been listed and pass on the same database; the other misses stand in `signoff/pending`); the committed flow's lane (L6) not yet judged | L4 736c069, T11 6598c0f |
 
 ## Status
 
@@ -61,65 +64,66 @@ under sign-off's bench, coverage and mutant checks; the constraints, with
 the lane's routed ECO among them; the lane of run L4 routed, repaired and
 signed off (SIGNOFF PASS); the lane's hand-off views (LEF with the M6 band
 open but for its supply straps, one Liberty a corner written in a session
-of its own, netlist, SPEF and SDC); the project's own sign-off scripts, each
-seen to fail on a bad input, of which the lane's pass on run L4 (scan
-shift, four-state reset, outline and starting utilization, SLVT share, SRAM
-power); CI with coverage.
+of its own, netlist, SPEF and SDC); the B0 ECO scripts and the lane's B0
+sign-off configuration; the project's own sign-off scripts, each seen to
+fail on a bad input, which pass on run L4's lane and, but for flat timing,
+on run T11's top; CI with coverage.
 
 RTL freeze is declared for the lane at commit e5513f8: its runs to GDS call
 for no further RTL change, and from here a lane RTL change needs a reason
 from a report, a review or a failing test.
-The top's RTL is not frozen, because no routed top has been judged by
-sign-off yet.
-The miss on `apri_valid` that might have called for a register at the east
-edge was met by the floorplan in run T10, at the cost of a congested spine,
-so whether it calls for an RTL change is still open.
+The top's RTL is not frozen.
+Its first sign-off run (run T11) called for no RTL change, but `apri_valid`
+still misses setup into the a-priori dispatcher's tone counter by 100.5 ps,
+and the floorplan fix that met it (run T10) has not yet been combined with
+a routable spine, so a register at the east edge may still be needed.
 
 Open:
-- The lane of run L5, which the committed flow builds, has no final
-  database. Its detailed routing left 2 markers, shorts on M4 over two
-  memories. Its ECO repaired hold to 16 ps with 254 buffers and routed the
-  769 changed nets in a session of its own, with 1 marker left; the retry
-  of that net left 2, and the route of all 42,534 signal nets that follows
-  left 3, all shorts between `stored_list[569]` and the memory
-  `g_distance[0]` beside its output pin on M4 (runs/lane_l5.rst). The stage
-  fails with markers left, so `make signoff` from a clean checkout stops
-  at the lane's ECO until that pin's access is fixed.
-- Run L5's setup after detailed routing is +6.8 ps, against +15.5 ps in run
-  L4, because the buffers of the 16 ps hold margin sit on the candidate
-  register's setup paths; B0 needs 42 ps.
-- The top has no detailed route, GDS or sign-off run yet. Run T7's routing
-  went from 41,184 violations after its first pass to 14,524 and 11,691,
-  about 25 minutes a pass, and was stopped (runs/top_t7.rst). The top's
-  router now stops after its first pass, so that its markers are reported
-  and the top reaches sign-off while their cause is found. Run T10's global
-  route overflowed by 39 in the spine at x 260 to 300 um, and the stage
-  stopped with GRT-0232 in the reroute after its repair, so T10 has no
-  routed database. The a-priori stages of all four columns and the tone
-  stages of three gathered there, under column 1. Placed again without the
-  edge dispatcher (run T11), the tone stages stay spread as in run T7, so
-  the edge dispatcher is off again in the committed settings, and
-  `apri_valid` misses again until each column's stages are held at their
-  own column (runs/top_t10.rst). Run T11 (without it) routed globally with
-  no overflow, and its one routing pass left 38,287 markers, 94% of them in
-  the spine, on M2 to M6, densest at its centre and under column 1: the
-  spine is short of tracks for its horizontal buses although global routing
-  at a derate of 0.15 saw no overflow there.
+- The lane that the committed flow builds (run L6) routed with no marker,
+  since M5 is now kept off a strip inside each memory's pin edge, where
+  run L5's router had dropped vias into the memory's M4 obstruction
+  (runs/lane_l6.rst). Its ECO added 601 hold buffers for the 16 ps hold
+  margin and its route stopped twice on a scan pin without access point
+  (DRT-1231); with the router now started again on that, the route of the
+  1,653 changed nets stalled at 779 markers, 69% of them at y 80 to 95 um,
+  in the logic strip's rows just above the memories, where 230 of the 634
+  cells that the ECO added went. The retry of their nets was stopped
+  unfinished. So `make signoff` from a clean checkout still stops at the
+  lane's ECO, and run L4 stays the signed-off lane.
+- The top has a GDS and a full sign-off run (run T11, runs/top_t11.rst),
+  which fails on routing (35,554 violations), DRC (22 of 25 rules), LVS
+  (1,826 shorts), slack, slews and clock slews on the unfinished wires,
+  port skew at the scan output retiming registers (76 ps against 55.6 ps),
+  the lane's LEF obstructions (now widened in the flow), the levels check
+  (the lane's own run was not in that run's folder) and the record (no run
+  with `--record` yet). Each stands in `signoff/pending`. The top's router
+  stops after one pass by its settings.
+- The spine is now 50 um high (run T12, runs/top_t12.rst). One routing pass
+  left 24,896 markers against 38,287 at 36 um, but the cells crowd the
+  spine's two edges at the lanes' pins, and its middle 30 um stays 3 to 8%
+  full. The committed flow aims placement at a density of 0.30 (run T14)
+  to spread them. Fixing each column's stage registers under its column
+  (run T13) made global placement diverge, and is off.
 - The top's clock reaches its registers about 720 ps after the clock pin
   (SS), to meet the lanes' registers, which lie about 300 ps behind lane
   pins that the trunk reaches at about 410 ps. The 5% derates on that depth
-  cost hold on every input and on every path into a lane (8,739 hold buffers
-  at the hold stage in run T10). A shallower top tree, or a lane tree with
+  cost hold on every input and on every path into a lane (7,225 hold buffers
+  at the hold stage in run T12). A shallower top tree, or a lane tree with
   less insertion, would take most of them away.
-- The flow times scan shift at the functional period, so `scan_in[16]` and
-  `scan_in[17]` into lane 4 miss by 58.8 and 27.5 ps at the top's hold stage
-  (run T10); sign-off times shift at 10 ns.
-- The top has no sign-off run, flat timing of the assembled hierarchy, top
-  IR drop or own-script run on a routed database yet.
-- B0: no B0 ECO script yet; both SDCs take `RELEASE=B0`, and the 42 ps
-  margin is not kept at either level.
-- The size is 65% over the specification's 227,000 cells with the lanes of
-  run L5 and the top at its hold stage.
+- The flow times scan shift at the functional period, so `scan_in[17]`
+  into lane 4 misses by 49.6 ps at the top's hold stage (run T12);
+  sign-off times shift at 10 ns.
+- Flat timing of the assembled hierarchy (run T11 with run L4's lanes)
+  fails with setup -97.5 ps and hold -18.0 ps on the unfinished wires, and
+  the port registers' clock arrivals spread by up to 193.8 ps across the
+  levels.
+- B0: two rounds on run L4's lane; round 2 passes sign-off's frozen and
+  timing groups at 935 MHz with 673 of the 1,180 cells allowed
+  (runs/lane_b0.rst), but has no full sign-off run, and the top has no B0
+  round. B0's period is stated as a goal, because the locked clock entry
+  binds at A0's period.
+- The size is 64% over the specification's 227,000 cells with the lanes of
+  run L6 and the top of run T12 at global route.
   Sixteen is the shorter of the two list lengths that can be chosen
   (specification, section 1.4).
 - `ahb_readyout` is low while `hresetn` is asserted, so that no transfer is
