@@ -66,6 +66,9 @@ T12 mdet      38bca7b 9_hold          -49.6    -839.4    +9.6      n/a      n/a 
 T12 mdet      38bca7b 10_global_route -85.6    -2,365.8  +4.8      0        n/a    5,545.4    top_t12
 T12 mdet      38bca7b 11_detail_route -30.0    -229.7    -64.9     0        24,896 5,545.4    top_t12
 T12 mdet      38bca7b 12_final        -30.0    -229.7    -64.9     0        24,896 n/a        top_t12
+T14 mdet      b5ffe05 7_place         +14.2    0         +3.0      n/a      n/a    4,561.9    top_t12
+T14 mdet      b5ffe05 9_hold          -78.3    -1,921.3  +10.0     n/a      n/a    5,547.6    top_t12
+T14 mdet      b5ffe05 10_global_route -138.6   -3,848.5  +5.0      0        n/a    5,589.4    top_t12
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.

@@ -1,11 +1,11 @@
 .. ============================================================================
 .. top_t12.rst
-.. Runs T12 and T13: taller spine, fixed column stages
+.. Runs T12 to T14: taller spine, stages, placement density
 .. ============================================================================
 
-=======================================
-Runs T12 and T13: spine height, stages
-=======================================
+=========================================
+Runs T12 to T14: spine height and spread
+=========================================
 
 1. What was run
 ===============
@@ -140,7 +140,36 @@ look to the placer like a congested region that inflation cannot relieve.
 The cause was not found, so stage fixing and the edge dispatcher are off in
 the committed settings (commit 2dad58a), which are run T12's.
 
-4. Not done
+4. Run T14
+==========
+
+Run T14 (commit b5ffe05) repeated run T12 with the placer's density target
+lowered from 0.50 to 0.30, so that the strips along the spine's edges
+spread towards its middle.
+The table below compares the two runs, with the fill of the outer and the
+middle 5 um strips of the spine after hold repair.
+
+================================= ========== ==========
+Figure                            Run T12    Run T14
+================================= ========== ==========
+Fill, south edge strip            0.297      0.208
+Fill, north edge strip            0.238      0.183
+Fill, middle strips               0.027-0.05 0.054-0.08
+Setup at placement (ps)           +41.9      +14.2
+Hold buffers                      7,225      7,736
+Setup at global route (ps)        -85.6      -138.6
+TNS at global route (ps)          -2,365.8   -3,848.5
+Hold at global route (ps)         +4.8       +5.0
+Global route overflow             0          0
+Global route stage (s)            1,041      4,547
+================================= ========== ==========
+
+The strips spread only by about a third, and the longer wires cost setup
+on the path from ``apri_valid`` to the dispatcher's tone counter, the
+worst path in both runs.
+The repair on the routed wires took more than four times as long.
+
+5. Not done
 ===========
 
 Run T12's markers were not routed further, so it is not known how far more

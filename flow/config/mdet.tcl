@@ -140,8 +140,9 @@ set retime_cell       SDFHx1_ASAP7_75t_L
 # The spine is less than a fifth full, but its cells gather along its two
 # edges at the lanes' pins, where the outer 10 um held three quarters of
 # them and its middle stayed nearly empty at a target of 0.50 (run T12).
-# The lower target spreads those strips towards the middle.
-set place_density     0.30
+# A target of 0.30 spread those strips by about a third only, and cost
+# 53 ps of setup on apri_valid at global route (run T14).
+set place_density     0.50
 set place_padding     0
 
 # ----------------------------------------------------------------------------

@@ -30,7 +30,7 @@ has no final database.
 The top's figures come from run T11 (commit 6598c0f, 36 um spine), the
 first top taken to GDS and through the full `signoff run`, with run L4's
 lanes, and from run T12 (commit 38bca7b, 50 um spine), whose settings the
-committed flow keeps but for its placement density.
+committed flow keeps.
 The last stage that a figure comes from is named in its row.
 
 | Target | Specification | Measured | Run, commit |
@@ -101,9 +101,12 @@ Open:
 - The spine is now 50 um high (run T12, runs/top_t12.rst). One routing pass
   left 24,896 markers against 38,287 at 36 um, but the cells crowd the
   spine's two edges at the lanes' pins, and its middle 30 um stays 3 to 8%
-  full. The committed flow aims placement at a density of 0.30 (run T14)
-  to spread them. Fixing each column's stage registers under its column
-  (run T13) made global placement diverge, and is off.
+  full. A placement density target of 0.30 in place of 0.50 (run T14)
+  spread the edge strips by about a third only and cost 53 ps of setup on
+  `apri_valid` at global route, so the committed settings keep 0.50.
+  Fixing each column's stage registers under its column (run T13) made
+  global placement diverge, and is off. The committed top settings are
+  run T12's.
 - The top's clock reaches its registers about 720 ps after the clock pin
   (SS), to meet the lanes' registers, which lie about 300 ps behind lane
   pins that the trunk reaches at about 410 ps. The 5% derates on that depth
