@@ -1003,7 +1003,10 @@ runs them (``--bad-inputs`` shows each failing on a planted fault):
 
 The placed lane's utilization, local density, channels and scan are checked
 by ``tests/check_floorplan.tcl``.
-The ECO limits of section 1.2 are for B0's rounds and have no check yet.
+The ECO limits of section 1.2 are checked by each B0 round itself
+(``flow/b0_eco.tcl``), which fails when its changed and added cells pass 3%
+of the frozen A0 database's or a cell moves more than 5 um, and by the
+frozen check of the B0 sign-off configuration.
 The lane's A0 ECO stage, which repairs the routed database before it is
 frozen, is not held to them, and in run L4 it changed 271 of about 39,300
 instances and moved one cell 6.21 um.

@@ -73,3 +73,8 @@ Neither round was taken through the GDS, equivalence, DRC, LVS or the drop
 check, and neither has a full sign-off run.
 The rounds ran on run L4's lane, not on the lane that the committed flow
 builds, and the top has no B0 round.
+The round's move check was seen to fail once, in an early trial whose
+failed placement passes added up to a 9.67 um move; its 3% budget check
+has not yet been seen to fail on a bad input.
+The route session was since rewritten to share its routing and final files
+with the A0 ECO and the final stage, and has not been run since.
