@@ -168,6 +168,9 @@ The strips spread only by about a third, and the longer wires cost setup
 on the path from ``apri_valid`` to the dispatcher's tone counter, the
 worst path in both runs.
 The repair on the routed wires took more than four times as long.
+Run T14's first routing pass was stopped half way, where the router
+counted 15,403 violations against 14,886 at the same point of run T12's
+pass, so the spread bought no routing either.
 
 5. Not done
 ===========
