@@ -102,8 +102,9 @@ Open:
   left 24,896 markers against 38,287 at 36 um, but the cells crowd the
   spine's two edges at the lanes' pins, and its middle 30 um stays 3 to 8%
   full. A placement density target of 0.30 in place of 0.50 (run T14)
-  spread the edge strips by about a third only and cost 53 ps of setup on
-  `apri_valid` at global route, so the committed settings keep 0.50.
+  spread the edge strips by about a third only, cost 53 ps of setup on
+  `apri_valid` at global route, and its routing pass, stopped half way,
+  tracked run T12's, so the committed settings keep 0.50.
   Fixing each column's stage registers under its column (run T13) made
   global placement diverge, and is off. The committed top settings are
   run T12's.
