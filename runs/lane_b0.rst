@@ -66,7 +66,19 @@ Round Frozen    Setup (ps) Hold (ps)  Verdict of the groups run
 Round 1 was built by an earlier version of the script, with an 8 ps hold
 margin and hold repair ahead of placement; round 2 by the committed one.
 
-4. Not done
+4. Budget check on a planted lane
+=================================
+
+``tests/b0_over_budget.sh`` copies the A0 lane with 4% of its netlist
+cells swapped from RVT to SLVT and starts a round from that copy, which must
+stop on the round's 3% budget.
+Run on run L4's A0 lane with the script as first committed, the round
+stopped as it must::
+
+    planted 1573 of 39337 cells swapped to SLVT
+    [ERROR FLW-0207] 1891 instances changed or added against A0, over the budget of 1180
+
+5. Not done
 ===========
 
 Neither round was taken through the GDS, equivalence, DRC, LVS or the drop
@@ -74,7 +86,6 @@ check, and neither has a full sign-off run.
 The rounds ran on run L4's lane, not on the lane that the committed flow
 builds, and the top has no B0 round.
 The round's move check was seen to fail once, in an early trial whose
-failed placement passes added up to a 9.67 um move; its 3% budget check
-has not yet been seen to fail on a bad input.
+failed placement passes added up to a 9.67 um move.
 The route session was since rewritten to share its routing and final files
 with the A0 ECO and the final stage, and has not been run since.
