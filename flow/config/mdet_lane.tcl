@@ -230,9 +230,11 @@ set eco_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BU
 set eco_hold_margin   16.0
 set eco_hold_setup_margin 10.0
 
-# Set after a router crash only: every signal net is routed again along
-# its guides.
-set eco_reroute_all   0
+# Every signal net is routed again along its guides. Routed incrementally,
+# run L6's ECO stalled at 779 markers in the rows above the memories, where
+# its hold buffers went; routed again in full, the same patch routed with no
+# marker in 75 minutes (run L7).
+set eco_reroute_all   1
 
 # Each run of the router can stop on one more pin without access point
 # (DRT-1231), and run L6 met two in a row, so the router may start again
