@@ -69,6 +69,7 @@ T12 mdet      38bca7b 12_final        -30.0    -229.7    -64.9     0        24,8
 T14 mdet      b5ffe05 7_place         +14.2    0         +3.0      n/a      n/a    4,561.9    top_t12
 T14 mdet      b5ffe05 9_hold          -78.3    -1,921.3  +10.0     n/a      n/a    5,547.6    top_t12
 T14 mdet      b5ffe05 10_global_route -138.6   -3,848.5  +5.0      0        n/a    5,589.4    top_t12
+L7  mdet_lane ec95a0d 11_eco          -5.3     -5.3      +11.8     0        0      5,247.3    lane_l7
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -95,3 +96,5 @@ Run T12's DRC figure is the router's count after its one pass, and its
 final stage ran on that database.
 Run T13 (commit 4376cab) stopped in global placement with GPL-0305, so it
 has no row (runs/top_t12.rst).
+Run L7 took run L6's routed database through the ECO again, routing every
+signal net, and on to GDS and sign-off (SIGNOFF PASS).

@@ -1,15 +1,15 @@
 name,figure,value
 mdet_lane,bench_candidates_per_cycle,2
 mdet_lane,bench_latency_cycles,17
-mdet_lane,cell_area_um2,5039.34
+mdet_lane,cell_area_um2,5247.28
 mdet_lane,core_area_um2,24200.5
 mdet_lane,die_area_um2,24546.9
 mdet_lane,excepted_endpoints,0
 mdet_lane,exceptions,2
-mdet_lane,hold_slack_ns,0.000184
+mdet_lane,hold_slack_ns,0.008622
 mdet_lane,period_ns,1.111
-mdet_lane,power_mw,38.0962
-mdet_lane,setup_slack_ns,0.028145
+mdet_lane,power_mw,38.5528
+mdet_lane,setup_slack_ns,0.004128
 mdet_lane,synth_cells,34310
 mdet_lane,timed_endpoints,19954
-mdet_lane,wire_length_um,430643
+mdet_lane,wire_length_um,431748
