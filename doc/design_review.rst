@@ -57,9 +57,10 @@ The findings, and the ceilings that were left as they are, are listed below.
        lane next in turn has had L/2 cycles. The floorplan scripts take the
        macro count from the netlist, and a length of 18 or 20 needs the lane
        floorplan reviewed again.
-     - ``tests/lane_lengths.sh`` (lane bench at 12, 16 and 20). The top
-       bench's assertion that accepted beats t and t+8 are at least
-       ``LIST_LEN/2`` cycles apart.
+     - ``tests/lane_lengths.sh`` (lane bench at 12, 16 and 20, top bench
+       at 20). The top bench's assertions that accepted beats t and t+8 are
+       at least ``LIST_LEN/2`` cycles apart and that ready is low exactly
+       while the lane next in turn waits.
    * - R3. The LLR merge ORs stale beats
      - Lane output registers and spine stages were clock-gated and held
        their last beat. Lane 0 sent +3 (0x03) for tone 0 and lane 1 sent -4

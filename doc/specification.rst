@@ -443,6 +443,22 @@ At a length of 16 or less a lane gets a beat at most every eight accepted
 beats, so this never lowers ready and the top takes one beat a cycle.
 At 18 and 20 it limits the top to 8 beats in every 9 or 10 cycles.
 
+Each stream's valid drives only registers that can stand beside its port:
+the registered acceptance, the ready register, the stall flag and the clock
+gates of the input data register.
+The lane strobes and the pass control inputs draw the tone counter, the
+turn, the open state and the pacing counters to the spine's centre, about
+400 um from the pin, where the stream budgets of section 7.6 leave too
+little time for the wire.
+These registers therefore count a beat one cycle after its acceptance, from
+the registered acceptance.
+The next ready is selected by the acceptance from two values formed from
+registers, one for a cycle with a beat and one for a cycle without, so that
+ready, the lane strobes and the events to pass control come in the same
+cycles as with an immediate count.
+This relies on a start pulse never meeting an accepted beat, which holds
+because pass control starts a pass only while none runs.
+
 ``list_ready`` and ``apri_ready`` come from registers.
 Each is high only while a pass of its kind runs, has tones left to accept and
 has not been aborted, and while neither the detector nor any lane is in reset.
@@ -965,13 +981,16 @@ clip         Lane       Re-detections of lists whose candidates all share a labe
 The workload run must reach 1.98 candidates a cycle in a lane and 15.8 at the
 top, and a lane's re-detection latency must not exceed 18 cycles.
 The top bench also asserts that accepted beats t and t+8 are at least L/2
-cycles apart.
+cycles apart, and that during a pass its ready is low in exactly the cycles
+in which the lane next in turn has not had them.
 
 8.3 List lengths
 ----------------
 
 ``tests/lane_lengths.sh`` builds the lane and runs its testbench at lengths
 12, 16 and 20, each against the model.
+It also runs the top testbench's workload and abort runs at 20, where pacing
+lowers ready, which it never does at 16.
 
 8.4 Sign-off
 ------------

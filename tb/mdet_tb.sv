@@ -687,6 +687,8 @@ module mdet_tb;
     bit other_ready;
     bit list_accept;
     bit apri_accept;
+    int next_lane;
+    int lane_rest;
 
     clk_cycle++;
     list_accept = list_valid && list_ready;
@@ -733,7 +735,25 @@ module mdet_tb;
         PS_RUNNING: begin
           if (other_ready)
             fail("ready of the other stream is high during a pass");
-          if (!own_ready) begin
+
+          // pacing: the lane next in turn has not had its cycles yet
+          next_lane = pass_accepted % LANES;
+          lane_rest = LIST_LEN/2;
+          if (pass_accepted >= LANES)
+            lane_rest = int'(clk_cycle - accept_cycle[pass_accepted - LANES]);
+          if (lane_rest < LIST_LEN/2) begin
+            if (own_ready)
+              fail($sformatf("pass %0d: %s is high while lane %0d has had %0d of its %0d cycles",
+                             pass.number, pass.redetect ? "apri_ready" : "list_ready",
+                             next_lane, lane_rest, LIST_LEN/2));
+            else if (own_valid && rst_n) begin
+              // An ABORT that has taken effect ends the count.
+              if (!pass_abort_requested)
+                seen_stalls_low++;
+              seen_stalls_high++;
+            end
+          end
+          else if (!own_ready) begin
             if (pass_abort_requested) begin
               pass_aborted = 1'b1;
               pass_state   = PS_DRAIN;

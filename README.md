@@ -73,10 +73,13 @@ RTL freeze is declared for the lane at commit e5513f8: its runs to GDS call
 for no further RTL change, and from here a lane RTL change needs a reason
 from a report, a review or a failing test.
 The top's RTL is not frozen.
-Its first sign-off run (run T11) called for no RTL change, but `apri_valid`
-still misses setup into the a-priori dispatcher's tone counter by 100.5 ps,
-and the floorplan fix that met it (run T10) has not yet been combined with
-a routable spine, so a register at the east edge may still be needed.
+In its first sign-off run (run T11) `apri_valid` missed setup into the
+a-priori dispatcher's tone counter by 100.5 ps.
+The dispatchers have since been changed so that a stream's valid reaches
+only registers that can stand at its port, and the counters take each beat
+a cycle later (specification, section 4.2), with the same behaviour at
+every port.
+No placement or timing run has yet been made with this RTL.
 
 Open:
 - The lane that the committed flow builds (run L6) routed with no marker,
@@ -163,7 +166,8 @@ The test command, which CI runs:
     make ci
 
 It runs the model's unit tests, sign-off's lock, design, bench, coverage and
-mutants checks at both levels, the lane bench at list lengths 12, 16 and 20,
+mutants checks at both levels, the lane bench at list lengths 12, 16 and 20
+and the top bench at 20,
 the lane through global placement with its floorplan and scan checks, and
 sign-off's early run at both levels.
 
