@@ -225,12 +225,13 @@ foreach {instance edge} $edge_synchronizers {
 # Edge dispatchers
 # ----------------------------------------------------------------------------
 
-# A dispatcher's control registers stand fixed in the spine next to the
-# edge column of its stream. Drawn to the spine's centre by their lane
-# strobes, they left about 400 um of wire between apri_valid and the tone
-# counter, which missed setup by 51.5 ps (run T8). The data register bank
-# stays free. Each takes the width of the scan flop that replaces it: placed
-# at their own width, the flops overlapped once swapped (run T9).
+# A dispatcher's registers that its stream's valid reaches stand fixed in
+# the spine next to the edge column of that stream. Drawn to the spine's
+# centre by their lane strobes, they left about 400 um of wire between
+# apri_valid and the tone counter, which missed setup by 51.5 ps (run T8).
+# The data register bank stays free. Each takes the width of the scan flop
+# that replaces it: placed at their own width, the flops overlapped once
+# swapped (run T9).
 set dispatch_span [expr {round($edge_dispatch_width * $dbu)}]
 set scan_width [[[ord::get_db] findMaster $scan_flop_master] getWidth]
 foreach {instance edge} $edge_dispatchers {
@@ -238,9 +239,15 @@ foreach {instance edge} $edge_dispatchers {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
-    if {[string match "$instance/*" $name] && ![string match "$instance/*beat_data*" $name]
-        && [$master isSequential] && ![string match ICG* [$master getName]]} {
-      lappend cells $inst
+    if {![string match "$instance/*" $name] || [string match "$instance/*beat_data*" $name]
+        || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    foreach register $edge_dispatch_registers {
+      if {[string match "$instance/$register" $name]} {
+        lappend cells $inst
+        break
+      }
     }
   }
   if {![llength $cells]} {

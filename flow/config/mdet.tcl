@@ -75,12 +75,15 @@ set gate_enable_copies {u_list_dispatch u_apri_dispatch}
 # reset synchronizers of the stream outputs, fixed in their edge columns
 set edge_synchronizers {u_reset_sync_west west u_reset_sync_east east}
 
-# Dispatchers whose control registers stand in the spine at their stream's
-# edge. Drawn to the centre, the a-priori dispatcher's missed apri_valid's
-# budget by 51.5 to 85.6 ps (runs T8, T11, T12), and fixed at the east edge
-# they met it with 56.0 ps to spare (run T10), but the tone stages of three
-# columns then gathered under column 1 with the a-priori stages.
-set edge_dispatchers  {}
+# Dispatchers whose port registers stand in the spine at their stream's
+# edge. Drawn to the centre, the a-priori dispatcher's registers missed
+# apri_valid's budget by 51.5 to 85.6 ps (runs T8, T11, T12). Fixed at the
+# east edge, all 31 met it with 56.0 ps to spare (run T10), but the tone
+# stages of three columns then gathered under column 1 with the a-priori
+# stages. Only the registers that valid reaches are fixed now: the others
+# take a beat a cycle later from the accepted-beat register.
+set edge_dispatchers  {u_list_dispatch west u_apri_dispatch east}
+set edge_dispatch_registers {accept_q_reg ready_reg stall_reg}
 set edge_dispatch_width 10.0
 set scan_flop_master  SDFHx1_ASAP7_75t_L
 
@@ -249,11 +252,9 @@ set route_hold_margin 5.0
 # Detailed routing is half of the top's run time and scales with threads.
 set route_threads     8
 
-# In run T7 the router left 41,184 markers after its first pass, 14,524
-# after the second and 11,691 after the third, at about 25 minutes a pass.
-# It stops after the first pass, so that the markers are reported and the
-# top reaches sign-off while their cause is found.
-set route_iterations  0
+# The router runs to the end. At the 50 um spine it left 24,896 markers
+# after its first pass, 4,945 after the second and none after the 23rd, in
+# 118 minutes on 8 threads at a peak of 20.8 GB (run T12).
 
 # ----------------------------------------------------------------------------
 # Final
