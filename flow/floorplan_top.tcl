@@ -226,15 +226,17 @@ foreach {instance edge} $edge_synchronizers {
 # ----------------------------------------------------------------------------
 
 # A dispatcher's registers that its stream's valid reaches stand fixed in
-# the spine next to the edge column of that stream. Drawn to the spine's
-# centre by their lane strobes, they left about 400 um of wire between
-# apri_valid and the tone counter, which missed setup by 51.5 ps (run T8).
-# The data register bank stays free. Each takes the width of the scan flop
-# that replaces it: placed at their own width, the flops overlapped once
-# swapped (run T9).
+# the spine next to the edge column of that stream, with the gates between
+# the port and them. Drawn to the spine's centre by their lane strobes, they
+# left about 400 um of wire between apri_valid and the tone counter, which
+# missed setup by 51.5 ps (run T8). With the registers alone fixed, the
+# placer drew the gates that select the next ready towards the centre, and
+# the path went there and back (-127.0 ps, run T15). The data register bank
+# stays free. Each register takes the width of the scan flop that replaces
+# it: placed at their own width, the flops overlapped once swapped (run T9).
 set dispatch_span [expr {round($edge_dispatch_width * $dbu)}]
 set scan_width [[[ord::get_db] findMaster $scan_flop_master] getWidth]
-foreach {instance edge} $edge_dispatchers {
+foreach {instance edge port} $edge_dispatchers {
   set cells {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -253,6 +255,40 @@ foreach {instance edge} $edge_dispatchers {
   if {![llength $cells]} {
     utl::error FLW 68 "no control registers in $instance"
   }
+
+  # gates from the port up to the first register or clock gate
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 132 "no port $port for $instance"
+  }
+  set gates {}
+  set seen [dict create]
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock] ||
+            [string match ICG* [$master getName]] || [dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        lappend gates $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $gates] > $edge_dispatch_gates} {
+    utl::error FLW 133 "[llength $gates] gates behind $port, more than $edge_dispatch_gates"
+  }
+
   if {$edge eq "west"} {
     set x0 [expr {[$core_box xMin] + $column_span}]
     set x1 [expr {$x0 + $dispatch_span}]
@@ -261,7 +297,8 @@ foreach {instance edge} $edge_dispatchers {
     set x0 [expr {$x1 - $dispatch_span}]
   }
   place_in_column $cells $x0 $x1 $spine_middle $scan_width
-  utl::info FLW 69 "[llength $cells] control registers of $instance fixed at the $edge end of the spine"
+  place_in_column $gates $x0 $x1 $spine_middle
+  utl::info FLW 69 "[llength $cells] control registers and [llength $gates] gates of $instance fixed at the $edge end of the spine"
 }
 
 # ----------------------------------------------------------------------------

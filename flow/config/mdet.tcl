@@ -80,10 +80,13 @@ set edge_synchronizers {u_reset_sync_west west u_reset_sync_east east}
 # apri_valid's budget by 51.5 to 85.6 ps (runs T8, T11, T12). Fixed at the
 # east edge, all 31 met it with 56.0 ps to spare (run T10), but the tone
 # stages of three columns then gathered under column 1 with the a-priori
-# stages. Only the registers that valid reaches are fixed now: the others
-# take a beat a cycle later from the accepted-beat register.
-set edge_dispatchers  {u_list_dispatch west u_apri_dispatch east}
+# stages. Only the registers that valid reaches are fixed now, with the
+# gates between the port and them: the others take a beat a cycle later
+# from the accepted-beat register. The synthesized dispatchers have 5 gate
+# levels there, so more than 40 gates would mean a changed netlist.
+set edge_dispatchers  {u_list_dispatch west list_valid u_apri_dispatch east apri_valid}
 set edge_dispatch_registers {accept_q_reg ready_reg stall_reg}
+set edge_dispatch_gates 40
 set edge_dispatch_width 10.0
 set scan_flop_master  SDFHx1_ASAP7_75t_L
 
