@@ -11,6 +11,15 @@ read_verilog $build/1_synth.v
 link_design $design
 read_constraints
 
+# Synthesis maps every constant to one tie cell. Column 0's merge stage,
+# whose west input is constant, hung 259 pins on one TIELO net, with 7 ns
+# of slew at sign-off (run T12), so each load gets a tie cell of its own.
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell pin
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$pin
+}
+
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
