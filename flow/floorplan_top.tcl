@@ -305,8 +305,10 @@ foreach {instance edge port} $edge_dispatchers {
     set x1 [expr {[$core_box xMax] - $column_span}]
     set x0 [expr {$x1 - $dispatch_span}]
   }
-  place_in_column $cells $x0 $x1 $spine_middle $scan_width
+  # The gates go first, since a register's own outline is still the plain
+  # flop's and a gate placed after it would overlap the scan flop.
   place_in_column $gates $x0 $x1 $spine_middle
+  place_in_column $cells $x0 $x1 $spine_middle $scan_width
   utl::info FLW 69 "[llength $cells] control registers and [llength $gates] gates of $instance fixed at the $edge end of the spine"
 }
 
