@@ -70,6 +70,7 @@ T14 mdet      b5ffe05 7_place         +14.2    0         +3.0      n/a      n/a 
 T14 mdet      b5ffe05 9_hold          -78.3    -1,921.3  +10.0     n/a      n/a    5,547.6    top_t12
 T14 mdet      b5ffe05 10_global_route -138.6   -3,848.5  +5.0      0        n/a    5,589.4    top_t12
 L7  mdet_lane ec95a0d 11_eco          -5.3     -5.3      +11.8     0        0      5,247.3    lane_l7
+T12 mdet      f551d9a 11_detail_route -34.8    -253.7    n/a       0        0      5,545.4    top_t12
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -98,3 +99,6 @@ Run T13 (commit 4376cab) stopped in global placement with GPL-0305, so it
 has no row (runs/top_t12.rst).
 Run L7 took run L6's routed database through the ECO again, routing every
 signal net, and on to GDS and sign-off (SIGNOFF PASS).
+Run T12's second routing row is its global route routed again to the end
+with the routing setting of commit f551d9a; its hold at FF was read by
+sign-off only (-22.9 ps, runs/top_t12.rst).

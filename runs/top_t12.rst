@@ -172,11 +172,77 @@ Run T14's first routing pass was stopped half way, where the router
 counted 15,403 violations against 14,886 at the same point of run T12's
 pass, so the spread bought no routing either.
 
-5. Not done
+5. Run T12 routed to the end
+============================
+
+Run T12's global route was then routed again from the same database with
+the router running to the end, the setting that the flow now keeps
+(commit f551d9a).
+The router converged in 23 passes and 118 minutes on 8 threads, at a peak
+of 20.8 GB::
+
+    24896. 4945. 3313. 591. 231. 129. 83. 48. 29. 29. 27. 27. 9. 2. 2. 2. 2. 3. 2. 1. 1. 1. 0.
+
+The routed top has no marker, no antenna violation and no open net.
+So the 50 um spine routes clean with the cells gathered at its edges, and
+the spreading of section 4 is not needed for routing.
+On the extracted wires the flow reads the worst setup paths below at SS.
+
+========================================== ==========
+Path                                       Slack (ps)
+========================================== ==========
+``scan_in[1]`` into lane 4 (shift path)    -34.8
+``apri_valid`` into the tone counter       -30.7
+``apri_valid`` into the ready register     -29.5
+Register to ``scan_out[16]``               -4.7
+========================================== ==========
+
+The worst hold path in the flow's report is ``list_data`` into the list
+dispatcher's data bank at SS (-61.6 ps), whose clock arrives 160 ps after
+the arrival that the flow's input delay assumes.
+
+6. Sign-off checks on the routed top
+====================================
+
+Run T12's final stage was run on the routed database, beside run L7's final
+lane (runs/lane_l7.rst), and `signoff run` checked its placement,
+parasitics, slack, slews, clocks and routing, with the lane's final views.
+Placement, parasitics and routing pass, and sign-off asked for the pending
+routing row to be removed, since nothing fails under it.
+The other three stay open:
+
+============ ==================================================================
+Check        Worst item
+============ ==================================================================
+slack        setup -66.9 ps at SS, ``apri_valid`` into the tone counter (32
+             endpoints); hold -22.9 ps at FF, ``list_data`` into the list data
+             bank (165 endpoints)
+electrical   394 pins over 320 ps of slew at SS, 259 of them on one TIELO net
+             that holds the constant west input of column 0's merge stage, at
+             7.0 ns
+clocks       port skew 116.1 ps at SS and clock slew 133.9 ps at TT at the
+             scan output retiming register 16, whose tree leaf stands 80 um
+             away (6 of 1,385 port registers over 55.6 ps)
+============ ==================================================================
+
+The project's own scripts ran on the same top and lane.
+Scan shift through all 36 top chains and the lane's 4, both four-state
+simulations, the lane's outline, the SLVT share of both levels (1.0% each)
+and the SRAM power (4.187 mW at least) pass.
+Flat timing fails at both corners in both modes::
+
+    FAIL flat_timing slow func: setup WNS -76.1 ps on all paths; hold WNS -20.5 ps on all paths; setup WNS -43.0 ps on paths across lanes
+    FAIL flat_timing slow shift: hold WNS -28.2 ps on all paths
+    FAIL flat_timing fast func: hold WNS -18.1 ps on all paths
+    FAIL flat_timing fast shift: hold WNS -21.0 ps on all paths
+
+7. Not done
 ===========
 
-Run T12's markers were not routed further, so it is not known how far more
-passes bring them down.
+Run T12's routed top was not taken to a GDS, DRC, LVS or a full sign-off
+run, since it was placed with the lane abstract whose obstructions end at
+the last cell row and with the dispatchers before their change.
+The worst paths of flat timing were not listed.
 Nothing yet spreads the cells over the spine's middle, such as partial
 placement blockages along the lanes' pin edges.
 No run tried the stages held by region constraints in place of fixed
