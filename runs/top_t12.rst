@@ -225,6 +225,15 @@ clocks       port skew 116.1 ps at SS and clock slew 133.9 ps at TT at the
              away (6 of 1,385 port registers over 55.6 ps)
 ============ ==================================================================
 
+The top was then streamed to GDS, and sign-off's structure, power grid,
+static drop and LVS checks passed on it.
+LVS asked for the pending row of run T11's shorts to be removed, since
+nothing fails under it.
+The macro check stays open, because run T12 was placed with the lane's
+abstract whose obstructions end at the last cell row, where the final LEF's
+reach the outline (12 differences).
+Both runs' reports are in runs/top_t12_signoff.txt.
+
 The project's own scripts ran on the same top and lane.
 Scan shift through all 36 top chains and the lane's 4, both four-state
 simulations, the lane's outline, the SLVT share of both levels (1.0% each)
@@ -239,9 +248,9 @@ Flat timing fails at both corners in both modes::
 7. Not done
 ===========
 
-Run T12's routed top was not taken to a GDS, DRC, LVS or a full sign-off
-run, since it was placed with the lane abstract whose obstructions end at
-the last cell row and with the dispatchers before their change.
+Run T12's routed top was not taken through DRC or a full sign-off run,
+since it was placed with the lane abstract whose obstructions end at the
+last cell row and with the dispatchers before their change.
 The worst paths of flat timing were not listed.
 Nothing yet spreads the cells over the spine's middle, such as partial
 placement blockages along the lanes' pin edges.
