@@ -133,7 +133,15 @@ foreach inst [$block getInsts] {
     incr covered [llength $registers]
   }
 }
-foreach net $tap_nets {
+# The tree builder can clone a tap's buffer onto the same input, and the
+# registers of the clone then hang on a net that no tap reaches (run T16).
+set group_nets $tap_nets
+foreach inst [$block getInsts] {
+  if {[string match clone_*clock_tap_* [$inst getName]] && [$inst findITerm Y] ne "NULL"} {
+    lappend group_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+foreach net $group_nets {
   foreach group [direct_groups [$block findNet $net]] {
     lassign $group root registers
     lappend roots [list $root [list mean_latency $registers]]
