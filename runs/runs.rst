@@ -71,6 +71,10 @@ T14 mdet      b5ffe05 9_hold          -78.3    -1,921.3  +10.0     n/a      n/a 
 T14 mdet      b5ffe05 10_global_route -138.6   -3,848.5  +5.0      0        n/a    5,589.4    top_t12
 L7  mdet_lane ec95a0d 11_eco          -5.3     -5.3      +11.8     0        0      5,247.3    lane_l7
 T12 mdet      f551d9a 11_detail_route -34.8    -253.7    n/a       0        0      5,545.4    top_t12
+T15 mdet      f551d9a 7_place         -124.6   -124.6    +3.1      n/a      n/a    4,515.4    top_t15
+T16 mdet      5b1367e 7_place         +40.8    0         +2.1      n/a      n/a    4,547.3    top_t15
+T16 mdet      07d0564 8_cts           -56.4    -110.5    -101.6    n/a      n/a    4,968.0    top_t15
+T16 mdet      07d0564 9_hold          -62.9    -123.5    +9.7      n/a      n/a    5,568.1    top_t15
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -102,3 +106,6 @@ signal net, and on to GDS and sign-off (SIGNOFF PASS).
 Run T12's second routing row is its global route routed again to the end
 with the routing setting of commit f551d9a; its hold at FF was read by
 sign-off only (-22.9 ps, runs/top_t12.rst).
+Run T16's tree stage ran with the scripts of commit 07d0564 in a scratch
+folder on the placed database of its release folder, where the run went
+on; its setup misses from the tree stage on are shift paths.

@@ -11,47 +11,49 @@ AHB-Lite slave for pass control and counters.
 Release A0 runs at 900 MHz; release B0 is to reach 935 MHz by timing ECO on
 the routed A0 databases.
 
-![Lane at global route, run L4](runs/pictures/mdet_lane_congestion_l4.png)
+![Lane at global route, run L7](runs/pictures/mdet_lane_congestion_l7.png)
 
-*The lane at global route (run L4): six list SRAMs along the pin edge at the
-bottom, each with its own channel, the logic strip along the far edge, the
-band over the macro row with its two pairs of M6 supply straps, and the
-gcells that overflowed before the repair on the routed wires in red.*
+*The lane at global route (run L7, whose stages up to routing are run L6's):
+six list SRAMs along the pin edge at the bottom, each with its own channel,
+the logic strip along the far edge, the band over the macro row with its two
+pairs of M6 supply straps, and the gcells that overflowed before the repair
+on the routed wires in red.*
 
 ## Targets and results
 
 The targets of the specification are listed against the latest measured
 figures.
-The signed-off lane is run L4 (scripts of commit 736c069), routed to GDS
-with its ECO and judged by the full `signoff run`.
-The committed flow builds the lane of run L6 (commit 51150bf), which
-routed with no marker but whose ECO stage has not finished clean, so it
-has no final database.
+The signed-off lane is run L7, built by the committed flow (commit
+ec95a0d): routed, repaired by its ECO, taken to GDS and judged by the full
+`signoff run` (SIGNOFF PASS).
 The top's figures come from run T11 (commit 6598c0f, 36 um spine), the
-first top taken to GDS and through the full `signoff run`, with run L4's
-lanes, and from run T12 (commit 38bca7b, 50 um spine), whose settings the
-committed flow keeps.
+first top taken to GDS and through the full `signoff run`, from run T12
+(50 um spine), routed to no marker and checked by sign-off's timing,
+slew, clock and routing checks beside run L7's lane, and from run T16
+(commits 5b1367e and 07d0564), the top of the committed flow with the changed
+dispatchers, which had passed hold repair and was in global routing when
+these figures were taken.
 The last stage that a figure comes from is named in its row.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +28.1 ps, hold +0.2 ps (sign-off, L4); lane -4.9 ps, hold -7.3 ps after detailed routing, before its ECO (L6); top setup -100.5 ps on `apri_valid`, hold -15.1 ps (sign-off, T11, on routing with markers); top -30.0 ps, hold -64.9 ps after one routing pass (T12) | L4 736c069, L6 6af3787, T11 6598c0f, T12 38bca7b |
-| Detector clock, B0 | 935 MHz by ECO | lane round 2 on run L4: setup +9.5 ps, hold +1.8 ps at 1069.5 ps in sign-off's frozen and timing groups, 673 of 1,180 cells; no full B0 sign-off run, no top round | B0 rounds on L4, 07d389d |
+| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +4.1 ps, hold +8.6 ps (sign-off, L7); top setup -66.9 ps on `apri_valid`, hold -22.9 ps at FF on `list_data` (sign-off, T12, routed, dispatchers before their change); top of the committed flow after hold repair: setup misses only on shift paths from `scan_in` (-62.9 ps, timed at the functional period; sign-off times shift at 10 ns), `apri_valid`'s accepted-beat register +74.3 ps, hold +9.7 ps (T16) | L7 ec95a0d, T12 f551d9a, T16 07d0564 |
+| Detector clock, B0 | 935 MHz by ECO | lane round 2 on run L4: setup +9.5 ps, hold +1.8 ps at 1069.5 ps in sign-off's frozen and timing groups, 673 of 1,180 cells; no full B0 sign-off run, no round on run L7, no top round | B0 rounds on L4, 07d389d |
 | Fabric clock | 400 MHz, asynchronous | met at placement | T10 |
-| Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 9072676 |
-| Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane sign-off bench, L4 |
-| Lane latency | 18 cycles or less, between port sampling edges | 17 | lane sign-off bench, L4 |
-| Lane outline | near 1.6:1, 52% utilization | 1.596, 52.0% at floorplan (`tests/check_outline.sh`) | L4, L6 |
-| SLVT share | 32% or less on every level | lane 1.2% (routed, L4); top 1.0% (final, T11) | L4, T11 |
-| SRAM power | 4 mW or more each (design review R7) | 25.2 mW for six, 4.19 mW or more each | L4 sign-off power report |
-| Size | about 227,000 cells, 48 SRAMs | lane 39,331 routed (L4), 41,846 (L6 at detailed routing); 8 x 41,846 + 38,101 (top at global route, T12) = 372,869, 48 SRAMs | L4, L6, T12 |
+| Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 5b71bd5 |
+| Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane sign-off bench, L7 |
+| Lane latency | 18 cycles or less, between port sampling edges | 17 | lane sign-off bench, L7 |
+| Lane outline | near 1.6:1, 52% utilization | 1.596, 52.0% at floorplan (`tests/check_outline.sh`) | L7 |
+| SLVT share | 32% or less on every level | lane 1.0% (ECO, L7); top 1.0% (final, T12) | L7, T12 |
+| SRAM power | 4 mW or more each (design review R7) | 4.187 mW or more each | L7 sign-off power report |
+| Size | about 227,000 cells, 48 SRAMs | lane 42,480 (L7 after its ECO); 8 x 42,480 + 38,101 (top routed, T12) = 377,941, 48 SRAMs | L7, T12 |
 | Local placement density | at most 70% | lane 67.1% placed (L5, L6); top 58.0% placed (T12) | L6, T12 |
-| Routing | no overflow, no DRC | lane L4: overflow 0, DRC 0, LVS and DRC decks pass; lane L6: overflow 0, no marker after detailed routing, ECO route not clean; top: overflow 0, 38,287 markers after one pass at 36 um (T11) and 24,896 at 50 um (T12) | L4, L6, T11, T12 |
-| Static IR drop | 3% (2% top, 1% lane) | lane 0.69% (VDD), 0.55% (VSS); top passes sign-off's check at 2% with the lanes by their Liberty power only, an estimate | L4, T11 |
-| Memory clock lead | about 50 ps (design review R8) | 41.2 to 59.4 ps (L4), 40.6 to 63.6 ps (L5, L6) at the tree stage | L4, L6 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 100% and 99.6% | L4 sign-off, 9072676 |
-| Mutants | sign-off's bars | lane 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20; top mutants pass in sign-off (T11) | 62b068e, T11 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L4, 28 checks); top SIGNOFF FAIL (T11, 18 checks passed; structure and crossings have since been listed and pass on the same database; the other misses stand in `signoff/pending`); the committed flow's lane (L6) not yet judged | L4 736c069, T11 6598c0f |
+| Routing | no overflow, no DRC | lane: overflow 0, no marker, sign-off's routing, DRC and LVS checks pass (L7); top: overflow 0 and no marker after 23 routing passes, sign-off's routing and LVS checks pass (T12); top DRC judged only on run T11's unfinished wires | L7, T12, T11 |
+| Static IR drop | 3% (2% top, 1% lane) | lane 0.70% (VDD), 0.63% (VSS); top passes sign-off's check at 2% with the lanes by their Liberty power only, an estimate (T11) | L7, T11 |
+| Memory clock lead | about 50 ps (design review R8) | 40.6 to 63.6 ps at the tree stage | L6, L7 |
+| Coverage | 90% of lines and branches | lane 100% and 100% (L7 sign-off), top 100% and 99.6% | L7, 5b71bd5 |
+| Mutants | sign-off's bars | lane 30 of 30 and 20 of 20 (L7), top 28 of 30 and 20 of 20 | L7, 5b71bd5 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L7, 28 checks); top SIGNOFF FAIL (T11, full run); run T12's timing, slew and clock checks open (`signoff/pending`) | L7 ec95a0d, T11 6598c0f, T12 f551d9a |
 
 ## Status
 
@@ -61,78 +63,79 @@ two findings of the first runs to GDS (R13, R14); the RTL of both levels at
 `LIST_LEN` 16; the bit-exact reference model; both testbenches, which pass
 under sign-off's bench, coverage and mutant checks; the constraints, with
 `RELEASE` for B0's period; the flow from RTL to GDS with a stage a script,
-the lane's routed ECO among them; the lane of run L4 routed, repaired and
-signed off (SIGNOFF PASS); the lane's hand-off views (LEF with the M6 band
-open but for its supply straps, one Liberty a corner written in a session
-of its own, netlist, SPEF and SDC); the B0 ECO scripts and the lane's B0
-sign-off configuration; the project's own sign-off scripts, each seen to
-fail on a bad input, which pass on run L4's lane and, but for flat timing,
-on run T11's top; CI with coverage.
+the lane's routed ECO among them; the lane of run L7, built by the
+committed flow, routed, repaired and signed off (SIGNOFF PASS,
+runs/lane_l7.rst); the lane's hand-off views (LEF with the M6 band open but
+for its supply straps, one Liberty a corner written in a session of its
+own, netlist, SPEF and SDC); the top's routing, which converged to no
+marker in run T12; the B0 ECO scripts and the lane's B0 sign-off
+configuration, with the round's budget check seen to fail on a planted lane
+(`tests/b0_over_budget.sh`); the project's own sign-off scripts, each seen
+to fail on a bad input, which pass on run T12's top with run L7's lanes
+but for flat timing; CI with coverage.
 
-RTL freeze is declared for the lane at commit e5513f8: its runs to GDS call
-for no further RTL change, and from here a lane RTL change needs a reason
-from a report, a review or a failing test.
-The top's RTL is not frozen.
-In its first sign-off run (run T11) `apri_valid` missed setup into the
-a-priori dispatcher's tone counter by 100.5 ps.
-The dispatchers have since been changed so that a stream's valid reaches
-only registers that can stand at its port, and the counters take each beat
-a cycle later (specification, section 4.2), with the same behaviour at
-every port.
-No placement or timing run has yet been made with this RTL.
+RTL freeze is declared for both levels at commit 5b71bd5 (runs/top_t15.rst,
+section 4).
+The lane's RTL has not changed since its freeze at commit e5513f8.
+The top's last change made each stream's valid reach only registers beside
+its port, and the counters take each beat a cycle later, with the same
+behaviour at every port (specification, section 4.2); with it the top of
+the committed flow (run T16) meets functional setup through hold repair.
+The other misses that the runs show are matters of the flow.
+From here an RTL change needs a reason from a report, a review or a
+failing test.
 
 Open:
-- The lane that the committed flow builds (run L6) routed with no marker,
-  since M5 is now kept off a strip inside each memory's pin edge, where
-  run L5's router had dropped vias into the memory's M4 obstruction
-  (runs/lane_l6.rst). Its ECO added 601 hold buffers for the 16 ps hold
-  margin and its route stopped twice on a scan pin without access point
-  (DRT-1231); with the router now started again on that, the route of the
-  1,653 changed nets stalled at 779 markers, 69% of them at y 80 to 95 um,
-  in the logic strip's rows just above the memories, where 230 of the 634
-  cells that the ECO added went. The retry of their nets was stopped
-  unfinished. So `make signoff` from a clean checkout still stops at the
-  lane's ECO, and run L4 stays the signed-off lane.
-- The top has a GDS and a full sign-off run (run T11, runs/top_t11.rst),
-  which fails on routing (35,554 violations), DRC (22 of 25 rules), LVS
-  (1,826 shorts), slack, slews and clock slews on the unfinished wires,
-  port skew at the scan output retiming registers (76 ps against 55.6 ps),
-  the lane's LEF obstructions (now widened in the flow), the levels check
-  (the lane's own run was not in that run's folder) and the record (no run
-  with `--record` yet). Each stands in `signoff/pending`. The top's router
-  stops after one pass by its settings.
-- The spine is now 50 um high (run T12, runs/top_t12.rst). One routing pass
-  left 24,896 markers against 38,287 at 36 um, but the cells crowd the
-  spine's two edges at the lanes' pins, and its middle 30 um stays 3 to 8%
-  full. A placement density target of 0.30 in place of 0.50 (run T14)
-  spread the edge strips by about a third only, cost 53 ps of setup on
-  `apri_valid` at global route, and its routing pass, stopped half way,
-  tracked run T12's, so the committed settings keep 0.50.
-  Fixing each column's stage registers under its column (run T13) made
-  global placement diverge, and is off. The committed top settings are
-  run T12's.
+- The top of the committed flow (run T16, runs/top_t15.rst) has not yet
+  reached its final stage, GDS or a sign-off run: it passed hold repair
+  (8,231 hold buffers) and was in global routing when this was written.
+- Run T12's top (runs/top_t12.rst), routed to no marker beside run L7's
+  lanes, leaves three of sign-off's checks open: hold at FF from
+  `list_data` into the list data bank (-22.9 ps, 165 endpoints), which the
+  top, having no routed ECO stage yet, cannot repair on extracted wires;
+  slew on one TIELO net of 259 pins (7 ns), which the floorplan now splits
+  into a tie cell a load; and port skew and clock slew at a few scan output
+  retiming registers (116.1 ps against 55.6 ps, 133.9 ps against 60 ps),
+  whose tree leaves stand up to 80 um away. Its setup miss at `apri_valid`
+  (-66.9 ps) came from the dispatchers before their change.
+- The top's only full sign-off run is still run T11's (runs/top_t11.rst),
+  on routing with markers: it fails on DRC, LVS shorts, slack, slews,
+  clocks, the lane's LEF obstructions, levels and record. Each stands in
+  `signoff/pending` with its figure. Run T12's GDS passes sign-off's LVS,
+  grid, drop and structure checks, but has not been through DRC, and its
+  macro check fails because it was placed with the lane abstract of before
+  the obstructions were widened.
+- Flat timing of run T12 with run L7's lanes fails with setup -76.1 ps
+  (-43.0 ps on paths across lanes) and hold -28.2 ps, and the port
+  registers' clock arrivals spread by 184.1 ps across the levels. Its worst
+  paths have not been listed.
+- `make signoff` has not yet been run from a clean checkout through every
+  stage: the lane's stages ran to sign-off in run L7 and the top's routing
+  converged in run T12, but no top of the committed flow has reached GDS.
 - The top's clock reaches its registers about 720 ps after the clock pin
   (SS), to meet the lanes' registers, which lie about 300 ps behind lane
   pins that the trunk reaches at about 410 ps. The 5% derates on that depth
   cost hold on every input and on every path into a lane (7,225 hold buffers
   at the hold stage in run T12). A shallower top tree, or a lane tree with
   less insertion, would take most of them away.
-- The flow times scan shift at the functional period, so `scan_in[17]`
-  into lane 4 misses by 49.6 ps at the top's hold stage (run T12);
-  sign-off times shift at 10 ns.
-- Flat timing of the assembled hierarchy (run T11 with run L4's lanes)
-  fails with setup -97.5 ps and hold -18.0 ps on the unfinished wires, and
-  the port registers' clock arrivals spread by up to 193.8 ps across the
-  levels.
+- The flow times scan shift at the functional period, so scan inputs into
+  lane 4 read as setup misses in the flow's reports (-34.8 ps in run
+  T12's routed top); sign-off times shift at 10 ns.
+- Global placement of the top took 25 routability rounds and 39 to 52
+  minutes in runs T15 and T16, against 4 rounds and 12 minutes in run T12,
+  with the widened lane obstructions and the fixed dispatcher cells; the
+  cause was not isolated.
 - B0: two rounds on run L4's lane; round 2 passes sign-off's frozen and
   timing groups at 935 MHz with 673 of the 1,180 cells allowed
-  (runs/lane_b0.rst), but has no full sign-off run, and the top has no B0
-  round. B0's period is stated as a goal, because the locked clock entry
-  binds at A0's period.
-- The size is 64% over the specification's 227,000 cells with the lanes of
-  run L6 and the top of run T12 at global route.
+  (runs/lane_b0.rst), but has no full sign-off run; no round has run on
+  run L7's lane, and the top has no B0 round. B0's period is stated as a
+  goal, because the locked clock entry binds at A0's period.
+- The size is 66% over the specification's 227,000 cells with the lanes of
+  run L7 and the top of run T12.
   Sixteen is the shorter of the two list lengths that can be chosen
   (specification, section 1.4).
+- The top testbench's new check that ready is low exactly in paced cycles
+  was written together with the dispatcher change that it checks.
 - `ahb_readyout` is low while `hresetn` is asserted, so that no transfer is
   accepted in reset, where AHB-Lite has a slave drive it high in reset.
   Masters drive IDLE in reset, so no transfer is affected.
@@ -182,7 +185,9 @@ scripts (`tests/signoff_scripts.sh`: scan shift through every chain, a
 four-state reset simulation, flat timing of the assembled hierarchy, the
 lane's outline and starting utilization, SLVT share and SRAM power).
 `tests/signoff_scripts.sh --bad-inputs` shows each of those scripts failing
-on a planted fault. Each level's static drop split
+on a planted fault, and `tests/b0_over_budget.sh` starts a B0 round from a
+lane with 4% of its cells changed, which must stop on the round's budget.
+Each level's static drop split
 (2% top, 1% lane) is judged by sign-off's own drop check against the locked
 limits, so no project script repeats it.
 
