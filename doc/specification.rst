@@ -694,6 +694,12 @@ Lane 2c and lane 2c+1 sit in column c, mirrored about the spine, each with
 its pin edge facing the spine.
 The list stream pins are on the west edge, the a-priori and LLR streams on
 the east edge, and AHB-Lite, clocks, resets and test on the south edge.
+Each dispatcher's port registers (accepted beat, ready and stall) and the
+gates between its stream's valid and them are fixed in the spine beside
+that stream's edge column, so that the valid input reaches them within a
+few micrometres.
+The rest of each dispatcher is placed freely, since it takes a beat one
+cycle later (section 4.2).
 
 The top routes signals on M1 to M7.
 Over each lane it uses M7 freely and the reserved third of M6.
