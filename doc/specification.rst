@@ -696,8 +696,8 @@ The list stream pins are on the west edge, the a-priori and LLR streams on
 the east edge, and AHB-Lite, clocks, resets and test on the south edge.
 Each dispatcher's port registers (accepted beat, ready and stall) and the
 gates between its stream's valid and them are fixed in the spine beside
-that stream's edge column, so that the valid input reaches them within a
-few micrometres.
+that stream's edge column, so that the valid input reaches them within
+about 20 um of its pin.
 The rest of each dispatcher is placed freely, since it takes a beat one
 cycle later (section 4.2).
 
