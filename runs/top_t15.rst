@@ -91,30 +91,33 @@ The balancing now also takes the nets of such clones (commit 07d0564).
 The tree stage ran again with those scripts in a scratch folder on the same
 placed database, and its database went on in the release folder.
 
-The table below gives run T16's timing at the tree and hold stages (SS
-setup, FF hold).
+The table below gives run T16's timing at the tree, hold and global route
+stages (SS setup, FF hold).
 
-================================== ============ ============
-Figure                             8_cts        9_hold
-================================== ============ ============
-Worst setup (ps)                   -56.4        -62.9
-Setup TNS (ps)                     -110.5       -123.5
-Worst hold (ps)                    -101.6       +9.7
-A-priori accepted-beat register    +100.2       +74.3
-Hold buffers                       n/a          8,231
-Cells                              30,849       39,080
-================================== ============ ============
+================================== ============ ============ ===============
+Figure                             8_cts        9_hold       10_global_route
+================================== ============ ============ ===============
+Worst setup (ps)                   -56.4        -62.9        -71.7
+Setup TNS (ps)                     -110.5       -123.5       -162.0
+Worst hold (ps)                    -101.6       +9.7         +5.5
+A-priori accepted-beat register    +100.2       +74.3        +44.2
+Hold buffers                       n/a          8,231        n/a
+Cells                              30,849       39,080       39,248
+================================== ============ ============ ===============
 
-The only setup misses are shift paths from ``scan_in`` into lane 4, which
-the flow times at the functional period and sign-off at 10 ns.
+Global routing took 8 minutes and left no overflow.
+
+At every stage the only setup misses are shift paths from ``scan_in`` into
+lane 4, which the flow times at the functional period and sign-off at
+10 ns.
 The a-priori dispatcher's paths, the top's worst functional paths in every
-earlier run, now have 74.3 ps to spare.
+earlier run, have 44.2 ps to spare at global route.
 
 4. RTL freeze
 =============
 
 With the dispatchers changed, run T16 meets the top's functional setup
-through hold repair, and the misses that run T12's sign-off checks left
+through global routing, and the misses that run T12's sign-off checks left
 (hold into the list data bank, one tie net's slew, clock skew at a few
 retiming registers) are matters of the flow.
 So the runs no longer call for RTL changes, and the RTL of both levels is
@@ -125,7 +128,7 @@ failing test.
 5. Not done
 ===========
 
-Run T16 had reached global routing when this record was written, so it has
+Run T16 was in detailed routing when this record was written, so it has
 no routed database, final database, GDS or sign-off run yet.
 The reason why global placement needs 25 routability rounds since run T15,
 against 4 in run T12, was not found.
