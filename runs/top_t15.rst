@@ -107,17 +107,18 @@ Cells                              30,849       39,080       39,248
 
 Global routing took 8 minutes and left no overflow.
 
-At every stage the only setup misses are shift paths from ``scan_in`` into
-lane 4, which the flow times at the functional period and sign-off at
-10 ns.
+The setup misses are shift paths from ``scan_in`` into lane 4, which the
+flow times at the functional period and sign-off at 10 ns, and at global
+route also the recovery of the east reset synchronizer from ``rst_n``
+(-22.2 ps), whose pin is at the middle of the south edge.
 The a-priori dispatcher's paths, the top's worst functional paths in every
 earlier run, have 44.2 ps to spare at global route.
 
 4. RTL freeze
 =============
 
-With the dispatchers changed, run T16 meets the top's functional setup
-through global routing, and the misses that run T12's sign-off checks left
+With the dispatchers changed, run T16 meets the top's functional setup on
+its data paths through global routing, and the misses that run T12's sign-off checks left
 (hold into the list data bank, one tie net's slew, clock skew at a few
 retiming registers) are matters of the flow.
 So the runs no longer call for RTL changes, and the RTL of both levels is

@@ -37,7 +37,7 @@ The last stage that a figure comes from is named in its row.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +4.1 ps, hold +8.6 ps (sign-off, L7); top setup -66.9 ps on `apri_valid`, hold -22.9 ps at FF on `list_data` (sign-off, T12, routed, dispatchers before their change); top of the committed flow at global route: setup misses only on shift paths from `scan_in` (-71.7 ps, timed at the functional period; sign-off times shift at 10 ns), `apri_valid`'s accepted-beat register +44.2 ps, hold +5.5 ps, overflow 0 (T16) | L7 ec95a0d, T12 f551d9a, T16 07d0564 |
+| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +4.1 ps, hold +8.6 ps (sign-off, L7); top setup -66.9 ps on `apri_valid`, hold -22.9 ps at FF on `list_data` (sign-off, T12, routed, dispatchers before their change); top of the committed flow at global route: setup misses on shift paths from `scan_in` (-71.7 ps, timed at the functional period; sign-off times shift at 10 ns) and on the recovery of the east reset synchronizer from `rst_n` (-22.2 ps), `apri_valid`'s accepted-beat register +44.2 ps, hold +5.5 ps, overflow 0 (T16) | L7 ec95a0d, T12 f551d9a, T16 07d0564 |
 | Detector clock, B0 | 935 MHz by ECO | lane round 2 on run L4: setup +9.5 ps, hold +1.8 ps at 1069.5 ps in sign-off's frozen and timing groups, 673 of 1,180 cells; no full B0 sign-off run, no round on run L7, no top round | B0 rounds on L4, 07d389d |
 | Fabric clock | 400 MHz, asynchronous | met at placement | T10 |
 | Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 5b71bd5 |
@@ -80,8 +80,8 @@ The lane's RTL has not changed since its freeze at commit e5513f8.
 The top's last change made each stream's valid reach only registers beside
 its port, and the counters take each beat a cycle later, with the same
 behaviour at every port (specification, section 4.2); with it the top of
-the committed flow (run T16) meets functional setup through global
-routing.
+the committed flow (run T16) meets functional setup on its data paths
+through global routing.
 The other misses that the runs show are matters of the flow.
 From here an RTL change needs a reason from a report, a review or a
 failing test.
