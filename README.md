@@ -120,6 +120,10 @@ Open:
   cost hold on every input and on every path into a lane (7,225 hold buffers
   at the hold stage in run T12). A shallower top tree, or a lane tree with
   less insertion, would take most of them away.
+- At run T16's global route the flow reads -22.2 ps of recovery from
+  `rst_n`, whose pin is at the middle of the south edge, into the east
+  reset synchronizer, fixed in its edge column about 420 um away. Run T12's
+  sign-off slack check did not list that path.
 - The flow times scan shift at the functional period, so scan inputs into
   lane 4 read as setup misses in the flow's reports (-34.8 ps in run
   T12's routed top); sign-off times shift at 10 ns.
