@@ -79,6 +79,11 @@ The run went on with the committed flow in the release build folder.
 Its global placement took 25 routability rounds and 39 minutes this time,
 and the placed top met setup with +40.8 ps (``scan_in[1]`` into lane 4).
 
+.. image:: pictures/mdet_placed_t16.png
+
+The placed top of run T16 is pictured above, with the lanes in blue, the
+channels hatched and the spine's cells in grey.
+
 Its tree stage stopped on the flow's own check that every register of
 ``clk`` falls in a balancing group::
 
