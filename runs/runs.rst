@@ -76,6 +76,8 @@ T16 mdet      5b1367e 7_place         +40.8    0         +2.1      n/a      n/a 
 T16 mdet      07d0564 8_cts           -56.4    -110.5    -101.6    n/a      n/a    4,968.0    top_t15
 T16 mdet      07d0564 9_hold          -62.9    -123.5    +9.7      n/a      n/a    5,568.1    top_t15
 T16 mdet      07d0564 10_global_route -71.7    -162.0    +5.5      0        n/a    5,596.6    top_t15
+T16 mdet      07d0564 11_detail_route -78.1    -160.3    -17.5     0        0      5,596.6    top_t15
+T16 mdet      07d0564 12_final        -78.1    -160.3    -17.5     0        0      n/a        top_t15
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.

@@ -245,7 +245,24 @@ Flat timing fails at both corners in both modes::
     FAIL flat_timing fast func: hold WNS -18.1 ps on all paths
     FAIL flat_timing fast shift: hold WNS -21.0 ps on all paths
 
-7. Not done
+7. Routed ECO trial
+===================
+
+The lane's routed ECO was tried on run T12's routed top, with the lane's
+ECO settings and a hold margin of 10 ps, in a scratch folder.
+Its repair found 451 hold endpoints and 384 slew violations, added 2,850
+cells, resized 252 and moved 57 (at most 1.13 um), and left 5,588 nets to
+route.
+The route of those nets stopped three times on a pin without access point
+(DRT-1231), each on another net, and its third start counted 17,589
+markers after its first pass; it was stopped unfinished to free the cores
+for run T16's sign-off.
+So the top has no routed ECO stage yet.
+
+A DRC run of sign-off on run T12's GDS was started as well and stopped
+unfinished for the same reason.
+
+8. Not done
 ===========
 
 Run T12's routed top was not taken through DRC or a full sign-off run,

@@ -119,6 +119,23 @@ route also the recovery of the east reset synchronizer from ``rst_n``
 The a-priori dispatcher's paths, the top's worst functional paths in every
 earlier run, have 44.2 ps to spare at global route.
 
+Detailed routing converged to no marker, no antenna violation and no open
+net in 39 passes and 75 minutes on 8 threads (run T12: 23 passes, 118
+minutes)::
+
+    23977. 3111. 1760. 105. 21. 12. 12. 4. 3. 3. 3. 2. 2. 2. 2. 2. 3. 1. 1. 1.
+    1. 1. 1. 1. 1. 1. 1. 1. 1. 1. 1. 1. 1. 1. 1. 1. 1. 1. 0.
+
+On the extracted wires the flow reads the setup misses only on the shift
+paths from ``scan_in`` into lanes 4 and 6 (-78.1 ps at worst, TNS -160.3
+ps), and the ``rst_n`` recovery path is met.
+Hold misses at FF on register paths inside the top, by 17.5 ps at worst
+(``gen_column[2].u_column_ctrl/event_out[3]`` into the LLR beat counter),
+and the top has no routed ECO stage yet to repair them on extracted wires.
+
+The final stage (6 minutes) and the GDS (1 minute) followed, so the top of
+the committed flow has a GDS, streamed with run L7's lane.
+
 4. RTL freeze
 =============
 
@@ -134,7 +151,6 @@ failing test.
 5. Not done
 ===========
 
-Run T16 was in detailed routing when this record was written, so it has
-no routed database, final database, GDS or sign-off run yet.
+Run T16 has no sign-off run yet.
 The reason why global placement needs 25 routability rounds since run T15,
 against 4 in run T12, was not found.

@@ -31,13 +31,12 @@ first top taken to GDS and through the full `signoff run`, from run T12
 (50 um spine), routed to no marker and checked by sign-off's timing,
 slew, clock and routing checks beside run L7's lane, and from run T16
 (commits 5b1367e and 07d0564), the top of the committed flow with the changed
-dispatchers, which had passed global routing and was in detailed routing
-when these figures were taken.
+dispatchers, routed to no marker and taken to a final database and a GDS.
 The last stage that a figure comes from is named in its row.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +4.1 ps, hold +8.6 ps (sign-off, L7); top setup -66.9 ps on `apri_valid`, hold -22.9 ps at FF on `list_data` (sign-off, T12, routed, dispatchers before their change); top of the committed flow at global route: setup misses on shift paths from `scan_in` (-71.7 ps, timed at the functional period; sign-off times shift at 10 ns) and on the recovery of the east reset synchronizer from `rst_n` (-22.2 ps), `apri_valid`'s accepted-beat register +44.2 ps, hold +5.5 ps, overflow 0 (T16) | L7 ec95a0d, T12 f551d9a, T16 07d0564 |
+| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +4.1 ps, hold +8.6 ps (sign-off, L7); top setup -66.9 ps on `apri_valid`, hold -22.9 ps at FF on `list_data` (sign-off, T12, routed, dispatchers before their change); top of the committed flow, routed: setup misses only on shift paths from `scan_in` (-78.1 ps, timed at the functional period; sign-off times shift at 10 ns), hold -17.5 ps at FF on register paths inside the top, which no routed ECO repairs yet (T16, flow's parasitics) | L7 ec95a0d, T12 f551d9a, T16 07d0564 |
 | Detector clock, B0 | 935 MHz by ECO | lane round 2 on run L4: setup +9.5 ps, hold +1.8 ps at 1069.5 ps in sign-off's frozen and timing groups, 673 of 1,180 cells; no full B0 sign-off run, no round on run L7, no top round | B0 rounds on L4, 07d389d |
 | Fabric clock | 400 MHz, asynchronous | met at placement | T10 |
 | Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 5b71bd5 |
@@ -48,7 +47,7 @@ The last stage that a figure comes from is named in its row.
 | SRAM power | 4 mW or more each (design review R7) | 4.187 mW or more each | L7 sign-off power report |
 | Size | about 227,000 cells, 48 SRAMs | lane 42,480 (L7 after its ECO); 8 x 42,480 + 38,101 (top routed, T12) = 377,941, 48 SRAMs | L7, T12 |
 | Local placement density | at most 70% | lane 67.1% placed (L5, L6); top 58.0% placed (T12) | L6, T12 |
-| Routing | no overflow, no DRC | lane: overflow 0, no marker, sign-off's routing, DRC and LVS checks pass (L7); top: overflow 0 and no marker after 23 routing passes, sign-off's routing and LVS checks pass (T12); top DRC judged only on run T11's unfinished wires | L7, T12, T11 |
+| Routing | no overflow, no DRC | lane: overflow 0, no marker, sign-off's routing, DRC and LVS checks pass (L7); top: overflow 0 and no marker after 23 routing passes, sign-off's routing and LVS checks pass (T12); overflow 0 and no marker after 39 passes (T16); top DRC judged only on run T11's unfinished wires | L7, T12, T16, T11 |
 | Static IR drop | 3% (2% top, 1% lane) | lane 0.70% (VDD), 0.63% (VSS); top passes sign-off's check at 2% with the lanes by their Liberty power only, an estimate (T11) | L7, T11 |
 | Memory clock lead | about 50 ps (design review R8) | 40.6 to 63.6 ps at the tree stage | L6, L7 |
 | Coverage | 90% of lines and branches | lane 100% and 100% (L7 sign-off), top 100% and 99.6% | L7, 5b71bd5 |
@@ -87,10 +86,12 @@ From here an RTL change needs a reason from a report, a review or a
 failing test.
 
 Open:
-- The top of the committed flow (run T16, runs/top_t15.rst) has not yet
-  reached its final stage, GDS or a sign-off run: it passed hold repair
-  (8,231 hold buffers) and global routing with no overflow, and was in
-  detailed routing when this was written.
+- The top of the committed flow (run T16, runs/top_t15.rst) routed to no
+  marker in 39 passes and has a final database and a GDS, but its hold
+  misses at FF by up to 17.5 ps on register paths inside the top on the
+  extracted wires, and the top has no routed ECO stage to repair them: a
+  trial of the lane's ECO on run T12's top stopped three times on pins
+  without access point (DRT-1231) and was stopped unfinished.
 - Run T12's top (runs/top_t12.rst), routed to no marker beside run L7's
   lanes, leaves three of sign-off's checks open: hold at FF from
   `list_data` into the list data bank (-22.9 ps, 165 endpoints), which the
@@ -112,18 +113,19 @@ Open:
   registers' clock arrivals spread by 184.1 ps across the levels. Its worst
   paths have not been listed.
 - `make signoff` has not yet been run from a clean checkout through every
-  stage: the lane's stages ran to sign-off in run L7 and the top's routing
-  converged in run T12, but no top of the committed flow has reached GDS.
+  stage: the lane's stages ran to sign-off in run L7 and the top's to GDS
+  in run T16, each from the previous run's databases where the scripts had
+  not changed.
 - The top's clock reaches its registers about 720 ps after the clock pin
   (SS), to meet the lanes' registers, which lie about 300 ps behind lane
   pins that the trunk reaches at about 410 ps. The 5% derates on that depth
   cost hold on every input and on every path into a lane (7,225 hold buffers
   at the hold stage in run T12). A shallower top tree, or a lane tree with
   less insertion, would take most of them away.
-- At run T16's global route the flow reads -22.2 ps of recovery from
+- At run T16's global route the flow read -22.2 ps of recovery from
   `rst_n`, whose pin is at the middle of the south edge, into the east
-  reset synchronizer, fixed in its edge column about 420 um away. Run T12's
-  sign-off slack check did not list that path.
+  reset synchronizer, fixed in its edge column about 420 um away; on the
+  routed wires it is met.
 - The flow times scan shift at the functional period, so scan inputs into
   lane 4 read as setup misses in the flow's reports (-34.8 ps in run
   T12's routed top); sign-off times shift at 10 ns.
