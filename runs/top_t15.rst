@@ -140,9 +140,9 @@ the committed flow has a GDS, streamed with run L7's lane.
 =============
 
 With the dispatchers changed, run T16 meets the top's functional setup on
-its data paths through global routing, and the misses that run T12's sign-off checks left
-(hold into the list data bank, one tie net's slew, clock skew at a few
-retiming registers) are matters of the flow.
+its data paths through routing, and the misses that run T12's sign-off
+checks left (hold into the list data bank, one tie net's slew, clock skew
+at a few retiming registers) are matters of the flow.
 So the runs no longer call for RTL changes, and the RTL of both levels is
 frozen at commit 5b71bd5.
 From here an RTL change needs a reason from a report, a review or a

@@ -80,7 +80,7 @@ The top's last change made each stream's valid reach only registers beside
 its port, and the counters take each beat a cycle later, with the same
 behaviour at every port (specification, section 4.2); with it the top of
 the committed flow (run T16) meets functional setup on its data paths
-through global routing.
+through routing.
 The other misses that the runs show are matters of the flow.
 From here an RTL change needs a reason from a report, a review or a
 failing test.
