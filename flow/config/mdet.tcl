@@ -215,6 +215,10 @@ set setup_rebuffer    0
 # hold-repaired database, which carry its clock latency.
 set block_clocked_views abstract_cts
 
+# The ECO and the final stage time the lane by its final views, the ones
+# that sign-off reads.
+set block_routed_views final
+
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
@@ -260,11 +264,41 @@ set route_threads     8
 # 118 minutes on 8 threads at a peak of 20.8 GB (run T12).
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The routed top misses hold at FF by up to 17.5 ps on the extracted wires
+# after a hold stage that met +9.7 ps and a global route that met +5.5 ps
+# (run T16), so the lane's routed ECO runs at the top too, on the lane's
+# final views. Setup is repaired by sizing to 20 ps, less than placement's
+# 42 ps, since the routed top met its functional paths; the scan input
+# paths that the flow times at the functional period can't be met by
+# sizing and are timed at 10 ns by sign-off.
+set eco_setup_margin  20
+
+# The lane's clock pin slew rule, which also reaches the far scan output
+# retiming registers (133.9 ps of clock slew at TT in run T12).
+set eco_clock_slew    62.0
+set eco_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Hold to the top's own margin, spending setup down to 10 ps.
+set eco_hold_margin   10.0
+set eco_hold_setup_margin 10.0
+
+# Routed incrementally, the ECO's 5,588 changed nets on run T12's top
+# stopped three times on pins without access point and counted 17,589
+# markers after the first pass of the third start. Every signal net goes
+# back to the router along its guides, as at the lane (run L7): a full
+# detailed route, 75 minutes in run T16.
+set eco_reroute_all   1
+set eco_access_retries 6
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 
-# The top has no routed ECO stage yet.
-set routed_eco        0
+# The final stage starts from the routed ECO.
+set routed_eco        1
 
 # Plain filler only: decap cells carry M1 shapes that the router never saw.
 set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
