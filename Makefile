@@ -18,7 +18,7 @@ unexport MODE RELEASE
 YOSYS       := yosys -q
 OPENROAD    := openroad -no_init -no_splash -exit
 
-.PHONY: all lane top lane-b0 signoff ci ci-flow check-lane check-top lane-picture top-picture lane-views lane-cts-views lane-final-views lane-handoff top-handoff lane-congestion-picture power-sources clean-lane clean-top FORCE
+.PHONY: all lane top lane-b0 signoff signoff-lane signoff-lane-b0 signoff-top signoff-scripts ci ci-flow check-lane check-top lane-picture top-picture lane-views lane-cts-views lane-final-views lane-handoff top-handoff lane-congestion-picture power-sources clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .SECONDARY:
@@ -312,14 +312,43 @@ lane-b0: $(B0_LANE)/12_final.gds
 # ============================================================================
 
 # Both levels to GDS and the lane's B0 round, then the sign-off command at
-# each level and on B0, and the project's own scripts. Every step runs, and
-# the target fails if any did.
-signoff: lane-handoff top-handoff lane-b0
+# each level and on B0, and the project's own scripts. Each sign-off run
+# starts as soon as its level's files are built, so that under make -j the
+# lane is judged while the top is still being routed. Each run writes its
+# exit status beside its report and the target fails if any did.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_DIR  := $(BUILD)/signoff
+
+# signoff_run(NAME, OPTIONS): one sign-off run with its own folder and status
+define signoff_run
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "== signoff $(1)"
+	-signoff run signoff/$(1).toml -D build=$(BUILD) $(2) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) \
+	  > $(SIGNOFF_DIR)/$(1).log 2>&1; echo $$? > $(SIGNOFF_DIR)/$(1).status; tail -1 $(SIGNOFF_DIR)/$(1).log
+endef
+
+signoff-lane: lane-handoff
+	$(call signoff_run,mdet_lane,)
+
+signoff-lane-b0: lane-b0
+	$(call signoff_run,mdet_lane_b0,)
+
+signoff-top: top-handoff lane-handoff
+	$(call signoff_run,mdet,-D lane_views=final)
+
+# The own scripts read the lane's sign-off power report.
+signoff-scripts: top-handoff lane-handoff signoff-lane
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "== own sign-off scripts"
+	-BUILD=$(BUILD) bash tests/signoff_scripts.sh > $(SIGNOFF_DIR)/scripts.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/scripts.status; tail -1 $(SIGNOFF_DIR)/scripts.log
+
+signoff: signoff-lane signoff-lane-b0 signoff-top signoff-scripts
 	@status=0; \
-	signoff run signoff/mdet_lane.toml -D build=$(BUILD) -j 6 --out $(BUILD)/signoff/mdet_lane || status=1; \
-	signoff run signoff/mdet_lane_b0.toml -D build=$(BUILD) -j 6 --out $(BUILD)/signoff/mdet_lane_b0 || status=1; \
-	signoff run signoff/mdet.toml -D build=$(BUILD) -D lane_views=final -j 6 --out $(BUILD)/signoff/mdet || status=1; \
-	BUILD=$(BUILD) bash tests/signoff_scripts.sh || status=1; \
+	for name in mdet_lane mdet_lane_b0 mdet scripts; do \
+	  echo "$$name: exit $$(cat $(SIGNOFF_DIR)/$$name.status)"; \
+	  [ "$$(cat $(SIGNOFF_DIR)/$$name.status)" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
 # ============================================================================
