@@ -188,10 +188,14 @@ The whole sign-off, from a clean checkout:
 
 It builds both levels to GDS (`make lane-handoff top-handoff`) and the
 lane's B0 round (`make lane-b0`), runs `signoff run` on the lane, on B0 and
-on the top, and then the project's own
-scripts (`tests/signoff_scripts.sh`: scan shift through every chain, a
+on the top (`make signoff-lane`, `signoff-lane-b0` and `signoff-top`, each
+as soon as its level is built, with `SIGNOFF_JOBS` jobs, 6 unless set;
+under `make -j3 signoff` the lane is judged while the top routes), and the project's own
+scripts (`make signoff-scripts`) (`tests/signoff_scripts.sh`: scan shift through every chain, a
 four-state reset simulation, flat timing of the assembled hierarchy, the
 lane's outline and starting utilization, SLVT share and SRAM power).
+Each run's log and exit status lie in `build/signoff/`, and the target
+fails if any run did.
 `tests/signoff_scripts.sh --bad-inputs` shows each of those scripts failing
 on a planted fault, and `tests/b0_over_budget.sh` starts a B0 round from a
 lane with 4% of its cells changed, which must stop on the round's budget.
