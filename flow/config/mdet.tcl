@@ -211,13 +211,15 @@ set clock_delay_cell  BUFx4_ASAP7_75t_L
 # TNS of a repair without it.
 set setup_rebuffer    0
 
-# From the clock tree on, the lane is timed by the views of its
-# hold-repaired database, which carry its clock latency.
-set block_clocked_views abstract_cts
-
-# The ECO and the final stage time the lane by its final views, the ones
-# that sign-off reads.
-set block_routed_views final
+# From the clock tree on, the lane is timed by its final views, the ones
+# that sign-off reads, and the tree balances against the insertion written
+# with them. The views of the hold-repaired lane, which served until run
+# T17, read the lane's insertion 22.1 ps (SS) and 15.5 ps (FF) earlier
+# than its final views (run L8: 301.5 against 323.6 ps, 185.6 against
+# 201.1 ps), so the top's tree clocked the lane registers that much late:
+# setup lost on paths out of the lanes and hold on paths into them. The
+# top's tree now waits for the routed lane.
+set block_clocked_views final
 
 # ----------------------------------------------------------------------------
 # Hold repair
@@ -269,8 +271,7 @@ set route_threads     8
 
 # The routed top misses hold at FF by up to 17.5 ps on the extracted wires
 # after a hold stage that met +9.7 ps and a global route that met +5.5 ps
-# (run T16), so the lane's routed ECO runs at the top too, on the lane's
-# final views. Setup is repaired by sizing to 20 ps, less than placement's
+# (run T16), so the lane's routed ECO runs at the top too. Setup is repaired by sizing to 20 ps, less than placement's
 # 42 ps, since the routed top met its functional paths; the scan input
 # paths that the flow times at the functional period can't be met by
 # sizing and are timed at 10 ns by sign-off.
