@@ -63,6 +63,10 @@ block_views = $(if $(filter mdet,$(1)),$(BUILD)/mdet_lane/abstract/mdet_lane.lef
 # balances against the insertion written beside them.
 clocked_dir   = $(BUILD)/mdet_lane/$(call setting,mdet,block_clocked_views)
 clocked_views = $(if $(filter mdet,$(1)),$(foreach corner,slow fast,$(clocked_dir)/mdet_lane_$(corner).lib $(clocked_dir)/mdet_lane_$(corner)_clock.txt))
+# The ECO and the final stage read the views that the settings name for
+# the routed database.
+routed_dir    = $(BUILD)/mdet_lane/$(call setting,mdet,block_routed_views)
+routed_views  = $(if $(filter mdet,$(1)),$(foreach corner,slow fast,$(routed_dir)/mdet_lane_$(corner).lib $(routed_dir)/mdet_lane_$(corner)_clock.txt))
 block_gds     = $(if $(filter mdet,$(1)),$(BUILD)/mdet_lane/12_final.gds $(clocked_dir)/mdet_lane.lef)
 
 $(BUILD)/%/stamps/1_synth: FORCE
@@ -98,11 +102,11 @@ $(BUILD)/%/stamps/10_global_route: $(BUILD)/%/9_hold.odb $$(call clocked_views,$
 $(BUILD)/%/stamps/11_detail_route: $(BUILD)/%/10_global_route.odb $$(call clocked_views,$$*) FORCE
 	$(call stamp,cat $< flow/detail_route.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Clock tree); $(call section,$*,Detailed routing))
 
-$(BUILD)/%/stamps/11_eco: $(BUILD)/%/11_detail_route.odb $$(call clocked_views,$$*) FORCE
-	$(call stamp,cat $< flow/eco.tcl flow/eco_route.tcl flow/eco_procs.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Repair); $(call section,$*,Clock tree); $(call section,$*,Hold repair); $(call section,$*,Global routing); $(call section,$*,Detailed routing); $(call section,$*,ECO))
+$(BUILD)/%/stamps/11_eco: $(BUILD)/%/11_detail_route.odb $$(call routed_views,$$*) FORCE
+	$(call stamp,cat $< flow/eco.tcl flow/eco_route.tcl flow/eco_procs.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call routed_views,$*); $(call section,$*,Repair); $(call section,$*,Clock tree); $(call section,$*,Hold repair); $(call section,$*,Global routing); $(call section,$*,Detailed routing); $(call section,$*,ECO))
 
-$(BUILD)/%/stamps/12_final: $(BUILD)/%/$$(call final_input,$$*).odb $$(call clocked_views,$$*) FORCE
-	$(call stamp,cat $< flow/final.tcl flow/final_procs.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Clock tree); $(call section,$*,Final))
+$(BUILD)/%/stamps/12_final: $(BUILD)/%/$$(call final_input,$$*).odb $$(call routed_views,$$*) FORCE
+	$(call stamp,cat $< flow/final.tcl flow/final_procs.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call routed_views,$*); $(call section,$*,Clock tree); $(call section,$*,Final))
 
 # ============================================================================
 # Stages

@@ -11,6 +11,7 @@
 # the same nets routed again in a new session ended clean.
 
 set ::clock_tree_built 1
+set routed_stage 1
 source flow/open.tcl
 source flow/block_views.tcl
 open_stage 11_detail_route.odb

@@ -8,6 +8,7 @@
 # 11_eco_patch.odb, and saves 11_eco.odb only when no marker is left.
 
 set ::clock_tree_built 1
+set routed_stage 1
 source flow/open.tcl
 source flow/block_views.tcl
 source flow/eco_procs.tcl

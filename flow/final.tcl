@@ -4,6 +4,7 @@
 # ============================================================================
 
 set ::clock_tree_built 1
+set routed_stage 1
 source flow/open.tcl
 source flow/block_views.tcl
 source flow/final_procs.tcl

@@ -221,6 +221,11 @@ set setup_rebuffer    0
 # top's tree now waits for the routed lane.
 set block_clocked_views final
 
+# The ECO and the final stage read these views, even where a trial sets
+# the views above to the hold-repaired lane's (abstract_cts) to start
+# before the lane is routed.
+set block_routed_views final
+
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
