@@ -62,6 +62,15 @@ figure = "period_ns"
 max    = 1.0695
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload runs the detector clock at B0's period, as power and static
+# drop are judged at the signed-off period.
+[power]
+workload = "test=workload +period_ns=1.0695"
+
+# ----------------------------------------------------------------------------
 # Test logic added by the flow
 # ----------------------------------------------------------------------------
 
