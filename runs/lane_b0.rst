@@ -81,6 +81,10 @@ stopped as it must::
 5. Not done
 ===========
 
+The round on run L8's lane, the one that the committed flow builds, is
+recorded in runs/lane_l8.rst: it passes the full sign-off at B0.
+What follows was written of the rounds on run L4.
+
 Neither round was taken through the GDS, equivalence, DRC, LVS or the drop
 check, and neither has a full sign-off run.
 The rounds ran on run L4's lane, not on the lane that the committed flow

@@ -13,3 +13,17 @@ mdet_lane,setup_slack_ns,0.004128
 mdet_lane,synth_cells,34310
 mdet_lane,timed_endpoints,19954
 mdet_lane,wire_length_um,431748
+mdet_lane_b0,bench_candidates_per_cycle,2
+mdet_lane_b0,bench_latency_cycles,17
+mdet_lane_b0,cell_area_um2,5249.72
+mdet_lane_b0,core_area_um2,24200.5
+mdet_lane_b0,die_area_um2,24546.9
+mdet_lane_b0,excepted_endpoints,0
+mdet_lane_b0,exceptions,2
+mdet_lane_b0,hold_slack_ns,0.008822
+mdet_lane_b0,period_ns,1.0695
+mdet_lane_b0,power_mw,39.6661
+mdet_lane_b0,setup_slack_ns,0.009071
+mdet_lane_b0,synth_cells,34310
+mdet_lane_b0,timed_endpoints,19954
+mdet_lane_b0,wire_length_um,431670
