@@ -61,11 +61,13 @@ if {$antennas && [info exists antenna_diode]} {
 
 set unrouted [open_nets]
 
-# Every port's signal net keeps a wire.
+# Every port's signal net that reaches an instance pin keeps a wire. The
+# top's unused AHB inputs (ahb_prot, some ahb_wdata bits) reach none, and
+# never had a wire (run T18).
 set bare_ports {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL" && [is_signal $net] && [$net getWire] eq "NULL"} {
+  if {$net ne "NULL" && [is_signal $net] && [llength [$net getITerms]] && [$net getWire] eq "NULL"} {
     lappend bare_ports [$bterm getName]
   }
 }
