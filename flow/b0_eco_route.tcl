@@ -55,10 +55,11 @@ set violations   [dict get $routed violations]
 # ----------------------------------------------------------------------------
 
 set unrouted [open_nets]
+# A port net that reaches no instance pin has nothing to route.
 set bare_ports {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL" && [is_signal $net] && [$net getWire] eq "NULL"} {
+  if {$net ne "NULL" && [is_signal $net] && [llength [$net getITerms]] && [$net getWire] eq "NULL"} {
     lappend bare_ports [$bterm getName]
   }
 }
