@@ -12,9 +12,10 @@ Run L8: the lane from a clean checkout, and B0 on it
 
 Run L8 is the lane of the first `make -j3 signoff` from a clean checkout
 into an empty build folder, started at commit 4bfbbbd and continued at
-commits 6ff91f0, 64843c4 and 2efef3b, each a restart of the same make in
-the same folder after a change to the top's flow or to the sign-off
-targets.
+commits 6ff91f0, 64843c4, 2efef3b and 544ba8f, each a restart of the same
+make in the same folder after a change to the top's flow or to the
+sign-off targets. The lane's synthesis ran at 4bfbbbd, its floorplan at
+6ff91f0, and every later stage at 64843c4.
 Make reruns a stage only when the digest of its inputs changes, and none of
 those commits changed an input of the lane's stages in the end.
 One did for a moment: commit 3e4c81f took out code in
@@ -24,6 +25,10 @@ make started in between rewrote the stamp of the lane's clock-tree stage
 and was stopped at once; the stamp was then written again by its own make
 target from the restored text, and the lane's checkpoints from the clock
 tree on were touched in stage order, so that make kept them.
+Commit 544ba8f changed the ECO route's check of port wires so that a port
+net that reaches no instance pin needs none; every lane port reaches one,
+so the lane's ECO is the same, and its stamp was renewed the same way, with
+its later checkpoints and the B0 round's touched in order.
 
 The lane ran on four threads a stage (six in detailed routing and the
 ECO), beside the top.

@@ -78,6 +78,20 @@ T16 mdet      07d0564 9_hold          -62.9    -123.5    +9.7      n/a      n/a 
 T16 mdet      07d0564 10_global_route -71.7    -162.0    +5.5      0        n/a    5,596.6    top_t15
 T16 mdet      07d0564 11_detail_route -78.1    -160.3    -17.5     0        0      5,596.6    top_t15
 T16 mdet      07d0564 12_final        -78.1    -160.3    -17.5     0        0      n/a        top_t15
+L8  mdet_lane 64843c4 9_hold          +27.9    0         +15.6     n/a      n/a    5,137.4    lane_l8
+L8  mdet_lane 64843c4 10_global_route -10.3    -10.3     +4.0      0        n/a    5,194.2    lane_l8
+L8  mdet_lane 64843c4 11_detail_route -4.9     -21.1     -7.3      0        0      5,194.2    lane_l8
+L8  mdet_lane 64843c4 11_eco          -5.3     -5.3      +11.8     0        0      5,247.3    lane_l8
+L8  mdet_lane 64843c4 b0_eco          -0.5     -0.5      +13.8     0        0      5,249.7    lane_l8
+T17 mdet      64843c4 7_place         +40.8    0         +2.1      n/a      n/a    4,547.3    top_t17
+T17 mdet      64843c4 8_cts           -56.4    -110.5    -101.6    n/a      n/a    4,968.0    top_t17
+T17 mdet      64843c4 9_hold          -62.9    -123.5    +9.7      n/a      n/a    5,568.1    top_t17
+T17 mdet      64843c4 10_global_route -71.7    -162.0    +5.5      0        n/a    5,596.6    top_t17
+T17 mdet      64843c4 11_detail_route -78.1    -160.3    -17.5     0        0      5,596.6    top_t17
+T18 mdet      2efef3b 8_cts           -65.4    -84.2     -104.6    n/a      n/a    4,975.7    top_t17
+T18 mdet      2efef3b 9_hold          -67.3    -88.1     +9.9      n/a      n/a    5,614.9    top_t17
+T18 mdet      2efef3b 10_global_route -83.1    -106.4    +4.8      0        n/a    5,654.2    top_t17
+T18 mdet      2efef3b 11_detail_route -30.7    -30.7     -21.2     0        0      5,654.2    top_t17
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -112,3 +126,11 @@ sign-off only (-22.9 ps, runs/top_t12.rst).
 Run T16's tree stage ran with the scripts of commit 07d0564 in a scratch
 folder on the placed database of its release folder, where the run went
 on; its setup misses from the tree stage on are shift paths.
+Run L8 is the lane of the first make signoff from a clean checkout,
+started at commit 4bfbbbd; its synthesis ran there, its floorplan at
+6ff91f0 and every later stage at 64843c4, and the later commits of the
+same make did not change the lane's stages. Its b0_eco row is its B0 round, timed at 1069.5 ps.
+Runs T17 and T18 are the top of the same make: T17 was stopped in its
+routed ECO, and T18 reran the top from the tree stage against the final
+lane's insertion, on run T17's placement. Run T18's hold after detailed
+routing is at SS; at FF it was -15.7 ps.
