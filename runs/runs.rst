@@ -92,6 +92,8 @@ T18 mdet      2efef3b 8_cts           -65.4    -84.2     -104.6    n/a      n/a 
 T18 mdet      2efef3b 9_hold          -67.3    -88.1     +9.9      n/a      n/a    5,614.9    top_t17
 T18 mdet      2efef3b 10_global_route -83.1    -106.4    +4.8      0        n/a    5,654.2    top_t17
 T18 mdet      2efef3b 11_detail_route -30.7    -30.7     -21.2     0        0      5,654.2    top_t17
+T18 mdet      544ba8f 11_eco          -31.8    -31.8     -3.2      0        0      5,773.7    top_t17
+T18 mdet      544ba8f 12_final        -31.8    -31.8     -3.2      0        0      n/a        top_t17
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
