@@ -23,36 +23,40 @@ on the routed wires in red.*
 
 The targets of the specification are listed against the latest measured
 figures.
-The signed-off lane is run L7, built by the committed flow (commit
-ec95a0d): routed, repaired by its ECO, taken to GDS and judged by the full
-`signoff run` (SIGNOFF PASS).
-The top's figures come from run T11 (commit 6598c0f, 36 um spine), the
-first top taken to GDS and through the full `signoff run`, from run T12
-(50 um spine), routed to no marker and checked by sign-off's timing,
-slew, clock and routing checks beside run L7's lane, and from run T16
-(commits 5b1367e and 07d0564), the top of the committed flow with the changed
-dispatchers, routed to no marker and taken to a final database and a GDS.
+The figures come from the first `make -j3 signoff` from a clean checkout
+(runs/lane_l8.rst and runs/top_t17.rst), started at commit 4bfbbbd and
+restarted at later commits up to 544ba8f, with make keeping each stage
+whose inputs had not changed.
+Its lane, run L8, repeats run L7 to the last digit and passes the full
+`signoff run` (SIGNOFF PASS); its B0 round passes the full `signoff run`
+at 1069.5 ps (SIGNOFF PASS).
+Its top, run T18, was routed to no marker, repaired by the top's routed
+ECO and routed again to no marker, taken to GDS and judged by `signoff
+run`: every check that finished passes except slack, electrical and
+clocks, and its DRC had not finished when these figures were written.
+Older figures name their run: run T11 (commit 6598c0f) is the only top
+whose DRC was judged, on routing that still had markers.
 The last stage that a figure comes from is named in its row.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +4.1 ps, hold +8.6 ps (sign-off, L7); top setup -66.9 ps on `apri_valid`, hold -22.9 ps at FF on `list_data` (sign-off, T12, routed, dispatchers before their change); top of the committed flow, routed: setup misses only on shift paths from `scan_in` (-78.1 ps, timed at the functional period; sign-off times shift at 10 ns), hold -17.5 ps at FF on register paths inside the top, which no routed ECO repairs yet (T16, flow's parasitics) | L7 ec95a0d, T12 f551d9a, T16 07d0564 |
-| Detector clock, B0 | 935 MHz by ECO | lane round 2 on run L4: setup +9.5 ps, hold +1.8 ps at 1069.5 ps in sign-off's frozen and timing groups, 673 of 1,180 cells; no full B0 sign-off run, no round on run L7, no top round | B0 rounds on L4, 07d389d |
+| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +4.1 ps, hold +8.6 ps (sign-off, L8); top setup -46.2 ps at SS only on `scan_in[16]` into lane 4's scan input, timed at the functional period through the lane's view, and hold -3.2 ps at FF on one shift path (sign-off, T18, routed, after its ECO) | L8 64843c4, T18 544ba8f |
+| Detector clock, B0 | 935 MHz by ECO | lane: one round on run L8, 142 of 1,274 cells changed, SIGNOFF PASS at 1069.5 ps with setup +9.1 ps and hold +8.8 ps; the top has no B0 round | L8 B0, 199582e |
 | Fabric clock | 400 MHz, asynchronous | met at placement | T10 |
 | Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 5b71bd5 |
-| Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane sign-off bench, L7 |
-| Lane latency | 18 cycles or less, between port sampling edges | 17 | lane sign-off bench, L7 |
-| Lane outline | near 1.6:1, 52% utilization | 1.596, 52.0% at floorplan (`tests/check_outline.sh`) | L7 |
-| SLVT share | 32% or less on every level | lane 1.0% (ECO, L7); top 1.0% (final, T12) | L7, T12 |
-| SRAM power | 4 mW or more each (design review R7) | 4.187 mW or more each | L7 sign-off power report |
-| Size | about 227,000 cells, 48 SRAMs | lane 42,480 (L7 after its ECO); 8 x 42,480 + 38,101 (top routed, T12) = 377,941, 48 SRAMs | L7, T12 |
+| Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane sign-off bench, L8 |
+| Lane latency | 18 cycles or less, between port sampling edges | 17 | lane sign-off bench, L8 |
+| Lane outline | near 1.6:1, 52% utilization | 1.596, 52.0% at floorplan (`tests/check_outline.sh`) | L8 |
+| SLVT share | 32% or less on every level | lane 1.0%, top 0.8% (final, `tests/slvt_share.sh`) | L8, T18 |
+| SRAM power | 4 mW or more each (design review R7) | 4.187 mW or more each | L8 sign-off power report |
+| Size | about 227,000 cells, 48 SRAMs | lane 42,480 (after its ECO); 8 x 42,480 + 41,596 (top after its ECO) = 381,436, 48 SRAMs | L8, T18 |
 | Local placement density | at most 70% | lane 67.1% placed (L5, L6); top 58.0% placed (T12) | L6, T12 |
-| Routing | no overflow, no DRC | lane: overflow 0, no marker, sign-off's routing, DRC and LVS checks pass (L7); top: overflow 0 and no marker after 23 routing passes, sign-off's routing and LVS checks pass (T12); overflow 0 and no marker after 39 passes (T16); top DRC judged only on run T11's unfinished wires | L7, T12, T16, T11 |
-| Static IR drop | 3% (2% top, 1% lane) | lane 0.70% (VDD), 0.63% (VSS); top passes sign-off's check at 2% with the lanes by their Liberty power only, an estimate (T11) | L7, T11 |
-| Memory clock lead | about 50 ps (design review R8) | 40.6 to 63.6 ps at the tree stage | L6, L7 |
-| Coverage | 90% of lines and branches | lane 100% and 100% (L7 sign-off), top 100% and 99.6% | L7, 5b71bd5 |
-| Mutants | sign-off's bars | lane 30 of 30 and 20 of 20 (L7), top 28 of 30 and 20 of 20 | L7, 5b71bd5 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L7, 28 checks); top SIGNOFF FAIL (T11, full run); run T12's timing, slew and clock checks open (`signoff/pending`) | L7 ec95a0d, T11 6598c0f, T12 f551d9a |
+| Routing | no overflow, no DRC | lane: overflow 0, no marker, sign-off's routing, DRC and LVS checks pass (L8); top: overflow 0, no marker after 39 passes, and again after the ECO's full route (39 passes), sign-off's LVS passes (T18); top DRC judged only on run T11's unfinished wires | L8, T18, T11 |
+| Static IR drop | 3% (2% top, 1% lane) | lane 0.70% (VDD), 0.63% (VSS) (L8); top passes sign-off's check at 2% with the lanes by their Liberty power only, an estimate (T18) | L8, T18 |
+| Memory clock lead | about 50 ps (design review R8) | 40.6 to 63.6 ps at the tree stage | L6, L7, L8 |
+| Coverage | 90% of lines and branches | lane 100% and 100% (L8 sign-off); top 100% and 99.6% (5b71bd5), and sign-off's coverage check passes on T18 | L8, 5b71bd5, T18 |
+| Mutants | sign-off's bars | lane 30 of 30 and 20 of 20 (L7); sign-off's mutant check passes on L8 and on T18 (top: 28 of 30, the two survivors of earlier draws) | L7, L8, T18 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L8, 28 checks) and B0 lane SIGNOFF PASS (29 checks); top (T18): 22 checks pass, slack, electrical and clocks open (`signoff/pending`), DRC unfinished | L8, T18 544ba8f |
 
 ## Status
 
@@ -62,16 +66,18 @@ two findings of the first runs to GDS (R13, R14); the RTL of both levels at
 `LIST_LEN` 16; the bit-exact reference model; both testbenches, which pass
 under sign-off's bench, coverage and mutant checks; the constraints, with
 `RELEASE` for B0's period; the flow from RTL to GDS with a stage a script,
-the lane's routed ECO among them; the lane of run L7, built by the
+a routed ECO at both levels; the lane of runs L7 and L8, built by the
 committed flow, routed, repaired and signed off (SIGNOFF PASS,
-runs/lane_l7.rst); the lane's hand-off views (LEF with the M6 band open but
+runs/lane_l7.rst, runs/lane_l8.rst), and its B0 round, signed off at
+1069.5 ps (SIGNOFF PASS, runs/lane_l8.rst); the lane's hand-off views (LEF with the M6 band open but
 for its supply straps, one Liberty a corner written in a session of its
 own, netlist, SPEF and SDC); the top's routing, which converged to no
-marker in run T12; the B0 ECO scripts and the lane's B0 sign-off
+marker in runs T12 and T18, the latter also after its routed ECO; the B0 ECO scripts and the lane's B0 sign-off
 configuration, with the round's budget check seen to fail on a planted lane
 (`tests/b0_over_budget.sh`); the project's own sign-off scripts, each seen
-to fail on a bad input, which pass on run T12's top with run L7's lanes
-but for flat timing; CI with coverage.
+to fail on a bad input, which pass on run T18's top with run L8's lanes
+but for flat timing; CI with coverage; `make signoff`, run once from a
+clean checkout through every stage of both levels and B0.
 
 RTL freeze is declared for both levels at commit 5b71bd5 (runs/top_t15.rst,
 section 4).
@@ -86,36 +92,34 @@ From here an RTL change needs a reason from a report, a review or a
 failing test.
 
 Open:
-- The top of the committed flow (run T16, runs/top_t15.rst) routed to no
-  marker in 39 passes and has a final database and a GDS, but its hold
-  misses at FF by up to 17.5 ps on register paths inside the top on the
-  extracted wires, and the top has no routed ECO stage to repair them: a
-  trial of the lane's ECO on run T12's top stopped three times on pins
-  without access point (DRT-1231) and was stopped unfinished.
-- Run T12's top (runs/top_t12.rst), routed to no marker beside run L7's
-  lanes, leaves three of sign-off's checks open: hold at FF from
-  `list_data` into the list data bank (-22.9 ps, 165 endpoints), which the
-  top, having no routed ECO stage yet, cannot repair on extracted wires;
-  slew on one TIELO net of 259 pins (7 ns), which the floorplan now splits
-  into a tie cell a load; and port skew and clock slew at a few scan output
-  retiming registers (116.1 ps against 55.6 ps, 133.9 ps against 60 ps),
-  whose tree leaves stand up to 80 um away. Its setup miss at `apri_valid`
-  (-66.9 ps) came from the dispatchers before their change.
-- The top's only full sign-off run is still run T11's (runs/top_t11.rst),
-  on routing with markers: it fails on DRC, LVS shorts, slack, slews,
-  clocks, the lane's LEF obstructions, levels and record. Each stands in
-  `signoff/pending` with its figure. Run T12's GDS passes sign-off's LVS,
-  grid, drop and structure checks, but has not been through DRC, and its
-  macro check fails because it was placed with the lane abstract of before
-  the obstructions were widened.
-- Flat timing of run T12 with run L7's lanes fails with setup -76.1 ps
-  (-43.0 ps on paths across lanes) and hold -28.2 ps, and the port
-  registers' clock arrivals spread by 184.1 ps across the levels. Its worst
-  paths have not been listed.
-- `make signoff` has not yet been run from a clean checkout through every
-  stage: the lane's stages ran to sign-off in run L7 and the top's to GDS
-  in run T16, each from the previous run's databases where the scripts had
-  not changed.
+- The top (run T18, runs/top_t17.rst) fails three of sign-off's checks,
+  each in `signoff/pending` with its figure and cause. Slack: setup
+  -46.2 ps at SS from `scan_in[16]` into lane 4's scan input, which the
+  lane's Liberty view times at the functional period in the functional
+  mode, and hold -3.2 ps at FF on one shift path into the list
+  dispatcher. Electrical: the `test_mode` net reaches the reset
+  synchronizers across the die unbuffered (up to 5.93 ns of slew), since
+  the flow holds it at 0 by case analysis and so never repairs it.
+  Clocks: port skew 74.2 ps against 55.6 ps, and clock slew up to 163.5 ps
+  at TT against 60 ps on 80 pins, at the scan output retiming registers
+  and a few registers that the tree builder hung on the upper buffers of
+  the clock taps, where sizing the buffers up in the ECO cannot make up
+  for the wire.
+- Run T18's DRC, routing, levels, goals and record checks had not
+  reported when these figures were written, as its run was still going;
+  the top's DRC has been judged only on run T11's unfinished routing (22
+  of 25 rules failed there).
+- Flat timing of run T18 with run L8's lanes fails: setup -53.2 ps at SS,
+  every miss a scan input into a lane scan flop timed at the functional
+  period, with no functional path across a lane boundary missing; hold
+  -18.2 ps at SS in the shift mode and -10.2 ps in the functional mode
+  from `list_data` into the list dispatcher, -3.2 ps at FF; the port
+  registers' clock arrivals spread by 158.4 ps across the levels.
+- The top's tree now balances against the final lane's insertion, which
+  run L8 read 22.1 ps later at SS than the hold-repaired lane's; the top
+  therefore waits for the routed lane. It balances the lanes against the
+  mean of all top register groups, so the lanes' registers lie 5 to 22 ps
+  ahead of the top's registers on their port paths in run T18.
 - The top's clock reaches its registers about 720 ps after the clock pin
   (SS), to meet the lanes' registers, which lie about 300 ps behind lane
   pins that the trunk reaches at about 410 ps. The 5% derates on that depth
@@ -126,20 +130,21 @@ Open:
   `rst_n`, whose pin is at the middle of the south edge, into the east
   reset synchronizer, fixed in its edge column about 420 um away; on the
   routed wires it is met.
-- The flow times scan shift at the functional period, so scan inputs into
-  lane 4 read as setup misses in the flow's reports (-34.8 ps in run
-  T12's routed top); sign-off times shift at 10 ns.
+- The flow times scan shift at the functional period, and so do sign-off
+  and flat timing in the functional mode wherever a scan input enters a
+  lane, whose Liberty view has no scan enable to hold: `scan_in[16]` into
+  lane 4 misses by 46.2 ps at sign-off. A retiming flop at the top on each
+  lane chain's input, as its output already has, would give that path a
+  whole cycle.
 - Global placement of the top took 25 routability rounds and 39 to 52
   minutes in runs T15 and T16, against 4 rounds and 12 minutes in run T12,
   with the widened lane obstructions and the fixed dispatcher cells; the
   cause was not isolated.
-- B0: two rounds on run L4's lane; round 2 passes sign-off's frozen and
-  timing groups at 935 MHz with 673 of the 1,180 cells allowed
-  (runs/lane_b0.rst), but has no full sign-off run; no round has run on
-  run L7's lane, and the top has no B0 round. B0's period is stated as a
-  goal, because the locked clock entry binds at A0's period.
-- The size is 66% over the specification's 227,000 cells with the lanes of
-  run L7 and the top of run T12.
+- B0: the lane's round on run L8 passes the full sign-off at 1069.5 ps;
+  the top has no B0 round. B0's period is stated as a goal, because the
+  locked clock entry binds at A0's period.
+- The size is 68% over the specification's 227,000 cells with the lanes
+  of run L8 and the top of run T18.
   Sixteen is the shorter of the two list lengths that can be chosen
   (specification, section 1.4).
 - The top testbench's new check that ready is low exactly in paced cycles
