@@ -130,10 +130,10 @@ make up for the wire.
 Run T18 was taken through the final stage and the GDS, and make started
 the full `signoff run` on it with the lane's final views
 (runs/top_t18_signoff.txt holds the checks that had reported when this
-record was written; DRC and a few more were still running).
+record was written; DRC, levels, goals and record were still running).
 Size, structure, design, equivalence, bench, coverage, gate simulation,
 placement, mutants, RTL, grid, parasitics, corners, macros, LVS, power,
-exceptions, constraints, SDC, crossings and static drop pass.
+exceptions, constraints, SDC, crossings, static drop and routing pass.
 Three checks fail, each on an item of ``signoff/pending``:
 
 ============ ==================================================================
@@ -193,7 +193,7 @@ The port registers' clock arrivals spread by 158.4 ps across the levels.
 - The lanes are balanced against the mean of all top register groups, not
   against the registers on their own port paths.
 - No scan input retiming register stands in front of the lane chains.
-- Run T18's DRC and the rest of its sign-off run had not reported when this
-  record was written; runs/signoff.csv has no row for the top.
+- Run T18's DRC, levels, goals and record checks had not reported when
+  this record was written; runs/signoff.csv has no row for the top.
 - Each stage ran once; the route times are single samples taken beside
   other runs.
