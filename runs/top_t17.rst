@@ -129,12 +129,22 @@ make up for the wire.
 
 Run T18 was taken through the final stage and the GDS, and make started
 the full `signoff run` on it with the lane's final views
-(runs/top_t18_signoff.txt holds the checks that had reported when this
-record was written; DRC, levels, goals and record were still running).
+(runs/top_t18_signoff.txt)::
+
+    SIGNOFF OPEN mdet (not signed off): 23 passed; open: drc, slack, clocks, electrical, levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
 Size, structure, design, equivalence, bench, coverage, gate simulation,
 placement, mutants, RTL, grid, parasitics, corners, macros, LVS, power,
-exceptions, constraints, SDC, crossings, static drop and routing pass.
-Three checks fail, each on an item of ``signoff/pending``:
+exceptions, constraints, SDC, crossings, static drop, routing and goals
+pass (power 29.7 mW, with the lanes counted by their Liberty views only).
+Six checks fail, each on an item of ``signoff/pending``: record, because
+runs/signoff.csv has no row for the top; levels, which finds no run of
+the lane's own on its GDS although make's lane run on that GDS passed in
+the same folder (naming its report as the lane macro's report did not
+change that, and the cause was not found); DRC, whose only judged rule
+that fails is V6.S.1-2-3, 76,363 markers of V6 spacing in the power grid's
+via arrays between the M6 and M7 straps (the deck ran on 510 of the die's
+2,550 windows); and these three:
 
 ============ ==================================================================
 Check        Worst item
@@ -193,7 +203,7 @@ The port registers' clock arrivals spread by 158.4 ps across the levels.
 - The lanes are balanced against the mean of all top register groups, not
   against the registers on their own port paths.
 - No scan input retiming register stands in front of the lane chains.
-- Run T18's DRC, levels, goals and record checks had not reported when
-  this record was written; runs/signoff.csv has no row for the top.
+- The top's grid still connects M6 to M7 at the stock cut pitch.
+- runs/signoff.csv has no row for the top.
 - Each stage ran once; the route times are single samples taken beside
   other runs.

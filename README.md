@@ -32,11 +32,8 @@ Its lane, run L8, repeats run L7 to the last digit and passes the full
 at 1069.5 ps (SIGNOFF PASS).
 Its top, run T18, was routed to no marker, repaired by the top's routed
 ECO and routed again to no marker, taken to GDS and judged by `signoff
-run`: every check that finished passes except slack, electrical and
-clocks, and its DRC, levels, goals and record checks had not reported
-when these figures were written.
-Older figures name their run: run T11 (commit 6598c0f) is the only top
-whose DRC was judged, on routing that still had markers.
+run` (SIGNOFF OPEN: 23 checks pass; DRC, slack, clocks, electrical,
+levels and record are open, each in `signoff/pending`).
 The last stage that a figure comes from is named in its row.
 
 | Target | Specification | Measured | Run, commit |
@@ -52,12 +49,12 @@ The last stage that a figure comes from is named in its row.
 | SRAM power | 4 mW or more each (design review R7) | 4.187 mW or more each | L8 sign-off power report |
 | Size | about 227,000 cells, 48 SRAMs | lane 42,480 (after its ECO); 8 x 42,480 + 41,596 (top after its ECO) = 381,436, 48 SRAMs | L8, T18 |
 | Local placement density | at most 70% | lane 67.1% placed (L5, L6); top 58.0% placed (T12) | L6, T12 |
-| Routing | no overflow, no DRC | lane: overflow 0, no marker, sign-off's routing, DRC and LVS checks pass (L8); top: overflow 0, no marker after 39 passes, and again after the ECO's full route (39 passes), sign-off's routing and LVS checks pass (T18); top DRC judged only on run T11's unfinished wires | L8, T18, T11 |
+| Routing | no overflow, no DRC | lane: overflow 0, no marker, sign-off's routing, DRC and LVS checks pass (L8); top: overflow 0, no marker after 39 passes, and again after the ECO's full route (39 passes), sign-off's routing and LVS checks pass (T18); top DRC: one judged rule fails, V6 spacing in the power grid's via arrays (76,363 markers, T18) | L8, T18 |
 | Static IR drop | 3% (2% top, 1% lane) | lane 0.70% (VDD), 0.63% (VSS) (L8); top passes sign-off's check at 2% with the lanes by their Liberty power only, an estimate (T18) | L8, T18 |
 | Memory clock lead | about 50 ps (design review R8) | 40.6 to 63.6 ps at the tree stage | L6, L7, L8 |
 | Coverage | 90% of lines and branches | lane 100% and 100% (L8 sign-off); top 100% and 99.6% (5b71bd5), and sign-off's coverage check passes on T18 | L8, 5b71bd5, T18 |
 | Mutants | sign-off's bars | lane 30 of 30 and 20 of 20 (L7); sign-off's mutant check passes on L8 and on T18 (top: 28 of 30, the two survivors of earlier draws) | L7, L8, T18 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L8, 28 checks) and B0 lane SIGNOFF PASS (29 checks); top (T18): 22 checks pass, slack, electrical and clocks open (`signoff/pending`), DRC, levels, goals and record unfinished | L8, T18 544ba8f |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L8, 28 checks) and B0 lane SIGNOFF PASS (29 checks); top SIGNOFF OPEN (T18, 23 checks pass; DRC, slack, clocks, electrical, levels and record open in `signoff/pending`) | L8, T18 544ba8f |
 
 ## Status
 
@@ -106,10 +103,11 @@ Open:
   and a few registers that the tree builder hung on the upper buffers of
   the clock taps, where sizing the buffers up in the ECO cannot make up
   for the wire.
-- Run T18's routing check passes; its DRC, levels, goals and record
-  checks had not reported when these figures were written, as its run was still going;
-  the top's DRC has been judged only on run T11's unfinished routing (22
-  of 25 rules failed there).
+- Run T18's DRC fails on one judged rule, V6 spacing (76,363 markers) in
+  the power grid's via arrays between the top's M6 and M7 straps, whose
+  connection needs a wider cut pitch; its levels check does not find the
+  lane's own passing run on the same GDS, for a cause not found; and
+  runs/signoff.csv has no row for the top.
 - Flat timing of run T18 with run L8's lanes fails: setup -53.2 ps at SS,
   every miss a scan input into a lane scan flop timed at the functional
   period, with no functional path across a lane boundary missing; hold
