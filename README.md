@@ -114,6 +114,12 @@ Open:
   -18.2 ps at SS in the shift mode and -10.2 ps in the functional mode
   from `list_data` into the list dispatcher, -3.2 ps at FF; the port
   registers' clock arrivals spread by 158.4 ps across the levels.
+- `make signoff` takes a sign-off run's exit status as its verdict, and
+  `signoff run` exits 0 on SIGNOFF OPEN, so the target reads an open top
+  (run T18) as passed; it should ask for SIGNOFF PASS in the run's log.
+  In the same make the project scripts' recipe ended with an error and
+  wrote no status file, although its log holds the whole tally (8 passed,
+  1 failed), so the target failed on it; the cause was not found.
 - The top's tree now balances against the final lane's insertion, which
   run L8 read 22.1 ps later at SS than the hold-repaired lane's; the top
   therefore waits for the routed lane. It balances the lanes against the
