@@ -37,7 +37,11 @@ dict with m9_strap {
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The via stacks from M2 to M7 take the same cut pitch: at the kit's default
+# their V6 cuts stood 34 nm apart, where the deck wants 45 (76,363 markers
+# of V6.S.1-2-3 in run T18). The pitch spaces the lower cuts of the stack
+# too, which keeps at least seven cuts on every level.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 
 # The kit's default via arrays break its cut spacing from M8 to M9.

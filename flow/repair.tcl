@@ -12,6 +12,19 @@ estimate_parasitics -placement
 # Electrical
 # ----------------------------------------------------------------------------
 
+# Static test inputs that the flow holds by case analysis are nets like any
+# other to the cells that they drive, and sign-off judges their slew at
+# every pin. Both the port buffer and electrical repair skip a net under
+# case analysis, so it is lifted for both and set again before setup
+# repair: run T18 left test_mode unbuffered, at up to 5.93 ns of slew on
+# the reset synchronizers across the die.
+if {![info exists static_inputs]} {
+  set static_inputs {}
+}
+foreach {port value} $static_inputs {
+  unset_case_analysis [get_ports $port]
+}
+
 # Every switching port gets its own buffer next to the pin.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
@@ -27,6 +40,9 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {$rows_by_column} {
   move_into_rows
+}
+foreach {port value} $static_inputs {
+  set_case_analysis $value [get_ports $port]
 }
 
 # ----------------------------------------------------------------------------

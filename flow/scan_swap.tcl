@@ -64,6 +64,7 @@ foreach inst [$block getInsts] {
 # drives the port, so the block's chain end gets a whole cycle. Its output is
 # inverted, and the chain is one flop longer than the block's.
 set retimed 0
+set retimed_starts 0
 if {[info exists retime_cell]} {
   set retime_master [$db findMaster $retime_cell]
   foreach bterm [$block getBTerms] {
@@ -86,6 +87,43 @@ if {[info exists retime_cell]} {
     [$flop findITerm CLK] connect [[$owner findITerm clk] getNet]
     [$flop findITerm QN] connect $port_net
     incr retimed
+  }
+
+  # The start of each block chain is a scan flop of this level too, beside
+  # the block's scan input, which takes the port as both data and scan
+  # input and drives the block's pin. The port's share of the cycle then
+  # ends at this level, and the block's chain start gets a whole cycle:
+  # timed by the block's view at the functional period, scan_in[16] missed
+  # lane 4's scan input by 46.2 ps in run T18. This output is inverted too,
+  # and the chain is one flop longer again.
+  foreach bterm [$block getBTerms] {
+    if {![string match "$scan_in_port\\\[*" [$bterm getName]]} {
+      continue
+    }
+    set port_net [$bterm getNet]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set block_pin [lindex $loads 0]
+    set chain [string trim [string range [$bterm getName] [string length $scan_in_port] end] {[]}]
+    set owner [$block_pin getInst]
+    set chain_start [odb::dbNet_create $block "scan_chain_start_$chain"]
+    $block_pin disconnect
+    $block_pin connect $chain_start
+
+    set flop [odb::dbInst_create $block $retime_master "scan_in_retime_$chain"]
+    [$flop findITerm D] connect $port_net
+    [$flop findITerm SI] connect $port_net
+    [$flop findITerm SE] connect $enable_net
+    [$flop findITerm CLK] connect [[$owner findITerm clk] getNet]
+    [$flop findITerm QN] connect $chain_start
+    incr retimed_starts
   }
 }
 global_connect
@@ -113,9 +151,13 @@ puts $record "scan_flops           $scan"
 puts $record "plain_flops          $plain"
 puts $record "reset_sync_flops     $synchronizers"
 puts $record "retimed_chain_ends   $retimed"
+puts $record "retimed_chain_starts $retimed_starts"
 close $record
 if {$plain} {
   utl::error FLW 22 "$plain flops have no scan twin"
+}
+if {$retimed_starts != $retimed} {
+  utl::error FLW 23 "$retimed block chains end on a flop of this level, but $retimed_starts start on one"
 }
 utl::info FLW 21 "$swapped flops swapped for scan flops, $plain plain flops left"
 

@@ -440,15 +440,20 @@ for {set chain $scan_first} {$chain < $scan_first + $own_chains} {incr chain} {
 }
 result own_chains $own_ok "$own_chains chains of [join $own_text {, }] flops from scan_in to scan_out"
 
-# Each lane chain enters its lane from scan_in and leaves it into one scan
-# flop of the top that drives scan_out.
+# Each lane chain starts on one scan flop of the top that scan_in drives
+# and that drives the lane's scan input, passes its lane, and leaves it
+# into one scan flop of the top that drives scan_out.
 set lane_ok 1
 set lane_chains 0
 set lane_pins [expr {$scan_first / [dict size $lanes]}]
 for {set chain 0} {$chain < $scan_first} {incr chain} {
   set lane [dict get $lanes [expr {$chain / $lane_pins}]]
   set bit [expr {$chain % $lane_pins}]
-  set entry [next_load [[scan_port in $chain] getNet] block_pin]
+  set start [next_load [[scan_port in $chain] getNet] scan_input]
+  set entry ""
+  if {$start ne ""} {
+    set entry [next_load [[[$start getInst] findITerm QN] getNet] block_pin]
+  }
   set exit_net [[$lane findITerm "$scan_out_port\[$bit\]"] getNet]
   set retime [next_load $exit_net scan_input]
   if {$entry eq "" || [$entry getInst] ne $lane || [[$entry getMTerm] getName] ne "$scan_in_port\[$bit\]" ||
@@ -456,10 +461,11 @@ for {set chain 0} {$chain < $scan_first} {incr chain} {
     set lane_ok 0
     continue
   }
+  dict set visited [[$start getInst] getName] $chain
   dict set visited [[$retime getInst] getName] $chain
   incr lane_chains
 }
-result lane_chains $lane_ok "$lane_chains of $scan_first lane chains pass their lane and end on a scan flop of the top"
+result lane_chains $lane_ok "$lane_chains of $scan_first lane chains start on a scan flop of the top, pass their lane and end on another"
 
 set ports [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] "$scan_in_port\\\[*"]]
 result scan_chains [expr {[dict size $visited] == [dict size $scan] && $ports == $scan_first + $own_chains}] \

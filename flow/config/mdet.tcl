@@ -161,6 +161,11 @@ set slew_margin       20
 set cap_margin        20
 set slvt_limit        0.20
 
+# test_mode, held at 0 by the flow's case analysis, fans out to the reset
+# synchronizers at both edges and the centre; it is buffered and repaired
+# as a static net, with the case analysis set again for setup repair.
+set static_inputs     {test_mode 0}
+
 # Repair buffers that land over a lane or in a channel move into the spine
 # or an edge column along y only, keeping their x.
 set rows_by_column    1
