@@ -317,16 +317,32 @@ lane-b0: $(B0_LANE)/12_final.gds
 # each level and on B0, and the project's own scripts. Each sign-off run
 # starts as soon as its level's files are built, so that under make -j the
 # lane is judged while the top is still being routed. Each run writes its
-# exit status beside its report and the target fails if any did.
+# verdict beside its report, and the target passes only if every sign-off
+# run says SIGNOFF PASS and the scripts pass. SIGNOFF OPEN exits 0, so the
+# exit status alone is no verdict. RECORD=1 writes each run's figures to
+# runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_DIR  := $(BUILD)/signoff
+RECORD       ?= 0
 
-# signoff_run(NAME, OPTIONS): one sign-off run with its own folder and status
+# Sign-off keeps the digests of the files that it reads only below the
+# project's root, and the top's levels check finds the lane's own run by
+# its GDS's digest, so the build folder must be named from inside the
+# checkout (build may be a link to a folder elsewhere).
+ifneq ($(filter signoff%,$(MAKECMDGOALS)),)
+ifneq ($(filter /%,$(BUILD)),)
+$(error sign-off needs BUILD inside the checkout, such as a link named build, and BUILD is $(BUILD))
+endif
+endif
+
+# signoff_run(NAME, OPTIONS): one sign-off run with its own folder and verdict
 define signoff_run
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "== signoff $(1)"
-	-signoff run signoff/$(1).toml -D build=$(BUILD) $(2) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) \
-	  > $(SIGNOFF_DIR)/$(1).log 2>&1; echo $$? > $(SIGNOFF_DIR)/$(1).status; tail -1 $(SIGNOFF_DIR)/$(1).log
+	@signoff run signoff/$(1).toml -D build=$(BUILD) $(2) $(if $(filter 1,$(RECORD)),--record) \
+	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1 || true; \
+	  verdict=$$(tail -1 $(SIGNOFF_DIR)/$(1).log | grep -o 'SIGNOFF [A-Z]*' || echo 'SIGNOFF NONE'); \
+	  echo "$$verdict" > $(SIGNOFF_DIR)/$(1).status; echo "$(1): $$verdict"
 endef
 
 signoff-lane: lane-handoff
@@ -335,22 +351,25 @@ signoff-lane: lane-handoff
 signoff-lane-b0: lane-b0
 	$(call signoff_run,mdet_lane_b0,)
 
-signoff-top: top-handoff lane-handoff
+signoff-top: top-handoff lane-handoff signoff-lane
 	$(call signoff_run,mdet,-D lane_views=final)
 
 # The own scripts read the lane's sign-off power report.
 signoff-scripts: top-handoff lane-handoff signoff-lane
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "== own sign-off scripts"
-	-BUILD=$(BUILD) bash tests/signoff_scripts.sh > $(SIGNOFF_DIR)/scripts.log 2>&1; \
-	  echo $$? > $(SIGNOFF_DIR)/scripts.status; tail -1 $(SIGNOFF_DIR)/scripts.log
+	@BUILD=$(BUILD) bash tests/signoff_scripts.sh > $(SIGNOFF_DIR)/scripts.log 2>&1 \
+	  && status=PASS || status="FAIL (exit $$?)"; \
+	  echo "$$status" > $(SIGNOFF_DIR)/scripts.status; echo "scripts: $$status"
 
 signoff: signoff-lane signoff-lane-b0 signoff-top signoff-scripts
 	@status=0; \
-	for name in mdet_lane mdet_lane_b0 mdet scripts; do \
-	  echo "$$name: exit $$(cat $(SIGNOFF_DIR)/$$name.status)"; \
-	  [ "$$(cat $(SIGNOFF_DIR)/$$name.status)" = 0 ] || status=1; \
+	for name in mdet_lane mdet_lane_b0 mdet; do \
+	  verdict=$$(cat $(SIGNOFF_DIR)/$$name.status); echo "$$name: $$verdict"; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
 	done; \
+	verdict=$$(cat $(SIGNOFF_DIR)/scripts.status); echo "scripts: $$verdict"; \
+	[ "$$verdict" = PASS ] || status=1; \
 	exit $$status
 
 # ============================================================================

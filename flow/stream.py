@@ -99,7 +99,10 @@ for index in top.called_cells():
 if errors:
     sys.exit(1)
 
+# No write time in the headers, so that the same database always streams to
+# the same bytes, and a sign-off run of a block stays tied to its GDS's digest.
 save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 main.write(out_file, save)
 print(f"wrote {out_file} with {len(top.called_cells())} cells")
