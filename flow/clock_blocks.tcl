@@ -3,6 +3,62 @@
 # Lane clock feeds and register group balancing
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Leaf buffers
+# ----------------------------------------------------------------------------
+
+# The builder hangs registers that lie apart from its clusters, such as the
+# scan retiming flops beside the lanes, on the upper buffers of a tap, where
+# run T18 read up to 163.5 ps of clock slew at TT against 60 ps. Each clock
+# pin slower than leaf_slew gets a leaf buffer beside it, shared by the slow
+# pins of the same net within leaf_reach, before the groups are balanced.
+set slow_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[[[ord::get_db] findMaster $master] isBlock]} {
+    continue
+  }
+  if {[get_property $pin slew_max] > $leaf_slew} {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend slow_pins [[$iterm getNet] getName] $iterm
+  }
+}
+set leaf_buffers 0
+set leaf_pins 0
+foreach net_name [lsort [dict keys $slow_pins]] {
+  set left [dict get $slow_pins $net_name]
+  while {[llength $left]} {
+    lassign [pin_point [lindex $left 0]] x0 y0
+    set cluster {}
+    set rest {}
+    foreach iterm $left {
+      lassign [pin_point $iterm] x y
+      if {abs($x - $x0) + abs($y - $y0) <= $leaf_reach * $dbu} {
+        lappend cluster $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $cluster {
+      lassign [pin_point $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {double($sum_x) / [llength $cluster] / $dbu}] [expr {double($sum_y) / [llength $cluster] / $dbu}]]
+    insert_buffer -buffer_cell $leaf_buffer -load_pins [lmap iterm $cluster {sta_pin $iterm}] \
+      -location $location -buffer_name clock_leaf_buffer -net_name clock_leaf
+    incr leaf_buffers
+    incr leaf_pins [llength $cluster]
+    set left $rest
+  }
+}
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+utl::info FLW 77 "$leaf_buffers leaf buffers for $leaf_pins clock pins over [format %.0f $leaf_slew] ps"
+puts $record [format "leaf_buffers         %d for %d clock pins over %.0f ps" $leaf_buffers $leaf_pins $leaf_slew]
+
 # The lanes of a column hang together by one buffer on their tap net. Each
 # lane's own insertion, from its clock pin to the mean of its registers,
 # comes with its timing views, one figure a corner.

@@ -207,6 +207,12 @@ set clock_gates_stay  0
 
 # Each column's lanes hang on its tap by one buffer, and every register
 # group gets delay stages at its root until it meets the lane registers.
+# Clock pins over leaf_slew at the slow corner on the placed tree get a
+# leaf buffer of their own, shared within leaf_reach.
+set leaf_slew         50.0
+set leaf_reach        15.0
+set leaf_buffer       BUFx4_ASAP7_75t_L
+
 set block_clock_pin   clk
 set block_clock_buffer BUFx12_ASAP7_75t_L
 set clock_delay_cell  BUFx4_ASAP7_75t_L
