@@ -62,16 +62,148 @@ Clock buffers                  Resized only, none added
 1.3 Size
 --------
 
-The size estimates of the two levels are listed below.
-The placed total is planned at about 227,000 cells.
+The design holds 381,436 cells and 48 SRAMs at ``LIST_LEN`` 16, in eight
+lanes of 42,480 cells and six SRAMs each and 41,596 cells of the top's own
+(runs L8 and T18).
+This is the planned size from here on.
+The customer's statement of work estimated 27,000 cells a lane and 11,000
+at the top, about 227,000 as placed, and the design is 68% above that
+estimate.
+The function is that of section 2 at the shortest list length that can be
+chosen (section 1.4), and no level is padded or cut to approach the
+estimate.
 
-================== ============= =========== ========== ============== ==============
-Level              Cells each    SRAMs each  Instances  Cells in total SRAMs in total
-================== ============= =========== ========== ============== ==============
-``mdet_lane``      27,000        6           8          216,000        48
-``mdet`` own logic 11,000        0           1          11,000         0
-Total                                                   227,000        48
-================== ============= =========== ========== ============== ==============
+A cell is a standard cell other than a tap cell or a filler, and the SRAMs
+are counted apart, as in the sign-off figures synth_cells and placed_cells,
+which the counts below match.
+The sign-off figure logic_cells, which leaves out buffers and tie cells, is
+the sum of the logic gates, inverters, flops and other sequential cells of
+synthesis (32,281 a lane and 17,804 at the top).
+The estimate and the counts of each level are listed below.
+
+============= ====== ======== =========== ======= ======
+Level         Copies Estimate Synthesized Final   SRAMs
+============= ====== ======== =========== ======= ======
+``mdet_lane`` 8      27,000   34,310      42,480  6
+``mdet``      1      11,000   18,523      41,596  0
+Die                  227,000  293,003     381,436 48
+============= ====== ======== =========== ======= ======
+
+The cells of each class are listed below for the synthesized netlist and
+the final database of each level, with the final cell area, and for the die
+as eight lanes and the top.
+A class is found from the instance name that the flow's step gives a cell
+(hold, clkbuf, input, place and the like) and from its master.
+Synthesis maps each register to a DFFHQN flop, which the scan stage swaps
+for its SDFH twin, so both count as flops on scan chains.
+Clock gates and the reset synchronizers' flops are the other sequential
+cells.
+``tests/cell_classes.py`` writes these tables, and the counts after each
+stage, to runs/ (Cell classes of runs L8 and T18).
+
+====================== ========== ========== ======== ========= ========= ======== ========= =========
+Class                  Lane synth Lane final Lane um2 Top synth Top final  Top um2 Die final   Die um2
+====================== ========== ========== ======== ========= ========= ======== ========= =========
+Logic gates                22,608     22,608  2,473.5     3,894     3,896    452.3   184,760  20,240.1
+Inverters                   5,217      5,217    229.1     6,815     6,815    371.0    48,551   2,204.2
+Flops on scan chains        4,435      4,435  1,616.6     7,037     7,069  2,576.7    42,549  15,509.1
+Other sequential               21         21      5.5        58        58     16.2       226      60.2
+Buffers from synthesis      2,015         42      3.6       707        45      3.3       381      31.7
+Port buffers                   12      1,049    108.5         4       693     70.8     9,085     938.9
+Repair buffers                  0      1,923    180.1         0     9,877  1,089.6    25,261   2,530.5
+Clock tree                      0      1,174    190.6         0     2,426    420.8    11,818   1,945.8
+Hold buffers                    0      6,010    439.7         0    10,435    760.7    58,515   4,278.7
+Tie cells                       2          1      0.0         8       282     12.3       290      12.7
+---------------------- ---------- ---------- -------- --------- --------- -------- --------- ---------
+Cells                      34,310     42,480  5,247.3    18,523    41,596  5,773.7   381,436  47,752.0
+SRAM macros                     6          6  8,426.9         0         0      0.0        48  67,415.0
+Tap cells                       0      4,569    133.2         0     7,086    206.6    43,638   1,272.5
+Fillers                         0    319,889  9,135.4         0 1,320,264 38,248.1 3,879,376 111,331.7
+====================== ========== ========== ======== ========= ========= ======== ========= =========
+
+The lane's cells are listed below by unit, with the hold buffers, tree
+cells and other buffers among the final cells.
+A cell outside every unit counts with the one unit that its output reaches
+through other such cells, and with the level where it reaches a port, a
+lane or several units.
+
+========================== ====== ========= ====== ===== ========== ============= =========
+Unit                       Copies Synthesis  Final  Hold Clock tree Other buffers Final um2
+========================== ====== ========= ====== ===== ========== ============= =========
+``mdet_lane_tracker_bank``      4    12,140 12,680   854        199           371   1,547.8
+``mdet_lane_llr``               1    10,250 10,862   796        100           148   1,288.1
+``mdet_lane_candidates``        1     3,251  5,128 1,384         76           587     631.4
+``mdet_lane_apriori``           1     3,690  4,788 1,177        137            73     690.2
+``mdet_lane_metric``            1     2,804  2,934   220          0            12     362.6
+``mdet_lane_output``            1       832  1,382   356         50           200     180.0
+``mdet_lane_pair_select``       1       720    903   156          1           106     118.9
+``mdet_lane_metric_copy``       4       480    871   387          4             0     126.4
+``mdet_lane_control``           1       138    200    47          0            25      25.8
+``mdet_lane_list_memory``       1         0    172    29          6           137      13.7
+Level, no single unit                     5  2,560   604        601         1,355     262.4
+-------------------------- ------ --------- ------ ----- ---------- ------------- ---------
+Total                                34,310 42,480 6,010      1,174         3,014   5,247.3
+========================== ====== ========= ====== ===== ========== ============= =========
+
+The top's cells are listed below by unit in the same way.
+
+===================== ====== ========= ====== ====== ========== ============= =========
+Unit                  Copies Synthesis  Final   Hold Clock tree Other buffers Final um2
+===================== ====== ========= ====== ====== ========== ============= =========
+``mdet_tone_stage``        4     7,420 11,933  2,341        708         1,608   1,871.8
+``mdet_dispatch``          2     2,330 10,111  4,596        257         2,941   1,288.6
+``mdet_merge_stage``       4     3,436  5,529    609        261         1,306     825.5
+``mdet_apri_stage``        4     2,164  3,396    909        255            68     559.3
+``mdet_llr_out``           1       831  1,021    116         64            66     156.6
+``mdet_counters``          1       762    910    158          7            17     128.5
+``mdet_ahb_slave``         1       653    679      2         14            74     106.3
+``mdet_column_ctrl``       4       280    432    142          2             7      67.7
+``mdet_pass_ctrl``         1       330    378     61          2             2      54.6
+``mdet_reset_sync``        4        24     42      2          0             8       6.1
+Level, no single unit              293  7,165  1,499        856         4,518     708.6
+--------------------- ------ --------- ------ ------ ---------- ------------- ---------
+Total                           18,523 41,596 10,435      2,426        10,615   5,773.7
+===================== ====== ========= ====== ====== ========== ============= =========
+
+The estimate falls short at synthesis already.
+The synthesized netlists of the die hold 293,003 cells, 29% above it, with
+34,310 a lane (27% above 27,000) and 18,523 at the top (68% above 11,000).
+The kit's only flop with a scan twin, DFFHQN, has an inverted output only,
+so synthesis adds inverters behind the flops.
+The die holds 48,551 inverters, and a flop feeds 3,825 of a lane's 5,217
+and 6,789 of the top's 6,815.
+The top's own logic is mostly flops and their inverters, 7,037 and 6,815
+of its 18,523 synthesized cells, and its tone, a-priori and merge stages
+and its two dispatchers hold 15,350 of them.
+
+The physical flow then adds 88,433 cells to the die, which the estimate
+does not count.
+Hold buffers are the largest class, with 6,010 a lane and 10,435 at the
+top, 58,515 in all or 15% of the die's cells.
+Of a lane's hold buffers 4,559 drive scan inputs only, where design review
+R8 expected about 800, and 52 reach the SRAM inputs, where it expected
+3,890, since the SRAMs are clocked about 50 ps early.
+At the top 4,227 drive scan inputs only and 3,752 are fed from input ports,
+and the two dispatchers, which hold the stream input registers, take 4,596.
+Repair buffers follow, with 1,923 a lane and 9,877 at the top, 8,379 of
+which come from timing-driven global placement.
+The clock tree adds 1,174 cells a lane and 2,426 at the top, where 631
+delay cells balance the top's register groups against the lanes'
+insertion.
+Each switching port gets a buffer, 1,049 in a lane and 693 at the top.
+Placement removes most of the buffers of synthesis, so that 381 of the
+die's 16,827 remain.
+
+By unit, the lane's tracker banks (12,680 cells) and LLR stage (10,862)
+make up more than half of it, and they grew by 4% and 6% after synthesis.
+The candidate register and a-priori units grew most, by 1,877 and 1,098
+cells, with 2,561 hold buffers between them.
+At the top the dispatchers grew from 2,330 to 10,111 cells and the tone
+stages from 7,420 to 11,933, and cells that serve no single unit from 293
+to 7,165.
+The lane's cells cover 4,146.8 um2 after synthesis, near the 4,000 um2 from
+which section 7.4 derives the outline, and 5,247.3 um2 in the final
+database.
 
 1.4 List length
 ---------------
@@ -101,7 +233,8 @@ against the goal of 15.8, and a length of 20 exceeds the lane's latency bound
 by one cycle (section 7.2) unless a pipeline stage of the lane is removed.
 Between 16 and 18 the length is set once, from the cell counts of the first
 synthesis and of the first placed and hold-repaired lane, to the value that
-brings the placed total nearest 227,000 cells.
+brings the placed total nearest 227,000 cells, the estimate of the statement
+of work (section 1.3).
 The floorplan scripts take the macro count from the netlist.
 Section 7 gives the rate, latency and outline that follow from each length.
 
@@ -128,6 +261,8 @@ the lanes hold-repaired (design review, R8; 2,705 hold buffers a lane, run
 L2).
 Sixteen is the shorter of the two lengths that can be chosen (section 1.4),
 and the nearer to 227,000.
+The final size at this length, 381,436 cells in runs L8 and T18, and its
+causes are given in section 1.3.
 
 2. Function
 ===========
