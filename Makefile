@@ -18,7 +18,7 @@ unexport MODE RELEASE
 YOSYS       := yosys -q
 OPENROAD    := openroad -no_init -no_splash -exit
 
-.PHONY: all lane top lane-b0 signoff signoff-lane signoff-lane-b0 signoff-top signoff-scripts ci ci-flow check-lane check-top lane-picture top-picture lane-views lane-cts-views lane-final-views lane-handoff top-handoff lane-congestion-picture power-sources clean-lane clean-top FORCE
+.PHONY: all lane top lane-b0 lane-b0-views handoff signoff signoff-lane signoff-lane-b0 signoff-top signoff-scripts ci ci-flow check-lane check-top lane-picture top-picture lane-views lane-cts-views lane-final-views lane-handoff top-handoff lane-congestion-picture power-sources clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .SECONDARY:
@@ -42,8 +42,8 @@ endef
 # section(LEVEL, TITLE): the Common section and one stage's section of the settings
 section = awk -v title='$(2)' 'rule && /^\# [A-Z]/ { on = ($$0 == "\# " title || $$0 == "\# Common") } { rule = /^\# -+$$/ } on' flow/config/$(1).tcl
 
-# setting(LEVEL, NAME): one value of the level's settings
-setting = $(shell cd $(CURDIR) && echo 'source flow/config/$(1).tcl; puts $$$(2)' | tclsh)
+# setting(LEVEL, NAME): one value of the level's settings, empty if unset
+setting = $(shell cd $(CURDIR) && echo 'source flow/config/$(1).tcl; puts [expr {[info exists $(2)] ? $$$(2) : ""}]' | tclsh)
 
 # rtl(LEVEL): the level's RTL files, as its settings list them
 rtl = $(call setting,$(1),rtl_files)
@@ -103,7 +103,7 @@ $(BUILD)/%/stamps/11_detail_route: $(BUILD)/%/10_global_route.odb $$(call clocke
 	$(call stamp,cat $< flow/detail_route.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call clocked_views,$*); $(call section,$*,Clock tree); $(call section,$*,Detailed routing))
 
 $(BUILD)/%/stamps/11_eco: $(BUILD)/%/11_detail_route.odb $$(call routed_views,$$*) FORCE
-	$(call stamp,cat $< flow/eco.tcl flow/eco_route.tcl flow/eco_procs.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call routed_views,$*); $(call section,$*,Repair); $(call section,$*,Clock tree); $(call section,$*,Hold repair); $(call section,$*,Global routing); $(call section,$*,Detailed routing); $(call section,$*,ECO))
+	$(call stamp,cat $< flow/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/eco_procs.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call routed_views,$*); $(call section,$*,Repair); $(call section,$*,Clock tree); $(call section,$*,Hold repair); $(call section,$*,Global routing); $(call section,$*,Detailed routing); $(call section,$*,ECO))
 
 $(BUILD)/%/stamps/12_final: $(BUILD)/%/$$(call final_input,$$*).odb $$(call routed_views,$$*) FORCE
 	$(call stamp,cat $< flow/final.tcl flow/final_procs.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call routed_views,$*); $(call section,$*,Clock tree); $(call section,$*,Final))
@@ -156,10 +156,12 @@ $(BUILD)/%/11_detail_route.odb: $(BUILD)/%/stamps/11_detail_route
 	$(call run,$*,11_detail_route,$(OPENROAD) flow/detail_route.tcl)
 
 # The ECO repairs the last misses on the routed database of a level whose
-# settings ask for it, and routes the changed nets in a second session.
+# settings ask for it, and routes the changed nets in a second session. A
+# level with eco_final_hold checks hold on the extracted wires in a third.
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/stamps/11_eco
 	$(call run,$*,11_eco,$(OPENROAD) flow/eco.tcl)
 	$(call run,$*,11_eco_route,$(OPENROAD) flow/eco_route.tcl)
+	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold,$(OPENROAD) flow/eco_hold.tcl))
 
 # The final stage also writes the DEF, and the netlist, SPEF and SDC in final/.
 $(BUILD)/%/12_final.odb: $(BUILD)/%/stamps/12_final
@@ -308,6 +310,95 @@ $(B0_LANE)/12_final.gds: $(B0_LANE)/12_final.odb flow/stream.tcl flow/stream.py
 	$(call run,mdet_lane_b0,12_final_gds,LEVEL=mdet_lane tclsh flow/stream.tcl)
 
 lane-b0: $(B0_LANE)/12_final.gds
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The B0 lane's LEF and timing views, beside the round's netlist and SPEF,
+# where the top's B0 round and its sign-off read them.
+B0_LANE_VIEWS := LEVEL=mdet_lane HANDOFF_RELEASE=B0 HANDOFF_DIR=$(B0_LANE)/final
+
+$(B0_LANE)/final/mdet_lane.lef: $(B0_LANE)/12_final.odb flow/handoff.tcl flow/abstract.tcl
+	$(call run,mdet_lane_b0,final_lef,$(B0_LANE_VIEWS) $(OPENROAD) flow/handoff.tcl)
+
+$(B0_LANE)/final/mdet_lane_%.lib $(B0_LANE)/final/mdet_lane_%_clock.txt: $(B0_LANE)/12_final.odb flow/handoff.tcl
+	$(call run,mdet_lane_b0,final_$*,$(B0_LANE_VIEWS) HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl)
+
+lane-b0-views: $(B0_LANE)/final/mdet_lane.lef \
+               $(foreach corner,slow typical fast,$(B0_LANE)/final/mdet_lane_$(corner).lib)
+
+# Each level and release gets its views in $(HANDOFF)/RELEASE: the final
+# stage's GDS, netlist and SPEF, the lane's LEF and timing views, all
+# copied, and the top's LEF, one timing view a corner and one SDC a mode
+# for each level, each written by flow/handoff.tcl in a session of its
+# own. The typical corner takes the slow SPEF, since the kit's extraction
+# rules hold one RC set. The top's B0 views join once the top has a B0
+# round.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func shift
+
+# handoff_list(LEVEL, RELEASE): the files of one level and release
+handoff_list = $(addprefix $(HANDOFF)/$(2)/$(1),.gds .lef .v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_clock.txt _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+# handoff_files(LEVEL, RELEASE, FOLDER, BLOCK_VIEWS): the GDS, netlist, SPEF
+# and SDC of a level whose final database lies in $(BUILD)/FOLDER. At the
+# top, BLOCK_VIEWS is the folder of the lane's views of the same release.
+define handoff_files
+$(HANDOFF)/$(2)/$(1).gds: $(BUILD)/$(3)/12_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(2)/$(1).v: $(BUILD)/$(3)/12_final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(3)/final/$(1).v $$@
+
+$(HANDOFF)/$(2)/$(1)_slow.spef $(HANDOFF)/$(2)/$(1)_typical.spef: $(BUILD)/$(3)/12_final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(3)/final/$(1)_slow.spef $$@
+
+$(HANDOFF)/$(2)/$(1)_fast.spef: $(BUILD)/$(3)/12_final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(3)/final/$(1)_fast.spef $$@
+
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(2)/$(1)_$(mode).sdc): $(HANDOFF)/$(2)/$(1)_%.sdc: \
+    $(BUILD)/$(3)/12_final.odb flow/handoff.tcl constraints/$(1).sdc \
+    $(if $(4),$(4)/mdet_lane_slow.lib $(4)/mdet_lane_fast.lib)
+	$$(call run,$(3),handoff_$(2)_$$*,LEVEL=$(1) HANDOFF_RELEASE=$(2) HANDOFF_DIR=$(HANDOFF)/$(2) \
+	  $(if $(4),HANDOFF_BLOCK_VIEWS=$(4)) HANDOFF_MODE=$$* $(OPENROAD) flow/handoff.tcl)
+endef
+
+# top_views(RELEASE, FOLDER, BLOCK_VIEWS): the top's LEF and timing views
+define top_views
+$(HANDOFF)/$(1)/mdet.lef: $(BUILD)/$(2)/12_final.odb flow/handoff.tcl
+	$$(call run,$(2),handoff_$(1)_lef,LEVEL=mdet HANDOFF_RELEASE=$(1) HANDOFF_DIR=$(HANDOFF)/$(1) \
+	  $(OPENROAD) flow/handoff.tcl)
+
+$(HANDOFF)/$(1)/mdet_%.lib $(HANDOFF)/$(1)/mdet_%_clock.txt: $(BUILD)/$(2)/12_final.odb flow/handoff.tcl $(3)/mdet_lane_%.lib
+	$$(call run,$(2),handoff_$(1)_$$*,LEVEL=mdet HANDOFF_RELEASE=$(1) HANDOFF_DIR=$(HANDOFF)/$(1) \
+	  HANDOFF_BLOCK_VIEWS=$(3) HANDOFF_CORNER=$$* $(OPENROAD) flow/handoff.tcl)
+endef
+
+# lane_views(RELEASE, FOLDER): the lane's LEF and timing views, copied
+LANE_VIEW_FILES := mdet_lane.lef \
+                   $(foreach corner,$(HANDOFF_CORNERS),mdet_lane_$(corner).lib mdet_lane_$(corner)_clock.txt)
+define lane_views
+$(addprefix $(HANDOFF)/$(1)/,$(LANE_VIEW_FILES)): $(HANDOFF)/$(1)/%: $(2)/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call handoff_files,mdet_lane,A0,mdet_lane,))
+$(eval $(call handoff_files,mdet_lane,B0,mdet_lane_b0,))
+$(eval $(call handoff_files,mdet,A0,mdet,$(BUILD)/mdet_lane/final))
+$(eval $(call lane_views,A0,$(BUILD)/mdet_lane/final))
+$(eval $(call lane_views,B0,$(B0_LANE)/final))
+$(eval $(call top_views,A0,mdet,$(BUILD)/mdet_lane/final))
+
+handoff: $(call handoff_list,mdet_lane,A0) $(call handoff_list,mdet_lane,B0) $(call handoff_list,mdet,A0)
 
 # ============================================================================
 # Sign-off

@@ -129,10 +129,205 @@ for {set pass 0} {$pass < [llength $eco_clock_buffers]} {incr pass} {
 utl::info FLW 104 "$clock_resized clock buffer sizes changed"
 
 # ----------------------------------------------------------------------------
+# Port register balance
+# ----------------------------------------------------------------------------
+
+# The tree is balanced on placed estimates, and on the routed trunk of run
+# T18 the tap arrivals moved by up to 45 ps from them, so that sign-off
+# read the a-priori and LLR registers 65 to 74 ps ahead of the clock's
+# register mean, against 5% of the period. A clock gate whose port
+# registers lie on average more than eco_port_balance ahead of the mean
+# gets delay stages at its clock pin, as many as setup from its registers
+# allows.
+proc clock_latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq "slow"} {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# The clock gate above a register, through clock buffers, or NULL
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc registers_below_gate {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend registers [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+set port_stages 0
+if {[info exists eco_port_balance]} {
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Registers up to three gates from a port, buffers and inverters not
+  # counted
+  set clock_pins {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $eco_port_skip || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list $net 0]
+    set seen [dict create]
+    while {[llength $queue]} {
+      set queue [lassign $queue net depth]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          if {[$inst findITerm CLK] ne "NULL"} {
+            lappend clock_pins [$inst findITerm CLK]
+          }
+          continue
+        }
+        set next [expr {[regexp {^(BUF|INV|HB)} [$master getName]] ? $depth : $depth + 1}]
+        if {$next > 3} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend queue $other_net $next
+          }
+        }
+      }
+    }
+  }
+
+  set groups [dict create]
+  foreach iterm [lsort -unique $clock_pins] {
+    set gate [clock_gate_of $iterm]
+    if {$gate ne "NULL"} {
+      dict lappend groups [$gate getName] [sta::find_pin [[$iterm getInst] getName]/CLK]
+    }
+  }
+  set register_mean [mean_clock_arrival clk slow]
+  foreach name [lsort [dict keys $groups]] {
+    set pins [dict get $groups $name]
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [clock_latency $pin]}]
+    }
+    set early [expr {$register_mean - $sum / [llength $pins]}]
+    if {$early <= $eco_port_balance} {
+      continue
+    }
+    set gate [$block findInst $name]
+    set launch [find_timing_paths -from [registers_below_gate $gate] -path_delay max -group_path_count 1]
+    set room [expr {[llength $launch] ? [sta::time_sta_ui [[lindex $launch 0] slack]] - $eco_setup_margin : 0.0}]
+    set count [expr {min(round($early / $eco_clock_delay_step), int(floor($room / ($eco_clock_delay_step * 1.1))))}]
+    utl::info FLW 116 [format "%s: %d port registers %.1f ps ahead, setup room %.1f ps, %d stages" \
+      $name [llength $pins] $early $room [expr {max($count, 0)}]]
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+      insert_buffer -buffer_cell $clock_delay_cell -load_pins [sta::find_pin $name/CLK] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_clock_delay -net_name eco_clock_delay
+      incr port_stages
+    }
+  }
+}
+utl::info FLW 117 "$port_stages clock delay stages added at port register gates"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
+# A tie cell's net is a constant to the timer, and repair skips it and the
+# buffers behind it, while sign-off judges their slew. Column 0's merge
+# stage, whose west inputs are tied low, kept 12 pins at up to 450 ps behind
+# one such buffer tree (run T18). Where the settings ask for it, tie outputs
+# that drive buffers or inverters are don't-care for this repair only.
+set tie_pins {}
+if {[info exists eco_tie_repair] && $eco_tie_repair} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} {
+          lappend tie_pins [list [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] \
+            [string match TIEHI* $master]]
+          break
+        }
+      }
+    }
+  }
+  foreach entry $tie_pins {
+    set_logic_dc [lindex $entry 0]
+  }
+  utl::info FLW 118 "[llength $tie_pins] tie outputs that drive buffers repaired as switching nets"
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+foreach entry $tie_pins {
+  lassign $entry pin high
+  if {$high} {
+    set_logic_one $pin
+  } else {
+    set_logic_zero $pin
+  }
+}
 
 # Sizing, Vt swaps and pin swaps only, and no buffer removal. On the routed
 # lane, buffering stopped on the saved guides (RSZ-0074) and buffer removal
@@ -312,6 +507,7 @@ puts $record [format "%-22s %d" instances_moved $moved]
 puts $record [format "%-22s %.2f" largest_move_um $largest_move]
 puts $record [format "%-22s %d" hold_cells_inserted $hold_inserted]
 puts $record [format "%-22s %d" clock_buffers_resized $clock_resized]
+puts $record [format "%-22s %d" clock_delay_stages $port_stages]
 puts $record [format "%-22s %d" nets_changed [dict size $reroute]]
 puts $record [format "%-22s %d" nets_routed $to_route]
 puts $record [format "%-22s %d" ports_lost [llength $lost_ports]]

@@ -298,9 +298,24 @@ set eco_setup_margin  20
 set eco_clock_slew    62.0
 set eco_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
+# Clock gates whose port registers lie more than eco_port_balance ahead of
+# the register mean on the routed tree get stages of the clock delay cell,
+# measured at 23 ps on the routed lanes' feeds (run T18). Clocks, static
+# test inputs and resets have no port registers of their own.
+set eco_port_balance  25.0
+set eco_clock_delay_step 23.0
+set eco_port_skip     {clk hclk scan_en test_mode rst_n hresetn}
+
+# Buffer trees behind tie cells are repaired for slew like any net.
+set eco_tie_repair    1
+
 # Hold to the top's own margin, spending setup down to 10 ps.
 set eco_hold_margin   10.0
 set eco_hold_setup_margin 10.0
+
+# A third session times the routed ECO on its extracted wires and gives
+# each endpoint still under this hold slack a delay cell (flow/eco_hold.tcl).
+set eco_final_hold    5.0
 
 # Routed incrementally, the ECO's 5,588 changed nets on run T12's top
 # stopped three times on pins without access point and counted 17,589
@@ -323,3 +338,18 @@ set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t
 
 # The kit ships no layout of its memories, so they stay empty in the GDS.
 set empty_cells       {fakeram_*}
+
+# ----------------------------------------------------------------------------
+# B0
+# ----------------------------------------------------------------------------
+
+# The B0 round times the lanes by the views of the lane's own B0 round,
+# written from its final database like the A0 lane's final views.
+set b0_block_libs     [dict create \
+                       slow $block_root/mdet_lane_b0/final/mdet_lane_slow.lib \
+                       fast $block_root/mdet_lane_b0/final/mdet_lane_fast.lib]
+
+# Hold is repaired to the top's own 10 ps, not the lane's 12 ps. The top's
+# flow and sign-off read the same hold at FF (-3.2 ps, run T18), and at
+# B0 run T18 has 590 endpoints under 12 ps at FF against 64 under 10 ps.
+set b0_hold_margin    10.0

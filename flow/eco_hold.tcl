@@ -1,0 +1,163 @@
+# ============================================================================
+# eco_hold.tcl
+# Hold check of the routed ECO on its extracted wires
+# ============================================================================
+
+# Third session of the ECO, for a level whose settings give eco_final_hold.
+# The first session times the nets that its repair edits on their old
+# wires, since a routed database has no other parasitics, and one such net
+# of run T18 lost 38.4 ps of hold once it was routed again. Endpoints under
+# eco_final_hold on the extracted wires get a delay cell in front of the
+# register pin, where setup allows it, and only their nets are routed.
+
+set ::clock_tree_built 1
+set routed_stage 1
+source flow/open.tcl
+source flow/block_views.tcl
+source flow/eco_procs.tcl
+open_stage 11_eco.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_thread_count $route_threads
+set_wire_rc -clock -layer $clock_wire_layer
+read_corners $build/11_eco.spef
+
+if {![grt::have_routes]} {
+  utl::error FLW 126 "11_eco.odb holds no global routes"
+}
+
+# ----------------------------------------------------------------------------
+# Endpoints
+# ----------------------------------------------------------------------------
+
+# Each search frees the paths of the one before, so the pins are taken
+# out ahead of the setup checks.
+set ends {}
+foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+               -slack_max $eco_final_hold] {
+  lappend ends [$end pin]
+}
+set pins {}
+foreach pin $ends {
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+  if {[llength $setup] && [sta::time_sta_ui [[lindex $setup 0] slack]] >= $eco_hold_setup_margin} {
+    lappend pins $pin
+  }
+}
+set pins [lsort -unique $pins]
+utl::info FLW 127 "[llength $pins] endpoints under [format %.1f $eco_final_hold] ps of hold on the extracted wires"
+
+set record [open $build/reports/eco.txt a]
+puts $record ""
+puts $record [format "%-22s %d" final_hold_cells [llength $pins]]
+close $record
+if {![llength $pins]} {
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Delay cells
+# ----------------------------------------------------------------------------
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] 1
+}
+set connections [net_connections]
+
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+if {[info exists layer_adjustments]} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+global_route -start_incremental
+
+set hold_cell [lindex $hold_delay_cells 0]
+unset_dont_use $hold_cell
+set index 0
+foreach pin $pins {
+  insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+    -buffer_name eco_final_hold_$index -net_name eco_final_hold_net_$index
+  incr index
+}
+set_dont_use $hold_cell
+
+# Only the new cells may move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $max_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::teeStringBegin
+check_placement -verbose
+set violations [string trim [utl::teeStringEnd]]
+if {$violations ne ""} {
+  utl::error FLW 128 "placement is not legal after the hold cells: $violations"
+}
+global_connect
+
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_hold.rpt \
+  -allow_congestion -verbose
+
+set destroyed 0
+foreach net [$block getNets] {
+  if {[is_signal $net] && (![dict exists $connections [$net getName]]
+      || [dict get $connections [$net getName]] ne [net_pins $net])} {
+    incr destroyed [destroy_wire $net]
+  }
+}
+utl::info FLW 129 "$destroyed wires removed, [open_nets] nets to route"
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set drc_report $build/reports/11_eco_hold_drc.rpt
+set route_options [list -output_drc $drc_report -verbose 1]
+set routed [route_changed_nets $route_options $drc_report]
+set violations [dict get $routed violations]
+set unrouted [open_nets]
+
+set record [open $build/reports/eco.txt a]
+puts $record [format "%-22s %d" final_hold_markers $violations]
+puts $record [format "%-22s %d" final_hold_full_reroute [dict get $routed full_reroute]]
+close $record
+if {$violations} {
+  save_stage 11_eco_hold_markers.odb
+  utl::error FLW 130 "$violations DRC markers remain after the hold cells, see $drc_report"
+}
+if {$unrouted} {
+  utl::error FLW 131 "$unrouted nets have no wires after the hold cells"
+}
+
+check_macros
+check_supply
+save_stage 11_eco.odb
+
+# ----------------------------------------------------------------------------
+# Timing after the hold cells
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/11_eco.spef
+read_corners $build/11_eco.spef
+set after [timing_summary $build/reports/11_eco_hold.rpt]
+
+set record [open $build/reports/eco.txt a]
+foreach key {setup_slow hold_slow setup_fast hold_fast} {
+  puts $record [format "%-22s %10.1f" final_$key [dict get $after $key]]
+}
+close $record
+report_stage 11_eco
