@@ -108,21 +108,123 @@ if {$top_spef ne ""} {
 if {!$ideal} {
   set ::clock_tree_built 1
 }
-sta::redirect_string_begin
-read_sdc constraints/mdet.sdc
-set messages [sta::redirect_string_end]
-if {[regexp {(Warning|Error)[^\n]*} $messages line]} {
-  fail "constraints/mdet.sdc: $line"
-}
 
 # In shift mode scan_en holds every clock gate's test enable at 1, and
 # OpenSTA then passes no clock edge through the gate, which would leave its
 # registers untimed. The test enables are therefore held at 0 instead, so
-# that the gates pass the clock on their free functional enable.
+# that the gates pass the clock on their free functional enable. This is set
+# before the constraints, so that the gated registers count in the port
+# budgets' reference below, as they do at sign-off.
 if {$mode eq "shift"} {
   suppress_msg 1521
   set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
                          -filter "lib_pin_name == SE"]
+}
+
+# ----------------------------------------------------------------------------
+# Port budget reference
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which sign-off takes over the top's own registers, each lane being a macro
+# there. Read flat, the lanes' registers would join that mean and move the
+# timing of every port. The constraints keep each clock's reference words in
+# clk_outside and hclk_outside, so a trace puts the top register nearest the
+# mean of the top's registers alone, chosen by sign-off's rule, into those
+# words as they are set.
+set lane_names [dict create]
+foreach lane $lanes {
+  dict set lane_names [get_full_name $lane] 1
+}
+set references [dict create]
+
+# The top's register clock pin nearest the mean arrival of clock, with the
+# number of registers, their mean and the pin's arrival, in seconds. The
+# session has one corner.
+proc top_reference {clock} {
+  global lane_names
+  sta::worst_slack_cmd max
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $lane_names [lindex [split $name /] 0]]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      continue
+    }
+    set times [::clock_arrival::at_vertex $vertex $edge]
+    if {[dict exists $times $clock]} {
+      lappend latencies [list $name $pin [lindex [dict get $times $clock] 1]]
+    }
+  }
+  if {![llength $latencies]} {
+    error "no top register on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $latencies {lindex $entry 2}]] / [llength $latencies]}]
+
+  # Ties go to the first name, as at sign-off.
+  set best ""
+  foreach entry [lsort -index 0 $latencies] {
+    lassign $entry name pin
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} {
+      continue
+    }
+    set time [lindex [dict get $rising $clock] 1]
+    if {$best eq "" || abs($time - $mean) < $best_off} {
+      set best $pin
+      set best_off [expr {abs($time - $mean)}]
+      set best_time $time
+    }
+  }
+  if {$best eq ""} {
+    error "every top register on $clock is clocked inverted"
+  }
+  return [list $best [llength $latencies] $mean $best_time]
+}
+
+proc refer_to_top {name element operation} {
+  upvar #0 $name words
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    return
+  }
+  set clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]
+  set flat [lindex $words $at+1]
+  if {[catch {top_reference $clock} found]} {
+    fail "port budget reference of $clock: $found"
+    return
+  }
+  lassign $found pin count mean time
+  set flat_time [lindex [dict get [::clock_arrival::at_vertex [lindex [$flat vertices] 0] rise 1] $clock] 1]
+  dict set ::references $clock [list [get_full_name $pin] $time $count $mean [get_full_name $flat] $flat_time]
+  lset words $at+1 $pin
+}
+
+foreach name {clk_outside hclk_outside} {
+  trace add variable ::$name write refer_to_top
+}
+sta::redirect_string_begin
+read_sdc constraints/mdet.sdc
+set messages [sta::redirect_string_end]
+foreach name {clk_outside hclk_outside} {
+  trace remove variable ::$name write refer_to_top
+}
+if {[regexp {(Warning|Error)[^\n]*} $messages line]} {
+  fail "constraints/mdet.sdc: $line"
+}
+set unreferred {}
+foreach clock {clk hclk} {
+  if {![dict exists $references $clock]} {
+    lappend unreferred $clock
+  }
+}
+if {!$ideal && [llength $unreferred]} {
+  fail "the constraints gave no port budget reference to replace on [join $unreferred { and }]"
+  finish
 }
 
 # The lane's memories sit below the top's constraints, so they get the
@@ -289,6 +391,13 @@ foreach level $levels {
 }
 set spread [expr {$highest eq "" ? 0.0 : ($highest - $lowest) * 1e12}]
 lappend summary [format "  spread across the levels %.1f ps; the specification sets no limit for it" $spread]
+dict for {clock reference} $references {
+  lassign $reference pin time count mean flat flat_time
+  lappend summary [format "  port budgets on %s count from %s at %.1f ps, nearest the mean %.1f ps of the top's %d registers" \
+    $clock $pin [expr {$time * 1e12}] [expr {$mean * 1e12}] $count]
+  lappend summary [format "    (arrivals midway between early and late; the whole netlist's mean would give %s at %.1f ps)" \
+    $flat [expr {$flat_time * 1e12}]]
+}
 if {$ideal} {
   lappend summary "  with ideal clocks these arrivals hold no clock tree and are no insertion delays"
 }
