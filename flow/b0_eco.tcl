@@ -1,6 +1,6 @@
 # ============================================================================
 # b0_eco.tcl
-# B0 timing ECO round on the final lane
+# B0 timing ECO round on a final database
 # ============================================================================
 
 # A round takes two sessions, as the A0 ECO does. This one repairs the
@@ -14,11 +14,16 @@ set ::env(RELEASE) B0
 source flow/open.tcl
 source flow/eco_procs.tcl
 
+# A level with hard blocks times them by their own B0 round's views.
+if {[info exists b0_block_libs]} {
+  set block_libs $b0_block_libs
+}
+
 # The round starts from the A0 final database or from an earlier round's,
 # and writes only into its own folder.
 set start [file normalize [expr {[info exists ::env(B0_START)] ? $::env(B0_START) : "$build/12_final.odb"}]]
 set frozen [file normalize $build/12_final.odb]
-set b0_dir [file normalize [expr {[info exists ::env(B0_DIR)] ? $::env(B0_DIR) : "$build/../mdet_lane_b0"}]]
+set b0_dir [file normalize [expr {[info exists ::env(B0_DIR)] ? $::env(B0_DIR) : "$build/../${design}_b0"}]]
 if {[file dirname $start] eq $b0_dir || $b0_dir eq [file normalize $build]} {
   utl::error FLW 200 "the round's folder $b0_dir holds its start or the A0 database"
 }
@@ -332,8 +337,10 @@ for {set pass 0} {1} {incr pass} {
 # 192.9 ps), so sign-off reads hold at the port inputs that much worse. A
 # round repaired to 8 ps kept 7.0 ps in the flow and missed by 1.3 ps at
 # sign-off on tone_data[68], so hold is repaired to 12 ps. Hold repair may
-# not spend the setup margin.
-set b0_hold_margin 12.0
+# not spend the setup margin. A level's settings may name its own margin.
+if {![info exists b0_hold_margin]} {
+  set b0_hold_margin 12.0
+}
 set placed_cells [round_cells new]
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $b0_hold_margin -setup_margin $b0_setup_margin -verbose

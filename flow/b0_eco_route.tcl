@@ -14,7 +14,11 @@ source flow/open.tcl
 source flow/eco_procs.tcl
 source flow/final_procs.tcl
 
-set build [file normalize [expr {[info exists ::env(B0_DIR)] ? $::env(B0_DIR) : "$build/../mdet_lane_b0"}]]
+if {[info exists b0_block_libs]} {
+  set block_libs $b0_block_libs
+}
+
+set build [file normalize [expr {[info exists ::env(B0_DIR)] ? $::env(B0_DIR) : "$build/../${design}_b0"}]]
 open_stage b0_patch.odb
 
 set block [ord::get_db_block]

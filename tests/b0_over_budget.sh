@@ -1,14 +1,26 @@
 #!/usr/bin/env bash
 # ============================================================================
 # b0_over_budget.sh
-# B0 round on a planted lane must stop on its budget
+# B0 round on a planted level must stop on its budget
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# A0_DIR holds the A0 lane's 12_final.odb and final/mdet_lane_slow.spef.
-A0_DIR=${A0_DIR:-build/mdet_lane}
-WORK=${WORK:-build/checks/b0_over_budget}
+# The level is the lane unless --top is given. The top's round also reads
+# the lane's B0 views in mdet_lane_b0/final beside A0_DIR.
+LEVEL=mdet_lane
+CHECK=b0_over_budget
+if [ "${1:-}" = "--top" ]; then
+  LEVEL=mdet
+  CHECK=b0_over_budget_top
+elif [ $# -gt 0 ]; then
+  echo "FAIL b0 over budget: unknown option $1"
+  exit 1
+fi
+
+# A0_DIR holds the level's A0 12_final.odb and final/LEVEL_slow.spef.
+A0_DIR=${A0_DIR:-build/$LEVEL}
+WORK=${WORK:-build/checks/$CHECK}
 rm -rf "$WORK"
 mkdir -p "$WORK/start/final"
 
@@ -20,10 +32,10 @@ fi
 grep '^planted' "$WORK/plant.log"
 
 # The round reads the start's own parasitics, which must be newer than it.
-cp "$A0_DIR/final/mdet_lane_slow.spef" "$WORK/start/final/"
-touch "$WORK/start/final/mdet_lane_slow.spef"
+cp "$A0_DIR/final/${LEVEL}_slow.spef" "$WORK/start/final/"
+touch "$WORK/start/final/${LEVEL}_slow.spef"
 
-LEVEL=mdet_lane BUILD_DIR=$A0_DIR B0_START=$WORK/start/12_final.odb B0_DIR=$WORK/round B0_THREADS=${B0_THREADS:-4} \
+LEVEL=$LEVEL BUILD_DIR=$A0_DIR B0_START=$WORK/start/12_final.odb B0_DIR=$WORK/round B0_THREADS=${B0_THREADS:-4} \
   openroad -no_init -no_splash -exit flow/b0_eco.tcl > "$WORK/round.log" 2>&1
 code=$?
 

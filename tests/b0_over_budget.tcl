@@ -1,6 +1,6 @@
 # ============================================================================
 # b0_over_budget.tcl
-# Plants an A0 lane with more changes than a B0 round allows
+# Plants an A0 level with more changes than a B0 round allows
 # ============================================================================
 
 # The A0 database is copied with 4% of its netlist cells swapped from RVT to
