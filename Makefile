@@ -18,7 +18,7 @@ unexport MODE RELEASE
 YOSYS       := yosys -q
 OPENROAD    := openroad -no_init -no_splash -exit
 
-.PHONY: all lane top lane-b0 lane-b0-views handoff signoff signoff-lane signoff-lane-b0 signoff-top signoff-scripts ci ci-flow check-lane check-top lane-picture top-picture lane-views lane-cts-views lane-final-views lane-handoff top-handoff lane-congestion-picture power-sources clean-lane clean-top FORCE
+.PHONY: all lane top lane-b0 top-b0 signoff-top-b0 lane-b0-views handoff signoff signoff-lane signoff-lane-b0 signoff-top signoff-scripts ci ci-flow check-lane check-top lane-picture top-picture top-routed-picture lane-views lane-cts-views lane-final-views lane-handoff top-handoff lane-congestion-picture power-sources clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .SECONDARY:
@@ -258,6 +258,7 @@ check-top: $(BUILD)/mdet/7_place.odb
 
 lane-picture: $(BUILD)/mdet_lane/reports/7_place.png
 top-picture:  $(BUILD)/mdet/reports/7_place.png
+top-routed-picture: $(BUILD)/mdet/reports/12_final.png
 lane-congestion-picture: $(BUILD)/mdet_lane/reports/10_congestion.png
 
 # The lane at global route, with every gcell that kept an overflow in red
@@ -272,6 +273,12 @@ $(BUILD)/%/reports/7_place.png: $(BUILD)/%/7_place.odb flow/picture.tcl flow/pic
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(OPENROAD) flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/$*/picture.def $@ \
 	  $(if $(filter mdet,$*),$(BUILD)/mdet_lane/abstract/mdet_lane.lef) >> $(BUILD)/$*/logs/picture.log 2>&1
+
+# The routed top with its signal wires, from the final database
+$(BUILD)/mdet/reports/12_final.png: $(BUILD)/mdet/12_final.odb flow/picture.tcl flow/picture.py
+	LEVEL=mdet BUILD_DIR=$(BUILD)/mdet PICTURE_STAGE=12_final $(OPENROAD) flow/picture.tcl > $(BUILD)/mdet/logs/routed_picture.log 2>&1
+	$(PYTHON_EXE) flow/picture.py --routed $(BUILD)/mdet/picture_12_final.def $@ \
+	  $(BUILD)/mdet_lane/final/mdet_lane.lef >> $(BUILD)/mdet/logs/routed_picture.log 2>&1
 
 # ============================================================================
 # CI
@@ -310,6 +317,26 @@ $(B0_LANE)/12_final.gds: $(B0_LANE)/12_final.odb flow/stream.tcl flow/stream.py
 	$(call run,mdet_lane_b0,12_final_gds,LEVEL=mdet_lane tclsh flow/stream.tcl)
 
 lane-b0: $(B0_LANE)/12_final.gds
+
+# The top's B0 round repairs the final A0 top at 935 MHz in a folder of its
+# own, with the lanes timed by the B0 lane's views (b0_block_libs in the
+# top's settings). Its routing runs on the top's detailed routing threads.
+B0_TOP     := $(BUILD)/mdet_b0
+B0_TOP_RUN := BUILD_DIR=$(BUILD)/mdet LEVEL=mdet B0_DIR=$(B0_TOP) B0_THREADS=$(call setting,mdet,route_threads)
+
+$(B0_TOP)/12_final.odb: $(BUILD)/mdet/12_final.odb \
+    $(foreach corner,slow fast,$(B0_LANE)/final/mdet_lane_$(corner).lib) \
+    flow/b0_eco.tcl flow/b0_eco_route.tcl flow/eco_procs.tcl flow/final_procs.tcl $(SHARED) \
+    constraints/mdet.sdc flow/config/mdet.tcl
+	$(call run,mdet_b0,b0_eco,$(B0_TOP_RUN) $(OPENROAD) flow/b0_eco.tcl)
+	$(call run,mdet_b0,b0_eco_route,$(B0_TOP_RUN) $(OPENROAD) flow/b0_eco_route.tcl)
+
+# The top's GDS takes the B0 lane's own GDS and LEF.
+$(B0_TOP)/12_final.gds: $(B0_TOP)/12_final.odb $(B0_LANE)/12_final.gds $(B0_LANE)/final/mdet_lane.lef \
+    flow/stream.tcl flow/stream.py
+	$(call run,mdet_b0,12_final_gds,LEVEL=mdet BLOCK_DIR=$(B0_LANE) tclsh flow/stream.tcl)
+
+top-b0: $(B0_TOP)/12_final.gds
 
 # ============================================================================
 # Hand-off views
@@ -445,6 +472,10 @@ signoff-lane-b0: lane-b0
 signoff-top: top-handoff lane-handoff signoff-lane
 	$(call signoff_run,mdet,-D lane_views=final)
 
+# The top's B0 run reads the B0 lane's own run as the lane macro's report.
+signoff-top-b0: top-b0 lane-b0-views signoff-lane-b0
+	$(call signoff_run,mdet_b0,)
+
 # The own scripts read the lane's sign-off power report.
 signoff-scripts: top-handoff lane-handoff signoff-lane
 	@mkdir -p $(SIGNOFF_DIR)
@@ -453,9 +484,9 @@ signoff-scripts: top-handoff lane-handoff signoff-lane
 	  && status=PASS || status="FAIL (exit $$?)"; \
 	  echo "$$status" > $(SIGNOFF_DIR)/scripts.status; echo "scripts: $$status"
 
-signoff: signoff-lane signoff-lane-b0 signoff-top signoff-scripts
+signoff: signoff-lane signoff-lane-b0 signoff-top signoff-top-b0 signoff-scripts
 	@status=0; \
-	for name in mdet_lane mdet_lane_b0 mdet; do \
+	for name in mdet_lane mdet_lane_b0 mdet mdet_b0; do \
 	  verdict=$$(cat $(SIGNOFF_DIR)/$$name.status); echo "$$name: $$verdict"; \
 	  [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
 	done; \

@@ -33,7 +33,21 @@ STYLES = [
 ]
 
 
-def load(def_file, extra_lefs):
+# the routed view adds the signal wires of each routing layer
+ROUTED_STYLES = [
+    ("OUTLINE", 0x607080, 0x202830, 0),
+    ("M1.PIN", 0x8090a8, 0x8090a8, 0),
+    ("M2", 0x3a6ea5, 0x3a6ea5, 0),
+    ("M3", 0x4c9a56, 0x4c9a56, 0),
+    ("M4", 0xb0503c, 0xb0503c, 0),
+    ("M5", 0xc08a28, 0xc08a28, 0),
+    ("M6", 0x9a4cb0, 0x9a4cb0, 0),
+    ("M7", 0x3cb0c0, 0x3cb0c0, 0),
+    ("M6.SPNET", 0xc040c0, 0xc040c0, 2),
+]
+
+
+def load(def_file, extra_lefs, routed=False):
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.lef_files = [os.path.join(PLATFORM, name) for name in LEF_FILES] + extra_lefs
@@ -47,7 +61,7 @@ def load(def_file, extra_lefs):
     config.produce_pins = True
     config.produce_lef_pins = True
     config.lef_pins_suffix = ".PIN"
-    config.produce_routing = False
+    config.produce_routing = routed
     config.produce_special_routing = True
     config.special_routing_suffix = ".SPNET"
     config.produce_via_geometry = False
@@ -90,4 +104,8 @@ def save(layout, png_file, styles):
 
 
 if __name__ == "__main__":
-    save(load(sys.argv[1], sys.argv[3:]), sys.argv[2], STYLES)
+    arguments = sys.argv[1:]
+    routed = "--routed" in arguments
+    if routed:
+        arguments.remove("--routed")
+    save(load(arguments[0], arguments[2:], routed), arguments[1], ROUTED_STYLES if routed else STYLES)

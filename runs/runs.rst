@@ -94,6 +94,11 @@ T18 mdet      2efef3b 10_global_route -83.1    -106.4    +4.8      0        n/a 
 T18 mdet      2efef3b 11_detail_route -30.7    -30.7     -21.2     0        0      5,654.2    top_t17
 T18 mdet      544ba8f 11_eco          -31.8    -31.8     -3.2      0        0      5,773.7    top_t17
 T18 mdet      544ba8f 12_final        -31.8    -31.8     -3.2      0        0      n/a        top_t17
+T19 mdet      cb9be5a 7_place         +47.4    0         +4.0      n/a      n/a    4,608.8    top_t19
+T19 mdet      232b451 8_cts           +44.1    0         -88.7     n/a      n/a    5,015.1    top_t19
+T19 mdet      232b451 9_hold          +34.5    0         +9.5      n/a      n/a    5,567.2    top_t19
+T19 mdet      232b451 10_global_route +43.7    0         +5.0      0        n/a    5,599.4    top_t19
+T19 mdet      232b451 11_detail_route +25.8    0         -33.6     0        0      5,599.4    top_t19
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
