@@ -86,11 +86,51 @@ workload = "test=workload +period_ns=1.0695"
 # Test logic added by the flow
 # ----------------------------------------------------------------------------
 
+# The top's scan flops in front of each lane chain feed the lanes' scan
+# inputs, which the RTL ties to the scan_in ports. A lane reads them only
+# while its scan enable is high, which its own sign-off proves, as its
+# outputs equal its RTL with scan_en = 0, so they are held for the
+# functional comparison at this level.
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after synthesis"
+reason = "scan flops are swapped in and stitched after synthesis, and each lane chain starts and ends on a scan flop of the top"
+
+[inserted.hold]
+scan_en   = 0
+test_mode = 0
+"gen_lane[0].u_lane/scan_in[0]" = 0
+"gen_lane[0].u_lane/scan_in[1]" = 0
+"gen_lane[0].u_lane/scan_in[2]" = 0
+"gen_lane[0].u_lane/scan_in[3]" = 0
+"gen_lane[1].u_lane/scan_in[0]" = 0
+"gen_lane[1].u_lane/scan_in[1]" = 0
+"gen_lane[1].u_lane/scan_in[2]" = 0
+"gen_lane[1].u_lane/scan_in[3]" = 0
+"gen_lane[2].u_lane/scan_in[0]" = 0
+"gen_lane[2].u_lane/scan_in[1]" = 0
+"gen_lane[2].u_lane/scan_in[2]" = 0
+"gen_lane[2].u_lane/scan_in[3]" = 0
+"gen_lane[3].u_lane/scan_in[0]" = 0
+"gen_lane[3].u_lane/scan_in[1]" = 0
+"gen_lane[3].u_lane/scan_in[2]" = 0
+"gen_lane[3].u_lane/scan_in[3]" = 0
+"gen_lane[4].u_lane/scan_in[0]" = 0
+"gen_lane[4].u_lane/scan_in[1]" = 0
+"gen_lane[4].u_lane/scan_in[2]" = 0
+"gen_lane[4].u_lane/scan_in[3]" = 0
+"gen_lane[5].u_lane/scan_in[0]" = 0
+"gen_lane[5].u_lane/scan_in[1]" = 0
+"gen_lane[5].u_lane/scan_in[2]" = 0
+"gen_lane[5].u_lane/scan_in[3]" = 0
+"gen_lane[6].u_lane/scan_in[0]" = 0
+"gen_lane[6].u_lane/scan_in[1]" = 0
+"gen_lane[6].u_lane/scan_in[2]" = 0
+"gen_lane[6].u_lane/scan_in[3]" = 0
+"gen_lane[7].u_lane/scan_in[0]" = 0
+"gen_lane[7].u_lane/scan_in[1]" = 0
+"gen_lane[7].u_lane/scan_in[2]" = 0
+"gen_lane[7].u_lane/scan_in[3]" = 0
 
 # ----------------------------------------------------------------------------
 # Structure
