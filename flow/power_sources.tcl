@@ -12,11 +12,11 @@ read_db $build/3_pdn.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# The chip's upper grid crosses the block at the M9 strap pitch in both
-# directions. Each M9 strap of a rail therefore takes a feed point where
-# every such line crosses it, which gives each rail one point every 40 um.
+# The chip's upper grid crosses the block every feed_pitch um. Each M9
+# strap of a rail takes a feed point where such a line crosses it, so a
+# denser M9 grid gets more points along the same lines, never more lines.
 set layer [[ord::get_db_tech] findLayer $supply_pin_layer]
-set pitch [expr {round([dict get $m9_strap pitch] * $dbu)}]
+set pitch [expr {round($feed_pitch * $dbu)}]
 set offset [expr {round([dict get $m9_strap offset] * $dbu)}]
 set core [$block getCoreArea]
 

@@ -121,6 +121,9 @@ set m7_strap          {width 0.544 spacing 0.256 pitch 10.0 offset 2.0}
 set m8_strap          {width 1.6 spacing 0.8 pitch 20.0 offset 4.0}
 set m9_strap          {width 1.6 spacing 0.8 pitch 40.0 offset 8.0}
 set m6_m7_cut_pitch   0.078
+
+# lines of the chip's upper grid over the block, one every 40 um
+set feed_pitch        40.0
 set m8_m9_cut_pitch   0.114
 
 # ----------------------------------------------------------------------------
