@@ -6,9 +6,10 @@
 # Third session of the ECO, for a level whose settings give eco_final_hold.
 # The first session times the nets that its repair edits on their old
 # wires, since a routed database has no other parasitics, and one such net
-# of run T18 lost 38.4 ps of hold once it was routed again. Endpoints under
-# eco_final_hold on the extracted wires get a delay cell in front of the
-# register pin, where setup allows it, and only their nets are routed.
+# of run T18 lost 38.4 ps of hold once it was routed again. Slew is
+# repaired again on the extracted wires, endpoints under eco_final_hold
+# get a delay cell in front of the register pin, where setup allows it,
+# and only the changed nets are routed.
 
 set ::clock_tree_built 1
 set routed_stage 1
@@ -26,6 +27,41 @@ read_corners $build/11_eco.spef
 if {![grt::have_routes]} {
   utl::error FLW 126 "11_eco.odb holds no global routes"
 }
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+
+# The first session's slew repair also judges edited nets on their old
+# wires: run T19 kept 5 pins of column 3's tone stage at up to 340.6 ps
+# against 320 ps after routing. They are repaired here on the extracted
+# wires, and their nets are routed with the hold cells' below.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set connections [net_connections]
+
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+if {[info exists layer_adjustments]} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+global_route -start_incremental
+
+set slew_pins [sta::max_slew_violation_count]
+if {$slew_pins} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+}
+set repaired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr repaired
+  }
+}
+utl::info FLW 132 "$slew_pins slew violations on the extracted wires, $repaired cells added or resized"
 
 # ----------------------------------------------------------------------------
 # Endpoints
@@ -53,29 +89,16 @@ utl::info FLW 127 "[llength $pins] endpoints under [format %.1f $eco_final_hold]
 
 set record [open $build/reports/eco.txt a]
 puts $record ""
+puts $record [format "%-22s %d" final_slew_cells $repaired]
 puts $record [format "%-22s %d" final_hold_cells [llength $pins]]
 close $record
-if {![llength $pins]} {
+if {![llength $pins] && !$repaired} {
   exit
 }
 
 # ----------------------------------------------------------------------------
 # Delay cells
 # ----------------------------------------------------------------------------
-
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] 1
-}
-set connections [net_connections]
-
-set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
-if {[info exists layer_adjustments]} {
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}
-global_route -start_incremental
 
 set hold_cell [lindex $hold_delay_cells 0]
 unset_dont_use $hold_cell
@@ -87,10 +110,12 @@ foreach pin $pins {
 }
 set_dont_use $hold_cell
 
-# Only the new cells may move.
+# Only new and resized cells may move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -110,12 +135,29 @@ global_connect
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_hold.rpt \
   -allow_congestion -verbose
 
-set destroyed 0
+# Nets whose pins changed, and every net of a resized cell, lose their
+# wires.
+set reroute [dict create]
 foreach net [$block getNets] {
   if {[is_signal $net] && (![dict exists $connections [$net getName]]
       || [dict get $connections [$net getName]] ne [net_pins $net])} {
-    incr destroyed [destroy_wire $net]
+    dict set reroute [$net getName] $net
   }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [is_signal $net]} {
+        dict set reroute [$net getName] $net
+      }
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $reroute {
+  incr destroyed [destroy_wire $net]
 }
 utl::info FLW 129 "$destroyed wires removed, [open_nets] nets to route"
 
