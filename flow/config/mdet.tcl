@@ -117,9 +117,16 @@ set density_limit     0.70
 set supply_pin_layer  M9
 set rail_width        0.018
 set rail_pitch        0.54
-set m7_strap          {width 0.544 spacing 0.256 pitch 10.0 offset 2.0}
-set m8_strap          {width 1.6 spacing 0.8 pitch 20.0 offset 4.0}
-set m9_strap          {width 1.6 spacing 0.8 pitch 40.0 offset 8.0}
+# Each lane draws about 55 mA through the top's grid. With M7 at 10 um,
+# M8 at 20 um and M9 at 40 um the static drop read 4.22% (VDD) and 6.60%
+# (VSS) against 2% (run T19); VSS fed its M9 points 4 um beside its M8
+# straps. M7 at 5 um (its offset clear of the lanes' middles), M8 at 5 um
+# with each feed row between a VDD and a VSS strap and 1.0 um apart for
+# the wide-metal spacing, and M9 at 10 um read about 1.2% and 1.0% in a
+# trial on run T18's cells. M8 and M9 carry no signals at this level.
+set m7_strap          {width 0.544 spacing 0.256 pitch 5.0 offset 2.4}
+set m8_strap          {width 1.5 spacing 1.0 pitch 5.0 offset 4.25}
+set m9_strap          {width 1.6 spacing 0.8 pitch 10.0 offset 8.0}
 set m6_m7_cut_pitch   0.078
 
 # lines of the chip's upper grid over the block, one every 40 um
