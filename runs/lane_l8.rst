@@ -112,3 +112,19 @@ database, with 142 cells changed.
 ===========
 
 The top has no B0 round.
+
+Sign-off again on a GDS without write times
+===========================================
+
+The lane's GDS is now streamed without write times, so one database gives
+one GDS, and sign-off keeps its digest when the build folder is named
+inside the checkout.
+The full `signoff run` of run L8 was repeated on that GDS at commit
+c81f700, in the main checkout beside the locked limits, which it compared
+(lock passes, the outline goal of at most 24,600 um2 included): SIGNOFF
+PASS, with the figures of the first run.
+The top's levels check finds this run (run T19).
+The B0 round was made again by the B0 scripts of commit a783169, which now
+serve the top too, and gave a database with the same digest; its full
+`signoff run` at 1069.5 ps again passes (SIGNOFF PASS).
+

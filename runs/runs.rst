@@ -99,6 +99,8 @@ T19 mdet      232b451 8_cts           +44.1    0         -88.7     n/a      n/a 
 T19 mdet      232b451 9_hold          +34.5    0         +9.5      n/a      n/a    5,567.2    top_t19
 T19 mdet      232b451 10_global_route +43.7    0         +5.0      0        n/a    5,599.4    top_t19
 T19 mdet      232b451 11_detail_route +25.8    0         -33.6     0        0      5,599.4    top_t19
+T19 mdet      56989ac 11_eco          +25.0    0         +5.6      0        0      5,712.3    top_t19
+T19 mdet      56989ac 12_final        +25.0    0         +5.6      0        0      n/a        top_t19
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
