@@ -25,10 +25,10 @@ timing ECO on the routed A0 databases.
 The figures in these notes come from the top of run T18, the lane of run L8
 and the B0 round of run L8, as their sign-off reports give them unless
 another report is named.
-Run T19 of the top is being built, and the figures of the top will be
-updated from it.
+The top's figures come from run T19, which carries the fixes of run T18's
+sign-off misses, unless run T18 is named.
 The lane of run L8 and its B0 round pass sign-off.
-The top of run T18 does not yet, and its open items stand in
+The top of run T19 does not yet, and its open items stand in
 ``signoff/pending``.
 The top has no B0 database yet, so every B0 figure of the top is marked as
 not available.
@@ -104,31 +104,30 @@ except the reset synchronizers resets synchronously.
 The top's tree balances its own registers against each lane's registers,
 which lie behind the lane's own tree.
 The insertion at each point is listed below, from the top's clock pin, as
-the top's tree stage of run T18 reported it at the slow and fast corners,
+the top's tree stage of run T19 reported it at the slow and fast corners,
 with the lane's own insertion from the final views of run L8.
 
 ==================================== ===================== =====================
 Point                                Slow                  Fast
 ==================================== ===================== =====================
-Lane ``clk`` pins                    460.0 to 482.1 ps     291.9 to 308.1 ps
+Lane ``clk`` pins                    409.7 to 423.6 ps     262.0 to 271.0 ps
 Lane's own insertion, pin to mean    323.6 ps              201.1 ps
-Lane registers, mean                 783.6 to 805.7 ps     493.0 to 509.2 ps
-Top registers, mean at each column   804.3 to 811.7 ps     489.7 to 493.9 ps
+Lane registers, mean                 733.3 to 747.2 ps     463.1 to 472.1 ps
+Top registers, mean at each column   746.4 to 752.5 ps     454.5 to 460.3 ps
 ==================================== ===================== =====================
 
 On the routed top, sign-off measured the mean arrival of ``clk`` at the
-top's registers as 847.6 ps at SS, 646.0 ps at TT and 530.3 ps at FF, and of
-``hclk`` as 223.9 ps, 175.6 ps and 149.1 ps (run T18).
-The port registers of ``clk`` spread by up to 74.2 ps from that mean at SS,
-where the limit is 55.6 ps, and by 54.4 ps at TT and 42.9 ps at FF.
-The earliest are the LLR output registers, at 773.5 ps at SS.
-Those of ``hclk`` lie within 6.7 ps of their mean at every corner.
-Clock slew reaches 163.5 ps at TT on 80 pins, against a limit of 60 ps.
+top's registers as 802.0 ps at SS, 613.1 ps at TT and 505.8 ps at FF
+(run T19; 847.6, 646.0 and 530.3 ps in run T18).
+The port registers of ``clk`` lie within 55.6 ps of that mean but for 6 of
+1,363, the list dispatcher's beat registers, up to 114.3 ps late at SS,
+93.2 ps at TT and 79.9 ps at FF.
+Clock slew reaches 60.6 ps at TT on 3 scan input retiming registers,
+against a limit of 60 ps.
 Both misses stand open in ``signoff/pending``.
-Flat timing of run T18 with run L8's lanes reads the registers on the lane
-ports 158.4 ps apart across the levels at SS, with no functional path across
-a lane boundary missing setup.
-These figures will be updated from run T19.
+Flat timing of run T19 with run L8's lanes reads the registers on the lane
+ports 175.4 ps apart across the levels at SS, and every path across a lane
+boundary meets setup (+80.4 ps) and hold (+57.8 ps).
 
 4. Resets
 =========
@@ -239,7 +238,7 @@ In the lane, chain 0 does not invert and chains 1 to 3 do.
 From run T19 on, lane chains are 1,110 and 1,111 flops long at the top,
 with the lane's parities.
 A simulated shift of 2,423 cycles passed 128 pattern bits through every
-chain of run T18.
+chain of run T19 (36 chains of 153 to 2,295 flops, 27 of them inverting).
 
 6. Power
 ========
@@ -287,8 +286,8 @@ Die                   A0      L8 and T18       338.1 mW  201.1 mW  6.63 mW
 ===================== ======= ================ ========= ========= =========
 
 The die's figure is the sum of eight lanes and the top's own cells.
-The top's run counts the lanes by their timing views, which carry no power,
-so its own figure leaves them out.
+From run T19 on, the top's run finds each lane's own sign-off run and
+counts the lane at that run's power, 338.1 mW in all at A0.
 The die's B0 figure is not available until the top has a B0 database.
 
 6.3 Static drop
@@ -306,15 +305,17 @@ Level                 Release Run              ``VDD``  ``VSS``  Limit
 ===================== ======= ================ ======== ======== ======
 ``mdet_lane``         A0      L8               0.70%    0.63%    1%
 ``mdet_lane``         B0      B0 round of L8   0.72%    0.66%    1%
-``mdet``              A0      T18              1.15%    1.45%    2%
+``mdet``              A0      T19              4.22%    6.60%    2%
 ``mdet``              B0      not available
 ===================== ======= ================ ======== ======== ======
 
 The lane's drop is measured from its M6 supply pins, and the top's from the
 feed points.
-The top's figure carries only the current of its own cells, since the lanes
-draw none through its grid in that analysis (section 6.2), so it is an
-estimate and low.
+The top's figure carries each lane at its own run's power, and fails.
+Run T18 had read 1.15% and 1.45% with the lanes drawing no current through
+the top's grid.
+Run T20 has M7 straps at 5 um, M8 at 5 um and M9 at 10 um, which read about
+1.2% and 1.0% in a trial on run T18's cells.
 
 6.4 SRAM power
 --------------
@@ -450,14 +451,13 @@ The following was not checked, or rests on estimates.
 * The power figures rest on the SRAM's typical view and on the activity of
   a simulation without cell delays, which leaves out glitch power.
   The SRAM figures are estimates.
-* The top's static drop counts no current of the lanes (section 6.3).
-* The top of run T18 does not pass sign-off.
-  Setup at SS on one scan input path, hold at FF on one shift path, port
-  skew and clock slew, slew on the ``test_mode`` net and V6 spacing in the
-  power grid are open in ``signoff/pending``, with their causes.
-  Run T19 carries the fixes for the scan input, the ``test_mode`` net and
-  the V6 spacing.
-* Flat timing of run T18 with run L8's lanes misses hold at SS from
-  ``list_data`` into the list dispatcher, by 10.2 ps in the functional mode
-  and 18.2 ps in shift mode, and setup only on scan inputs into the lanes.
+* The top of run T19 does not pass sign-off.
+  Its static drop with each lane at its own run's power is 4.22% on VDD
+  and 6.60% on VSS against 2%, and hold at the list stream's inputs
+  (-17.7 ps at SS), the late port registers and slew on 5 pins are open
+  in ``signoff/pending``, with their causes.
+  Run T20 has a denser grid above M7.
+* Flat timing of run T19 with run L8's lanes misses hold at the list
+  stream's inputs as sign-off does, and meets every path across a lane
+  boundary.
 * No figure of the top in B0 exists yet, for timing, power or drop.
