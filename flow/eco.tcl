@@ -135,10 +135,11 @@ utl::info FLW 104 "$clock_resized clock buffer sizes changed"
 # The tree is balanced on placed estimates, and on the routed trunk of run
 # T18 the tap arrivals moved by up to 45 ps from them, so that sign-off
 # read the a-priori and LLR registers 65 to 74 ps ahead of the clock's
-# register mean, against 5% of the period. A clock gate whose port
+# register mean, against 5% of the period, and in run T19 six of the list
+# dispatcher's registers 114 ps behind it. A clock gate whose port
 # registers lie on average more than eco_port_balance ahead of the mean
 # gets delay stages at its clock pin, as many as setup from its registers
-# allows.
+# allows, and one that lies as far behind loses stages of its chain.
 proc clock_latency {pin} {
   set vertex [lindex [$pin vertices] 0]
   set times {}
@@ -195,6 +196,52 @@ proc registers_below_gate {gate} {
     }
   }
   return $registers
+}
+
+# A late group loses delay stages of the tree stage's chain in front of its
+# clock gate, as many as setup into its registers allows. Each stage's
+# loads move to its input net, and the stage and its output net go.
+proc pull_in_gate {gate late} {
+  global eco_clock_delay_step eco_setup_margin
+  set chain {}
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *clock_delay* [[$driver getInst] getName]]} {
+      break
+    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set data_pins {}
+  foreach clock_pin [registers_below_gate $gate] {
+    set inst [sta::sta_to_db_pin $clock_pin]
+    foreach name {D SI} {
+      set pin [sta::find_pin [[$inst getInst] getName]/$name]
+      if {$pin ne "NULL"} {
+        lappend data_pins $pin
+      }
+    }
+  }
+  set capture [find_timing_paths -to $data_pins -path_delay max -group_path_count 1]
+  set room [expr {[llength $capture] ? [sta::time_sta_ui [[lindex $capture 0] slack]] - $eco_setup_margin : 0.0}]
+  set count [expr {min(round($late / $eco_clock_delay_step), int(floor($room / ($eco_clock_delay_step * 1.1))), [llength $chain])}]
+  set count [expr {max($count, 0)}]
+  utl::info FLW 119 [format "%s: port registers %.1f ps late, setup room %.1f ps, %d of %d delay stages removed" \
+    [$gate getName] $late $room $count [llength $chain]]
+  foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return $count
 }
 
 set port_stages 0
@@ -265,10 +312,14 @@ if {[info exists eco_port_balance]} {
       set sum [expr {$sum + [clock_latency $pin]}]
     }
     set early [expr {$register_mean - $sum / [llength $pins]}]
+    set gate [$block findInst $name]
+    if {$early < -$eco_port_balance} {
+      incr port_stages -[pull_in_gate $gate [expr {-$early}]]
+      continue
+    }
     if {$early <= $eco_port_balance} {
       continue
     }
-    set gate [$block findInst $name]
     set launch [find_timing_paths -from [registers_below_gate $gate] -path_delay max -group_path_count 1]
     set room [expr {[llength $launch] ? [sta::time_sta_ui [[lindex $launch 0] slack]] - $eco_setup_margin : 0.0}]
     set count [expr {min(round($early / $eco_clock_delay_step), int(floor($room / ($eco_clock_delay_step * 1.1))))}]
@@ -283,7 +334,7 @@ if {[info exists eco_port_balance]} {
     }
   }
 }
-utl::info FLW 117 "$port_stages clock delay stages added at port register gates"
+utl::info FLW 117 "$port_stages clock delay stages added at port register gates, net of those removed"
 
 # ----------------------------------------------------------------------------
 # Repair
