@@ -95,7 +95,7 @@ Open (each failing check of run T19 has a row in `signoff/pending` with
 its figure and cause):
 - Static drop: with each lane counted at its own run's 38.55 mW (338 mW
   in all), the top's grid drops 4.22% on VDD and 6.60% on VSS against its
-  2%. Run T20, started at commit 0cc97e8 in a build folder of its own,
+  2%. Run T20, started at commit 0e72e1f in a build folder of its own,
   has M7 at 5 um, M8 at 5 um and M9 at 10 um (about 1.2% and 1.0% in a
   trial on run T18's cells); it had not reached routing when this was
   written.
@@ -105,9 +105,12 @@ its figure and cause):
   and +5.6 ps. The port budgets count from the register nearest the
   register mean, which the flow picks with both corners loaded and
   sign-off one corner at a time, and the list dispatcher's registers sit
-  86 ps behind sign-off's FF reference. The ECO balances only port
-  registers that are early against the mean; late ones and a per-corner
-  reference are still to come.
+  86 ps behind sign-off's FF reference. From commit 0e72e1f the flow
+  gives every input 35 ps of extra hold for that reference, and the ECO
+  also takes delay stages from a port register gate that lies late against
+  the mean (a trial on run T19 took 2 stages at a list dispatcher slice);
+  run T20 is the first to use both. Six of the list dispatcher's registers
+  lie late within their gate's tree, which no gate-level balance reaches.
 - Electrical: 5 pins of column 3's tone stage at up to 340.6 ps against
   320 ps at SS, judged by the ECO on their old wires; the ECO's hold
   session now repairs slew on the extracted wires (a trial on run T19
