@@ -75,14 +75,16 @@ input; CI with coverage; `make signoff`, whose verdict is each run's
 SIGNOFF line.
 
 Closed in run T19 against run T18 (runs/top_t19.rst): the V6 spacing of
-the top grid's M2 to M7 via stacks (no marker on the 510 windows judged); the setup miss of scan
-inputs into the lanes, now retimed at the top at both ends of each lane
-chain (setup +35.1 ps at SS); the unbuffered `test_mode` net (no
-electrical item on it); clock slew at the retiming registers, which now
-have leaf buffers (60.6 ps at TT on 3 pins against 60 ps, from 163.5 ps on 80); the levels check, which finds the
-lane's own run on its GDS once the build folder is named inside the
+the top grid's M2 to M7 via stacks (no marker on the 510 windows judged);
+the setup miss of scan inputs into the lanes, now retimed at the top at
+both ends of each lane chain (setup +35.1 ps at SS); the unbuffered
+`test_mode` net (no electrical item on it); the levels check, which finds
+the lane's own run on its GDS once the build folder is named inside the
 checkout and the GDS is streamed without write times; the top's row in
 runs/signoff.csv (`--record`).
+Clock slew at the retiming registers, which now have leaf buffers, fell
+from 163.5 ps on 80 pins to 60.6 ps on 3, against 60 ps, and is still
+open.
 
 RTL freeze is declared for both levels at commit 5b71bd5 (runs/top_t15.rst,
 section 4).
