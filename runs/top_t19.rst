@@ -174,7 +174,8 @@ only delays early groups.
 DRC passes on the 510 windows that the deck ran on, with no V6 marker:
 the 76,363 V6 spacing markers of run T18 came from the M2 to M7 via
 stacks, whose V6 cuts now stand 46 nm apart.
-A second draw of windows (``--seed 2``) was started after the run.
+A second draw of 510 windows (``--seed 2``, a run of its own after the
+full run) also passes, with no judged marker.
 The levels check now finds the lane's own run (SIGNOFF PASS) on the lane's
 GDS: sign-off keeps the digests only of files below the project's root,
 and the release run had named its build folder by an absolute path

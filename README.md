@@ -40,7 +40,7 @@ Run T19 is not signed off.
 | SRAM power | 4 mW or more each (design review R7) | 4.187 mW or more each | L8 sign-off power report |
 | Size | 381,436 cells and 48 SRAMs (specification, section 1.3) | lane 42,480; top 40,182; die 8 x 42,480 + 40,182 = 379,842, 48 SRAMs | L8, T19 |
 | Local placement density | at most 70% | lane 67.1% placed (L5, L6); top 58.0% placed (T12) | L6, T12 |
-| Routing | no overflow, no DRC | lane: overflow 0, no marker, sign-off's routing, DRC and LVS checks pass (L8); top: overflow 0, no marker after detailed routing, after the ECO's full route and after its hold cells; sign-off's routing, DRC (no marker on 510 windows) and LVS checks pass (T19) | L8, T19 |
+| Routing | no overflow, no DRC | lane: overflow 0, no marker, sign-off's routing, DRC and LVS checks pass (L8); top: overflow 0, no marker after detailed routing, after the ECO's full route and after its hold cells; sign-off's routing, DRC (no judged marker on 510 windows, nor on 510 others drawn with `--seed 2`) and LVS checks pass (T19) | L8, T19 |
 | Static IR drop | 3% (2% top, 1% lane) | lane 0.70% (VDD), 0.63% (VSS) (L8); top 4.22% (VDD) and 6.60% (VSS) with each lane at its own run's 38.55 mW, fails (T19; run T18 had passed with the lanes by their Liberty views only) | L8, T19 |
 | Power, A0 | estimate | lane 38.6 mW (L8); top 338.1 mW with the eight lanes | L8, T19 |
 | Memory clock lead | about 50 ps (design review R8) | 40.6 to 63.6 ps at the tree stage | L6, L7, L8 |
