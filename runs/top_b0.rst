@@ -1,0 +1,55 @@
+.. ============================================================================
+.. top_b0.rst
+.. B0 timing ECO rounds on the top
+.. ============================================================================
+
+=====================================
+B0 rounds on the top
+=====================================
+
+1. What was run
+===============
+
+The top's B0 round is the lane's (``flow/b0_eco.tcl`` and
+``flow/b0_eco_route.tcl``), with the top's settings: the lanes are timed
+by the views of the lane's B0 round, written from its final database one
+corner a session, and hold is repaired to the top's 10 ps.
+The round holds the port nets, every clock net and clock driver and the
+port cells, counts its changed and added cells against the A0 top's
+instances, of which 3% is the budget, and stops past that or past 5 um of
+movement.
+``tests/b0_over_budget.sh --top`` starts a round from a top with 4% of
+its cells changed (1,920 against a budget of 1,248), which stopped on the
+budget.
+
+A trial round ran on run T18's top at commit a783169, and a round on run
+T19's top at commit d75811c.
+Neither A0 top passes sign-off, so neither round was judged by the full
+B0 `signoff run`.
+
+2. Rounds
+=========
+
+The rounds' figures are listed below, counted against the A0 database,
+with the flow's slacks at 1069.5 ps on the round's routed wires.
+
+===== ========= ===== ======= ===== ========= ============= ============= ============ =======
+Round A0 top    Added Resized Moved Move (um) Setup SS (ps) TNS SS (ps)   Hold FF (ps) Markers
+===== ========= ===== ======= ===== ========= ============= ============= ============ =======
+1     T18       74    12      9     0.27      -52.4 / -52.5 -74.4 / -75.5 -3.2 / +10.0 0
+1     T19       88    7       0     0.00      -6.4 / n/a    -8.3 / n/a    +5.6 / n/a   50
+===== ========= ===== ======= ===== ========= ============= ============= ============ =======
+
+Each slack is given before and after the round.
+Run T18's setup misses are the lane scan inputs that run T19 retimes.
+On run T19 the round's repair met setup by sizing 7 cells (the flow's
+worst slack +39.9 ps on its placement estimate, 3 endpoints under 0 ps
+before) and hold by 88 buffers (+10.0 ps), 95 of 40,190 instances against
+a budget of 1,205.
+Its route of the 200 changed nets left 31 markers, the nets that they
+named left 50, and the round then began a full detailed route of the
+41,127 signal nets, which had not ended when this record was written, so
+the round has no routed figures.
+On run T18 the partial sign-off run (``--only slack,clocks,frozen``) passed
+the frozen check and read setup -66.9 ps at SS on the same scan input
+path, hold +10.0 ps at FF, and run T18's clock misses.

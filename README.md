@@ -30,7 +30,7 @@ Run T19 is not signed off.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +4.1 ps, hold +8.6 ps (sign-off, L8); top setup +35.1 ps at SS, met in both modes; hold -17.7 ps at SS and -13.6 ps at FF on `list_data` inputs into the list dispatcher (154 endpoints at FF), removal -4.0 ps at FF from `rst_n` (sign-off, T19) | L8 64843c4, T19 56989ac |
-| Detector clock, B0 | 935 MHz by ECO | lane: one round on run L8, 142 of 1,274 cells changed, SIGNOFF PASS at 1069.5 ps with setup +9.1 ps and hold +8.8 ps; top: a trial round on run T18 (92 of 41,604 instances changed, setup -52.5 ps in the flow on scan inputs that run T19 retimes), not yet run on T19 | L8 B0 199582e, T18 a783169 |
+| Detector clock, B0 | 935 MHz by ECO | lane: one round on run L8, 142 of 1,274 cells changed, SIGNOFF PASS at 1069.5 ps with setup +9.1 ps and hold +8.8 ps; top: a trial round on run T18 (92 of 41,604 instances changed, setup -52.5 ps in the flow on scan inputs that run T19 retimes), and a round on run T19 (95 of 40,190 changed, -6.4 ps at SS before it; its route began a full reroute that had not ended), neither judged at the top (runs/top_b0.rst) | L8 B0 199582e, T18 a783169, T19 d75811c |
 | Fabric clock | 400 MHz, asynchronous | met | T19 |
 | Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 5b71bd5 |
 | Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane sign-off bench, L8 |
@@ -123,7 +123,8 @@ its figure and cause):
   inputs held with `scan_en` for the functional comparison (commit
   70bc986) both pass on run T19 in a run of their own.
 - Flat timing of run T19: hold -17.7 ps at SS and -13.6 ps at FF on the list stream's inputs, as sign-off reads them; setup +35.1 ps; every path across a lane boundary met (setup +80.4 ps, hold +57.8 ps).
-- B0: the lane's round passes; the top's round was tried on run T18 only.
+- B0: the lane's round passes; the top's rounds on runs T18 and T19 are in
+  runs/top_b0.rst, unrouted on T19 and not judged, since no A0 top passes.
 - The top's clock reaches its registers 802.0 ps after the pin at SS on
   average in run T19 (847.6 ps in run T18), through 433 delay stages (631) and with
   7,574 hold buffers at the hold stage (8,769); the trunk to the lane
