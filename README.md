@@ -100,7 +100,10 @@ its figure and cause):
   2%. Run T20, started at commit 0e72e1f in a build folder of its own,
   has M7 at 5 um, M8 at 5 um and M9 at 10 um (about 1.2% and 1.0% in a
   trial on run T18's cells); it had not reached routing when this was
-  written.
+  written. At its hold stage it read 6,142 hold buffers and -62.2 ps of
+  recovery at SS from `rst_n` into the west reset synchronizer, counted
+  from a reference register that the flow's two-corner session put at
+  896.4 ps, against a tree target of 738.7 ps.
 - Hold at the list stream's inputs: sign-off reads -17.7 ps at SS and
   -13.6 ps at FF into the list dispatcher's beat registers (154 endpoints
   at FF) and -4.0 ps of removal from `rst_n`, where the flow read +12.2 ps
