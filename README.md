@@ -99,7 +99,7 @@ its figure and cause):
   in all), the top's grid drops 4.22% on VDD and 6.60% on VSS against its
   2%. Run T20, started at commit 0e72e1f in a build folder of its own,
   has M7 at 5 um, M8 at 5 um and M9 at 10 um (about 1.2% and 1.0% in a
-  trial on run T18's cells); it had not reached routing when this was
+  trial on run T18's cells); it had reached detailed routing when this was
   written. At its hold stage it read 6,142 hold buffers and -62.2 ps of
   recovery at SS from `rst_n` into the west reset synchronizer, counted
   from a reference register that the flow's two-corner session put at
