@@ -19,10 +19,17 @@ foreach vt $vt_all {
   lappend layouts $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
 
-# A hard block comes from its own final GDS, placed by its LEF.
+# A hard block comes from its own final GDS, placed by its LEF. BLOCK_DIR
+# names the folder of another release of the block (the B0 lane for the
+# top's B0 round), whose final/ holds its LEF.
 if {[info exists hard_blocks]} {
-  lappend lefs $block_view_dir/$hard_blocks.lef
-  lappend layouts [file join [file dirname $build] $hard_blocks 12_final.gds]
+  if {[info exists ::env(BLOCK_DIR)]} {
+    lappend lefs $::env(BLOCK_DIR)/final/$hard_blocks.lef
+    lappend layouts $::env(BLOCK_DIR)/12_final.gds
+  } else {
+    lappend lefs $block_view_dir/$hard_blocks.lef
+    lappend layouts [file join [file dirname $build] $hard_blocks 12_final.gds]
+  }
 }
 
 foreach file [concat $lefs $layouts [list $build/12_final.def]] {
