@@ -30,10 +30,13 @@ if {[file dirname $start] eq $b0_dir || $b0_dir eq [file normalize $build]} {
 set build $b0_dir
 file mkdir $build/reports
 
-read_timing_views
-read_db $start
-read_constraints
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# The start's own SPEF gives the timing before repair, because extraction
+# here would drop the router's patches from the wires that stay.
+set start_spef [file dirname $start]/final/${design}_slow.spef
+if {![file exists $start_spef] || [file mtime $start_spef] < [file mtime $start]} {
+  utl::error FLW 202 "$start_spef is missing or older than $start"
+}
+open_routed $start $start_spef
 
 set block [ord::get_db_block]
 set b0_threads [expr {[info exists ::env(B0_THREADS)] ? $::env(B0_THREADS) : 4}]
@@ -47,14 +50,6 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 # Timing before repair
 # ----------------------------------------------------------------------------
-
-# The start's own SPEF gives the timing before repair, because extraction
-# here would drop the router's patches from the wires that stay.
-set start_spef [file dirname $start]/final/${design}_slow.spef
-if {![file exists $start_spef] || [file mtime $start_spef] < [file mtime $start]} {
-  utl::error FLW 202 "$start_spef is missing or older than $start"
-}
-read_corners $start_spef
 
 proc b0_summary {file} {
   set summary [timing_summary $file]

@@ -14,33 +14,11 @@ set ::clock_tree_built 1
 set routed_stage 1
 source flow/open.tcl
 source flow/block_views.tcl
-open_stage 11_detail_route.odb
-
-set block [ord::get_db_block]
-set_thread_count $route_threads
-set_wire_rc -clock -layer $clock_wire_layer
-
 source flow/eco_procs.tcl
 
 # ----------------------------------------------------------------------------
 # Timing before repair
 # ----------------------------------------------------------------------------
-
-if {![grt::have_routes]} {
-  utl::error FLW 101 "11_detail_route.odb holds no global routes"
-}
-
-# An instance named exactly like a net makes that net's SPEF nodes read as
-# pins of the instance, and read_spef then drops the net's parasitics. Such
-# instances take the suffix that the final stage gives them.
-set renamed 0
-foreach inst [$block getInsts] {
-  if {[$block findNet [$inst getName]] ne "NULL"} {
-    $inst rename [$inst getName]_buffer
-    incr renamed
-  }
-}
-utl::info FLW 113 "$renamed instances renamed apart from their nets"
 
 # The routed stage's own SPEF gives the timing before repair. Extraction
 # here would rewrite every wire that the router keeps and drop its patches
@@ -49,7 +27,15 @@ set start_spef $build/11_detail_route.spef
 if {![file exists $start_spef] || [file mtime $start_spef] < [file mtime $build/11_detail_route.odb]} {
   utl::error FLW 114 "$start_spef is missing or older than 11_detail_route.odb"
 }
-read_corners $start_spef
+open_routed $build/11_detail_route.odb $start_spef 1
+
+set block [ord::get_db_block]
+set_thread_count $route_threads
+set_wire_rc -clock -layer $clock_wire_layer
+
+if {![grt::have_routes]} {
+  utl::error FLW 101 "11_detail_route.odb holds no global routes"
+}
 set before [timing_summary $build/reports/11_eco_before.rpt]
 
 # The routing session reports the figures before and after together.
@@ -329,7 +315,7 @@ if {[info exists eco_port_balance]} {
     for {set stage 0} {$stage < $count} {incr stage} {
       insert_buffer -buffer_cell $clock_delay_cell -load_pins [sta::find_pin $name/CLK] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_clock_delay -net_name eco_clock_delay
+        -buffer_name eco_clock_delay -net_name eco_clock_delay_net
       incr port_stages
     }
   }

@@ -16,13 +16,12 @@ set routed_stage 1
 source flow/open.tcl
 source flow/block_views.tcl
 source flow/eco_procs.tcl
-open_stage 11_eco.odb
+open_routed $build/11_eco.odb $build/11_eco.spef 1
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set_thread_count $route_threads
 set_wire_rc -clock -layer $clock_wire_layer
-read_corners $build/11_eco.spef
 
 if {![grt::have_routes]} {
   utl::error FLW 126 "11_eco.odb holds no global routes"

@@ -9,6 +9,47 @@ proc read_corners {spef} {
   }
 }
 
+# An instance named exactly like a net makes that net's SPEF nodes read as
+# pins of the instance, and read_spef then drops the net's parasitics. Such
+# instances take the suffix that the final stage gives them.
+proc rename_apart_from_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+      $inst rename [$inst getName]_buffer
+      incr renamed
+    }
+  }
+  utl::info FLW 113 "$renamed instances renamed apart from their nets"
+}
+
+# The port budgets count from the register nearest the mean clock arrival
+# when the SDC is read. With parasitics_before_constraints the SPEF is read
+# first, as sign-off reads it, and again after the SDC, whose arrivals
+# would otherwise keep each net's reduced model.
+proc open_routed {odb spef {rename 0}} {
+  global signal_layers clock_layers parasitics_before_constraints
+  read_timing_views
+  read_db $odb
+  if {[info exists parasitics_before_constraints] && $parasitics_before_constraints} {
+    if {$rename} {
+      rename_apart_from_nets
+    }
+    read_corners $spef
+    read_constraints
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    read_corners $spef
+  } else {
+    read_constraints
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    if {$rename} {
+      rename_apart_from_nets
+    }
+    read_corners $spef
+  }
+}
+
 proc timing_summary {file} {
   report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $file
   report_checks -path_delay min -group_path_count 5 -digits 1 >> $file

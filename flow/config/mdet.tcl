@@ -295,6 +295,14 @@ set route_threads     8
 # ECO
 # ----------------------------------------------------------------------------
 
+# The port budgets count from the register nearest the mean clock arrival
+# when the SDC is read. Read before any parasitics, as the earlier stages
+# read it, the top's budgets counted from a register at 896.4 ps against a
+# mean of 790.1 ps at SS (run T20 at global routing), so that the flow
+# judged the port paths up to 106 ps apart from sign-off, which reads its
+# SPEF first. The routed sessions read theirs first too.
+set parasitics_before_constraints 1
+
 # The routed top misses hold at FF by up to 17.5 ps on the extracted wires
 # after a hold stage that met +9.7 ps and a global route that met +5.5 ps
 # (run T16), so the lane's routed ECO runs at the top too. Setup is repaired by sizing to 20 ps, less than placement's
