@@ -360,8 +360,8 @@ lane-b0-views: $(B0_LANE)/final/mdet_lane.lef \
 # copied, and the top's LEF, one timing view a corner and one SDC a mode
 # for each level, each written by flow/handoff.tcl in a session of its
 # own. The typical corner takes the slow SPEF, since the kit's extraction
-# rules hold one RC set. The top's B0 views join once the top has a B0
-# round.
+# rules hold one RC set. The top's B0 views are written from its round's
+# folder against the B0 lane's views.
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
@@ -421,27 +421,34 @@ endef
 $(eval $(call handoff_files,mdet_lane,A0,mdet_lane,))
 $(eval $(call handoff_files,mdet_lane,B0,mdet_lane_b0,))
 $(eval $(call handoff_files,mdet,A0,mdet,$(BUILD)/mdet_lane/final))
+$(eval $(call handoff_files,mdet,B0,mdet_b0,$(B0_LANE)/final))
 $(eval $(call lane_views,A0,$(BUILD)/mdet_lane/final))
 $(eval $(call lane_views,B0,$(B0_LANE)/final))
 $(eval $(call top_views,A0,mdet,$(BUILD)/mdet_lane/final))
+$(eval $(call top_views,B0,mdet_b0,$(B0_LANE)/final))
 
-handoff: $(call handoff_list,mdet_lane,A0) $(call handoff_list,mdet_lane,B0) $(call handoff_list,mdet,A0)
+handoff: $(call handoff_list,mdet_lane,A0) $(call handoff_list,mdet_lane,B0) \
+         $(call handoff_list,mdet,A0) $(call handoff_list,mdet,B0)
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# Both levels to GDS and the lane's B0 round, then the sign-off command at
-# each level and on B0, and the project's own scripts. Each sign-off run
-# starts as soon as its level's files are built, so that under make -j the
-# lane is judged while the top is still being routed. Each run writes its
-# verdict beside its report, and the target passes only if every sign-off
-# run says SIGNOFF PASS and the scripts pass. SIGNOFF OPEN exits 0, so the
-# exit status alone is no verdict. RECORD=1 writes each run's figures to
-# runs/signoff.csv.
+# Both levels to GDS and both B0 rounds, then the sign-off command at each
+# level and on B0, and the project's own scripts on each release. Each
+# sign-off run starts as soon as its level's files are built, so that under
+# make -j the lane is judged while the top is still being routed. Each run
+# writes its verdict beside its report, and the target passes only if every
+# sign-off run says SIGNOFF PASS and both sets of scripts pass. SIGNOFF OPEN
+# exits 0, so the exit status alone is no verdict. RECORD=1 writes each
+# run's figures to runs/signoff.csv, and RELEASE_BARS=1 judges each run by
+# sign-off's release bars, under which an open item fails. The switch is
+# not named RELEASE, the SDC's own variable, which make would also take
+# from the shell's environment.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_DIR  := $(BUILD)/signoff
 RECORD       ?= 0
+RELEASE_BARS ?= 0
 
 # Sign-off keeps the digests of the files that it reads only below the
 # project's root, and the top's levels check finds the lane's own run by
@@ -458,6 +465,7 @@ define signoff_run
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "== signoff $(1)"
 	@signoff run signoff/$(1).toml -D build=$(BUILD) $(2) $(if $(filter 1,$(RECORD)),--record) \
+	  $(if $(filter 1,$(RELEASE_BARS)),--release) \
 	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1 || true; \
 	  verdict=$$(tail -1 $(SIGNOFF_DIR)/$(1).log | grep -o 'SIGNOFF [A-Z]*' || echo 'SIGNOFF NONE'); \
 	  echo "$$verdict" > $(SIGNOFF_DIR)/$(1).status; echo "$(1): $$verdict"
@@ -476,22 +484,34 @@ signoff-top: top-handoff lane-handoff signoff-lane
 signoff-top-b0: top-b0 lane-b0-views signoff-lane-b0
 	$(call signoff_run,mdet_b0,)
 
-# The own scripts read the lane's sign-off power report.
-signoff-scripts: top-handoff lane-handoff signoff-lane
+# scripts_run(NAME, OPTIONS): the own scripts of one release, with their log and status
+define scripts_run
 	@mkdir -p $(SIGNOFF_DIR)
-	@echo "== own sign-off scripts"
-	@BUILD=$(BUILD) bash tests/signoff_scripts.sh > $(SIGNOFF_DIR)/scripts.log 2>&1 \
+	@echo "== $(1)"
+	@BUILD=$(BUILD) bash tests/signoff_scripts.sh $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1 \
 	  && status=PASS || status="FAIL (exit $$?)"; \
-	  echo "$$status" > $(SIGNOFF_DIR)/scripts.status; echo "scripts: $$status"
+	  echo "$$status" > $(SIGNOFF_DIR)/$(1).status; echo "$(1): $$status"
+endef
 
-signoff: signoff-lane signoff-lane-b0 signoff-top signoff-top-b0 signoff-scripts
+.PHONY: signoff-scripts-b0
+
+# The own scripts read each release's lane sign-off power report.
+signoff-scripts: top-handoff lane-handoff signoff-lane
+	$(call scripts_run,scripts,)
+
+signoff-scripts-b0: top-b0 lane-b0 signoff-lane-b0
+	$(call scripts_run,scripts_b0,--release B0)
+
+signoff: signoff-lane signoff-lane-b0 signoff-top signoff-top-b0 signoff-scripts signoff-scripts-b0
 	@status=0; \
 	for name in mdet_lane mdet_lane_b0 mdet mdet_b0; do \
 	  verdict=$$(cat $(SIGNOFF_DIR)/$$name.status); echo "$$name: $$verdict"; \
 	  [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
 	done; \
-	verdict=$$(cat $(SIGNOFF_DIR)/scripts.status); echo "scripts: $$verdict"; \
-	[ "$$verdict" = PASS ] || status=1; \
+	for name in scripts scripts_b0; do \
+	  verdict=$$(cat $(SIGNOFF_DIR)/$$name.status); echo "$$name: $$verdict"; \
+	  [ "$$verdict" = PASS ] || status=1; \
+	done; \
 	exit $$status
 
 # ============================================================================

@@ -10,10 +10,11 @@ cd "$(dirname "$0")/.."
 BUILD=${BUILD:-build}
 CHECKS=${CHECKS:-$BUILD/checks}
 THREADS=${THREADS:-3}
+release=A0
 corners="slow fast"
 modes="func shift"
-top_netlist=$BUILD/mdet/final/mdet.v
-lane_netlist=$BUILD/mdet_lane/final/mdet_lane.v
+top_netlist=""
+lane_netlist=""
 top_spef=""
 lane_spef=""
 use_spef=1
@@ -22,6 +23,7 @@ fault=""
 
 while [ $# -gt 0 ]; do
   case $1 in
+    --release)      release=$2; shift 2 ;;
     --corner)       corners=$2; shift 2 ;;
     --mode)         modes=$2; shift 2 ;;
     --top-netlist)  top_netlist=$2; shift 2 ;;
@@ -32,7 +34,7 @@ while [ $# -gt 0 ]; do
     --ideal-clocks) ideal=1; shift ;;
     --fault)        fault=$2; shift 2 ;;
     *)
-      echo "usage: $0 [--corner slow|fast] [--mode func|shift] [--top-netlist FILE.v|FILE.odb]" \
+      echo "usage: $0 [--release A0|B0] [--corner slow|fast] [--mode func|shift] [--top-netlist FILE.v|FILE.odb]" \
            "[--lane-netlist FILE.v|FILE.odb] [--top-spef FILE] [--lane-spef FILE] [--no-spef]" \
            "[--ideal-clocks] [--fault derate]"
       exit 2 ;;
@@ -40,9 +42,18 @@ while [ $# -gt 0 ]; do
 done
 
 fail() {
-  echo "FAIL flat_timing: $*"
+  echo "FAIL flat_timing $release: $*"
   exit 1
 }
+
+# B0's databases lie in each level's round folder.
+case $release in
+  A0) round="" ;;
+  B0) round=_b0 ;;
+  *)  fail "unknown release" ;;
+esac
+top_netlist=${top_netlist:-$BUILD/mdet$round/final/mdet.v}
+lane_netlist=${lane_netlist:-$BUILD/mdet_lane$round/final/mdet_lane.v}
 
 case $fault in
   ""|derate) ;;
@@ -52,7 +63,7 @@ for tool in sta openroad; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 
-work=$CHECKS/flat_timing${fault:+_$fault}
+work=$CHECKS/flat_timing$round${fault:+_$fault}
 mkdir -p "$work"
 
 # ----------------------------------------------------------------------------
@@ -87,8 +98,8 @@ for corner in $corners; do
   corner_top_spef=""
   corner_lane_spef=""
   if [ $use_spef -eq 1 ]; then
-    corner_top_spef=${top_spef:-$BUILD/mdet/final/mdet_$corner.spef}
-    corner_lane_spef=${lane_spef:-$BUILD/mdet_lane/final/mdet_lane_$corner.spef}
+    corner_top_spef=${top_spef:-$BUILD/mdet$round/final/mdet_$corner.spef}
+    corner_lane_spef=${lane_spef:-$BUILD/mdet_lane$round/final/mdet_lane_$corner.spef}
     for file in "$corner_top_spef" "$corner_lane_spef"; do
       [ -f "$file" ] || fail "$file not found"
     done
@@ -97,17 +108,20 @@ for corner in $corners; do
     case $mode in func|shift) ;; *) fail "unknown mode $mode" ;; esac
     log=$work/${corner}_$mode.log
     start=$SECONDS
-    MODE=$mode FLAT_CORNER=$corner FLAT_TOP_NETLIST=$top_v FLAT_LANE_NETLIST=$lane_v \
+
+    # RELEASE is set for A0 too, so that one left in the shell never times
+    # A0 at B0's period.
+    RELEASE=$release MODE=$mode FLAT_CORNER=$corner FLAT_TOP_NETLIST=$top_v FLAT_LANE_NETLIST=$lane_v \
       FLAT_TOP_SPEF=$corner_top_spef FLAT_LANE_SPEF=$corner_lane_spef FLAT_IDEAL_CLOCKS=$ideal \
       FLAT_FAULT=$fault FLAT_REPORT=$work/${corner}_$mode.rpt \
       timeout 3600 sta -no_init -no_splash -threads "$THREADS" -exit tests/flat_timing.tcl > "$log" 2>&1
     code=$?
     runs=$((runs + 1))
-    grep -v -E '^(Warning|Error)' "$log" | grep -E '^ |^(PASS|FAIL) flat_timing'
+    grep -v -E '^(Warning|Error)' "$log" | grep -E '^ |^flat timing of|^(PASS|FAIL) flat_timing'
     figures+=$(grep -E '^FIGURES ' "$log" | tail -1)$'\n'
     verdict=$(grep -E '^(PASS|FAIL) flat_timing' "$log" | tail -1)
     if [ $code -ne 0 ] && [[ $verdict != FAIL* ]]; then
-      echo "FAIL flat_timing $corner $mode: sta stopped with code $code after $((SECONDS - start)) s, see $log"
+      echo "FAIL flat_timing $release $corner $mode: sta stopped with code $code after $((SECONDS - start)) s, see $log"
       grep -E '^Error' "$log" | head -3
       failed=$((failed + 1))
     elif [[ $verdict != PASS* ]]; then
@@ -128,8 +142,8 @@ summary=$(awk '$1 == "FIGURES" {
   }
   END { if (n) printf "worst setup WNS %+.1f ps, worst hold WNS %+.1f ps, largest port register spread %.1f ps (no limit set)", setup, hold, spread }' <<< "$figures")
 if [ $failed -eq 0 ]; then
-  echo "PASS flat_timing: $runs runs ($(echo $corners) by $(echo $modes)), $summary"
+  echo "PASS flat_timing $release: $runs runs ($(echo $corners) by $(echo $modes)), $summary"
 else
-  echo "FAIL flat_timing: $failed of $runs runs failed${summary:+, $summary}"
+  echo "FAIL flat_timing $release: $failed of $runs runs failed${summary:+, $summary}"
 fi
 [ $failed -eq 0 ]

@@ -3,6 +3,7 @@
 # Flat timing of the top with its eight lanes
 # ============================================================================
 
+set release     $::env(RELEASE)
 set corner      $::env(FLAT_CORNER)
 set mode        $::env(MODE)
 set top_netlist $::env(FLAT_TOP_NETLIST)
@@ -12,7 +13,7 @@ set lane_spef   $::env(FLAT_LANE_SPEF)
 set ideal       $::env(FLAT_IDEAL_CLOCKS)
 set fault       $::env(FLAT_FAULT)
 set report_file $::env(FLAT_REPORT)
-set label       "$corner $mode"
+set label       "$release $corner $mode"
 
 set failures {}
 proc fail {text} {
@@ -226,6 +227,7 @@ if {!$ideal && [llength $unreferred]} {
   fail "the constraints gave no port budget reference to replace on [join $unreferred { and }]"
   finish
 }
+set clk_period [expr {[[sta::find_clock clk] period] * 1e12}]
 
 # The lane's memories sit below the top's constraints, so they get the
 # lane's own doubled derate for a typical-only view.
@@ -365,7 +367,7 @@ if {$missing} {
 # ----------------------------------------------------------------------------
 
 set summary {}
-lappend summary "flat timing of mdet, corner $corner, mode $mode, [expr {$ideal ? "ideal" : "propagated"}] clocks, $parasitics"
+lappend summary "flat timing of mdet, release $release, corner $corner, mode $mode, clk [format %.1f $clk_period] ps, [expr {$ideal ? "ideal" : "propagated"}] clocks, $parasitics"
 lappend summary [format "  %-16s %12s %12s %12s %12s" paths "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
 foreach group {all boundary} {
   lappend summary [format "  %-16s %12s %12s %12s %12s" \
@@ -434,6 +436,6 @@ foreach group {all boundary} {
 puts [format "FIGURES %.1f %.1f %.1f" [expr {[dict get $slack all setup wns] * 1e12}] \
   [expr {[dict get $slack all hold wns] * 1e12}] $spread]
 finish
-puts [format "PASS flat_timing %s: setup WNS %s ps (across lanes %s), hold WNS %s ps (across lanes %s), port register spread %.1f ps, no limit set" \
-  $label [ps [dict get $slack all setup wns]] [ps [dict get $slack boundary setup wns]] \
+puts [format "PASS flat_timing %s: clk %.1f ps, setup WNS %s ps (across lanes %s), hold WNS %s ps (across lanes %s), port register spread %.1f ps, no limit set" \
+  $label $clk_period [ps [dict get $slack all setup wns]] [ps [dict get $slack boundary setup wns]] \
   [ps [dict get $slack all hold wns]] [ps [dict get $slack boundary hold wns]] $spread]

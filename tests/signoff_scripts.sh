@@ -7,27 +7,41 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Inputs are the final views unless named, and a checkpoint (.odb) serves
-# for a netlist too.
+usage() {
+  echo "usage: $0 [--release A0|B0] [--bad-inputs]"
+  exit 2
+}
+
+release=A0
+bad_inputs=0
+while [ $# -gt 0 ]; do
+  case $1 in
+    --release)    [ $# -gt 1 ] || usage; release=$2; shift 2 ;;
+    --bad-inputs) bad_inputs=1; shift ;;
+    *)            usage ;;
+  esac
+done
+case $release in
+  A0) round="" ;;
+  B0) round=_b0 ;;
+  *)  usage ;;
+esac
+
+# Inputs are the release's final views unless named, and a checkpoint
+# (.odb) serves for a netlist too. B0 keeps its logs apart from A0's.
 export BUILD=${BUILD:-build}
 export CHECKS=${CHECKS:-$BUILD/checks}
-LANE_NETLIST=${LANE_NETLIST:-$BUILD/mdet_lane/final/mdet_lane.v}
-TOP_NETLIST=${TOP_NETLIST:-$BUILD/mdet/final/mdet.v}
+[ "$release" = B0 ] && CHECKS=$CHECKS/b0
+LANE_NETLIST=${LANE_NETLIST:-$BUILD/mdet_lane$round/final/mdet_lane.v}
+TOP_NETLIST=${TOP_NETLIST:-$BUILD/mdet$round/final/mdet.v}
 LANE_SYNTH=${LANE_SYNTH:-$BUILD/mdet_lane/1_synth.v}
 TOP_SYNTH=${TOP_SYNTH:-$BUILD/mdet/1_synth.v}
-LANE_ODB=${LANE_ODB:-$BUILD/mdet_lane/12_final.odb}
+LANE_ODB=${LANE_ODB:-$BUILD/mdet_lane$round/12_final.odb}
 LANE_FLOORPLAN=${LANE_FLOORPLAN:-$BUILD/mdet_lane/2_floorplan.odb}
 LANE_SCAN=${LANE_SCAN:-$BUILD/mdet_lane/4_scan.odb}
-TOP_ODB=${TOP_ODB:-$BUILD/mdet/12_final.odb}
-POWER_REPORT=${POWER_REPORT:-$BUILD/signoff/mdet_lane/power/instances.tsv}
+TOP_ODB=${TOP_ODB:-$BUILD/mdet$round/12_final.odb}
+POWER_REPORT=${POWER_REPORT:-$BUILD/signoff/mdet_lane$round/power/instances.tsv}
 FLAT_ARGS=${FLAT_ARGS:-}
-
-bad_inputs=0
-case ${1:-} in
-  "")           ;;
-  --bad-inputs) bad_inputs=1 ;;
-  *)            echo "usage: $0 [--bad-inputs]"; exit 2 ;;
-esac
 
 logs=$CHECKS/logs
 mkdir -p "$logs"
@@ -71,13 +85,19 @@ check() {
 if [ $bad_inputs -eq 0 ]; then
   check "scan_shift mdet_lane" "" tests/scan_shift.sh --level mdet_lane --netlist "$LANE_NETLIST"
   check "scan_shift mdet" "" tests/scan_shift.sh --level mdet --netlist "$TOP_NETLIST" --lane-netlist "$LANE_NETLIST"
+  check "flat_timing" "" tests/flat_timing.sh --release $release \
+    --top-netlist "$TOP_NETLIST" --lane-netlist "$LANE_NETLIST" $FLAT_ARGS
+  check "slvt_share mdet_lane" "" tests/slvt_share.sh --release $release --level mdet_lane --odb "$LANE_ODB"
+  check "slvt_share mdet" "" tests/slvt_share.sh --release $release --level mdet --odb "$TOP_ODB"
+  check "sram_power" "" tests/sram_power.py --report "$POWER_REPORT"
+fi
+
+# B0 keeps A0's RTL, synthesis netlists and floorplan, so the scripts that
+# read only those run in the A0 set.
+if [ $bad_inputs -eq 0 ] && [ "$release" = A0 ]; then
   check "fourstate mdet_lane" "" tests/fourstate.sh --level mdet_lane --netlist "$LANE_SYNTH"
   check "fourstate mdet" "" tests/fourstate.sh --level mdet --netlist "$TOP_SYNTH" --lane-netlist "$LANE_SYNTH"
-  check "flat_timing" "" tests/flat_timing.sh --top-netlist "$TOP_NETLIST" --lane-netlist "$LANE_NETLIST" $FLAT_ARGS
   check "check_outline" "" tests/check_outline.sh "$LANE_FLOORPLAN"
-  check "slvt_share mdet_lane" "" tests/slvt_share.sh --level mdet_lane --odb "$LANE_ODB"
-  check "slvt_share mdet" "" tests/slvt_share.sh --level mdet --odb "$TOP_ODB"
-  check "sram_power" "" tests/sram_power.py --report "$POWER_REPORT"
 fi
 
 # ----------------------------------------------------------------------------
@@ -85,23 +105,26 @@ fi
 # ----------------------------------------------------------------------------
 
 # Each script is shown once on an input that it must reject: a cut chain
-# link and a flop held at X, a missing reset and an X on a beat valid, cells
-# three times slower, the lane after scan insertion in place of its
-# floorplan, every cell swapped to SLVT, and a report with one SRAM clock
-# gated. The ungated report must pass beside it.
+# link and a flop held at X, cells three times slower, every cell swapped
+# to SLVT, and in the A0 set alone a missing reset and an X on a beat
+# valid, the lane after scan insertion in place of its floorplan, and a
+# report with one SRAM clock gated. The ungated report must pass beside it.
 if [ $bad_inputs -eq 1 ]; then
   check "scan_shift cut link" "of [0-9]+ chains" tests/scan_shift.sh --level mdet_lane --netlist "$LANE_NETLIST" --fault link
   check "scan_shift X flop" "of [0-9]+ chains" tests/scan_shift.sh --level mdet_lane --netlist "$LANE_NETLIST" --fault x
+  check "flat_timing slow cells" "setup WNS -" tests/flat_timing.sh --release $release --corner slow --mode func \
+    --top-netlist "$TOP_NETLIST" --lane-netlist "$LANE_NETLIST" $FLAT_ARGS --fault derate
+  check "slvt_share all SLVT" "SLVT" tests/slvt_share.sh --release $release --level mdet_lane --odb "$LANE_ODB" --fault slvt
+fi
+
+if [ $bad_inputs -eq 1 ] && [ "$release" = A0 ]; then
   check "fourstate no reset" " [1-9][0-9]* llr_data samples not 0" tests/fourstate.sh --level mdet_lane --netlist "$LANE_SYNTH" --fault noreset
   check "fourstate X valid" " [1-9][0-9]* unknown control samples" \
     tests/fourstate.sh --level mdet_lane --netlist "$LANE_SYNTH" --fault xvalid
-  check "flat_timing slow cells" "setup WNS -" tests/flat_timing.sh --corner slow --mode func \
-    --top-netlist "$TOP_NETLIST" --lane-netlist "$LANE_NETLIST" $FLAT_ARGS --fault derate
   check "check_outline after scan" "utilization" tests/check_outline.sh "$LANE_SCAN"
-  check "slvt_share all SLVT" "SLVT" tests/slvt_share.sh --level mdet_lane --odb "$LANE_ODB" --fault slvt
   check "sram_power gated" "below the floor" tests/sram_power.py --report tests/cases/sram_power_gated.tsv
   check "sram_power ungated" "" tests/sram_power.py --report tests/cases/sram_power_ungated.tsv
 fi
 
-echo "$passed passed, $failed failed"
+echo "$release: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -3,10 +3,11 @@
 # Share of SLVT standard cells on one level
 # ============================================================================
 
-set level $::env(SLVT_LEVEL)
-set fault $::env(SLVT_FAULT)
-set limit  0.32
-set target 0.20
+set level   $::env(SLVT_LEVEL)
+set release $::env(SLVT_RELEASE)
+set fault   $::env(SLVT_FAULT)
+set limit   0.32
+set target  0.20
 
 read_db $::env(SLVT_ODB)
 set block [ord::get_db_block]
@@ -53,15 +54,21 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 if {[llength $unknown] || $cells == 0} {
-  puts "FAIL slvt_share $level: $cells cells, [llength $unknown] of no known Vt ([lindex [lsort -unique $unknown] 0])"
+  puts "FAIL slvt_share $level $release: $cells cells, [llength $unknown] of no known Vt ([lindex [lsort -unique $unknown] 0])"
   exit 1
 }
 set share [expr {double([dict get $counts SL]) / $cells}]
-set figures [format "%.1f%% SLVT, %d of %d cells (LVT %d, RVT %d), at most %.0f%%; A0 target %.0f%% %s" \
+set figures [format "%.1f%% SLVT, %d of %d cells (LVT %d, RVT %d), at most %.0f%%" \
   [expr {100 * $share}] [dict get $counts SL] $cells [dict get $counts L] [dict get $counts R] \
-  [expr {100 * $limit}] [expr {100 * $target}] [expr {$share <= $target ? "met" : "missed"}]]
+  [expr {100 * $limit}]]
+
+# The 20% target leaves room for B0's changed cells, so B0 is held to the
+# limit alone.
+if {$release eq "A0"} {
+  append figures [format "; A0 target %.0f%% %s" [expr {100 * $target}] [expr {$share <= $target ? "met" : "missed"}]]
+}
 if {$share > $limit} {
-  puts "FAIL slvt_share $level: $figures"
+  puts "FAIL slvt_share $level $release: $figures"
   exit 1
 }
-puts "PASS slvt_share $level: $figures"
+puts "PASS slvt_share $level $release: $figures"
