@@ -15,7 +15,7 @@ source flow/eco_procs.tcl
 open_stage 11_eco_patch.odb
 
 set block [ord::get_db_block]
-set_thread_count $route_threads
+set_thread_count [expr {[info exists eco_route_threads] ? $eco_route_threads : $route_threads}]
 set_wire_rc -clock -layer $clock_wire_layer
 
 if {![grt::have_routes]} {
