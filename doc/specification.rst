@@ -1161,6 +1161,12 @@ runs them (``--bad-inputs`` shows each failing on a planted fault):
 * the SLVT share of each level (``tests/slvt_share.sh``) and the SRAM power
   floor of section 7.8 (``tests/sram_power.py``).
 
+With ``--release B0`` the same script runs the scan shift, flat timing at
+the B0 period, SLVT share and SRAM power on the B0 databases of both
+levels. The four-state simulation and the outline check read only the RTL,
+the synthesized netlists and the floorplan, which B0 keeps, so they run in
+the A0 set alone.
+
 The placed lane's utilization, local density, channels and scan are checked
 by ``tests/check_floorplan.tcl``.
 The ECO limits of section 1.2 are checked by each B0 round itself

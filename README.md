@@ -197,7 +197,12 @@ Sign-off keeps the digests only of files below the project's root, so the
 build folder must be named inside the checkout (`build`, which may be a
 link to a folder elsewhere); the sign-off targets stop on an absolute
 `BUILD`.
-`RECORD=1` writes each run's figures to runs/signoff.csv.
+`RECORD=1` writes each run's figures to runs/signoff.csv, and
+`RELEASE_BARS=1` judges each run by sign-off's release bars
+(`signoff run --release`), under which an open item fails.
+The project's scripts run once a release: `make signoff-scripts` on A0 and
+`make signoff-scripts-b0` (`tests/signoff_scripts.sh --release B0`) on the
+B0 databases of both levels.
 `tests/signoff_scripts.sh --bad-inputs` shows each of those scripts failing
 on a planted fault, and `tests/b0_over_budget.sh` (`--top` for the top)
 starts a B0 round from a database with 4% of its cells changed, which must
@@ -205,8 +210,8 @@ stop on the round's budget.
 Each level's static drop split (2% top, 1% lane) is judged by sign-off's
 own drop check against the locked limits, so no project script repeats it.
 
-`make handoff` writes, for each level and release that has a final
-database, the GDS, LEF, Liberty at SS, TT and FF (each from an SDC
+`make handoff` builds what it lacks and writes, for each level and
+release, the GDS, LEF, Liberty at SS, TT and FF (each from an SDC
 without a driving cell, a corner a session), the netlist, SPEF for each
 corner and the SDC of each mode into `build/handoff/RELEASE/`; the
 integration notes (`doc/integration.rst`) describe them.
