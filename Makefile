@@ -320,10 +320,9 @@ lane-b0: $(B0_LANE)/12_final.gds
 
 # The top's B0 round repairs the final A0 top at 935 MHz in a folder of its
 # own, with the lanes timed by the B0 lane's views (b0_block_libs in the
-# top's settings). Its routing runs on the ECO's routing threads.
+# top's settings). Its routing runs on the top's detailed routing threads.
 B0_TOP     := $(BUILD)/mdet_b0
-B0_TOP_RUN := BUILD_DIR=$(BUILD)/mdet LEVEL=mdet B0_DIR=$(B0_TOP) \
-              B0_THREADS=$(or $(call setting,mdet,eco_route_threads),$(call setting,mdet,route_threads))
+B0_TOP_RUN := BUILD_DIR=$(BUILD)/mdet LEVEL=mdet B0_DIR=$(B0_TOP) B0_THREADS=$(call setting,mdet,route_threads)
 
 $(B0_TOP)/12_final.odb: $(BUILD)/mdet/12_final.odb \
     $(foreach corner,slow fast,$(B0_LANE)/final/mdet_lane_$(corner).lib) \

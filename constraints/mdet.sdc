@@ -98,12 +98,14 @@ source /opt/signoff/sdc.tcl
 set clk_outside  [at_mean_arrival clk]
 set hclk_outside [at_mean_arrival hclk]
 
-# The flow loads both corners in one session, so the register nearest the
-# mean that the budgets count from is not the one that sign-off picks at
-# each corner: in run T19 sign-off read the list stream's inputs up to
-# 30 ps worse in hold than the flow. The flow gives every input 35 ps of
-# extra hold.
-set input_hold [expr {$mode eq "flow" ? -35.0 : 0.0}]
+# The flow's stages before routing read this file before their parasitics,
+# so the register nearest the mean that the budgets count from is picked
+# on clock arrivals without wires: in run T19 sign-off read the list
+# stream's inputs up to 30 ps worse in hold than the flow. Those stages give
+# every input 35 ps of extra hold. The routed stages, which set
+# routed_stage, read their SPEF first, as sign-off does, and take none.
+set routed [expr {[info exists ::routed_stage] && $::routed_stage}]
+set input_hold [expr {$mode eq "flow" && !$routed ? -35.0 : 0.0}]
 
 # In shift mode every port has 30% of the shift period outside.
 proc budget {functional} {

@@ -20,7 +20,7 @@ open_routed $build/11_eco.odb $build/11_eco.spef 1
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set_thread_count [expr {[info exists eco_route_threads] ? $eco_route_threads : $route_threads}]
+set_thread_count $route_threads
 set_wire_rc -clock -layer $clock_wire_layer
 
 if {![grt::have_routes]} {

@@ -15,7 +15,7 @@ source flow/eco_procs.tcl
 open_stage 11_eco_patch.odb
 
 set block [ord::get_db_block]
-set_thread_count [expr {[info exists eco_route_threads] ? $eco_route_threads : $route_threads}]
+set_thread_count $route_threads
 set_wire_rc -clock -layer $clock_wire_layer
 
 if {![grt::have_routes]} {
@@ -28,8 +28,8 @@ set to_route [nets_to_route]
 
 set drc_report $build/reports/11_eco_drc.rpt
 set route_options [list -output_drc $drc_report -verbose 1]
-if {[info exists route_iterations]} {
-  lappend route_options -droute_end_iter $route_iterations
+if {[info exists eco_route_iterations]} {
+  lappend route_options -droute_end_iter $eco_route_iterations
 }
 
 # ----------------------------------------------------------------------------

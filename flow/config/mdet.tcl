@@ -343,10 +343,11 @@ set eco_final_hold    5.0
 set eco_reroute_all   1
 set eco_access_retries 6
 
-# The router's first stubborn-tiles pass grew to 39.5 GB on 8 threads in
-# run T20's detailed route, and to 49 GB in its ECO route, where the
-# machine's 47 GB stopped it. The routed sessions run on 6 threads.
-set eco_route_threads 6
+# The router's first stubborn-tiles pass grew past the machine's 47 GB
+# twice in run T20's ECO route, at 87 markers after twelve passes, on 8
+# threads and on 6 alike. The ECO's routes end after twelve passes, before
+# that pass, and the nets that the markers name are routed again.
+set eco_route_iterations 12
 
 # ----------------------------------------------------------------------------
 # Final
