@@ -224,3 +224,19 @@ and its structure was not changed.
 - The grid for the static drop is in run T20, which had not reached
   routing when this record was written.
 - No B0 round on run T19.
+
+8. Correction
+=============
+
+The cause given in section 4 for the flow's better hold reading at the
+list inputs was incomplete.
+Every stage of the flow read the SDC before its parasitics, so the
+register nearest the mean, from which the port budgets count, was picked
+on clock arrivals without wires.
+Read after the routed ECO's own SPEF, as sign-off reads it, the budgets of
+run T19's final ECO database give hold -53.1 ps into the list
+dispatcher's ``beat_data[595]`` with the flow's 35 ps input margin of
+commit 0e72e1f, that is -18.1 ps without it, where sign-off read -17.7 ps
+at SS.
+The routed sessions of the flow read their SPEF first from commit
+cde2e81 (runs/top_t20.rst).

@@ -343,10 +343,11 @@ set eco_final_hold    5.0
 set eco_reroute_all   1
 set eco_access_retries 6
 
-# The router's first stubborn-tiles pass grew past the machine's 47 GB
-# twice in run T20's ECO route, at 87 markers after twelve passes, on 8
-# threads and on 6 alike. The ECO's routes end after twelve passes, before
-# that pass, and the nets that the markers name are routed again.
+# The router's first stubborn-tiles pass, the thirteenth, grew past the
+# machine's 47 GB twice in run T20's ECO route at 87 markers, on 8 threads
+# and on 6 alike, and peaked at 42.9 GB at 75 markers once the routed
+# stages' input margin was gone. The ECO's routes end after that pass, and
+# the nets that the markers name are routed again.
 set eco_route_iterations 12
 
 # ----------------------------------------------------------------------------
