@@ -40,8 +40,8 @@ set to_route [nets_to_route]
 
 set drc_report $build/reports/b0_drc.rpt
 set route_options [list -output_drc $drc_report -verbose 1]
-if {[info exists eco_route_iterations]} {
-  lappend route_options -droute_end_iter $eco_route_iterations
+if {[info exists route_iterations]} {
+  lappend route_options -droute_end_iter $route_iterations
 }
 
 # ----------------------------------------------------------------------------

@@ -340,15 +340,13 @@ set eco_final_hold    5.0
 # markers after the first pass of the third start. Every signal net goes
 # back to the router along its guides, as at the lane (run L7): a full
 # detailed route, 75 minutes in run T16.
+# The router's first stubborn-tiles pass, the thirteenth, grew past the
+# machine's 47 GB twice in run T20's ECO route at 87 markers, and peaked at
+# 42.9 GB at 75 markers once the routed stages' input margin was gone.
+# Ended after that pass, the route left 17 markers, and routing their 16
+# nets again left 21, so the routes run to the router's own end.
 set eco_reroute_all   1
 set eco_access_retries 6
-
-# The router's first stubborn-tiles pass, the thirteenth, grew past the
-# machine's 47 GB twice in run T20's ECO route at 87 markers, on 8 threads
-# and on 6 alike, and peaked at 42.9 GB at 75 markers once the routed
-# stages' input margin was gone. The ECO's routes end after that pass, and
-# the nets that the markers name are routed again.
-set eco_route_iterations 12
 
 # ----------------------------------------------------------------------------
 # Final
