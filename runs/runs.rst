@@ -101,6 +101,11 @@ T19 mdet      232b451 10_global_route +43.7    0         +5.0      0        n/a 
 T19 mdet      232b451 11_detail_route +25.8    0         -33.6     0        0      5,599.4    top_t19
 T19 mdet      56989ac 11_eco          +25.0    0         +5.6      0        0      5,712.3    top_t19
 T19 mdet      56989ac 12_final        +25.0    0         +5.6      0        0      n/a        top_t19
+T20 mdet      0e72e1f 7_place         +58.2    0         -32.2     n/a      n/a    4,576.4    top_t20
+T20 mdet      0e72e1f 8_cts           +44.5    0         -124.3    n/a      n/a    4,986.3    top_t20
+T20 mdet      0e72e1f 9_hold          -62.2    -298.3    +9.8      n/a      n/a    5,434.1    top_t20
+T20 mdet      0e72e1f 10_global_route -69.4    -260.5    -0.4      0        n/a    5,534.5    top_t20
+T20 mdet      0e72e1f 11_detail_route -82.5    -269.5    -31.7     0        0      5,534.5    top_t20
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -143,3 +148,8 @@ Runs T17 and T18 are the top of the same make: T17 was stopped in its
 routed ECO, and T18 reran the top from the tree stage against the final
 lane's insertion, on run T17's placement. Run T18's hold after detailed
 routing is at SS; at FF it was -15.7 ps.
+Run T20's rows up to detailed routing count the port budgets from the
+register that the SDC picked on clock arrivals without wires, 106 ps
+behind the register mean at SS; its setup misses there are the recovery
+of ``rst_n``, which the routed ECO, reading the SPEF first, reads at
++36.8 ps (runs/top_t20.rst).

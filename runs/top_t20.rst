@@ -1,0 +1,112 @@
+.. ============================================================================
+.. top_t20.rst
+.. Run T20: the top with the denser upper grid and the routed port budgets
+.. ============================================================================
+
+=====================================================================
+Run T20: the top with the denser upper grid and routed port budgets
+=====================================================================
+
+1. What was run
+===============
+
+Run T20 is the top of the committed flow, built by `make top-handoff` in a
+build folder of its own from the power grid on, against run L8's final
+lane views.
+The lane was not rebuilt: the run's folder names the lane's folder of
+runs L8 and T19.
+Its stages up to detailed routing ran at commit 0e72e1f, and its routed
+ECO and final stages at commit 3e73c38.
+The lane's ECO stamp changed with the shared ECO scripts, whose new steps
+the lane's settings never reach, and was renewed by hand, as for run T19.
+The top's stamps up to detailed routing changed with the SDC, whose
+35 ps input margin the stages before routing keep, and were renewed by
+hand.
+Two ECO routes were stopped by the machine's memory (section 3).
+
+The changes against run T19, each from a miss of T19's sign-off run:
+
+================================= ==========================================
+Change                            Miss of run T19
+================================= ==========================================
+Top grid with M7 at 5 um, M8 at   static drop 4.22% (VDD) and 6.60% (VSS)
+5 um and M9 at 10 um, the feed    against 2%, with each lane at its own
+points on the chip's 40 um lines  run's 38.55 mW
+(commits 0cc97e8, 5ae99dc)
+ECO: late port register gates     port skew 114.3 ps on 6 list dispatcher
+lose delay stages (0e72e1f)       registers late against the mean
+ECO hold session: slew repaired   5 pins of column 3's tone stage at up to
+on the extracted wires (f701899)  340.6 ps of slew
+Routed sessions read the SPEF     hold -17.7 ps (SS) and -13.6 ps (FF) at
+before the SDC, as sign-off does  the list inputs, removal -4.0 ps from
+(cde2e81); before routing, 35 ps  ``rst_n``, where the flow read +12.2 ps
+of extra input hold (0e72e1f)     and +5.6 ps
+================================= ==========================================
+
+2. Results up to detailed routing
+=================================
+
+The figures of each stage are listed below against run T19.
+The flow's setup figures from the tree to detailed routing count the port
+budgets from a register that the SDC picked on clock arrivals without
+wires (section 3); the routed figure is the ECO's, which reads the SPEF
+first.
+
+=============================== ============ ============
+Figure                          Run T19      Run T20
+=============================== ============ ============
+Scan flops                      7,101        7,101
+Leaf buffers for slow clock     27 for 73    29 for 99
+pins
+Tree balance target, SS (ps)    739.5        738.7
+Lane clock pins, SS (ps)        409.7-423.6  403.6-420.9
+Delay stages                    433          415
+Tree buffers                    1,607        1,618
+Hold buffers at the hold stage  7,574        6,142
+Setup after the tree (ps)       +44.1        +44.5
+Setup after global route (ps)   +43.7        -69.4
+Overflow after global route     0            0
+Detailed route (minutes)        60           48
+Setup after routing (ps)        +25.8        +20.9
+=============================== ============ ============
+
+Run T20's setup miss at global routing is the recovery of ``rst_n`` into
+the east reset synchronizer, counted from a reference register at
+896.4 ps where the register mean was 790.1 ps at SS; read on the routed
+wires with the SPEF first, the same path has +36.8 ps.
+
+3. Routed ECO
+=============
+
+Every stage before routing reads the SDC before its parasitics, so the
+register nearest the mean, from which the port budgets count, is picked
+on clock arrivals without wires.
+At run T20's global route that register was a merge stage register of
+column 3 at 896.4 ps, against a register mean of 790.1 ps at SS, so the
+flow judged the port paths up to 106 ps apart from sign-off, which reads
+its SPEF first.
+Read on run T19's final ECO database with the SPEF first, the budgets gave
+hold -18.1 ps into the list dispatcher's ``beat_data[595]`` without the
+flow's input margin, where sign-off had read -17.7 ps at SS.
+From commit cde2e81 the routed sessions read their SPEF before the SDC,
+and again after it, as sign-off does, and from commit 3e73c38 they take
+no input margin; the stages before routing keep the margin and the old
+order, which run T20 was placed and routed with.
+
+On the routed wires the ECO read hold -93.1 ps at FF on 703 endpoints,
+mostly the list and a-priori dispatchers' beat registers and the scan
+input retiming flops, whose clocks lie late against the new reference.
+It removed 4 of the 6 delay stages in front of a merge stage gate of
+column 3 (port registers 87.4 ps late), added one stage at each slice of
+the a-priori dispatcher and the LLR output (27.3 to 33.9 ps ahead),
+repaired 52 slew violations, and inserted 4,096 hold buffers; it added
+4,305 cells and resized 157, and moved none more than 0.54 um.
+
+Two earlier ECO routes of run T20 were stopped by the machine's memory:
+the router's first stubborn-tiles pass, the thirteenth, grew past 47 GB
+at 87 markers, once on 8 threads and once on 6, with 6,901 hold buffers
+from the ECO read with the input margin.
+Without the margin the pass peaked at 42.9 GB at 75 markers.
+A route ended after that pass left 17 markers, and routing their 16 nets
+again left 21, so it was stopped and the route ran to the router's own
+end: 0 markers after 45 minutes.
