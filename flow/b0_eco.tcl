@@ -10,6 +10,7 @@
 # writes the round's database and hand-off files.
 
 set ::clock_tree_built 1
+set routed_stage 1
 set ::env(RELEASE) B0
 source flow/open.tcl
 source flow/eco_procs.tcl

@@ -9,6 +9,7 @@
 # b0_patch.odb.
 
 set ::clock_tree_built 1
+set routed_stage 1
 set ::env(RELEASE) B0
 source flow/open.tcl
 source flow/eco_procs.tcl

@@ -16,7 +16,11 @@ lane views.
 The lane was not rebuilt: the run's folder names the lane's folder of
 runs L8 and T19.
 Its stages up to detailed routing ran at commit 0e72e1f, and its routed
-ECO and final stages at commit 3e73c38.
+ECO at commit fff95f1.
+The ECO's third session, which repairs slew and hold on the extracted
+wires, was stopped after its route diverged (section 3), so the final
+stage and the GDS were run by hand, with the committed scripts, on the
+database of the ECO's route session; make's stamps do not cover them.
 The lane's ECO stamp changed with the shared ECO scripts, whose new steps
 the lane's settings never reach, and was renewed by hand, as for run T19.
 The top's stamps up to detailed routing changed with the SDC, whose
@@ -110,3 +114,16 @@ Without the margin the pass peaked at 42.9 GB at 75 markers.
 A route ended after that pass left 17 markers, and routing their 16 nets
 again left 21, so it was stopped and the route ran to the router's own
 end: 0 markers after 45 minutes.
+
+On its extracted wires the route session read 3 slew violations, and the
+third session found 11 endpoints under its 5 ps of hold, which it gave
+delay cells, and 3 slew violations, which it repaired with 89 cells added
+or resized.
+Its route of the 199 changed nets stopped three times on a scan flop's SE
+pin without access point (DRT-1231), whose scan enable nets the retry
+destroyed, and its later passes stood at 5,932 markers without progress,
+most of them shorts between the list stream's port nets at the west edge
+and on the supply nets; routing the 581 nets that they named again began
+at 8,739.
+The session was stopped there, and the database before it was kept.
+The cause was not isolated.
