@@ -106,6 +106,8 @@ T20 mdet      0e72e1f 8_cts           +44.5    0         -124.3    n/a      n/a 
 T20 mdet      0e72e1f 9_hold          -62.2    -298.3    +9.8      n/a      n/a    5,434.1    top_t20
 T20 mdet      0e72e1f 10_global_route -69.4    -260.5    -0.4      0        n/a    5,534.5    top_t20
 T20 mdet      0e72e1f 11_detail_route -82.5    -269.5    -31.7     0        0      5,534.5    top_t20
+T20 mdet      fff95f1 11_eco          +11.7    0         -5.7      0        0      5,851.0    top_t20
+T20 mdet      ad4fe70 12_final        +11.7    0         -5.7      0        0      n/a        top_t20
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -153,3 +155,7 @@ register that the SDC picked on clock arrivals without wires, 106 ps
 behind the register mean at SS; its setup misses there are the recovery
 of ``rst_n``, which the routed ECO, reading the SPEF first, reads at
 +36.8 ps (runs/top_t20.rst).
+Run T20's 11_eco row is its ECO's route session, which reads the SDC
+before its SPEF; the ECO's hold session was stopped, and its final stage
+ran by hand at commit ad4fe70 on the route session's database. Sign-off
+read setup +6.6 ps at SS and hold -9.3 ps at SS and -8.5 ps at FF.

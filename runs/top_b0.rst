@@ -38,6 +38,7 @@ Round A0 top    Added Resized Moved Move (um) Setup SS (ps) TNS SS (ps)   Hold F
 ===== ========= ===== ======= ===== ========= ============= ============= ============ =======
 1     T18       74    12      9     0.27      -52.4 / -52.5 -74.4 / -75.5 -3.2 / +10.0 0
 1     T19       88    7       0     0.00      -6.4 / n/a    -8.3 / n/a    +5.6 / n/a   50
+1     T20       93    23      0     0.27      -13.1 / n/a   n/a           -9.1 / n/a   n/a
 ===== ========= ===== ======= ===== ========= ============= ============= ============ =======
 
 Each slack is given before and after the round.
@@ -50,6 +51,17 @@ Its route of the 200 changed nets left 31 markers, the nets that they
 named left 50, and the round then began a full detailed route of the
 41,127 signal nets, which had not ended when this record was written, so
 the round has no routed figures.
+On run T20 the round's first session ran by hand into a scratch folder
+at commit ad4fe70, on the final database of run T20 (section 1 of
+runs/top_t20.rst): it found 2 setup endpoints under 0 ps at 1069.5 ps
+(-13.1 ps at SS) and 4 hold endpoints (-9.1 ps at FF), resized 23 cells
+and inserted 54 hold buffers, 116 of 42,366 instances against a budget of
+1,270, and moved none more than 0.27 um; its route session was not run.
+The same session at commit 2de4b04, which read the SDC with the 35 ps
+input margin of the stages before routing, read hold -44.4 ps at SS on
+610 endpoints and stopped on the budget at 2,869 instances, as the round
+script must.
+
 On run T18 the partial sign-off run (``--only slack,clocks,frozen``) passed
 the frozen check and read setup -66.9 ps at SS on the same scan input
 path, hold +10.0 ps at FF, and run T18's clock misses.

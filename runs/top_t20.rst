@@ -21,7 +21,7 @@ The ECO's third session, which repairs slew and hold on the extracted
 wires, was stopped after its route diverged (section 3), so the final
 stage and the GDS were run by hand, with the committed scripts, on the
 database of the ECO's route session; make's stamps do not cover them.
-The lane's ECO stamp changed with the shared ECO scripts, whose new steps
+The lane's ECO stamp changed with the ECO scripts of both levels, whose new steps
 the lane's settings never reach, and was renewed by hand, as for run T19.
 The top's stamps up to detailed routing changed with the SDC, whose
 35 ps input margin the stages before routing keep, and were renewed by
@@ -127,3 +127,69 @@ and on the supply nets; routing the 581 nets that they named again began
 at 8,739.
 The session was stopped there, and the database before it was kept.
 The cause was not isolated.
+
+4. Sign-off
+===========
+
+The full `signoff run signoff/mdet.toml -D lane_views=final --record -j 10`
+ran at commit ad4fe70 on run T20's final database, with run L8's lanes at
+their own run's power (runs/top_t20_signoff.txt).
+Its verdict is SIGNOFF FAIL, with 25 checks passing, DRC (510 windows, no
+judged marker), LVS, routing, levels, equivalence and the RTL check among
+them.
+The results against run T19 are listed below.
+
+============ ============================== ==============================
+Check        Run T19                        Run T20
+============ ============================== ==============================
+ir           4.22% (VDD), 6.60% (VSS)       1.23% (VDD), 1.01% (VSS)
+slack        hold -17.7 ps SS, -13.6 ps FF  hold -9.3 ps SS, -8.5 ps FF
+             on 154 endpoints, removal      on 4 endpoints; removal met
+             -4.0 ps; setup +35.1 ps        setup +6.6 ps
+clocks       port skew 114.3 ps on 6        port skew 89.3 ps on 21
+             registers; clock slew 60.6 ps  registers; clock slew 40.1 ps
+electrical   5 pins, up to 340.6 ps         3 pins, up to 339.1 ps
+equiv, rtl   fail on the lanes' scan        pass
+             inputs
+power        338.1 mW                       338.5 mW
+============ ============================== ==============================
+
+The static drop now meets the top's 2% on both rails; the ir check fails
+only because its pending row still stood, and the row is removed.
+The hold misses and the slew pins are those that the ECO's third session
+repairs on the extracted wires; it was stopped in this run (section 3).
+The port skew misses are the list dispatcher's beat registers, up to
+858.6 ps against a mean of 769.3 ps at SS, and at TT and FF the scan
+output retiming register 18; the ECO's balance works on whole clock gate
+groups, and these registers lie late within their groups.
+Setup fell from +35.1 ps to +6.6 ps at SS, on the east reset
+synchronizer's paths to the LLR outputs (``llr_data[54]``), which the
+flow had read with over 150 ps to spare against its late reference.
+Flat timing also reads the worst path across a lane boundary at +7.0 ps
+(+80.4 ps in run T19), a tone stage strobe of column 0 into lane 1's
+candidate clock gate enable with 525.8 ps in the lane's input buffer;
+its cause was not isolated.
+
+5. Project scripts
+==================
+
+The project's scripts ran at commit ad4fe70 on run T20 with run L8's
+lanes: scan shift through the top's 36 chains and the lane's 4, both
+four-state simulations, the lane's outline, the SLVT share (top 0.7%) and
+the SRAM power pass.
+Flat timing fails on the same hold endpoints as sign-off::
+
+    FAIL flat_timing A0: 4 of 4 runs failed, worst setup WNS +6.7 ps, worst hold WNS -9.3 ps, largest port register spread 243.5 ps (no limit set) (705 s)
+
+Across the lane boundaries setup is +7.0 ps and hold +54.3 ps at SS.
+
+6. Not done
+===========
+
+- The ECO's third session, and with it the last hold and slew repair.
+- The stages before routing still read the SDC before their parasitics
+  and keep the 35 ps input margin; reading an estimate first was tried on
+  run T20's hold stage database (clocks made, wires estimated, clocks
+  deleted, then the SDC read) and picked a register of the list
+  dispatcher, but no run has used it.
+- The top's B0 round beyond its first session (runs/top_b0.rst).

@@ -22,31 +22,36 @@ at commit c81f700 on a GDS streamed without write times, with the locked
 limits compared (SIGNOFF PASS); its B0 round, made again by the changed
 B0 scripts of commit a783169 to the same database, passes the full `signoff run` at
 1069.5 ps (SIGNOFF PASS).
-The top's figures come from run T19 (runs/top_t19.rst), built in the same
-folder from the power grid on at commits cb9be5a to 56989ac, and judged by
-the full `signoff run` with `--record` at commit 3ca805a: SIGNOFF FAIL, with 23 checks passing (DRC, levels, LVS, routing and power among them), equivalence, RTL, slack, clocks and electrical failing and the static drop open.
-Run T19 is not signed off.
+The top's figures come from run T20 (runs/top_t20.rst), built from the
+power grid on at commit 0e72e1f through detailed routing and at fff95f1
+through its routed ECO, whose third session was stopped, with its final
+stage run by hand at ad4fe70, and judged by the full `signoff run` with
+`--record` at commit ad4fe70: SIGNOFF FAIL, with 25 checks passing (DRC,
+LVS, routing, levels, equivalence and power among them, and the static
+drop at 1.23% and 1.01%), slack, clocks and electrical open, and the ir
+check failing only on its stale pending row, since removed.
+Run T20 is not signed off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +4.1 ps, hold +8.6 ps (sign-off, L8); top setup +35.1 ps at SS, met in both modes; hold -17.7 ps at SS and -13.6 ps at FF on `list_data` inputs into the list dispatcher (154 endpoints at FF), removal -4.0 ps at FF from `rst_n` (sign-off, T19) | L8 64843c4, T19 56989ac |
-| Detector clock, B0 | 935 MHz by ECO | lane: one round on run L8, 142 of 1,274 cells changed, SIGNOFF PASS at 1069.5 ps with setup +9.1 ps and hold +8.8 ps; top: a trial round on run T18 (92 of 41,604 instances changed, setup -52.5 ps in the flow on scan inputs that run T19 retimes), and a round on run T19 (95 of 40,190 changed, -6.4 ps at SS before it; its route began a full reroute that had not ended), neither judged at the top (runs/top_b0.rst) | L8 B0 199582e, T18 a783169, T19 d75811c |
-| Fabric clock | 400 MHz, asynchronous | met | T19 |
+| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +4.1 ps, hold +8.6 ps (sign-off, L8); top setup +6.6 ps at SS, met in both modes; hold -9.3 ps at SS and -8.5 ps at FF on 4 endpoints from `list_data` and `apri_data` into the dispatchers' beat registers; removal met (sign-off, T20) | L8 64843c4, T20 ad4fe70 |
+| Detector clock, B0 | 935 MHz by ECO | lane: one round on run L8, 142 of 1,274 cells changed, SIGNOFF PASS at 1069.5 ps with setup +9.1 ps and hold +8.8 ps; top: a trial round on run T18 (92 of 41,604 instances changed, setup -52.5 ps in the flow on scan inputs that run T19 retimes), and a round on run T19 (95 of 40,190 changed, -6.4 ps at SS before it; its route began a full reroute that had not ended), neither judged at the top; the first session of a round on run T20 changed 116 of 42,366 instances (setup -13.1 ps before it), not routed (runs/top_b0.rst) | L8 B0 199582e, T18 a783169, T19 d75811c, T20 ad4fe70 |
+| Fabric clock | 400 MHz, asynchronous | met | T20 |
 | Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 5b71bd5 |
 | Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane sign-off bench, L8 |
 | Lane latency | 18 cycles or less, between port sampling edges | 17 | lane sign-off bench, L8 |
 | Lane outline | near 1.6:1, 52% utilization, at most 24,600 um2 | 1.596, 52.0% at floorplan (`tests/check_outline.sh`), 24,546.9 um2 (sign-off goal) | L8 |
-| SLVT share | 32% or less on every level | lane 1.0%, top 0.6% (final, `tests/slvt_share.sh`) | L8, T19 |
+| SLVT share | 32% or less on every level | lane 1.0%, top 0.7% (final, `tests/slvt_share.sh`) | L8, T20 |
 | SRAM power | 4 mW or more each (design review R7) | 4.187 mW or more each | L8 sign-off power report |
-| Size | 381,436 cells and 48 SRAMs (specification, section 1.3) | lane 42,480; top 40,182; die 8 x 42,480 + 40,182 = 379,842, 48 SRAMs | L8, T19 |
+| Size | 381,436 cells and 48 SRAMs (specification, section 1.3) | lane 42,480; top 42,358; die 8 x 42,480 + 42,358 = 382,198, 48 SRAMs | L8, T20 |
 | Local placement density | at most 70% | lane 67.1% placed (L5, L6); top 58.0% placed (T12) | L6, T12 |
-| Routing | no overflow, no DRC | lane: overflow 0, no marker, sign-off's routing, DRC and LVS checks pass (L8); top: overflow 0, no marker after detailed routing, after the ECO's full route and after its hold cells; sign-off's routing, DRC (no judged marker on 510 windows, nor on 510 others drawn with `--seed 2`) and LVS checks pass (T19) | L8, T19 |
-| Static IR drop | 3% (2% top, 1% lane) | lane 0.70% (VDD), 0.63% (VSS) (L8); top 4.22% (VDD) and 6.60% (VSS) with each lane at its own run's 38.55 mW, fails (T19; run T18 had passed with the lanes by their Liberty views only) | L8, T19 |
-| Power, A0 | estimate | lane 38.6 mW (L8); top 338.1 mW with the eight lanes | L8, T19 |
+| Routing | no overflow, no DRC | lane: overflow 0, no marker, sign-off's routing, DRC and LVS checks pass (L8); top: overflow 0, no marker after detailed routing and after the ECO's full route; sign-off's routing, DRC (no judged marker on 510 windows) and LVS checks pass (T20; T19 also on 510 others drawn with `--seed 2`) | L8, T19, T20 |
+| Static IR drop | 3% (2% top, 1% lane) | lane 0.70% (VDD), 0.63% (VSS) (L8); top 1.23% (VDD) and 1.01% (VSS) with each lane at its own run's 38.55 mW, on the grid with M7 at 5 um, M8 at 5 um and M9 at 10 um (T20; 4.22% and 6.60% on run T19's grid) | L8, T20 |
+| Power, A0 | estimate | lane 38.6 mW (L8); top 338.5 mW with the eight lanes | L8, T20 |
 | Memory clock lead | about 50 ps (design review R8) | 40.6 to 63.6 ps at the tree stage | L6, L7, L8 |
-| Coverage | 90% of lines and branches | lane 100% and 100% (L8 sign-off); top 100% and 99.6% (5b71bd5), and sign-off's coverage check passes on T19 | L8, 5b71bd5, T19 |
-| Mutants | sign-off's bars | lane 30 of 30 and 20 of 20 (L7); sign-off's mutant check passes on L8 and on T19 (top: the two survivors of earlier draws) | L7, L8, T19 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L8) and B0 lane SIGNOFF PASS; top SIGNOFF FAIL (T19: 23 checks pass; equivalence and RTL fail on the lanes' scan inputs and pass with the configuration since changed; slack, clocks and electrical fail; the static drop is open) | L8, T19 |
+| Coverage | 90% of lines and branches | lane 100% and 100% (L8 sign-off); top 100% and 99.6% (5b71bd5), and sign-off's coverage check passes on T20 | L8, 5b71bd5, T20 |
+| Mutants | sign-off's bars | lane 30 of 30 and 20 of 20 (L7); sign-off's mutant check passes on L8, T19 and T20 (top: the two survivors of earlier draws) | L7, L8, T19, T20 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L8) and B0 lane SIGNOFF PASS; top SIGNOFF FAIL (T20: 25 checks pass; slack, clocks and electrical open; ir failed only on its stale pending row) | L8, T20 |
 
 ![Top after routing, run T19](runs/pictures/mdet_routed_t19.png)
 
@@ -83,8 +88,7 @@ the lane's own run on its GDS once the build folder is named inside the
 checkout and the GDS is streamed without write times; the top's row in
 runs/signoff.csv (`--record`).
 Clock slew at the retiming registers, which now have leaf buffers, fell
-from 163.5 ps on 80 pins to 60.6 ps on 3, against 60 ps, and is still
-open.
+from 163.5 ps on 80 pins to 60.6 ps on 3 in run T19.
 
 RTL freeze is declared for both levels at commit 5b71bd5 (runs/top_t15.rst,
 section 4).
@@ -93,45 +97,56 @@ The misses that the runs show are matters of the flow.
 From here an RTL change needs a reason from a report, a review or a
 failing test.
 
-Open (each failing check of run T19 has a row in `signoff/pending` with
+Closed in run T20 against run T19 (runs/top_t20.rst): the static drop,
+1.23% on VDD and 1.01% on VSS against the top's 2% with each lane at its
+own run's power, on a grid with M7 at 5 um, M8 at 5 um and M9 at 10 um;
+the equivalence and RTL checks; the removal of `rst_n`; clock slew
+(40.1 ps); the cause of the flow's optimistic hold at the ports, which
+was that every stage read the SDC before its parasitics, so that the
+port budgets counted from a register picked on clock arrivals without
+wires (896.4 ps against a mean of 790.1 ps at SS in run T20). The routed
+ECO, its hold session and the B0 round now read the SPEF first, as
+sign-off does.
+
+Open (each failing check of run T20 has a row in `signoff/pending` with
 its figure and cause):
-- Static drop: with each lane counted at its own run's 38.55 mW (338 mW
-  in all), the top's grid drops 4.22% on VDD and 6.60% on VSS against its
-  2%. Run T20, started at commit 0e72e1f in a build folder of its own,
-  has M7 at 5 um, M8 at 5 um and M9 at 10 um (about 1.2% and 1.0% in a
-  trial on run T18's cells); it had reached detailed routing when this was
-  written. At its hold stage it read 6,142 hold buffers and -62.2 ps of
-  recovery at SS from `rst_n` into the west reset synchronizer, counted
-  from a reference register that the flow's two-corner session put at
-  896.4 ps, against a tree target of 738.7 ps.
-- Hold at the list stream's inputs: sign-off reads -17.7 ps at SS and
-  -13.6 ps at FF into the list dispatcher's beat registers (154 endpoints
-  at FF) and -4.0 ps of removal from `rst_n`, where the flow read +12.2 ps
-  and +5.6 ps. The port budgets count from the register nearest the
-  register mean, which the flow picks with both corners loaded and
-  sign-off one corner at a time, and the list dispatcher's registers sit
-  86 ps behind sign-off's FF reference. From commit 0e72e1f the flow
-  gives every input 35 ps of extra hold for that reference, and the ECO
-  also takes delay stages from a port register gate that lies late against
-  the mean (a trial on run T19 took 2 stages at a list dispatcher slice);
-  run T20 is the first to use both. Six of the list dispatcher's registers
-  lie late within their gate's tree, which no gate-level balance reaches.
-- Electrical: 5 pins of column 3's tone stage at up to 340.6 ps against
-  320 ps at SS, judged by the ECO on their old wires; the ECO's hold
-  session now repairs slew on the extracted wires (a trial on run T19
-  cleared them), which run T20 will use.
-- Clocks: port skew 114.3 ps at SS against 55.6 ps on 6 of 1,363 port registers, the list dispatcher's beat registers late against the register mean, and clock slew 60.6 ps at TT against 60 ps on 3 scan input retiming registers (run T19).
-- The equivalence and RTL checks of run T19's full run failed on the 32
-  lane scan inputs, which the new retiming flops feed; with the lanes' scan
-  inputs held with `scan_en` for the functional comparison (commit
-  70bc986) both pass on run T19 in a run of their own.
-- Flat timing of run T19: hold -17.7 ps at SS and -13.6 ps at FF on the list stream's inputs, as sign-off reads them; setup +35.1 ps; every path across a lane boundary met (setup +80.4 ps, hold +57.8 ps).
-- B0: the lane's round passes; the top's rounds on runs T18 and T19 are in
-  runs/top_b0.rst, unrouted on T19 and not judged, since no A0 top passes.
-- The top's clock reaches its registers 802.0 ps after the pin at SS on
-  average in run T19 (847.6 ps in run T18), through 433 delay stages (631) and with
-  7,574 hold buffers at the hold stage (8,769); the trunk to the lane
-  pins itself was not changed, and its depth remains the main cost.
+- Hold: -9.3 ps at SS and -8.5 ps at FF on 4 endpoints from `list_data`
+  and `apri_data` into the dispatchers' beat registers (154 endpoints and
+  -17.7 ps in run T19). The ECO's third session, which gives such
+  endpoints delay cells on the extracted wires, was stopped in run T20:
+  its route of 199 changed nets stopped three times on a scan flop's SE
+  pin without access point, and its later passes stood at 5,932 markers,
+  most of them shorts between the list stream's port nets at the west
+  edge. The cause was not isolated.
+- Electrical: 3 pins of column 3's tone stage at up to 339.1 ps against
+  320 ps at SS, which the same session repairs.
+- Clocks: port skew 89.3 ps at SS against 55.6 ps on 21 of 1,363 port
+  registers, the list dispatcher's beat registers late within their clock
+  gate groups, which the ECO balances only as whole groups.
+- Setup at the top is +6.6 ps at SS (+35.1 ps in run T19), on the east
+  reset synchronizer's paths to the LLR outputs, which the flow had read
+  against its late reference; flat timing reads +7.0 ps across the lane
+  boundaries (+80.4 ps in run T19), a tone stage strobe into lane 1's
+  clock gate enable with 525.8 ps in the lane's input buffer. B0 needs
+  41.5 ps more on every path.
+- The stages before routing still read the SDC before their parasitics
+  and give every input 35 ps of hold margin for it; the routed ECO of run
+  T20 then added 4,096 hold buffers. Reading an estimate first was tried
+  on run T20's hold stage database, but no run has used it.
+- Run T20's ECO route needs 42.9 GB in the router's first stubborn-tiles
+  pass; with the input margin in the ECO it passed the machine's 47 GB
+  twice.
+- Flat timing of run T20: hold -9.3 ps at SS and -8.5 ps at FF on the
+  same endpoints as sign-off; setup +6.7 ps.
+- B0: the lane's round passes; the top's rounds on runs T18, T19 and T20
+  are in runs/top_b0.rst, none routed to the end or judged, since no A0
+  top passes.
+- The top's clock reaches its registers 769.3 ps after the pin at SS on
+  average in run T20 (802.0 ps in run T19), through 415 delay stages
+  (433) and with 6,142 hold buffers at the hold stage (7,574); the trunk
+  to the lane pins itself was not changed, and its depth remains the main
+  cost.
+- The routed top picture is still run T19's.
 - Release 1.0 has not been made: it needs one `make signoff` from a clean
   checkout beside the locked limits, with every run passing.
 - `ahb_readyout` is low while `hresetn` is asserted, so that no transfer is
@@ -150,11 +165,15 @@ its figure and cause):
 - The routed ECO's three sessions repeat some steps of each other (locking
   and legalizing the changed cells, extraction and the timing summary,
   found by the library's duplicates check), and the ECO's clock latency
-  and register walk repeat those of the clock stage; they are kept apart
-  until run T20 has gone through them, since each was tested as it stands.
+  and register walk repeat those of the clock stage; they are kept apart,
+  since each was tested as it stands.
 - Global placement of the top took 25 routability rounds and 39 to 52
   minutes in runs T15 and T16 (13 minutes in run T19); the cause was not
   isolated.
+- A release `make signoff` builds both levels, both B0 rounds and four
+  sign-off runs in series where they depend on each other, about seven
+  hours on this machine by the stage times of runs L8 and T20; it has
+  not been run at a commit whose top passes.
 
 ## Tools
 
