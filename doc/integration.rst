@@ -25,10 +25,10 @@ timing ECO on the routed A0 databases.
 The figures in these notes come from the top of run T18, the lane of run L8
 and the B0 round of run L8, as their sign-off reports give them unless
 another report is named.
-The top's figures come from run T19, which carries the fixes of run T18's
-sign-off misses, unless run T18 is named.
+The top's figures come from run T20, which carries the fixes of run T19's
+sign-off misses, unless run T18 or T19 is named.
 The lane of run L8 and its B0 round pass sign-off.
-The top of run T19 does not yet, and its open items stand in
+The top of run T20 does not yet, and its open items stand in
 ``signoff/pending``.
 The top has no B0 database yet, so every B0 figure of the top is marked as
 not available.
@@ -255,12 +255,13 @@ power grid settings, and ``signoff/mdet.power.toml``).
 ============== ===================================================================
 Item           Value
 ============== ===================================================================
-M9 straps      1.6 um wide, one pair every 40 um, vertical
-M8 straps      1.6 um wide, one pair every 20 um
-M7 straps      0.544 um wide, one pair every 10 um, which also take in the
+M9 straps      1.6 um wide, one pair every 10 um, vertical
+M8 straps      1.5 um wide, one pair every 5 um, 1.0 um apart
+M7 straps      0.544 um wide, one pair every 5 um, which also take in the
                lanes' M6 supply pins
-Feed points    168 for each rail, on every M9 strap every 40 um, from
-               y = 8.54 um to 288.54 um
+Feed points    672 for each rail, on every M9 strap where the chip's
+               upper grid crosses it every 40 um, from y = 8.54 um to
+               288.54 um
 Supply pins    The M9 straps
 ============== ===================================================================
 
@@ -287,7 +288,8 @@ Die                   A0      L8 and T18       338.1 mW  201.1 mW  6.63 mW
 
 The die's figure is the sum of eight lanes and the top's own cells.
 From run T19 on, the top's run finds each lane's own sign-off run and
-counts the lane at that run's power, 338.1 mW in all at A0.
+counts the lane at that run's power, 338.1 mW in all at A0 (338.5 mW in
+run T20).
 The die's B0 figure is not available until the top has a B0 database.
 
 6.3 Static drop
@@ -305,15 +307,16 @@ Level                 Release Run              ``VDD``  ``VSS``  Limit
 ===================== ======= ================ ======== ======== ======
 ``mdet_lane``         A0      L8               0.70%    0.63%    1%
 ``mdet_lane``         B0      B0 round of L8   0.72%    0.66%    1%
-``mdet``              A0      T19              4.22%    6.60%    2%
+``mdet``              A0      T20              1.23%    1.01%    2%
 ``mdet``              B0      not available
 ===================== ======= ================ ======== ======== ======
 
 The lane's drop is measured from its M6 supply pins, and the top's from the
 feed points.
-The top's figure carries each lane at its own run's power, and fails.
-Run T18 had read 1.15% and 1.45% with the lanes drawing no current through
-the top's grid.
+The top's figure carries each lane at its own run's power, and passes.
+Run T19's grid, with M7 at 10 um, M8 at 20 um and M9 at 40 um, had read
+4.22% and 6.60%, and run T18 1.15% and 1.45% with the lanes drawing no
+current through the top's grid.
 Run T20 has M7 straps at 5 um, M8 at 5 um and M9 at 10 um, which read about
 1.2% and 1.0% in a trial on run T18's cells.
 
@@ -451,13 +454,11 @@ The following was not checked, or rests on estimates.
 * The power figures rest on the SRAM's typical view and on the activity of
   a simulation without cell delays, which leaves out glitch power.
   The SRAM figures are estimates.
-* The top of run T19 does not pass sign-off.
-  Its static drop with each lane at its own run's power is 4.22% on VDD
-  and 6.60% on VSS against 2%, and hold at the list stream's inputs
-  (-17.7 ps at SS), the late port registers and slew on 5 pins are open
-  in ``signoff/pending``, with their causes.
-  Run T20 has a denser grid above M7.
-* Flat timing of run T19 with run L8's lanes misses hold at the list
-  stream's inputs as sign-off does, and meets every path across a lane
-  boundary.
+* The top of run T20 does not pass sign-off.
+  Hold at 4 list and a-priori stream inputs (-9.3 ps at SS), 21 late port
+  registers (port skew 89.3 ps) and slew on 3 pins are open in
+  ``signoff/pending``, with their causes.
+* Flat timing of run T20 with run L8's lanes misses hold at the same
+  inputs as sign-off does, and meets every path across a lane boundary,
+  setup by +7.0 ps.
 * No figure of the top in B0 exists yet, for timing, power or drop.
