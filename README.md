@@ -164,9 +164,12 @@ its figure and cause):
   a configuration register loaded outside `cfg_start`.
 - The routed ECO's three sessions repeat some steps of each other (locking
   and legalizing the changed cells, extraction and the timing summary,
-  found by the library's duplicates check), and the ECO's clock latency
-  and register walk repeat those of the clock stage; they are kept apart,
-  since each was tested as it stands.
+  found by the library's duplicates check), the ECO's renaming of
+  instances named like nets repeats the final stage's, and the ECO's clock
+  latency and register walk repeat those of the clock stage; they are kept
+  apart, since each was tested as it stands. The release switch of the
+  project's scripts is parsed alike in `tests/signoff_scripts.sh` and
+  `tests/slvt_share.sh`.
 - Global placement of the top took 25 routability rounds and 39 to 52
   minutes in runs T15 and T16 (13 minutes in run T19); the cause was not
   isolated.
