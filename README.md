@@ -53,9 +53,9 @@ Run T20 is not signed off.
 | Mutants | sign-off's bars | lane 30 of 30 and 20 of 20 (L7); sign-off's mutant check passes on L8, T19 and T20 (top: the two survivors of earlier draws) | L7, L8, T19, T20 |
 | Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L8) and B0 lane SIGNOFF PASS; top SIGNOFF FAIL (T20: 25 checks pass; slack, clocks and electrical open; ir failed only on its stale pending row) | L8, T20 |
 
-![Top after routing, run T19](runs/pictures/mdet_routed_t19.png)
+![Top after routing, run T20](runs/pictures/mdet_routed_t20.png)
 
-*The top of run T19 after its routed ECO: the spine between the two rows
+*The top of run T20 after its routed ECO: the spine between the two rows
 of four lanes (dark), its wires mostly on M4 (red), the edge columns with
 the stream inputs (west) and outputs (east), and the test and AHB-Lite
 pins in the south channels (M3, green).*
@@ -146,7 +146,6 @@ its figure and cause):
   (433) and with 6,142 hold buffers at the hold stage (7,574); the trunk
   to the lane pins itself was not changed, and its depth remains the main
   cost.
-- The routed top picture is still run T19's.
 - Release 1.0 has not been made: it needs one `make signoff` from a clean
   checkout beside the locked limits, with every run passing.
 - `ahb_readyout` is low while `hresetn` is asserted, so that no transfer is
