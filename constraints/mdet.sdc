@@ -98,15 +98,6 @@ source /opt/signoff/sdc.tcl
 set clk_outside  [at_mean_arrival clk]
 set hclk_outside [at_mean_arrival hclk]
 
-# The flow's stages before routing read this file before their parasitics,
-# so the register nearest the mean that the budgets count from is picked
-# on clock arrivals without wires: in run T19 sign-off read the list
-# stream's inputs up to 30 ps worse in hold than the flow. Those stages give
-# every input 35 ps of extra hold. The routed stages, which set
-# routed_stage, read their SPEF first, as sign-off does, and take none.
-set routed [expr {[info exists ::routed_stage] && $::routed_stage}]
-set input_hold [expr {$mode eq "flow" && !$routed ? -35.0 : 0.0}]
-
 # In shift mode every port has 30% of the shift period outside.
 proc budget {functional} {
   global mode
@@ -119,14 +110,14 @@ proc budget {functional} {
 # list stream, west edge
 set list_inputs [get_ports {list_valid list_data[*]}]
 set_input_delay {*}$clk_outside -max [expr {[budget 0.40] * $clk_period}] $list_inputs
-set_input_delay {*}$clk_outside -min $input_hold $list_inputs
+set_input_delay {*}$clk_outside -min 0.0 $list_inputs
 set_output_delay {*}$clk_outside -max [expr {[budget 0.40] * $clk_period}] [get_ports list_ready]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports list_ready]
 
 # a-priori and LLR streams, east edge
 set apri_inputs [get_ports {apri_valid apri_data[*]}]
 set_input_delay {*}$clk_outside -max [expr {[budget 0.50] * $clk_period}] $apri_inputs
-set_input_delay {*}$clk_outside -min $input_hold $apri_inputs
+set_input_delay {*}$clk_outside -min 0.0 $apri_inputs
 set decoder_outputs [get_ports {apri_ready llr_valid llr_data[*]}]
 set_output_delay {*}$clk_outside -max [expr {[budget 0.50] * $clk_period}] $decoder_outputs
 set_output_delay {*}$clk_outside -min 0.0 $decoder_outputs
@@ -135,15 +126,15 @@ set_output_delay {*}$clk_outside -min 0.0 $decoder_outputs
 set ahb_inputs [get_ports {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_burst[*] ahb_prot[*] ahb_ready ahb_wdata[*]}]
 set ahb_outputs [get_ports {ahb_rdata[*] ahb_readyout ahb_resp irq}]
 set_input_delay {*}$hclk_outside -max [expr {$mode eq "shift" ? 0.30 * $hclk_period : 1100.0}] $ahb_inputs
-set_input_delay {*}$hclk_outside -min $input_hold $ahb_inputs
+set_input_delay {*}$hclk_outside -min 0.0 $ahb_inputs
 set_output_delay {*}$hclk_outside -max [expr {$mode eq "shift" ? 0.30 * $hclk_period : 1100.0}] $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
 
 # resets, each on its own clock
 set_input_delay {*}$clk_outside -max [expr {[budget 0.50] * $clk_period}] [get_ports rst_n]
-set_input_delay {*}$clk_outside -min $input_hold [get_ports rst_n]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports rst_n]
 set_input_delay {*}$hclk_outside -max [expr {[budget 0.50] * $hclk_period}] [get_ports hresetn]
-set_input_delay {*}$hclk_outside -min $input_hold [get_ports hresetn]
+set_input_delay {*}$hclk_outside -min 0.0 [get_ports hresetn]
 
 # test: the last chain is the top's hclk chain, the others run on clk
 set hclk_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
@@ -156,11 +147,11 @@ set clk_scan_out  [get_ports [lmap chain $clk_chains {string cat "scan_out\[$cha
 set hclk_scan_in  [get_ports "scan_in\[$hclk_chain\]"]
 set hclk_scan_out [get_ports "scan_out\[$hclk_chain\]"]
 set_input_delay {*}$clk_outside -max [expr {[budget 0.50] * $clk_period}] $clk_scan_in
-set_input_delay {*}$clk_outside -min $input_hold $clk_scan_in
+set_input_delay {*}$clk_outside -min 0.0 $clk_scan_in
 set_output_delay {*}$clk_outside -max [expr {[budget 0.50] * $clk_period}] $clk_scan_out
 set_output_delay {*}$clk_outside -min 0.0 $clk_scan_out
 set_input_delay {*}$hclk_outside -max [expr {[budget 0.50] * $hclk_period}] $hclk_scan_in
-set_input_delay {*}$hclk_outside -min $input_hold $hclk_scan_in
+set_input_delay {*}$hclk_outside -min 0.0 $hclk_scan_in
 set_output_delay {*}$hclk_outside -max [expr {[budget 0.50] * $hclk_period}] $hclk_scan_out
 set_output_delay {*}$hclk_outside -min 0.0 $hclk_scan_out
 

@@ -178,6 +178,9 @@ detailed_placement -max_displacement $max_displacement
 
 # Port budgets and every later check follow the built tree.
 set ::clock_tree_built 1
+if {[info exists parasitics_before_constraints] && $parasitics_before_constraints} {
+  estimate_clock_wires
+}
 read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement

@@ -52,12 +52,37 @@ proc read_timing_views {} {
 # Checkpoints
 # ----------------------------------------------------------------------------
 
+# The port budgets count from the register nearest the mean clock arrival
+# when the SDC is read. With parasitics_before_constraints a stage after
+# the tree reads it first without that register, estimates the wires with
+# the clocks propagated, and then reads it again, as the clock tree stage
+# does.
 proc open_stage {checkpoint} {
   global build signal_layers clock_layers
   read_timing_views
   read_db $build/$checkpoint
+  if {[info exists ::clock_tree_built] && $::clock_tree_built
+      && [info exists ::parasitics_before_constraints] && $::parasitics_before_constraints} {
+    set ::clock_tree_built 0
+    read_constraints
+    set ::clock_tree_built 1
+    estimate_clock_wires
+  }
   read_constraints
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# Wires of the propagated clocks, from the global routes where the stage has
+# them and from the placement before
+proc estimate_clock_wires {} {
+  global clock_wire_layer
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $clock_wire_layer
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 proc save_stage {checkpoint} {

@@ -13,6 +13,15 @@ set rtl_files         [concat rtl/mdet_pkg.sv [lsearch -all -inline -not $rtl_fi
 set sdc_file          constraints/mdet.sdc
 set threads           4
 
+# The port budgets count from the register nearest the mean clock arrival
+# when the SDC is read. Read before any parasitics, the top's budgets
+# counted from a register at 896.4 ps against a mean of 790.1 ps at SS
+# (run T20 at global routing), so that the flow judged the port paths up
+# to 106 ps apart from sign-off, which reads its SPEF first. Every stage
+# after the tree reads the wires first: the routed ones their SPEF, the
+# others an estimate.
+set parasitics_before_constraints 1
+
 # routing layers of every stage that estimates or routes wires
 set signal_layers     {M2 M7}
 set clock_layers      {M4 M7}
@@ -294,14 +303,6 @@ set route_threads     8
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-
-# The port budgets count from the register nearest the mean clock arrival
-# when the SDC is read. Read before any parasitics, as the earlier stages
-# read it, the top's budgets counted from a register at 896.4 ps against a
-# mean of 790.1 ps at SS (run T20 at global routing), so that the flow
-# judged the port paths up to 106 ps apart from sign-off, which reads its
-# SPEF first. The routed sessions read theirs first too.
-set parasitics_before_constraints 1
 
 # The routed top misses hold at FF by up to 17.5 ps on the extracted wires
 # after a hold stage that met +9.7 ps and a global route that met +5.5 ps
