@@ -187,9 +187,11 @@ Across the lane boundaries setup is +7.0 ps and hold +54.3 ps at SS.
 ===========
 
 - The ECO's third session, and with it the last hold and slew repair.
-- The stages before routing still read the SDC before their parasitics
-  and keep the 35 ps input margin; reading an estimate first was tried on
-  run T20's hold stage database (clocks made, wires estimated, clocks
-  deleted, then the SDC read) and picked a register of the list
-  dispatcher, but no run has used it.
+- The stages before routing read the SDC before their parasitics and
+  kept the 35 ps input margin in this run. From commit 87e4dc2 each stage
+  after the tree reads the SDC once without port references, estimates
+  the clock wires and reads it again, without the margin; the hold stage
+  run that way on run T20's tree database, in a scratch folder, read setup
+  +37.3 ps and hold +9.9 ps and added 8,131 hold buffers, against -62.2 ps,
+  +9.8 ps and 6,142 in run T20. No full run has used it.
 - The top's B0 round beyond its first session (runs/top_b0.rst).

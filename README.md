@@ -129,10 +129,13 @@ its figure and cause):
   boundaries (+80.4 ps in run T19), a tone stage strobe into lane 1's
   clock gate enable with 525.8 ps in the lane's input buffer. B0 needs
   41.5 ps more on every path.
-- The stages before routing still read the SDC before their parasitics
-  and give every input 35 ps of hold margin for it; the routed ECO of run
-  T20 then added 4,096 hold buffers. Reading an estimate first was tried
-  on run T20's hold stage database, but no run has used it.
+- Run T20's stages before routing read the SDC before their parasitics
+  and gave every input 35 ps of hold margin for it, and its routed ECO
+  then added 4,096 hold buffers. From commit 87e4dc2 every stage after
+  the tree reads the SDC once without port references, estimates the
+  clock wires and reads it again, and the margin is gone; on run T20's
+  tree the hold stage then read setup +37.3 ps and added 8,131 hold
+  buffers (6,142 in run T20), but no full run has used it yet.
 - Run T20's ECO route needs 42.9 GB in the router's first stubborn-tiles
   pass; with the input margin in the ECO it passed the machine's 47 GB
   twice.
