@@ -126,6 +126,9 @@ most of them shorts between the list stream's port nets at the west edge
 and on the supply nets; routing the 581 nets that they named again began
 at 8,739.
 The session was stopped there, and the database before it was kept.
+Run again in a scratch folder on that database, the session stopped on
+the same SE pin 100 seconds into its first pass, which already counted
+698 markers at a fifth of the die.
 The cause was not isolated.
 
 4. Sign-off
