@@ -230,23 +230,30 @@ proc pull_in_gate {gate late} {
   return $count
 }
 
-set port_stages 0
-if {[info exists eco_port_balance]} {
-  set dbu [$block getDbUnitsPerMicron]
-
-  # Registers up to three gates from a port, buffers and inverters not
-  # counted
-  set clock_pins {}
+# Port registers as sign-off finds them: the registers of the clock that
+# a path joins to a port, through any depth of logic (this build's timer
+# has no all_fanout). Run T20's ECO counted three gates deep from the pins
+# instead, took column 3's merge stage for port registers, pulled its gate
+# in by four stages and left its registers 138 ps ahead of the mean, where
+# sign-off did not count them.
+proc port_register_clock_pins {skip} {
+  set block [ord::get_db_block]
+  set clocked [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    dict set clocked [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+  }
+  set found [dict create]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] in $eco_port_skip || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [lsearch -exact $skip [regsub {\[.*$} [$bterm getName] ""]] >= 0
+        || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set queue [list $net 0]
+    set queue [list $net]
     set seen [dict create]
     while {[llength $queue]} {
-      set queue [lassign $queue net depth]
+      set queue [lassign $queue net]
       if {[dict exists $seen [$net getName]]} {
         continue
       }
@@ -261,13 +268,10 @@ if {[info exists eco_port_balance]} {
           continue
         }
         if {[$master isSequential]} {
-          if {[$inst findITerm CLK] ne "NULL"} {
-            lappend clock_pins [$inst findITerm CLK]
+          set clock [$inst findITerm CLK]
+          if {$clock ne "NULL" && [dict exists $clocked [$inst getName]]} {
+            dict set found [$inst getName] $clock
           }
-          continue
-        }
-        set next [expr {[regexp {^(BUF|INV|HB)} [$master getName]] ? $depth : $depth + 1}]
-        if {$next > 3} {
           continue
         }
         foreach other [$inst getITerms] {
@@ -276,26 +280,204 @@ if {[info exists eco_port_balance]} {
             continue
           }
           if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
-            lappend queue $other_net $next
+            lappend queue $other_net
           }
         }
       }
     }
   }
+  return [dict values $found]
+}
+
+# A port register can lie late within its group: run T20's sign-off read 21 port registers up to 89.3 ps after
+# the mean, list dispatcher registers and scan retiming flops whose leaf
+# buffers hang on a far upper buffer of their subtree. The clock buffer
+# that drives such a register (with all its loads) is hung higher in the
+# same subtree, as many levels as bring its latest load within
+# eco_port_trim_target of the mean, while no load falls more than
+# eco_port_trim ahead of it and setup into the loads allows. The climb
+# stops at the subtree's clock gate or at a tap, repeater or trunk buffer.
+proc clock_climb_stop {inst} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return 1
+  }
+  if {![string match BUF* $master]} {
+    return 1
+  }
+  # The tree builder's own buffers carry the tap's net name, and only the
+  # tap, repeater, trunk and lane feed buffers themselves stop the climb.
+  return [regexp {^(clock_tap_[0-9]+_buffer|clock_trunk_|clock_repeater_|block_clock_buffer)} $name]
+}
+
+proc net_load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set port_clock_pins {}
+if {[info exists eco_port_balance]} {
+  set port_clock_pins [port_register_clock_pins $eco_port_skip]
+  utl::info FLW 133 "[llength $port_clock_pins] port registers on clk"
+}
+# Every port register's latency is read before any edit, since an edited
+# clock net loses its extracted parasitics.
+set latency [dict create]
+foreach iterm $port_clock_pins {
+  set pin [sta::find_pin [[$iterm getInst] getName]/CLK]
+  dict set latency [get_full_name $pin] [clock_latency $pin]
+}
+if {[llength $port_clock_pins]} {
+  set register_mean [mean_clock_arrival clk slow]
+}
+
+set trim_moves 0
+set trimmed [dict create]
+set moves {}
+if {[info exists eco_port_trim] && [llength $port_clock_pins]} {
+  set units [dict create]
+  foreach iterm $port_clock_pins {
+    set pin [sta::find_pin [[$iterm getInst] getName]/CLK]
+    set late [expr {[dict get $latency [get_full_name $pin]] - $register_mean}]
+    if {$late <= $eco_port_trim} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [clock_climb_stop [$driver getInst]]} {
+      utl::warn FLW 134 [format "%s: %.1f ps late, and its clock driver can't be moved" [[$iterm getInst] getName] $late]
+      continue
+    }
+    dict set units [[$driver getInst] getName] 1
+  }
+  foreach name [lsort [dict keys $units]] {
+    set unit [$block findInst $name]
+    set input [$unit findITerm A]
+    set lates {}
+    set clock_pins {}
+    set data_pins {}
+    set leaf 1
+    foreach load [[[$unit findITerm Y] getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      # The tree builder's dummy loads go with their buffer.
+      if {[string match clkload* [$inst getName]]} {
+        continue
+      }
+      if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        set leaf 0
+        break
+      }
+      set clock_pin [sta::find_pin [$inst getName]/[[$load getMTerm] getName]]
+      lappend clock_pins $clock_pin
+      lappend lates [expr {[clock_latency $clock_pin] - $register_mean}]
+      foreach data {D SI} {
+        set pin [sta::find_pin [$inst getName]/$data]
+        if {$pin ne "NULL"} {
+          lappend data_pins $pin
+        }
+      }
+    }
+    if {!$leaf || ![llength $lates]} {
+      utl::warn FLW 135 "$name drives more than registers and is not moved"
+      continue
+    }
+    set capture [find_timing_paths -to $data_pins -path_delay max -group_path_count 1]
+    set room [expr {[llength $capture] ? [sta::time_sta_ui [[lindex $capture 0] slack]] - $eco_setup_margin : 1e9}]
+
+    # The levels above the unit: each net, and the arrival at its driver's
+    # output. Hung on a higher net, the unit keeps its own input wire's delay.
+    set first [[$input getNet] getFirstOutput]
+    set base [clock_latency [sta::find_pin [[$first getInst] getName]/[[$first getMTerm] getName]]]
+    set driver [$first getInst]
+    set best_net NULL
+    set best_saving 0.0
+    set worst [tcl::mathfunc::max {*}$lates]
+    set earliest [tcl::mathfunc::min {*}$lates]
+    set levels 0
+    while {![clock_climb_stop $driver]} {
+      set net [[$driver findITerm A] getNet]
+      set upper [$net getFirstOutput]
+      if {$upper eq "NULL" || ([clock_climb_stop [$upper getInst]]
+                                && ![string match ICG* [[[$upper getInst] getMaster] getName]])} {
+        break
+      }
+      set saving [expr {$base - [clock_latency [sta::find_pin [[$upper getInst] getName]/[[$upper getMTerm] getName]]]}]
+      if {$earliest - $saving < -$eco_port_trim || $saving * 1.1 > $room} {
+        break
+      }
+      set best_net $net
+      set best_saving $saving
+      incr levels
+      if {$worst - $saving <= $eco_port_trim_target} {
+        break
+      }
+      set driver [$upper getInst]
+    }
+    utl::info FLW 136 [format "%s: %d loads %.1f to %.1f ps late, setup room %.1f ps, hung %d levels higher, %.1f ps earlier" \
+      $name [llength $lates] $earliest $worst $room $levels $best_saving]
+    if {$best_net ne "NULL"} {
+      lappend moves [list $name [$best_net getName]]
+      foreach clock_pin $clock_pins {
+        dict set trimmed [get_full_name $clock_pin] [expr {-$best_saving}]
+      }
+    }
+  }
+}
+
+# All moves are made once every one is decided. A buffer left without
+# loads then goes, and so on upward.
+set old_nets {}
+foreach move $moves {
+  lassign $move name net_name
+  set input [[$block findInst $name] findITerm A]
+  lappend old_nets [[$input getNet] getName]
+  $input disconnect
+  $input connect [$block findNet $net_name]
+  incr trim_moves
+}
+foreach net_name $old_nets {
+  set old_net [$block findNet $net_name]
+  while {$old_net ne "NULL" && ![net_load_count $old_net]} {
+    set driver [$old_net getFirstOutput]
+    if {$driver eq "NULL" || [clock_climb_stop [$driver getInst]]} {
+      break
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $old_net
+    set old_net $above
+  }
+}
+utl::info FLW 137 "$trim_moves clock buffers of late port registers hung higher in their subtrees"
+
+# Groups are then balanced by the mean of their port registers, counted
+# with the trimmed registers' estimated gain.
+set port_stages 0
+if {[info exists eco_port_balance]} {
+  set dbu [$block getDbUnitsPerMicron]
 
   set groups [dict create]
-  foreach iterm [lsort -unique $clock_pins] {
+  foreach iterm $port_clock_pins {
     set gate [clock_gate_of $iterm]
     if {$gate ne "NULL"} {
       dict lappend groups [$gate getName] [sta::find_pin [[$iterm getInst] getName]/CLK]
     }
   }
-  set register_mean [mean_clock_arrival clk slow]
   foreach name [lsort [dict keys $groups]] {
     set pins [dict get $groups $name]
     set sum 0.0
     foreach pin $pins {
-      set sum [expr {$sum + [clock_latency $pin]}]
+      set name_pin [get_full_name $pin]
+      set adjust [expr {[dict exists $trimmed $name_pin] ? [dict get $trimmed $name_pin] : 0.0}]
+      set sum [expr {$sum + [dict get $latency $name_pin] + $adjust}]
     }
     set early [expr {$register_mean - $sum / [llength $pins]}]
     set gate [$block findInst $name]

@@ -49,6 +49,17 @@ if {[info exists layer_adjustments]} {
 }
 global_route -start_incremental
 
+# Port nets stay as routed, as in the first session: run T20's session
+# buffered 20 of the list stream's port nets, whose new wires shorted at
+# the dense pins of the west edge, and its route did not converge.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [is_signal $net] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
 set slew_pins [sta::max_slew_violation_count]
 if {$slew_pins} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
@@ -108,6 +119,9 @@ foreach pin $pins {
   incr index
 }
 set_dont_use $hold_cell
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 
 # Only new and resized cells may move.
 set locked {}
@@ -164,6 +178,11 @@ utl::info FLW 129 "$destroyed wires removed, [open_nets] nets to route"
 # Detailed routing
 # ----------------------------------------------------------------------------
 
+# A stop on a pin without access point goes to the full route after
+# eco_final_access_retries retries of its own.
+if {[info exists eco_final_access_retries]} {
+  set ::eco_access_retries $eco_final_access_retries
+}
 set drc_report $build/reports/11_eco_hold_drc.rpt
 set route_options [list -output_drc $drc_report -verbose 1]
 set routed [route_changed_nets $route_options $drc_report]

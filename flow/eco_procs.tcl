@@ -246,19 +246,41 @@ proc route {options} {
 # retry and the markers left.
 proc route_changed_nets {route_options drc_report} {
   set block [ord::get_db_block]
-  set access_nets [route $route_options]
-  set violations [count_lines $drc_report {^\s*violation type:}]
-
+  set access_nets 0
   set marker_retry 0
-  if {$violations} {
-    set nets [marker_nets $drc_report]
-    dict for {name net} $nets {
-      destroy_wire $net
+  set violations -1
+
+  # A route that still stops on pins without access point after its
+  # retries goes on to the full route below, which the ECO's route
+  # session ends clean: run T20's third session stopped on three scan
+  # enable pins of untouched instances and nets in turn, and the markers
+  # of its later passes did not converge.
+  if {[catch {route $route_options} result]} {
+    if {![regexp {FLW-01(08|31)} $result]} {
+      error $result
     }
-    set marker_retry [dict size $nets]
-    utl::info FLW 115 "$violations markers on $marker_retry nets, routing them again"
-    incr access_nets [route $route_options]
+    utl::warn FLW 138 "routing the changed nets stopped: $result"
+  } else {
+    set access_nets $result
     set violations [count_lines $drc_report {^\s*violation type:}]
+    if {$violations} {
+      set nets [marker_nets $drc_report]
+      dict for {name net} $nets {
+        destroy_wire $net
+      }
+      set marker_retry [dict size $nets]
+      utl::info FLW 115 "$violations markers on $marker_retry nets, routing them again"
+      if {[catch {route $route_options} result]} {
+        if {![regexp {FLW-01(08|31)} $result]} {
+          error $result
+        }
+        utl::warn FLW 138 "routing the marker nets stopped: $result"
+        set violations -1
+      } else {
+        incr access_nets $result
+        set violations [count_lines $drc_report {^\s*violation type:}]
+      }
+    }
   }
 
   set full_reroute 0
@@ -268,7 +290,11 @@ proc route_changed_nets {route_options drc_report} {
         incr full_reroute [destroy_wire $net]
       }
     }
-    utl::warn FLW 123 "$violations markers left, routing $full_reroute signal nets again"
+    if {$violations < 0} {
+      utl::warn FLW 123 "routing $full_reroute signal nets again after the stop"
+    } else {
+      utl::warn FLW 123 "$violations markers left, routing $full_reroute signal nets again"
+    }
     incr access_nets [route $route_options]
     set violations [count_lines $drc_report {^\s*violation type:}]
   }

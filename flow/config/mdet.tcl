@@ -325,6 +325,13 @@ set eco_port_balance  25.0
 set eco_clock_delay_step 23.0
 set eco_port_skip     {clk hclk scan_en test_mode rst_n hresetn}
 
+# A port register more than eco_port_trim after the mean has its clock
+# buffer hung higher in its subtree, until its latest load lies within
+# eco_port_trim_target of the mean (sign-off allows 5% of the period,
+# 55.6 ps).
+set eco_port_trim        30.0
+set eco_port_trim_target 15.0
+
 # Buffer trees behind tie cells are repaired for slew like any net.
 set eco_tie_repair    1
 
@@ -348,6 +355,11 @@ set eco_final_hold    5.0
 # nets again left 21, so the routes run to the router's own end.
 set eco_reroute_all   1
 set eco_access_retries 6
+
+# Run T20's third session stopped on a new scan enable pin after each
+# retry, and its markers grew with each destroyed scan enable net: after
+# one retry the changed nets go to the full route.
+set eco_final_access_retries 1
 
 # ----------------------------------------------------------------------------
 # Final
