@@ -77,50 +77,71 @@ utl::info FLW 132 "$slew_pins slew violations on the extracted wires, $repaired 
 # Endpoints
 # ----------------------------------------------------------------------------
 
-# Each search frees the paths of the one before, so the pins are taken
-# out ahead of the setup checks.
-set ends {}
-foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-               -slack_max $eco_final_hold] {
-  lappend ends [$end pin]
-}
-set pins {}
-foreach pin $ends {
-  if {[$pin is_top_level_port]} {
-    continue
+# The endpoints under eco_final_hold whose setup keeps the margin. Each
+# search frees the paths of the one before, so the pins are taken out
+# ahead of the setup checks.
+proc final_hold_endpoints {} {
+  global eco_final_hold eco_hold_setup_margin
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max $eco_final_hold] {
+    lappend ends [$end pin]
   }
-  set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
-  if {[llength $setup] && [sta::time_sta_ui [[lindex $setup 0] slack]] >= $eco_hold_setup_margin} {
-    lappend pins $pin
+  set pins {}
+  foreach pin $ends {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    if {[llength $setup] && [sta::time_sta_ui [[lindex $setup 0] slack]] >= $eco_hold_setup_margin} {
+      lappend pins $pin
+    }
   }
-}
-set pins [lsort -unique $pins]
-utl::info FLW 127 "[llength $pins] endpoints under [format %.1f $eco_final_hold] ps of hold on the extracted wires"
-
-set record [open $build/reports/eco.txt a]
-puts $record ""
-puts $record [format "%-22s %d" final_slew_cells $repaired]
-puts $record [format "%-22s %d" final_hold_cells [llength $pins]]
-close $record
-if {![llength $pins] && !$repaired} {
-  exit
+  return [lsort -unique $pins]
 }
 
 # ----------------------------------------------------------------------------
 # Delay cells
 # ----------------------------------------------------------------------------
 
+# Each endpoint under the margin gets a delay cell in front of its pin,
+# and again in the next round while it stays under: run T21's route
+# session left the scan input retiming registers 36.5 ps short of hold at
+# SS, more than one cell gives.
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
+set rounds [expr {[info exists eco_final_hold_rounds] ? $eco_final_hold_rounds : 1}]
 set hold_cell [lindex $hold_delay_cells 0]
 unset_dont_use $hold_cell
 set index 0
-foreach pin $pins {
-  insert_buffer -buffer_cell $hold_cell -load_pins $pin \
-    -buffer_name eco_final_hold_$index -net_name eco_final_hold_net_$index
-  incr index
+set endpoints 0
+for {set round 0} {$round < $rounds} {incr round} {
+  set pins [final_hold_endpoints]
+  if {$round == 0} {
+    set endpoints [llength $pins]
+    utl::info FLW 127 "$endpoints endpoints under [format %.1f $eco_final_hold] ps of hold on the extracted wires"
+  }
+  if {![llength $pins]} {
+    break
+  }
+  foreach pin $pins {
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+      -buffer_name eco_final_hold_$index -net_name eco_final_hold_net_$index
+    incr index
+  }
 }
 set_dont_use $hold_cell
-foreach net $port_nets {
-  $net setDoNotTouch 0
+utl::info FLW 139 "$index delay cells in $round rounds at the hold endpoints"
+
+set record [open $build/reports/eco.txt a]
+puts $record ""
+puts $record [format "%-22s %d" final_slew_cells $repaired]
+puts $record [format "%-22s %d" final_hold_endpoints $endpoints]
+puts $record [format "%-22s %d" final_hold_cells $index]
+close $record
+if {!$index && !$repaired} {
+  exit
 }
 
 # Only new and resized cells may move.

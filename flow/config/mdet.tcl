@@ -342,6 +342,7 @@ set eco_hold_setup_margin 10.0
 # A third session times the routed ECO on its extracted wires and gives
 # each endpoint still under this hold slack a delay cell (flow/eco_hold.tcl).
 set eco_final_hold    5.0
+set eco_final_hold_rounds 3
 
 # Routed incrementally, the ECO's 5,588 changed nets on run T12's top
 # stopped three times on pins without access point and counted 17,589
