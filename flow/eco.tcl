@@ -58,14 +58,7 @@ set ports [port_connections]
 
 # Repair leaves the port nets alone, because an earlier ECO on the routed
 # lane lost the pin of a port net.
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [is_signal $net] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend port_nets $net
-  }
-}
+set port_nets [hold_port_nets]
 
 # The incremental router follows every edit from here on.
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
@@ -566,35 +559,7 @@ set_dont_use $hold_delay_cells
 # each in front of the register pin, where setup allows it. insert_buffer
 # crashes without a buffer and a net name.
 set hold_cell [lindex $hold_delay_cells 0]
-set hold_inserted 0
-for {set round 0} {$round < 3} {incr round} {
-
-  # Each search frees the path ends of the one before, so the pins are
-  # taken out ahead of the setup checks.
-  set ends {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                 -slack_max [expr {$eco_hold_margin - 0.05}]] {
-    lappend ends [$end pin]
-  }
-  set pins {}
-  foreach pin $ends {
-    if {[$pin is_top_level_port]} {
-      continue
-    }
-    set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
-    if {[llength $setup] && [sta::time_sta_ui [[lindex $setup 0] slack]] >= $eco_hold_setup_margin} {
-      lappend pins $pin
-    }
-  }
-  if {![llength $pins]} {
-    break
-  }
-  foreach pin [lsort -unique $pins] {
-    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
-      -buffer_name eco_hold_$hold_inserted -net_name eco_hold_net_$hold_inserted
-    incr hold_inserted
-  }
-}
+set hold_inserted [lindex [insert_delay_cells $hold_cell [expr {$eco_hold_margin - 0.05}] 3 eco_hold] 0]
 utl::info FLW 102 "$hold_inserted delay cells inserted at hold endpoints"
 foreach net $port_nets {
   $net setDoNotTouch 0

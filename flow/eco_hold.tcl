@@ -9,13 +9,19 @@
 # of run T18 lost 38.4 ps of hold once it was routed again. Slew is
 # repaired again on the extracted wires, endpoints under eco_final_hold
 # get a delay cell in front of the register pin, where setup allows it,
-# and only the changed nets are routed.
+# and the session saves 11_eco_hold_patch.odb with the nets to route, which
+# flow/eco_route.tcl routes in a session of its own (ECO_PASS=hold).
+# Routed in this session, after a caught stop on a pin without access
+# point, run T21's hold cells left 1,138 markers, and the full route that
+# followed in the same session left 1,138 again; the route session, which
+# starts from a saved database, has ended every run of the top clean.
 
 set ::clock_tree_built 1
 set routed_stage 1
 source flow/open.tcl
 source flow/block_views.tcl
 source flow/eco_procs.tcl
+file delete -force $build/11_eco_hold_patch.odb
 open_routed $build/11_eco.odb $build/11_eco.spef 1
 
 set block [ord::get_db_block]
@@ -26,6 +32,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 if {![grt::have_routes]} {
   utl::error FLW 126 "11_eco.odb holds no global routes"
 }
+
+# The figures before the hold cells, which the route session compares.
+set before [timing_summary $build/reports/11_eco_hold_before.rpt]
+set channel [open $build/reports/11_eco_hold_before.dict w]
+puts $channel $before
+close $channel
 
 # ----------------------------------------------------------------------------
 # Slew
@@ -52,14 +64,7 @@ global_route -start_incremental
 # Port nets stay as routed, as in the first session: run T20's session
 # buffered 20 of the list stream's port nets, whose new wires shorted at
 # the dense pins of the west edge, and its route did not converge.
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [is_signal $net] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend port_nets $net
-  }
-}
+set port_nets [hold_port_nets]
 set slew_pins [sta::max_slew_violation_count]
 if {$slew_pins} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
@@ -77,29 +82,6 @@ utl::info FLW 132 "$slew_pins slew violations on the extracted wires, $repaired 
 # Endpoints
 # ----------------------------------------------------------------------------
 
-# The endpoints under eco_final_hold whose setup keeps the margin. Each
-# search frees the paths of the one before, so the pins are taken out
-# ahead of the setup checks.
-proc final_hold_endpoints {} {
-  global eco_final_hold eco_hold_setup_margin
-  set ends {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                 -slack_max $eco_final_hold] {
-    lappend ends [$end pin]
-  }
-  set pins {}
-  foreach pin $ends {
-    if {[$pin is_top_level_port]} {
-      continue
-    }
-    set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
-    if {[llength $setup] && [sta::time_sta_ui [[lindex $setup 0] slack]] >= $eco_hold_setup_margin} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
-
 # ----------------------------------------------------------------------------
 # Delay cells
 # ----------------------------------------------------------------------------
@@ -114,23 +96,8 @@ foreach net $port_nets {
 set rounds [expr {[info exists eco_final_hold_rounds] ? $eco_final_hold_rounds : 1}]
 set hold_cell [lindex $hold_delay_cells 0]
 unset_dont_use $hold_cell
-set index 0
-set endpoints 0
-for {set round 0} {$round < $rounds} {incr round} {
-  set pins [final_hold_endpoints]
-  if {$round == 0} {
-    set endpoints [llength $pins]
-    utl::info FLW 127 "$endpoints endpoints under [format %.1f $eco_final_hold] ps of hold on the extracted wires"
-  }
-  if {![llength $pins]} {
-    break
-  }
-  foreach pin $pins {
-    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
-      -buffer_name eco_final_hold_$index -net_name eco_final_hold_net_$index
-    incr index
-  }
-}
+lassign [insert_delay_cells $hold_cell $eco_final_hold $rounds eco_final_hold] index endpoints round
+utl::info FLW 127 "$endpoints endpoints under [format %.1f $eco_final_hold] ps of hold on the extracted wires"
 set_dont_use $hold_cell
 utl::info FLW 139 "$index delay cells in $round rounds at the hold endpoints"
 
@@ -141,6 +108,7 @@ puts $record [format "%-22s %d" final_hold_endpoints $endpoints]
 puts $record [format "%-22s %d" final_hold_cells $index]
 close $record
 if {!$index && !$repaired} {
+  utl::info FLW 140 "no cell added or resized: 11_eco.odb stands, and nothing is saved to route"
   exit
 }
 
@@ -170,7 +138,8 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
   -allow_congestion -verbose
 
 # Nets whose pins changed, and every net of a resized cell, lose their
-# wires.
+# wires; with eco_reroute_all every signal net but the clock nets does, as
+# in the first session.
 set reroute [dict create]
 foreach net [$block getNets] {
   if {[is_signal $net] && (![dict exists $connections [$net getName]]
@@ -189,56 +158,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {[info exists eco_reroute_all] && $eco_reroute_all} {
+  foreach net [$block getNets] {
+    if {[is_signal $net] && [$net getSigType] ne "CLOCK"} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
 set destroyed 0
 dict for {name net} $reroute {
   incr destroyed [destroy_wire $net]
 }
-utl::info FLW 129 "$destroyed wires removed, [open_nets] nets to route"
-
-# ----------------------------------------------------------------------------
-# Detailed routing
-# ----------------------------------------------------------------------------
-
-# A stop on a pin without access point goes to the full route after
-# eco_final_access_retries retries of its own.
-if {[info exists eco_final_access_retries]} {
-  set ::eco_access_retries $eco_final_access_retries
-}
-set drc_report $build/reports/11_eco_hold_drc.rpt
-set route_options [list -output_drc $drc_report -verbose 1]
-set routed [route_changed_nets $route_options $drc_report]
-set violations [dict get $routed violations]
-set unrouted [open_nets]
+set to_route [open_nets]
+utl::info FLW 129 "$destroyed wires removed, $to_route nets to route"
 
 set record [open $build/reports/eco.txt a]
-puts $record [format "%-22s %d" final_hold_markers $violations]
-puts $record [format "%-22s %d" final_hold_full_reroute [dict get $routed full_reroute]]
+puts $record [format "%-22s %d" final_nets_routed $to_route]
 close $record
-if {$violations} {
-  save_stage 11_eco_hold_markers.odb
-  utl::error FLW 130 "$violations DRC markers remain after the hold cells, see $drc_report"
-}
-if {$unrouted} {
-  utl::error FLW 131 "$unrouted nets have no wires after the hold cells"
-}
 
 check_macros
 check_supply
-save_stage 11_eco.odb
-
-# ----------------------------------------------------------------------------
-# Timing after the hold cells
-# ----------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/11_eco.spef
-read_corners $build/11_eco.spef
-set after [timing_summary $build/reports/11_eco_hold.rpt]
-
-set record [open $build/reports/eco.txt a]
-foreach key {setup_slow hold_slow setup_fast hold_fast} {
-  puts $record [format "%-22s %10.1f" final_$key [dict get $after $key]]
-}
-close $record
-report_stage 11_eco
+save_stage 11_eco_hold_patch.odb

@@ -301,3 +301,72 @@ proc route_changed_nets {route_options drc_report} {
   return [dict create access_nets $access_nets marker_retry $marker_retry \
     full_reroute $full_reroute violations $violations]
 }
+
+# The register pins under slack_max of hold whose setup keeps
+# eco_hold_setup_margin, for a delay cell in front of each. Each search
+# frees the path ends of the one before, so the pins are taken out ahead
+# of the setup checks. The pins come in the order of their names, so that
+# the cells are inserted and named alike in every run: sorted as objects,
+# they came in the order of their addresses, which changes from run to
+# run.
+proc hold_endpoints {slack_max} {
+  global eco_hold_setup_margin
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max $slack_max] {
+    lappend ends [$end pin]
+  }
+  set pins [dict create]
+  foreach pin $ends {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    if {[llength $setup] && [sta::time_sta_ui [[lindex $setup 0] slack]] >= $eco_hold_setup_margin} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  set sorted {}
+  foreach name [lsort [dict keys $pins]] {
+    lappend sorted [dict get $pins $name]
+  }
+  return $sorted
+}
+
+# A delay cell of type cell in front of each pin that hold_endpoints finds
+# under slack_max, in up to rounds rounds while pins stay under it; the
+# cells and their nets are named after prefix. Returns the cells inserted,
+# the pins of the first round and the rounds run.
+proc insert_delay_cells {cell slack_max rounds prefix} {
+  set index 0
+  set first 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set pins [hold_endpoints $slack_max]
+    if {$round == 0} {
+      set first [llength $pins]
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+      incr index
+    }
+  }
+  return [list $index $first $round]
+}
+
+# Sets every port's signal net that repair may still touch dont_touch, and
+# returns those nets, to be freed again after repair.
+proc hold_port_nets {} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [is_signal $net] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend nets $net
+    }
+  }
+  return $nets
+}

@@ -6,27 +6,49 @@
 # Second session of the ECO (flow/eco.tcl is the first). It routes the nets
 # that the first session left without wires, along the guides saved with
 # 11_eco_patch.odb, and saves 11_eco.odb only when no marker is left.
+# With ECO_PASS=hold it routes the hold session's 11_eco_hold_patch.odb
+# (flow/eco_hold.tcl) in the same way, and its reports and figures carry
+# the hold session's names.
 
 set ::clock_tree_built 1
 set routed_stage 1
 source flow/open.tcl
 source flow/block_views.tcl
 source flow/eco_procs.tcl
-open_stage 11_eco_patch.odb
+
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : ""}]
+if {$pass eq ""} {
+  set patch       11_eco_patch.odb
+  set stage_name  11_eco
+  set prefix      ""
+  set after_name  11_eco_after
+} elseif {$pass eq "hold"} {
+  set patch       11_eco_hold_patch.odb
+  set stage_name  11_eco_hold
+  set prefix      final_
+  set after_name  11_eco_hold
+} else {
+  utl::error FLW 141 "ECO_PASS is '$pass': it is unset or hold"
+}
+if {$pass eq "hold" && ![file exists $build/$patch]} {
+  utl::info FLW 142 "the hold session saved no database to route: 11_eco.odb stands"
+  exit
+}
+open_stage $patch
 
 set block [ord::get_db_block]
 set_thread_count $route_threads
 set_wire_rc -clock -layer $clock_wire_layer
 
 if {![grt::have_routes]} {
-  utl::error FLW 120 "11_eco_patch.odb holds no global routes"
+  utl::error FLW 120 "$patch holds no global routes"
 }
 
 # Every net to route must have the guides of the first session's
 # incremental global route.
 set to_route [nets_to_route]
 
-set drc_report $build/reports/11_eco_drc.rpt
+set drc_report $build/reports/${stage_name}_drc.rpt
 set route_options [list -output_drc $drc_report -verbose 1]
 if {[info exists route_iterations]} {
   lappend route_options -droute_end_iter $route_iterations
@@ -46,7 +68,7 @@ set violations   [dict get $routed violations]
 # Antennas
 # ----------------------------------------------------------------------------
 
-set antenna_report $build/reports/11_eco_antenna.txt
+set antenna_report $build/reports/${stage_name}_antenna.txt
 set antennas [check_antennas -report_file $antenna_report]
 if {$antennas && [info exists antenna_diode]} {
   repair_antennas $antenna_diode -iterations 3
@@ -73,18 +95,18 @@ foreach bterm [$block getBTerms] {
 }
 
 set record [open $build/reports/eco.txt a]
-puts $record [format "%-22s %d" access_retry_nets $access_nets]
-puts $record [format "%-22s %d" marker_retry_nets $marker_retry]
-puts $record [format "%-22s %d" full_reroute_nets $full_reroute]
-puts $record [format "%-22s %d" drc_violations $violations]
-puts $record [format "%-22s %d" antenna_violations $antennas]
-puts $record [format "%-22s %d" unrouted_nets $unrouted]
-puts $record [format "%-22s %d" ports_without_wire [llength $bare_ports]]
+puts $record [format "%-22s %d" ${prefix}access_retry_nets $access_nets]
+puts $record [format "%-22s %d" ${prefix}marker_retry_nets $marker_retry]
+puts $record [format "%-22s %d" ${prefix}full_reroute_nets $full_reroute]
+puts $record [format "%-22s %d" ${prefix}drc_violations $violations]
+puts $record [format "%-22s %d" ${prefix}antenna_violations $antennas]
+puts $record [format "%-22s %d" ${prefix}unrouted_nets $unrouted]
+puts $record [format "%-22s %d" ${prefix}ports_without_wire [llength $bare_ports]]
 close $record
 
 # A database with markers is kept apart for analysis, and the stage fails.
 if {$violations} {
-  save_stage 11_eco_markers.odb
+  save_stage ${stage_name}_markers.odb
   utl::error FLW 124 "$violations DRC markers remain after the ECO, see $drc_report"
 }
 if {$unrouted} {
@@ -111,22 +133,22 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/11_eco.spef
 read_corners $build/11_eco.spef
-set after [timing_summary $build/reports/11_eco_after.rpt]
+set after [timing_summary $build/reports/${after_name}.rpt]
 
-set channel [open $build/reports/11_eco_before.dict]
+set channel [open $build/reports/${stage_name}_before.dict]
 set before [read $channel]
 close $channel
 
 set record [open $build/reports/eco.txt a]
 puts $record ""
-puts $record [format "%-22s %10s %10s" figure before after]
+puts $record [format "%-22s %10s %10s" ${prefix}figure before after]
 foreach key [dict keys $before] {
   set first [dict get $before $key]
   set last [dict get $after $key]
   if {[string is integer -strict $first]} {
-    puts $record [format "%-22s %10d %10d" $key $first $last]
+    puts $record [format "%-22s %10d %10d" $prefix$key $first $last]
   } else {
-    puts $record [format "%-22s %10.1f %10.1f" $key $first $last]
+    puts $record [format "%-22s %10.1f %10.1f" $prefix$key $first $last]
   }
 }
 close $record

@@ -108,6 +108,11 @@ T20 mdet      0e72e1f 10_global_route -69.4    -260.5    -0.4      0        n/a 
 T20 mdet      0e72e1f 11_detail_route -82.5    -269.5    -31.7     0        0      5,534.5    top_t20
 T20 mdet      fff95f1 11_eco          +11.7    0         -5.7      0        0      5,851.0    top_t20
 T20 mdet      ad4fe70 12_final        +11.7    0         -5.7      0        0      n/a        top_t20
+T21 mdet      87e4dc2 8_cts           +30.1    0         -88.3     n/a      n/a    4,986.3    top_t21
+T21 mdet      87e4dc2 9_hold          +37.3    0         +9.9      n/a      n/a    5,579.1    top_t21
+T21 mdet      87e4dc2 10_global_route +44.0    0         +5.1      0        n/a    5,622.7    top_t21
+T21 mdet      87e4dc2 11_detail_route +17.0    0         -40.9     0        0      5,622.7    top_t21
+T21 mdet      169b624 11_eco          +30.5    0         -36.5     0        0      n/a        top_t21
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -159,3 +164,8 @@ Run T20's 11_eco row is its ECO's route session, which reads the SDC
 before its SPEF; the ECO's hold session was stopped, and its final stage
 ran by hand at commit ad4fe70 on the route session's database. Sign-off
 read setup +6.6 ps at SS and hold -9.3 ps at SS and -8.5 ps at FF.
+Run T21 placed nothing of its own: its databases up to detailed
+placement are run T20's, whose stamps were renewed by hand
+(runs/top_t21.rst).
+Run T21's 11_eco row is its ECO's route session; its area was not read.
+Its hold session failed with 1,138 markers, so it has no final row.

@@ -357,10 +357,10 @@ set eco_final_hold_rounds 3
 set eco_reroute_all   1
 set eco_access_retries 6
 
-# Run T20's third session stopped on a new scan enable pin after each
-# retry, and its markers grew with each destroyed scan enable net: after
-# one retry the changed nets go to the full route.
-set eco_final_access_retries 1
+# The hold session's nets are routed by the route session too
+# (ECO_PASS=hold), with the same retries: in runs T20 and T21, routed in
+# the hold session itself after a stop on a pin without access point, its
+# markers did not converge.
 
 # ----------------------------------------------------------------------------
 # Final

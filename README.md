@@ -108,6 +108,25 @@ wires (896.4 ps against a mean of 790.1 ps at SS in run T20). The routed
 ECO, its hold session and the B0 round now read the SPEF first, as
 sign-off does.
 
+Run T21 (runs/top_t21.rst) took run T20's placement through the tree
+with wired port budgets (commit 87e4dc2: setup +30.1 ps after the tree,
++37.3 ps at the hold stage with 8,131 hold buffers, +17.0 ps after
+detailed routing with no marker) and through the ECO's first two
+sessions at commit 169b624, which found 1,359 port registers, hung 14
+late port registers' clock buffers higher in their subtrees and routed
+41,229 nets to no marker: setup +30.5 ps, hold -36.5 ps at SS and
+-33.1 ps at FF on 17 endpoints, the port registers within 43.8 ps of
+their mean at SS (sign-off allows 55.6 ps).
+Its hold session (commit 97f2552) added 67 delay cells, and its route in
+the same session, after one stop on a pin without access point, left
+1,138 markers, as did the full route that followed; the stage failed,
+and run T21 has no final stage and no sign-off run.
+Its marker report was lost with the build folder, when the machine was
+replaced, before it was read.
+From the commit after 97f2552 the hold session saves its database with
+every signal net but the clock nets to route, and the route session, in
+a process of its own, routes it, as it routes the first session's.
+
 Open (each failing check of run T20 has a row in `signoff/pending` with
 its figure and cause):
 - Hold: -9.3 ps at SS and -8.5 ps at FF on 4 endpoints from `list_data`
@@ -135,7 +154,12 @@ its figure and cause):
   the tree reads the SDC once without port references, estimates the
   clock wires and reads it again, and the margin is gone; on run T20's
   tree the hold stage then read setup +37.3 ps and added 8,131 hold
-  buffers (6,142 in run T20), but no full run has used it yet.
+  buffers (6,142 in run T20); run T21 used it up to its failed hold
+  session, and no run with it has reached sign-off.
+- The hold session's new route (a session of its own) has not run on the
+  top. Its trial on the lane (runs/top_t21.rst, section 5), with the hold
+  threshold raised to 20 ps in a scratch copy so that 963 endpoints got
+  981 delay cells, had not ended at this commit.
 - Run T20's ECO route needs 42.9 GB in the router's first stubborn-tiles
   pass; with the input margin in the ECO it passed the machine's 47 GB
   twice.
