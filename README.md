@@ -156,10 +156,22 @@ its figure and cause):
   tree the hold stage then read setup +37.3 ps and added 8,131 hold
   buffers (6,142 in run T20); run T21 used it up to its failed hold
   session, and no run with it has reached sign-off.
-- The hold session's new route (a session of its own) has not run on the
-  top. Its trial on the lane (runs/top_t21.rst, section 5), with the hold
-  threshold raised to 20 ps in a scratch copy so that 963 endpoints got
-  981 delay cells, had not ended at this commit.
+- The hold session's new route (a session of its own) was tried on the
+  lane (runs/top_t21.rst, section 5), with the hold threshold raised to
+  20 ps in a scratch copy so that 963 endpoints got 981 delay cells: it
+  routed 43,824 nets to no marker, with no retry, and hold at FF rose
+  from +11.8 ps to +16.3 ps (setup -5.3 to -0.1 ps at SS, in the flow).
+- Run T22, the top rebuilt from a clean build folder (stages to detailed
+  placement at commit 97f2552, from the tree on at 35b3fe6), repeated
+  run T21's figures through the tree (1,618 tree buffers, target
+  738.7 ps) and the hold stage (8,131 hold buffers, setup +37.3 ps); its
+  ECO's route session read setup +30.6 ps, hold -36.8 ps at SS and
+  -33.0 ps at FF on 17 endpoints, and its hold session added 56 slew
+  cells and 66 delay cells at 46 endpoints. Its route of 41,321 nets in
+  the route session had not ended at this commit, and run T22 has no
+  final stage or sign-off run yet. The lane rebuilt in the same folder
+  repeated run L8's stage figures, and its `signoff run` at commit
+  97f2552 gave SIGNOFF PASS (setup +4.1 ps, hold +8.6 ps, 38.553 mW).
 - Run T20's ECO route needs 42.9 GB in the router's first stubborn-tiles
   pass; with the input margin in the ECO it passed the machine's 47 GB
   twice.
