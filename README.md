@@ -167,9 +167,12 @@ its figure and cause):
   738.7 ps) and the hold stage (8,131 hold buffers, setup +37.3 ps); its
   ECO's route session read setup +30.6 ps, hold -36.8 ps at SS and
   -33.0 ps at FF on 17 endpoints, and its hold session added 56 slew
-  cells and 66 delay cells at 46 endpoints. Its route of 41,321 nets in
-  the route session had not ended at this commit, and run T22 has no
-  final stage or sign-off run yet. The lane rebuilt in the same folder
+  cells and 66 delay cells at 46 endpoints. The route session routed its
+  41,321 nets to no marker with no retry (the first hold route of the
+  top to end clean), and read setup +28.3 ps, hold -2.6 ps at SS and
+  +0.1 ps at FF on 2 endpoints, and 3 slew violations, in the flow. Run
+  T22 has no sign-off run yet: its final stage began after this
+  commit's figures were read. The lane rebuilt in the same folder
   repeated run L8's stage figures, and its `signoff run` at commit
   97f2552 gave SIGNOFF PASS (setup +4.1 ps, hold +8.6 ps, 38.553 mW).
 - Run T20's ECO route needs 42.9 GB in the router's first stubborn-tiles
