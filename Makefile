@@ -158,12 +158,14 @@ $(BUILD)/%/11_detail_route.odb: $(BUILD)/%/stamps/11_detail_route
 # The ECO repairs the last misses on the routed database of a level whose
 # settings ask for it, and routes the changed nets in a second session. A
 # level with eco_final_hold checks hold on the extracted wires in a third,
-# whose changed nets the route session routes again in a fourth.
+# whose changed nets the route session routes again in a fourth; if that
+# route leaves a full route, a fifth routes it (and is empty otherwise).
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/stamps/11_eco
 	$(call run,$*,11_eco,$(OPENROAD) flow/eco.tcl)
 	$(call run,$*,11_eco_route,$(OPENROAD) flow/eco_route.tcl)
 	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold,$(OPENROAD) flow/eco_hold.tcl))
 	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold_route,ECO_PASS=hold $(OPENROAD) flow/eco_route.tcl))
+	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold_full,ECO_PASS=hold_full $(OPENROAD) flow/eco_route.tcl))
 
 # The final stage also writes the DEF, and the netlist, SPEF and SDC in final/.
 $(BUILD)/%/12_final.odb: $(BUILD)/%/stamps/12_final

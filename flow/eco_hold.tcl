@@ -15,13 +15,16 @@
 # point, run T21's hold cells left 1,138 markers, and the full route that
 # followed in the same session left 1,138 again; the route session, which
 # starts from a saved database, has ended every run of the top clean.
+# Only the nets that this session changes lose their wires. Run T22's
+# route of every signal net moved hold on endpoints that the session had
+# left above its margin: 2 endpoints read -2.6 ps at SS after it.
 
 set ::clock_tree_built 1
 set routed_stage 1
 source flow/open.tcl
 source flow/block_views.tcl
 source flow/eco_procs.tcl
-file delete -force $build/11_eco_hold_patch.odb
+file delete -force $build/11_eco_hold_patch.odb $build/11_eco_hold_full.odb
 open_routed $build/11_eco.odb $build/11_eco.spef 1
 
 set block [ord::get_db_block]
@@ -79,10 +82,6 @@ foreach inst [$block getInsts] {
 utl::info FLW 132 "$slew_pins slew violations on the extracted wires, $repaired cells added or resized"
 
 # ----------------------------------------------------------------------------
-# Endpoints
-# ----------------------------------------------------------------------------
-
-# ----------------------------------------------------------------------------
 # Delay cells
 # ----------------------------------------------------------------------------
 
@@ -100,12 +99,15 @@ lassign [insert_delay_cells $hold_cell $eco_final_hold $rounds eco_final_hold] i
 utl::info FLW 127 "$endpoints endpoints under [format %.1f $eco_final_hold] ps of hold on the extracted wires"
 set_dont_use $hold_cell
 utl::info FLW 139 "$index delay cells in $round rounds at the hold endpoints"
+set left [report_hold_left $eco_final_hold $build/reports/11_eco_hold_left.rpt]
+utl::info FLW 145 "$left endpoints left under [format %.1f $eco_final_hold] ps of hold, see 11_eco_hold_left.rpt"
 
 set record [open $build/reports/eco.txt a]
 puts $record ""
 puts $record [format "%-22s %d" final_slew_cells $repaired]
 puts $record [format "%-22s %d" final_hold_endpoints $endpoints]
 puts $record [format "%-22s %d" final_hold_cells $index]
+puts $record [format "%-22s %d" final_hold_left $left]
 close $record
 if {!$index && !$repaired} {
   utl::info FLW 140 "no cell added or resized: 11_eco.odb stands, and nothing is saved to route"
@@ -138,8 +140,9 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
   -allow_congestion -verbose
 
 # Nets whose pins changed, and every net of a resized cell, lose their
-# wires; with eco_reroute_all every signal net but the clock nets does, as
-# in the first session.
+# wires. The first session's eco_reroute_all is not followed here: the
+# route session routes every signal net again only after a stop or
+# markers, in a session of its own.
 set reroute [dict create]
 foreach net [$block getNets] {
   if {[is_signal $net] && (![dict exists $connections [$net getName]]
@@ -155,13 +158,6 @@ foreach inst [$block getInsts] {
       if {$net ne "NULL" && [is_signal $net]} {
         dict set reroute [$net getName] $net
       }
-    }
-  }
-}
-if {[info exists eco_reroute_all] && $eco_reroute_all} {
-  foreach net [$block getNets] {
-    if {[is_signal $net] && [$net getSigType] ne "CLOCK"} {
-      dict set reroute [$net getName] $net
     }
   }
 }

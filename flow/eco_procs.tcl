@@ -242,9 +242,11 @@ proc route {options} {
 
 # Routes the nets without wires along their guides, then once more the nets
 # that markers name, and then, if markers are still left, every signal net
-# but the clock nets, as a full detailed route. Returns the nets of each
-# retry and the markers left.
-proc route_changed_nets {route_options drc_report} {
+# but the clock nets, as a full detailed route. With defer set, that full
+# route is left to a new session: the wires go, and the result says so.
+# Returns the nets of each retry, the markers left and whether the full
+# route was deferred.
+proc route_changed_nets {route_options drc_report {defer 0}} {
   set block [ord::get_db_block]
   set access_nets 0
   set marker_retry 0
@@ -284,11 +286,18 @@ proc route_changed_nets {route_options drc_report} {
   }
 
   set full_reroute 0
+  set deferred 0
   if {$violations} {
     foreach net [$block getNets] {
       if {[is_signal $net] && [$net getSigType] ne "CLOCK"} {
         incr full_reroute [destroy_wire $net]
       }
+    }
+    if {$defer} {
+      utl::warn FLW 143 [format "%s, %d signal nets to route again in a new session" \
+        [expr {$violations < 0 ? "the route stopped" : "$violations markers left"}] $full_reroute]
+      return [dict create access_nets $access_nets marker_retry $marker_retry \
+        full_reroute $full_reroute violations $violations deferred 1]
     }
     if {$violations < 0} {
       utl::warn FLW 123 "routing $full_reroute signal nets again after the stop"
@@ -299,7 +308,7 @@ proc route_changed_nets {route_options drc_report} {
     set violations [count_lines $drc_report {^\s*violation type:}]
   }
   return [dict create access_nets $access_nets marker_retry $marker_retry \
-    full_reroute $full_reroute violations $violations]
+    full_reroute $full_reroute violations $violations deferred 0]
 }
 
 # The register pins under slack_max of hold whose setup keeps
@@ -331,6 +340,37 @@ proc hold_endpoints {slack_max} {
     lappend sorted [dict get $pins $name]
   }
   return $sorted
+}
+
+# Writes the endpoints still under slack_max of hold, with their hold and
+# setup slack and why they got no delay cell (a port, setup under
+# eco_hold_setup_margin, or rounds used up). Returns their number.
+proc report_hold_left {slack_max file} {
+  global eco_hold_setup_margin
+  set channel [open $file w]
+  puts $channel [format "%-70s %9s %9s  %s" endpoint hold_ps setup_ps reason]
+  set count 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max $slack_max] {
+    set pin [$end pin]
+    set hold [sta::time_sta_ui [$end slack]]
+    set setup ""
+    if {[$pin is_top_level_port]} {
+      set reason port
+    } else {
+      set paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+      if {![llength $paths]} {
+        set reason "no setup path"
+      } else {
+        set setup [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+        set reason [expr {$setup < $eco_hold_setup_margin ? "setup margin" : "rounds used"}]
+      }
+    }
+    puts $channel [format "%-70s %9.1f %9s  %s" [get_full_name $pin] $hold $setup $reason]
+    incr count
+  }
+  close $channel
+  return $count
 }
 
 # A delay cell of type cell in front of each pin that hold_endpoints finds

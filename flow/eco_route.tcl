@@ -8,7 +8,12 @@
 # 11_eco_patch.odb, and saves 11_eco.odb only when no marker is left.
 # With ECO_PASS=hold it routes the hold session's 11_eco_hold_patch.odb
 # (flow/eco_hold.tcl) in the same way, and its reports and figures carry
-# the hold session's names.
+# the hold session's names. The hold session leaves the wires of the nets
+# that it did not change, and if their route stops or leaves markers after
+# one retry, this session removes every signal wire but the clock's and
+# saves 11_eco_hold_full.odb, which ECO_PASS=hold_full routes in a new
+# session: routed in the session that had stopped, run T21's full route
+# left 1,138 markers.
 
 set ::clock_tree_built 1
 set routed_stage 1
@@ -17,21 +22,35 @@ source flow/block_views.tcl
 source flow/eco_procs.tcl
 
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : ""}]
+set defer 0
 if {$pass eq ""} {
   set patch       11_eco_patch.odb
   set stage_name  11_eco
   set prefix      ""
   set after_name  11_eco_after
+  set before_name 11_eco_before
 } elseif {$pass eq "hold"} {
   set patch       11_eco_hold_patch.odb
   set stage_name  11_eco_hold
   set prefix      final_
   set after_name  11_eco_hold
+  set before_name 11_eco_hold_before
+  set defer       1
+} elseif {$pass eq "hold_full"} {
+  set patch       11_eco_hold_full.odb
+  set stage_name  11_eco_hold_full
+  set prefix      final_full_
+  set after_name  11_eco_hold_full
+  set before_name 11_eco_hold_before
 } else {
-  utl::error FLW 141 "ECO_PASS is '$pass': it is unset or hold"
+  utl::error FLW 141 "ECO_PASS is '$pass': it is unset, hold or hold_full"
 }
 if {$pass eq "hold" && ![file exists $build/$patch]} {
   utl::info FLW 142 "the hold session saved no database to route: 11_eco.odb stands"
+  exit
+}
+if {$pass eq "hold_full" && ![file exists $build/$patch]} {
+  utl::info FLW 144 "no full route was left to this session: 11_eco.odb stands"
   exit
 }
 open_stage $patch
@@ -58,11 +77,22 @@ if {[info exists route_iterations]} {
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-set routed       [route_changed_nets $route_options $drc_report]
+set routed       [route_changed_nets $route_options $drc_report $defer]
 set access_nets  [dict get $routed access_nets]
 set marker_retry [dict get $routed marker_retry]
 set full_reroute [dict get $routed full_reroute]
 set violations   [dict get $routed violations]
+
+if {[dict get $routed deferred]} {
+  set record [open $build/reports/eco.txt a]
+  puts $record [format "%-22s %d" ${prefix}access_retry_nets $access_nets]
+  puts $record [format "%-22s %d" ${prefix}marker_retry_nets $marker_retry]
+  puts $record [format "%-22s %d" ${prefix}drc_violations $violations]
+  puts $record [format "%-22s %d" ${prefix}deferred_nets $full_reroute]
+  close $record
+  save_stage 11_eco_hold_full.odb
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -135,7 +165,7 @@ write_spef $build/11_eco.spef
 read_corners $build/11_eco.spef
 set after [timing_summary $build/reports/${after_name}.rpt]
 
-set channel [open $build/reports/${stage_name}_before.dict]
+set channel [open $build/reports/${before_name}.dict]
 set before [read $channel]
 close $channel
 

@@ -341,7 +341,10 @@ set eco_hold_setup_margin 10.0
 
 # A third session times the routed ECO on its extracted wires and gives
 # each endpoint still under this hold slack a delay cell (flow/eco_hold.tcl).
-set eco_final_hold    5.0
+# At 5 ps, run T22 read hold -2.6 ps at SS on 2 endpoints after the hold
+# route, and sign-off read run T20's hold 2.8 to 3.6 ps below the flow;
+# the delay cells' own nets are timed on estimated wires.
+set eco_final_hold    10.0
 set eco_final_hold_rounds 3
 
 # Routed incrementally, the ECO's 5,588 changed nets on run T12's top
@@ -360,7 +363,9 @@ set eco_access_retries 6
 # The hold session's nets are routed by the route session too
 # (ECO_PASS=hold), with the same retries: in runs T20 and T21, routed in
 # the hold session itself after a stop on a pin without access point, its
-# markers did not converge.
+# markers did not converge. eco_reroute_all does not reach that route: it
+# routes the changed nets only, and leaves a full route, if one is needed,
+# to a session of its own (ECO_PASS=hold_full).
 
 # ----------------------------------------------------------------------------
 # Final
