@@ -112,6 +112,13 @@ $(BUILD)/%/stamps/12_final: $(BUILD)/%/$$(call final_input,$$*).odb $$(call rout
 # Stages
 # ============================================================================
 
+# Detailed routes and sign-off runs take one lock, so that no two of them
+# run side by side under make -j: the top's router grows to about 43 GB in
+# its first stubborn-tiles pass (runs T20 and T23), and in run T23 it was
+# killed for memory at 38 GB while the lane's sign-off ran beside it on
+# the machine's 47 GB.
+HEAVY = flock $(abspath $(BUILD))/.heavy.lock
+
 # run(LEVEL, STAGE, COMMAND): one stage with its log and its run time
 define run
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -153,7 +160,7 @@ $(BUILD)/%/10_global_route.odb: $(BUILD)/%/stamps/10_global_route
 	$(call run,$*,10_global_route,$(OPENROAD) flow/global_route.tcl)
 
 $(BUILD)/%/11_detail_route.odb: $(BUILD)/%/stamps/11_detail_route
-	$(call run,$*,11_detail_route,$(OPENROAD) flow/detail_route.tcl)
+	$(call run,$*,11_detail_route,$(HEAVY) $(OPENROAD) flow/detail_route.tcl)
 
 # The ECO repairs the last misses on the routed database of a level whose
 # settings ask for it, and routes the changed nets in a second session. A
@@ -162,10 +169,10 @@ $(BUILD)/%/11_detail_route.odb: $(BUILD)/%/stamps/11_detail_route
 # route leaves a full route, a fifth routes it (and is empty otherwise).
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/stamps/11_eco
 	$(call run,$*,11_eco,$(OPENROAD) flow/eco.tcl)
-	$(call run,$*,11_eco_route,$(OPENROAD) flow/eco_route.tcl)
+	$(call run,$*,11_eco_route,$(HEAVY) $(OPENROAD) flow/eco_route.tcl)
 	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold,$(OPENROAD) flow/eco_hold.tcl))
-	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold_route,ECO_PASS=hold $(OPENROAD) flow/eco_route.tcl))
-	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold_full,ECO_PASS=hold_full $(OPENROAD) flow/eco_route.tcl))
+	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold_route,ECO_PASS=hold $(HEAVY) $(OPENROAD) flow/eco_route.tcl))
+	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold_full,ECO_PASS=hold_full $(HEAVY) $(OPENROAD) flow/eco_route.tcl))
 
 # The final stage also writes the DEF, and the netlist, SPEF and SDC in final/.
 $(BUILD)/%/12_final.odb: $(BUILD)/%/stamps/12_final
@@ -315,7 +322,7 @@ B0_RUN  := BUILD_DIR=$(BUILD)/mdet_lane LEVEL=mdet_lane
 $(B0_LANE)/12_final.odb: $(BUILD)/mdet_lane/12_final.odb flow/b0_eco.tcl flow/b0_eco_route.tcl \
     flow/eco_procs.tcl flow/final_procs.tcl $(SHARED) constraints/mdet_lane.sdc flow/config/mdet_lane.tcl
 	$(call run,mdet_lane_b0,b0_eco,$(B0_RUN) $(OPENROAD) flow/b0_eco.tcl)
-	$(call run,mdet_lane_b0,b0_eco_route,$(B0_RUN) $(OPENROAD) flow/b0_eco_route.tcl)
+	$(call run,mdet_lane_b0,b0_eco_route,$(B0_RUN) $(HEAVY) $(OPENROAD) flow/b0_eco_route.tcl)
 
 $(B0_LANE)/12_final.gds: $(B0_LANE)/12_final.odb flow/stream.tcl flow/stream.py
 	$(call run,mdet_lane_b0,12_final_gds,LEVEL=mdet_lane tclsh flow/stream.tcl)
@@ -333,7 +340,7 @@ $(B0_TOP)/12_final.odb: $(BUILD)/mdet/12_final.odb \
     flow/b0_eco.tcl flow/b0_eco_route.tcl flow/eco_procs.tcl flow/final_procs.tcl $(SHARED) \
     constraints/mdet.sdc flow/config/mdet.tcl
 	$(call run,mdet_b0,b0_eco,$(B0_TOP_RUN) $(OPENROAD) flow/b0_eco.tcl)
-	$(call run,mdet_b0,b0_eco_route,$(B0_TOP_RUN) $(OPENROAD) flow/b0_eco_route.tcl)
+	$(call run,mdet_b0,b0_eco_route,$(B0_TOP_RUN) $(HEAVY) $(OPENROAD) flow/b0_eco_route.tcl)
 
 # The top's GDS takes the B0 lane's own GDS and LEF.
 $(B0_TOP)/12_final.gds: $(B0_TOP)/12_final.odb $(B0_LANE)/12_final.gds $(B0_LANE)/final/mdet_lane.lef \
@@ -468,7 +475,7 @@ endif
 define signoff_run
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "== signoff $(1)"
-	@signoff run signoff/$(1).toml -D build=$(BUILD) $(2) $(if $(filter 1,$(RECORD)),--record) \
+	@$(HEAVY) signoff run signoff/$(1).toml -D build=$(BUILD) $(2) $(if $(filter 1,$(RECORD)),--record) \
 	  $(if $(filter 1,$(RELEASE_BARS)),--release) \
 	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1 || true; \
 	  verdict=$$(tail -1 $(SIGNOFF_DIR)/$(1).log | grep -o 'SIGNOFF [A-Z]*' || echo 'SIGNOFF NONE'); \
