@@ -344,16 +344,22 @@ proc hold_endpoints {slack_max} {
 
 # Writes the endpoints still under slack_max of hold, with their hold and
 # setup slack and why they got no delay cell (a port, setup under
-# eco_hold_setup_margin, or rounds used up). Returns their number.
+# eco_hold_setup_margin, or rounds used up). Returns their number. As in
+# hold_endpoints, the pins and slacks are taken out before the setup
+# searches, which free the hold search's path ends: read after them, run
+# T23's hold session crashed on the second endpoint.
 proc report_hold_left {slack_max file} {
   global eco_hold_setup_margin
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max $slack_max] {
+    lappend ends [list [$end pin] [sta::time_sta_ui [$end slack]]]
+  }
   set channel [open $file w]
   puts $channel [format "%-70s %9s %9s  %s" endpoint hold_ps setup_ps reason]
   set count 0
-  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                 -slack_max $slack_max] {
-    set pin [$end pin]
-    set hold [sta::time_sta_ui [$end slack]]
+  foreach item $ends {
+    lassign $item pin hold
     set setup ""
     if {[$pin is_top_level_port]} {
       set reason port
