@@ -345,7 +345,11 @@ set eco_hold_setup_margin 10.0
 # route, and sign-off read run T20's hold 2.8 to 3.6 ps below the flow;
 # the delay cells' own nets are timed on estimated wires.
 set eco_final_hold    10.0
-set eco_final_hold_rounds 3
+# In run T23, three rounds left scan_in_retime_19 at -4.9 ps and two more
+# scan input retiming registers under 10 ps (11_eco_hold_left.rpt), with
+# setup over 200 ps to spare: each round gives such an endpoint one more
+# cell in series, about 10 ps at SS.
+set eco_final_hold_rounds 6
 
 # Routed incrementally, the ECO's 5,588 changed nets on run T12's top
 # stopped three times on pins without access point and counted 17,589
