@@ -113,6 +113,12 @@ T21 mdet      87e4dc2 9_hold          +37.3    0         +9.9      n/a      n/a 
 T21 mdet      87e4dc2 10_global_route +44.0    0         +5.1      0        n/a    5,622.7    top_t21
 T21 mdet      87e4dc2 11_detail_route +17.0    0         -40.9     0        0      5,622.7    top_t21
 T21 mdet      169b624 11_eco          +30.5    0         -36.5     0        0      n/a        top_t21
+T23 mdet      6868e4f 7_place         +58.2    0         +2.8      n/a      n/a    4,576.4    top_t23
+T23 mdet      6868e4f 8_cts           +30.1    0         -88.3     n/a      n/a    4,986.3    top_t23
+T23 mdet      6868e4f 9_hold          +37.3    0         +9.9      n/a      n/a    5,579.1    top_t23
+T23 mdet      6868e4f 10_global_route +44.0    0         +5.1      0        n/a    5,622.7    top_t23
+T23 mdet      6868e4f 11_detail_route +17.0    0         -40.9     0        0      5,622.7    top_t23
+T23 mdet      1bfd236 11_eco          +30.6    0         -33.0     0        0      n/a        top_t23
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -169,3 +175,10 @@ placement are run T20's, whose stamps were renewed by hand
 (runs/top_t21.rst).
 Run T21's 11_eco row is its ECO's route session; its area was not read.
 Its hold session failed with 1,138 markers, so it has no final row.
+Run T22 (the top rebuilt from a clean folder) repeated run T21's rows
+through detailed routing; its build folder was lost before its rows
+were written here, and its figures stand in the README.
+Run T23 rebuilt the lane and the top from an empty folder; the lane
+repeated run L8's rows, and the top's rows through detailed routing
+are run T21's again. Its 11_eco row is the route session of the ECO's
+first session; the hold session's figures are in its record.

@@ -161,20 +161,30 @@ its figure and cause):
   20 ps in a scratch copy so that 963 endpoints got 981 delay cells: it
   routed 43,824 nets to no marker, with no retry, and hold at FF rose
   from +11.8 ps to +16.3 ps (setup -5.3 to -0.1 ps at SS, in the flow).
-- Run T22, the top rebuilt from a clean build folder (stages to detailed
-  placement at commit 97f2552, from the tree on at 35b3fe6), repeated
-  run T21's figures through the tree (1,618 tree buffers, target
-  738.7 ps) and the hold stage (8,131 hold buffers, setup +37.3 ps); its
-  ECO's route session read setup +30.6 ps, hold -36.8 ps at SS and
-  -33.0 ps at FF on 17 endpoints, and its hold session added 56 slew
-  cells and 66 delay cells at 46 endpoints. The route session routed its
-  41,321 nets to no marker with no retry (the first hold route of the
-  top to end clean), and read setup +28.3 ps, hold -2.6 ps at SS and
-  +0.1 ps at FF on 2 endpoints, and 3 slew violations, in the flow. Run
-  T22 has no sign-off run yet: its final stage began after this
-  commit's figures were read. The lane rebuilt in the same folder
-  repeated run L8's stage figures, and its `signoff run` at commit
-  97f2552 gave SIGNOFF PASS (setup +4.1 ps, hold +8.6 ps, 38.553 mW).
+- Run T22, the top rebuilt from a clean build folder, repeated run T21
+  through the tree and the hold stage; its hold session added 56 slew
+  cells and 66 delay cells, and their route, every signal net again in
+  the route session, ended with no marker and read setup +28.3 ps, hold
+  -2.6 ps at SS on 2 endpoints and 3 slew violations in the flow. Its
+  final stage was cut by the end of a session, and the machine was
+  replaced before the next, so run T22 has no sign-off run.
+- Run T23 (runs/top_t23.rst), the lane and the top rebuilt from an
+  empty build folder at commit 6868e4f: the lane repeated run L8 and
+  passes sign-off again (SIGNOFF PASS at 6868e4f: setup +4.1 ps, hold
+  +8.6 ps, 38.553 mW); the top repeated run T21's stage figures through
+  detailed routing and run T22's routed ECO (setup +30.6 ps, hold
+  -36.8 ps at SS on 17 endpoints). Its hold session now has a 10 ps
+  threshold, six rounds of delay cells and a report of the endpoints
+  left under the threshold (three rounds left three scan input
+  retiming registers under it, one at -4.9 ps); with six it gave 158
+  endpoints 190 delay cells and left none. Its route of the 457 changed
+  nets was stopped after its first iteration (3,965 markers), since the
+  same route had stalled on the lane, and the full route was left to a
+  session of its own, as the route session does after a stall.
+  From commit 6868e4f the hold session's route routes the changed nets
+  only, and a stop or markers left after one retry hand a full route to
+  a fifth session (``ECO_PASS=hold_full``), which ended clean on the
+  lane; no route of the changed nets has yet ended clean.
 - Run T20's ECO route needs 42.9 GB in the router's first stubborn-tiles
   pass; with the input margin in the ECO it passed the machine's 47 GB
   twice.
@@ -252,6 +262,11 @@ and the project's own scripts (`make signoff-scripts`,
 `tests/signoff_scripts.sh`: scan shift through every chain, a four-state
 reset simulation, flat timing of the assembled hierarchy, the lane's
 outline and starting utilization, SLVT share and SRAM power).
+Every detailed route and every `signoff run` that make starts takes one
+lock (`build/.heavy.lock`), so that make -j never runs two side by side:
+the top's router needs up to about 43 GB of the machine's 47 GB in its
+first stubborn-tiles pass, and run T23's detailed route was killed for
+memory while the lane's sign-off ran beside it.
 Each run's log and verdict lie in `build/signoff/`; the target passes only
 if every run's last line says SIGNOFF PASS and the scripts pass, since
 `signoff run` exits 0 on SIGNOFF OPEN.
