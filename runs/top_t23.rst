@@ -119,3 +119,40 @@ The route session then removed every signal wire but the clock's and
 saved 11_eco_hold_full.odb, and the session of ``ECO_PASS=hold_full``
 routed its 43,824 nets to no marker in 22 minutes: setup -0.0 ps at SS,
 hold +23.4 ps at SS and +17.9 ps at FF (+11.8 ps before the session).
+
+5. Full route of the hold session
+=================================
+
+The session of ``ECO_PASS=hold_full`` routed the 41,445 signal nets of
+11_eco_hold_full.odb to no marker, with no retry, in 50 minutes.
+On its extracted wires, against the hold session's figures before its
+cells:
+
+=============================== ============ ============
+Figure                          Before       After
+=============================== ============ ============
+Setup at SS (ps)                +18.2        +28.8
+Hold at SS (ps)                 -26.5        -1.5
+Hold at FF (ps)                 -25.1        -0.1
+Hold endpoints under 0          13           3
+Slew violations                 4            2
+Clock pin slew (ps)             42.2         42.3
+=============================== ============ ============
+
+The three hold misses are ``list_data[254]`` and ``list_data[214]`` into
+the list dispatcher's beat registers (-1.5 and -0.4 ps) and
+``u_apri_dispatch/beat_data[57]_reg`` to ``u_llr_out/llr_data[42]_reg``
+(-0.1 ps); the session had left every endpoint at 10 ps or more on the
+wires before the route.
+The two slew violations are the inputs of two wire buffers,
+``wire7239/A`` at 353.2 ps and ``wire33037/A`` at 327.5 ps against
+320 ps.
+So the full route of every signal net moved hold by more than the
+session's 10 ps threshold on the list stream's port paths, whose long
+nets from the west edge it routes anew each time, as it did in run T22
+at the 5 ps threshold (-2.6 ps on 2 endpoints).
+What would keep those paths as timed is a route that leaves the wires
+of unchanged nets where they are: the route of changed nets, which has
+stalled on markers against untouched wires beside the new cells on the
+lane, or a full route that keeps the port nets' wires. Neither has been
+tried on the top.

@@ -180,7 +180,16 @@ its figure and cause):
   endpoints 190 delay cells and left none. Its route of the 457 changed
   nets was stopped after its first iteration (3,965 markers), since the
   same route had stalled on the lane, and the full route was left to a
-  session of its own, as the route session does after a stall.
+  session of its own, as the route session does after a stall. That
+  route ended with no marker and read, in the flow, setup +28.8 ps at
+  SS, hold -1.5 ps at SS and -0.1 ps at FF on 3 endpoints
+  (`list_data[254]` and `list_data[214]` into the list dispatcher, and
+  one register path into the LLR output) and 2 slew violations (wire
+  buffer inputs at 353.2 and 327.5 ps against 320 ps): the full route
+  moves the list stream's port paths by more than the 10 ps threshold,
+  as it did in run T22. A route that keeps the unchanged nets' wires
+  (the route of changed nets, once it converges, or a full route that
+  keeps the port nets) has not been tried on the top.
   From commit 6868e4f the hold session's route routes the changed nets
   only, and a stop or markers left after one retry hand a full route to
   a fifth session (``ECO_PASS=hold_full``), which ended clean on the
