@@ -156,3 +156,8 @@ of unchanged nets where they are: the route of changed nets, which has
 stalled on markers against untouched wires beside the new cells on the
 lane, or a full route that keeps the port nets' wires. Neither has been
 tried on the top.
+
+The final stage and the GDS ran by make from the full route's database
+(12_final 196 s, GDS 24 s). The routed top, written by `make
+top-routed-picture` from it, is runs/pictures/mdet_routed_t23.png: the
+spine between the two rows of four lanes, as in run T20.
