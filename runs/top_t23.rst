@@ -161,3 +161,39 @@ The final stage and the GDS ran by make from the full route's database
 (12_final 196 s, GDS 24 s). The routed top, written by `make
 top-routed-picture` from it, is runs/pictures/mdet_routed_t23.png: the
 spine between the two rows of four lanes, as in run T20.
+
+6. Sign-off
+===========
+
+`signoff run signoff/mdet.toml -D build=build -D lane_views=final
+--record -j 10`, at commit 41fa537 on the final database of section 5,
+with the lane's own run of section 1 beside it (runs/top_t23_signoff.txt,
+58 minutes): SIGNOFF FAIL, 26 checks passing, clocks failing only on its
+stale pending row, slack and electrical open.
+
+* Slack: setup +17.8 ps at SS (met in both modes); hold met at SS and TT,
+  and -0.124 ps at FF in both modes on 1 of 20,548 endpoints,
+  ``u_apri_dispatch/beat_data[57]_reg/QN`` to
+  ``u_llr_out/llr_data[42]_reg/SI``, the path that the flow read at
+  -0.1 ps. The list stream's port paths that the flow read at -1.5 and
+  -0.4 ps at SS pass sign-off.
+* Electrical: slew at ``wire7239/A`` 353.2 ps and ``wire33037/A``
+  327.5 ps at SS against 320 ps (``wire7239/A`` 323.2 ps at TT), as the
+  flow read them.
+* Clocks: every item passes, port skew among them (run T20: 89.3 ps at
+  SS on 21 port registers); the check fails only because its pending
+  row no longer names a failure, and the row is removed.
+* Passing as in run T20: DRC (no judged marker on 510 windows), LVS,
+  routing, levels (each lane counted with its own run's 38.55 mW),
+  power (338.2 mW), the static drop, equivalence and the RTL check.
+
+The project's scripts (`tests/signoff_scripts.sh`, at the same commit):
+8 of 9 pass; flat timing fails on hold at FF, -0.1 ps in both modes on
+the same path, with setup +17.8 ps and hold +8.7 ps at SS (+85.7 ps and
++47.2 ps across the lane boundaries).
+
+What is left on run T23 is one hold endpoint 0.124 ps short and two
+slew pins, all moved there by the hold session's full route after the
+session had left them with margin; a last scripted pass on the routed
+database that touches only those nets (a delay cell at the SI pin, the
+wire buffers' drivers sized up) and routes them alone is the next step.

@@ -22,40 +22,41 @@ at commit c81f700 on a GDS streamed without write times, with the locked
 limits compared (SIGNOFF PASS); its B0 round, made again by the changed
 B0 scripts of commit a783169 to the same database, passes the full `signoff run` at
 1069.5 ps (SIGNOFF PASS).
-The top's figures come from run T20 (runs/top_t20.rst), built from the
-power grid on at commit 0e72e1f through detailed routing and at fff95f1
-through its routed ECO, whose third session was stopped, with its final
-stage run by hand at ad4fe70, and judged by the full `signoff run` with
-`--record` at commit ad4fe70: SIGNOFF FAIL, with 25 checks passing (DRC,
-LVS, routing, levels, equivalence and power among them, and the static
-drop at 1.23% and 1.01%), slack, clocks and electrical open, and the ir
-check failing only on its stale pending row, since removed.
-Run T20 is not signed off.
+The top's figures come from run T23 (runs/top_t23.rst), the lane and the
+top rebuilt from an empty build folder by make at commit 6868e4f, its
+routed ECO's sessions after the first route run by hand in the
+Makefile's order at commits 1bfd236 and 9a3cede, and judged by the full
+`signoff run` with `--record` at commit 41fa537: SIGNOFF FAIL, with 26
+checks passing (DRC, LVS, routing, levels, clocks' items, equivalence,
+power and the static drop among them), slack open on one hold endpoint
+at -0.124 ps at FF, electrical open on two slew pins, and clocks failing
+only on its stale pending row, since removed.
+Run T23 is not signed off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +4.1 ps, hold +8.6 ps (sign-off, L8); top setup +6.6 ps at SS, met in both modes; hold -9.3 ps at SS and -8.5 ps at FF on 4 endpoints from `list_data` and `apri_data` into the dispatchers' beat registers; removal met (sign-off, T20) | L8 64843c4, T20 ad4fe70 |
+| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +4.1 ps, hold +8.6 ps (sign-off, L8, again on T23's lane); top setup +17.8 ps at SS, met in both modes; hold met at SS and TT, -0.124 ps at FF on 1 endpoint (`u_apri_dispatch/beat_data[57]_reg` to `u_llr_out/llr_data[42]_reg/SI`) (sign-off, T23) | L8 64843c4, T23 41fa537 |
 | Detector clock, B0 | 935 MHz by ECO | lane: one round on run L8, 142 of 1,274 cells changed, SIGNOFF PASS at 1069.5 ps with setup +9.1 ps and hold +8.8 ps; top: a trial round on run T18 (92 of 41,604 instances changed, setup -52.5 ps in the flow on scan inputs that run T19 retimes), and a round on run T19 (95 of 40,190 changed, -6.4 ps at SS before it; its route began a full reroute that had not ended), neither judged at the top; the first session of a round on run T20 changed 116 of 42,366 instances (setup -13.1 ps before it), not routed (runs/top_b0.rst) | L8 B0 199582e, T18 a783169, T19 d75811c, T20 ad4fe70 |
-| Fabric clock | 400 MHz, asynchronous | met | T20 |
+| Fabric clock | 400 MHz, asynchronous | met | T23 |
 | Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 5b71bd5 |
 | Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane sign-off bench, L8 |
 | Lane latency | 18 cycles or less, between port sampling edges | 17 | lane sign-off bench, L8 |
 | Lane outline | near 1.6:1, 52% utilization, at most 24,600 um2 | 1.596, 52.0% at floorplan (`tests/check_outline.sh`), 24,546.9 um2 (sign-off goal) | L8 |
-| SLVT share | 32% or less on every level | lane 1.0%, top 0.7% (final, `tests/slvt_share.sh`) | L8, T20 |
+| SLVT share | 32% or less on every level | lane 1.0%, top 0.7% (final, `tests/slvt_share.sh`) | L8, T23 |
 | SRAM power | 4 mW or more each (design review R7) | 4.187 mW or more each | L8 sign-off power report |
 | Size | 381,436 cells and 48 SRAMs (specification, section 1.3) | lane 42,480; top 42,358; die 8 x 42,480 + 42,358 = 382,198, 48 SRAMs | L8, T20 |
 | Local placement density | at most 70% | lane 67.1% placed (L5, L6); top 58.0% placed (T12) | L6, T12 |
-| Routing | no overflow, no DRC | lane: overflow 0, no marker, sign-off's routing, DRC and LVS checks pass (L8); top: overflow 0, no marker after detailed routing and after the ECO's full route; sign-off's routing, DRC (no judged marker on 510 windows) and LVS checks pass (T20; T19 also on 510 others drawn with `--seed 2`) | L8, T19, T20 |
+| Routing | no overflow, no DRC | lane: overflow 0, no marker, sign-off's routing, DRC and LVS checks pass (L8); top: overflow 0, no marker after detailed routing and after each route of the ECO; sign-off's routing, DRC (no judged marker on 510 windows) and LVS checks pass (T23; T19 also on 510 others drawn with `--seed 2`) | L8, T19, T23 |
 | Static IR drop | 3% (2% top, 1% lane) | lane 0.70% (VDD), 0.63% (VSS) (L8); top 1.23% (VDD) and 1.01% (VSS) with each lane at its own run's 38.55 mW, on the grid with M7 at 5 um, M8 at 5 um and M9 at 10 um (T20; 4.22% and 6.60% on run T19's grid) | L8, T20 |
-| Power, A0 | estimate | lane 38.6 mW (L8); top 338.5 mW with the eight lanes | L8, T20 |
+| Power, A0 | estimate | lane 38.6 mW (L8); top 338.2 mW with the eight lanes (T23) | L8, T23 |
 | Memory clock lead | about 50 ps (design review R8) | 40.6 to 63.6 ps at the tree stage | L6, L7, L8 |
-| Coverage | 90% of lines and branches | lane 100% and 100% (L8 sign-off); top 100% and 99.6% (5b71bd5), and sign-off's coverage check passes on T20 | L8, 5b71bd5, T20 |
-| Mutants | sign-off's bars | lane 30 of 30 and 20 of 20 (L7); sign-off's mutant check passes on L8, T19 and T20 (top: the two survivors of earlier draws) | L7, L8, T19, T20 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L8) and B0 lane SIGNOFF PASS; top SIGNOFF FAIL (T20: 25 checks pass; slack, clocks and electrical open; ir failed only on its stale pending row) | L8, T20 |
+| Coverage | 90% of lines and branches | lane 100% and 100% (L8 sign-off); top 100% and 99.6% (5b71bd5), and sign-off's coverage check passes on T20 and T23 | L8, 5b71bd5, T20, T23 |
+| Mutants | sign-off's bars | lane 30 of 30 and 20 of 20 (L7); sign-off's mutant check passes on L8, T19, T20 and T23 (top: the two survivors of earlier draws) | L7, L8, T19, T20, T23 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L8, and again on T23's lane) and B0 lane SIGNOFF PASS; top SIGNOFF FAIL (T23: 26 checks pass; slack and electrical open; clocks failed only on its stale pending row) | L8, T23 |
 
-![Top after routing, run T20](runs/pictures/mdet_routed_t20.png)
+![Top after routing, run T23](runs/pictures/mdet_routed_t23.png)
 
-*The top of run T20 after its routed ECO: the spine between the two rows
+*The top of run T23 after its routed ECO: the spine between the two rows
 of four lanes (dark), its wires mostly on M4 (red), the edge columns with
 the stream inputs (west) and outputs (east), and the test and AHB-Lite
 pins in the south channels (M3, green).*
@@ -127,35 +128,32 @@ From the commit after 97f2552 the hold session saves its database with
 every signal net but the clock nets to route, and the route session, in
 a process of its own, routes it, as it routes the first session's.
 
-Open (each failing check of run T20 has a row in `signoff/pending` with
+Open (each open check of run T23 has a row in `signoff/pending` with
 its figure and cause):
-- Hold: -9.3 ps at SS and -8.5 ps at FF on 4 endpoints from `list_data`
-  and `apri_data` into the dispatchers' beat registers (154 endpoints and
-  -17.7 ps in run T19). The ECO's third session, which gives such
-  endpoints delay cells on the extracted wires, was stopped in run T20:
-  its route of 199 changed nets stopped three times on a scan flop's SE
-  pin without access point, and its later passes stood at 5,932 markers,
-  most of them shorts between the list stream's port nets at the west
-  edge. The cause was not isolated.
-- Electrical: 3 pins of column 3's tone stage at up to 339.1 ps against
-  320 ps at SS, which the same session repairs.
-- Clocks: port skew 89.3 ps at SS against 55.6 ps on 21 of 1,363 port
-  registers, the list dispatcher's beat registers late within their clock
-  gate groups, which the ECO balances only as whole groups.
-- Setup at the top is +6.6 ps at SS (+35.1 ps in run T19), on the east
-  reset synchronizer's paths to the LLR outputs, which the flow had read
-  against its late reference; flat timing reads +7.0 ps across the lane
-  boundaries (+80.4 ps in run T19), a tone stage strobe into lane 1's
-  clock gate enable with 525.8 ps in the lane's input buffer. B0 needs
-  41.5 ps more on every path.
+- Hold: -0.124 ps at FF in both modes on 1 of 20,548 endpoints,
+  `u_apri_dispatch/beat_data[57]_reg` to `u_llr_out/llr_data[42]_reg/SI`
+  (run T20: -9.3 ps at SS on 4 endpoints from `list_data` and
+  `apri_data`, which pass in run T23). The hold session had left it at
+  10 ps or more, and its full route of every signal net moved it.
+- Electrical: slew at two wire buffer inputs, `wire7239/A` at 353.2 ps
+  and `wire33037/A` at 327.5 ps at SS against 320 ps, after the same
+  full route (run T20: 3 pins of column 3's tone stage, which pass).
+- Clocks pass in run T23 (port skew within 55.6 ps; run T20: 89.3 ps).
+- Setup at the top is +17.8 ps at SS (run T20: +6.6 ps); flat timing of
+  run T23 reads setup +17.8 ps and hold +8.7 ps at SS, +85.7 ps and
+  +47.2 ps across the lane boundaries, and hold -0.1 ps at FF on the
+  same path as sign-off, so it fails. B0 needs 41.5 ps more on every
+  path.
+- A last scripted pass on the routed database that touches only the
+  nets of these three pins and routes them alone has not been written.
 - Run T20's stages before routing read the SDC before their parasitics
   and gave every input 35 ps of hold margin for it, and its routed ECO
   then added 4,096 hold buffers. From commit 87e4dc2 every stage after
   the tree reads the SDC once without port references, estimates the
   clock wires and reads it again, and the margin is gone; on run T20's
   tree the hold stage then read setup +37.3 ps and added 8,131 hold
-  buffers (6,142 in run T20); run T21 used it up to its failed hold
-  session, and no run with it has reached sign-off.
+  buffers (6,142 in run T20); runs T21 to T23 use it, and run T23
+  reached sign-off with it.
 - The hold session's new route (a session of its own) was tried on the
   lane (runs/top_t21.rst, section 5), with the hold threshold raised to
   20 ps in a scratch copy so that 963 endpoints got 981 delay cells: it
@@ -197,8 +195,6 @@ its figure and cause):
 - Run T20's ECO route needs 42.9 GB in the router's first stubborn-tiles
   pass; with the input margin in the ECO it passed the machine's 47 GB
   twice.
-- Flat timing of run T20: hold -9.3 ps at SS and -8.5 ps at FF on the
-  same endpoints as sign-off; setup +6.7 ps.
 - B0: the lane's round passes; the top's rounds on runs T18, T19 and T20
   are in runs/top_b0.rst, none routed to the end or judged, since no A0
   top passes.
