@@ -53,7 +53,7 @@ sdc         = constraints/$(1).sdc
 fp_script   = flow/floorplan_$(if $(filter mdet_lane,$(1)),lane,top).tcl
 pdn_script  = flow/pdn_$(if $(filter mdet_lane,$(1)),lane,top).tcl
 # final_input(LEVEL): the database that the final stage starts from
-final_input = $(if $(filter 1,$(call setting,$(1),routed_eco)),11_eco,11_detail_route)
+final_input = $(if $(call setting,$(1),eco_touch_hold),11_touch,$(if $(filter 1,$(call setting,$(1),routed_eco)),11_eco,11_detail_route))
 
 clock_scripts = flow/clock_tree.tcl $(if $(filter mdet,$(1)),flow/clock_trunk.tcl flow/clock_blocks.tcl)
 block_views = $(if $(filter mdet,$(1)),$(BUILD)/mdet_lane/abstract/mdet_lane.lef $(foreach corner,slow typical fast,$(BUILD)/mdet_lane/abstract/mdet_lane_$(corner).lib))
@@ -104,6 +104,9 @@ $(BUILD)/%/stamps/11_detail_route: $(BUILD)/%/10_global_route.odb $$(call clocke
 
 $(BUILD)/%/stamps/11_eco: $(BUILD)/%/11_detail_route.odb $$(call routed_views,$$*) FORCE
 	$(call stamp,cat $< flow/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/eco_procs.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call routed_views,$*); $(call section,$*,Repair); $(call section,$*,Clock tree); $(call section,$*,Hold repair); $(call section,$*,Global routing); $(call section,$*,Detailed routing); $(call section,$*,ECO))
+
+$(BUILD)/%/stamps/11_touch: $(BUILD)/%/11_eco.odb $$(call routed_views,$$*) FORCE
+	$(call stamp,cat $< flow/eco_touch.tcl flow/eco_procs.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call routed_views,$*); $(call section,$*,ECO); $(call section,$*,Touch))
 
 $(BUILD)/%/stamps/12_final: $(BUILD)/%/$$(call final_input,$$*).odb $$(call routed_views,$$*) FORCE
 	$(call stamp,cat $< flow/final.tcl flow/final_procs.tcl flow/block_views.tcl $(SHARED) $(call sdc,$*) $(call routed_views,$*); $(call section,$*,Clock tree); $(call section,$*,Final))
@@ -174,6 +177,13 @@ $(BUILD)/%/11_eco.odb: $(BUILD)/%/stamps/11_eco
 	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold_route,ECO_PASS=hold $(HEAVY) $(OPENROAD) flow/eco_route.tcl))
 	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold_full,ECO_PASS=hold_full $(HEAVY) $(OPENROAD) flow/eco_route.tcl))
 
+# The touch stage, for a level whose settings give eco_touch_hold, times
+# the routed ECO on its extracted wires once more and lifts the endpoints
+# under that margin by threshold swaps that move no wire
+# (flow/eco_touch.tcl).
+$(BUILD)/%/11_touch.odb: $(BUILD)/%/stamps/11_touch
+	$(call run,$*,11_touch,$(OPENROAD) flow/eco_touch.tcl)
+
 # The final stage also writes the DEF, and the netlist, SPEF and SDC in final/.
 $(BUILD)/%/12_final.odb: $(BUILD)/%/stamps/12_final
 	$(call run,$*,12_final,$(OPENROAD) flow/final.tcl)
@@ -194,7 +204,7 @@ top:  $(BUILD)/mdet/7_place.odb
 STAGE_FILES := synth:1_synth.v floorplan:2_floorplan.odb pdn:3_pdn.odb scan:4_scan.odb \
                global_place:5_global_place.odb repair:6_repair.odb place:7_place.odb \
                cts:8_cts.odb hold:9_hold.odb global_route:10_global_route.odb \
-               detail_route:11_detail_route.odb eco:11_eco.odb final:12_final.odb gds:12_final.gds
+               detail_route:11_detail_route.odb eco:11_eco.odb touch:11_touch.odb final:12_final.odb gds:12_final.gds
 $(foreach item,$(STAGE_FILES),$(eval lane-$(firstword $(subst :, ,$(item))): $(BUILD)/mdet_lane/$(lastword $(subst :, ,$(item)))))
 $(foreach item,$(STAGE_FILES),$(eval top-$(firstword $(subst :, ,$(item))): $(BUILD)/mdet/$(lastword $(subst :, ,$(item)))))
 

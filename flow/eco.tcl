@@ -565,6 +565,17 @@ foreach net $port_nets {
   $net setDoNotTouch 0
 }
 
+# The port nets that repair leaves alone are still judged for slew: run
+# T23's routed top kept two list stream inputs, routed from the west edge
+# to their first buffer about 100 um south, at 353.2 and 327.5 ps against
+# 320 ps through every later session. A port net with a load pin over the
+# limit on the routed wires gets a buffer halfway along it.
+set port_splits 0
+if {[info exists eco_port_slew_buffer]} {
+  set port_splits [split_slew_nets $eco_port_slew_buffer eco_port_slew 1]
+  utl::info FLW 154 "$port_splits port nets split for slew"
+}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -690,6 +701,7 @@ puts $record [format "%-22s %d" instances_resized $resized]
 puts $record [format "%-22s %d" instances_moved $moved]
 puts $record [format "%-22s %.2f" largest_move_um $largest_move]
 puts $record [format "%-22s %d" hold_cells_inserted $hold_inserted]
+puts $record [format "%-22s %d" port_slew_buffers $port_splits]
 puts $record [format "%-22s %d" clock_buffers_resized $clock_resized]
 puts $record [format "%-22s %d" clock_delay_stages $port_stages]
 puts $record [format "%-22s %d" nets_changed [dict size $reroute]]

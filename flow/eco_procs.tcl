@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_procs.tcl
-# Procedures shared by the two sessions of the routed ECO
+# Procedures shared by the sessions of the routed ECO and the touch stage
 # ============================================================================
 
 proc read_corners {spef} {
@@ -240,6 +240,18 @@ proc route {options} {
   utl::error FLW 131 "detailed routing stopped with DRT-1231 after $retries retries"
 }
 
+# Removes the wires of every signal net but the clock nets, for a full
+# detailed route. Returns the number of wires removed.
+proc destroy_signal_wires {} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[is_signal $net] && [$net getSigType] ne "CLOCK"} {
+      incr removed [destroy_wire $net]
+    }
+  }
+  return $removed
+}
+
 # Routes the nets without wires along their guides, then once more the nets
 # that markers name, and then, if markers are still left, every signal net
 # but the clock nets, as a full detailed route. With defer set, that full
@@ -288,11 +300,7 @@ proc route_changed_nets {route_options drc_report {defer 0}} {
   set full_reroute 0
   set deferred 0
   if {$violations} {
-    foreach net [$block getNets] {
-      if {[is_signal $net] && [$net getSigType] ne "CLOCK"} {
-        incr full_reroute [destroy_wire $net]
-      }
-    }
+    set full_reroute [destroy_signal_wires]
     if {$defer} {
       utl::warn FLW 143 [format "%s, %d signal nets to route again in a new session" \
         [expr {$violations < 0 ? "the route stopped" : "$violations markers left"}] $full_reroute]
@@ -403,6 +411,76 @@ proc insert_delay_cells {cell slack_max rounds prefix} {
   return [list $index $first $round]
 }
 
+# The load pins over their slew limit in the timing as it stands (on the
+# extracted wires in the routed sessions), read from the check report. The
+# report's rows must match the tool's count of slew violations.
+proc slew_violator_pins {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 1
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  set pins [lsort -unique $pins]
+  set count [sta::max_slew_violation_count]
+  if {[llength $pins] != $count} {
+    utl::error FLW 150 "[llength $pins] slew violators read from the check report, where the tool counts $count"
+  }
+  return $pins
+}
+
+# Each load pin over its slew limit, on a port's net where ports_only is
+# set, gets a buffer of type cell in front of it, halfway between the pin
+# and its net's driver, so that each part of the wire carries about half
+# its resistance and capacitance. repair_design can't serve here: with
+# SPEF read it has no estimated parasitics of its own and times nets by
+# wire load models (EST-0027); in run T23's hold session it found 224 pins
+# over the limit with its margin, where 4 were over it on the extracted
+# wires, and it left two list stream port nets at 353.2 and 327.5 ps. The
+# cells and nets are named after prefix. Returns the number of buffers.
+proc split_slew_nets {cell prefix {ports_only 0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach name [slew_violator_pins] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq "" || [$pin is_top_level_port]} {
+      utl::error FLW 151 "slew violator $name is not an instance pin"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$ports_only && ![llength [[$iterm getNet] getBTerms]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend driver [[$other getInst] getBBox]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend driver [$bterm getBBox]
+      }
+    }
+    if {[llength $driver] != 1} {
+      utl::error FLW 152 "net [$net getName] of slew violator $name has [llength $driver] drivers"
+    }
+    set from [lindex $driver 0]
+    set to [[$iterm getInst] getBBox]
+    set x [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4.0 / $dbu}]
+    set y [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4.0 / $dbu}]
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    utl::info FLW 153 [format "%s: buffer %s_%d at (%.1f, %.1f) um on net %s" $name $prefix $index $x $y [$net getName]]
+    incr index
+  }
+  return $index
+}
+
 # Sets every port's signal net that repair may still touch dont_touch, and
 # returns those nets, to be freed again after repair.
 proc hold_port_nets {} {
@@ -415,4 +493,140 @@ proc hold_port_nets {} {
     }
   }
   return $nets
+}
+
+# A box as layer name and corners, for comparing the shapes of two masters.
+proc box_key {box} {
+  set layer [$box getTechLayer]
+  return [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# A master's size, pin shapes and obstructions on routing and cut layers.
+proc master_shape {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [box_key $box]
+      }
+    }
+    lappend pins [list [$mterm getName] [lsort $boxes]]
+  }
+  set obstructions {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend obstructions [box_key $box]
+    }
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort -index 0 $pins] [lsort $obstructions]]
+}
+
+# The master of the same cell at the next slower threshold voltage, by the
+# name suffixes that steps maps (fast suffix to slow suffix), if its size,
+# pins and obstructions on routing and cut layers are those of master, so
+# that a swap moves no wire; otherwise NULL.
+proc slower_twin {master steps} {
+  set name [$master getName]
+  dict for {fast slow} $steps {
+    if {[string match *$fast $name]} {
+      set twin [[ord::get_db] findMaster [string range $name 0 end-[string length $fast]]$slow]
+      if {$twin ne "NULL" && [master_shape $twin] eq [master_shape $master]} {
+        return $twin
+      }
+      return NULL
+    }
+  }
+  return NULL
+}
+
+# Worst setup slack through any output pin of an instance, or 1e9 if none.
+proc instance_setup_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    set paths [find_timing_paths -path_delay max -through $pin -group_path_count 1]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [sta::time_sta_ui [[lindex $paths 0] slack]])}]
+    }
+  }
+  return $worst
+}
+
+# Hold mended without a wire moved: for each endpoint under slack_max, the
+# cells of its worst hold path, from the launch register on, are swapped to
+# their slower twins (slower_twin), as long as setup through the cell
+# keeps setup_margin, until the endpoint reaches slack_max; each swap is
+# kept only if the endpoint's hold rose. The endpoints are taken in the
+# order of their names, and their pins are kept as objects, which outlive
+# the searches that free the path ends. Returns the swapped instances' names, the endpoints
+# found and the endpoints left under slack_max.
+proc swap_hold_cells {slack_max setup_margin steps} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max $slack_max] {
+    lappend ends [list [get_full_name [$end pin]] [$end pin] [[$end path] pins]]
+  }
+  set swapped {}
+  set left 0
+  foreach item [lsort -index 0 $ends] {
+    lassign $item end_name end_pin path_pins
+    set end_inst [expr {[$end_pin is_top_level_port] ? "" : [[sta::sta_to_db_pin $end_pin] getInst]}]
+    # The cells of the data path: pins on clock nets (the launch clock's
+    # tree and the launch register's clock pin) are passed over.
+    set insts {}
+    foreach pin $path_pins {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$inst ne $end_inst && $inst ni $insts} {
+        lappend insts $inst
+      }
+    }
+    set hold [end_hold_slack $end_pin]
+    foreach inst $insts {
+      if {$hold >= $slack_max} {
+        break
+      }
+      set master [$inst getMaster]
+      set twin [slower_twin $master $steps]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $twin
+      set new_hold [end_hold_slack $end_pin]
+      if {$new_hold > $hold && [instance_setup_slack $inst] >= $setup_margin} {
+        utl::info FLW 156 [format "%s: %s to %s, hold %.2f to %.2f ps" $end_name [$inst getName] \
+          [$twin getName] $hold $new_hold]
+        lappend swapped [$inst getName]
+        set hold $new_hold
+      } else {
+        $inst swapMaster $master
+      }
+    }
+    if {$hold < $slack_max} {
+      incr left
+    }
+  }
+  return [list $swapped [llength $ends] $left]
+}
+
+# The worst hold slack at a pin.
+proc end_hold_slack {pin} {
+  set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }

@@ -13,7 +13,8 @@
 # one retry, this session removes every signal wire but the clock's and
 # saves 11_eco_hold_full.odb, which ECO_PASS=hold_full routes in a new
 # session: routed in the session that had stopped, run T21's full route
-# left 1,138 markers.
+# left 1,138 markers. With eco_final_full_route that full route is taken
+# at once, without a route of the changed nets.
 
 set ::clock_tree_built 1
 set routed_stage 1
@@ -66,6 +67,19 @@ if {![grt::have_routes]} {
 # Every net to route must have the guides of the first session's
 # incremental global route.
 set to_route [nets_to_route]
+
+# With eco_final_full_route the hold session's nets are not routed here:
+# every signal wire but the clock's goes, for the fifth session's full
+# route.
+if {$pass eq "hold" && [info exists eco_final_full_route] && $eco_final_full_route} {
+  set removed [destroy_signal_wires]
+  utl::info FLW 146 "$removed signal nets left to the full route of a new session"
+  set record [open $build/reports/eco.txt a]
+  puts $record [format "%-22s %d" ${prefix}deferred_nets $removed]
+  close $record
+  save_stage 11_eco_hold_full.odb
+  exit
+}
 
 set drc_report $build/reports/${stage_name}_drc.rpt
 set route_options [list -output_drc $drc_report -verbose 1]

@@ -8,7 +8,9 @@ set routed_stage 1
 source flow/open.tcl
 source flow/block_views.tcl
 source flow/final_procs.tcl
-if {[info exists routed_eco] && $routed_eco} {
+if {[info exists eco_touch_hold]} {
+  open_stage 11_touch.odb
+} elseif {[info exists routed_eco] && $routed_eco} {
   open_stage 11_eco.odb
 } else {
   open_stage 11_detail_route.odb

@@ -335,6 +335,13 @@ set eco_port_trim_target 15.0
 # Buffer trees behind tie cells are repaired for slew like any net.
 set eco_tie_repair    1
 
+# A port net with a load pin over the slew limit on the routed wires gets
+# this buffer halfway along it (split_slew_nets): run T23 kept two list
+# stream port nets at up to 353.2 ps at SS, which the ECO's repair, which
+# leaves port nets alone, never reached. The repair stage buffers ports
+# with the same cell.
+set eco_port_slew_buffer BUFx4_ASAP7_75t_L
+
 # Hold to the top's own margin, spending setup down to 10 ps.
 set eco_hold_margin   10.0
 set eco_hold_setup_margin 10.0
@@ -370,6 +377,29 @@ set eco_access_retries 6
 # markers did not converge. eco_reroute_all does not reach that route: it
 # routes the changed nets only, and leaves a full route, if one is needed,
 # to a session of its own (ECO_PASS=hold_full).
+# No route of changed nets on a routed database has ended clean: in a
+# trial of the hold session on the lane its 1,961 nets stalled at 195
+# markers, on run T23's top its 457 nets counted 3,965 markers after the
+# first iteration, and the 8 nets of a trial touch on run T23's routed ECO
+# (two delay cells, two port net buffers) stopped on a scan enable pin
+# without access point and then held 116 markers through 64 iterations.
+# So the hold session's nets go to the full route of the fifth session
+# at once.
+set eco_final_full_route 1
+
+# ----------------------------------------------------------------------------
+# Touch
+# ----------------------------------------------------------------------------
+
+# The touch stage (flow/eco_touch.tcl) times the routed ECO once more on
+# its extracted wires, and each endpoint under eco_touch_hold gets cells of
+# its worst hold path swapped to their slower twins at the next threshold
+# voltage, by these name suffixes, whose pins and obstructions on routing
+# and cut layers are the same, so that no wire moves. Read on run T23's
+# routed ECO, 1 endpoint lay under 3 ps of hold (-0.1 ps at FF), 2 under
+# 5 ps and 31 under 10 ps.
+set eco_touch_hold     5.0
+set eco_touch_vt_steps {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Final

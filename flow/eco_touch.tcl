@@ -1,0 +1,107 @@
+# ============================================================================
+# eco_touch.tcl
+# Touch stage: the last hold misses of the routed ECO, with no wire moved
+# ============================================================================
+
+# The routed ECO's last route is a full detailed route of every signal net
+# (flow/eco_route.tcl, ECO_PASS=hold_full), which moves hold on endpoints
+# that the hold session had left with margin: run T23 read -0.1 ps at FF on
+# one of them after it. A route of a few changed nets does not end clean on
+# this design (flow/config/mdet.tcl, ECO), so this stage adds no cell and
+# moves no wire. It times 11_eco.odb on its extracted wires, and each
+# endpoint under eco_touch_hold gets cells of its worst hold path swapped to
+# their slower twins at the next threshold voltage (eco_touch_vt_steps),
+# whose size, pins and obstructions on routing and cut layers are the same,
+# while setup through each swapped cell keeps eco_hold_setup_margin. The
+# database is saved as 11_touch.odb, and the ECO's SPEF stands for it as
+# 11_touch.spef.
+
+set ::clock_tree_built 1
+set routed_stage 1
+source flow/open.tcl
+source flow/block_views.tcl
+source flow/eco_procs.tcl
+file delete -force $build/11_touch.odb $build/11_touch.spef
+open_routed $build/11_eco.odb $build/11_eco.spef 1
+
+set block [ord::get_db_block]
+set_thread_count $route_threads
+set_wire_rc -clock -layer $clock_wire_layer
+
+set before [timing_summary $build/reports/11_touch_before.rpt]
+
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set connections [net_connections]
+
+# ----------------------------------------------------------------------------
+# Threshold swaps
+# ----------------------------------------------------------------------------
+
+lassign [swap_hold_cells $eco_touch_hold $eco_hold_setup_margin $eco_touch_vt_steps] swapped endpoints left
+utl::info FLW 157 "[llength $swapped] cells swapped at $endpoints endpoints under [format %.1f $eco_touch_hold] ps of hold"
+set still [report_hold_left $eco_touch_hold $build/reports/11_touch_left.rpt]
+utl::info FLW 145 "$still endpoints left under [format %.1f $eco_touch_hold] ps of hold, see 11_touch_left.rpt"
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Nothing but the swapped cells' masters may differ: no cell added,
+# removed or moved, and no net's pins changed, so every wire stands.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $places $name]} {
+    lappend changed "$name added"
+  } elseif {[lrange [dict get $places $name] 1 end] ne [lrange $now 1 end]} {
+    lappend changed "$name moved"
+  } elseif {[lindex [dict get $places $name] 0] ne [lindex $now 0] && $name ni $swapped} {
+    lappend changed "$name changed its master"
+  }
+}
+if {[llength [$block getInsts]] < [dict size $places]} {
+  lappend changed "[expr {[dict size $places] - [llength [$block getInsts]]}] cells removed"
+}
+if {[net_connections] ne $connections} {
+  lappend changed "net pins changed"
+}
+if {[llength $changed]} {
+  utl::error FLW 158 "the touch changed more than masters: [join [lrange $changed 0 9] {; }]"
+}
+
+check_macros
+check_supply
+save_stage 11_touch.odb
+file copy -force $build/11_eco.spef $build/11_touch.spef
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+
+set after [timing_summary $build/reports/11_touch_after.rpt]
+set record [open $build/reports/touch.txt w]
+puts $record [format "%-22s %d" touch_hold_endpoints $endpoints]
+puts $record [format "%-22s %d" touch_cells_swapped [llength $swapped]]
+puts $record [format "%-22s %d" touch_hold_left $still]
+puts $record ""
+puts $record [format "%-22s %10s %10s" touch_figure before after]
+foreach key [dict keys $before] {
+  set first [dict get $before $key]
+  set last [dict get $after $key]
+  if {[string is integer -strict $first]} {
+    puts $record [format "%-22s %10d %10d" touch_$key $first $last]
+  } else {
+    puts $record [format "%-22s %10.1f %10.1f" touch_$key $first $last]
+  }
+}
+puts $record ""
+foreach name $swapped {
+  puts $record "swapped $name [[[$block findInst $name] getMaster] getName]"
+}
+close $record
+
+report_stage 11_touch
