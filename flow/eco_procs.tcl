@@ -495,6 +495,51 @@ proc hold_port_nets {} {
   return $nets
 }
 
+# Each instance's master, location and orientation, by name
+proc instance_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# What differs from the snapshot of instance_places and net_connections
+# beyond the masters of the instances named in swapped: cells added,
+# removed or moved, other masters, and nets whose pins changed. Returns a
+# list of findings, empty if none.
+proc touch_changes {places connections swapped} {
+  set block [ord::get_db_block]
+  set changed {}
+  set now [instance_places]
+  dict for {name entry} $now {
+    if {![dict exists $places $name]} {
+      lappend changed "$name added"
+    } elseif {[lrange [dict get $places $name] 1 end] ne [lrange $entry 1 end]} {
+      lappend changed "$name moved"
+    } elseif {[lindex [dict get $places $name] 0] ne [lindex $entry 0] && $name ni $swapped} {
+      lappend changed "$name changed its master"
+    }
+  }
+  dict for {name entry} $places {
+    if {![dict exists $now $name]} {
+      lappend changed "$name removed"
+    }
+  }
+  set nets [net_connections]
+  dict for {name pins} $connections {
+    if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
+      lappend changed "net $name changed its pins"
+    }
+  }
+  dict for {name pins} $nets {
+    if {![dict exists $connections $name]} {
+      lappend changed "net $name added"
+    }
+  }
+  return $changed
+}
+
 # A box as layer name and corners, for comparing the shapes of two masters.
 proc box_key {box} {
   set layer [$box getTechLayer]

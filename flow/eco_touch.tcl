@@ -30,10 +30,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 set before [timing_summary $build/reports/11_touch_before.rpt]
 
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set places [instance_places]
 set connections [net_connections]
 
 # ----------------------------------------------------------------------------
@@ -50,25 +47,9 @@ utl::info FLW 145 "$still endpoints left under [format %.1f $eco_touch_hold] ps 
 # ----------------------------------------------------------------------------
 
 # Nothing but the swapped cells' masters may differ: no cell added,
-# removed or moved, and no net's pins changed, so every wire stands.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $places $name]} {
-    lappend changed "$name added"
-  } elseif {[lrange [dict get $places $name] 1 end] ne [lrange $now 1 end]} {
-    lappend changed "$name moved"
-  } elseif {[lindex [dict get $places $name] 0] ne [lindex $now 0] && $name ni $swapped} {
-    lappend changed "$name changed its master"
-  }
-}
-if {[llength [$block getInsts]] < [dict size $places]} {
-  lappend changed "[expr {[dict size $places] - [llength [$block getInsts]]}] cells removed"
-}
-if {[net_connections] ne $connections} {
-  lappend changed "net pins changed"
-}
+# removed or moved, and no net's pins changed, so every wire stands
+# (tests/touch_guard.sh plants each such change).
+set changed [touch_changes $places $connections $swapped]
 if {[llength $changed]} {
   utl::error FLW 158 "the touch changed more than masters: [join [lrange $changed 0 9] {; }]"
 }
