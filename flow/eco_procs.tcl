@@ -675,3 +675,18 @@ proc end_hold_slack {pin} {
   }
   return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
+
+# Writes the table of figures before and after (two timing_summary dicts)
+# to an open channel, each name with prefix in front.
+proc write_figures {channel prefix before after} {
+  puts $channel [format "%-22s %10s %10s" ${prefix}figure before after]
+  foreach key [dict keys $before] {
+    set first [dict get $before $key]
+    set last [dict get $after $key]
+    if {[string is integer -strict $first]} {
+      puts $channel [format "%-22s %10d %10d" $prefix$key $first $last]
+    } else {
+      puts $channel [format "%-22s %10.1f %10.1f" $prefix$key $first $last]
+    }
+  }
+}

@@ -69,16 +69,7 @@ puts $record [format "%-22s %d" touch_hold_endpoints $endpoints]
 puts $record [format "%-22s %d" touch_cells_swapped [llength $swapped]]
 puts $record [format "%-22s %d" touch_hold_left $still]
 puts $record ""
-puts $record [format "%-22s %10s %10s" touch_figure before after]
-foreach key [dict keys $before] {
-  set first [dict get $before $key]
-  set last [dict get $after $key]
-  if {[string is integer -strict $first]} {
-    puts $record [format "%-22s %10d %10d" touch_$key $first $last]
-  } else {
-    puts $record [format "%-22s %10.1f %10.1f" touch_$key $first $last]
-  }
-}
+write_figures $record touch_ $before $after
 puts $record ""
 foreach name $swapped {
   puts $record "swapped $name [[[$block findInst $name] getMaster] getName]"
