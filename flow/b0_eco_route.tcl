@@ -163,16 +163,7 @@ puts $record [format "%-22s %d" drc_violations $violations]
 puts $record [format "%-22s %d" antenna_violations $antennas]
 puts $record [format "%-22s %d" renamed $renamed]
 puts $record ""
-puts $record [format "%-22s %10s %10s" figure before after]
-foreach key [dict keys $before] {
-  set first [dict get $before $key]
-  set last [dict get $after $key]
-  if {[string is integer -strict $first]} {
-    puts $record [format "%-22s %10d %10d" $key $first $last]
-  } else {
-    puts $record [format "%-22s %10.1f %10.1f" $key $first $last]
-  }
-}
+write_figures $record "" $before $after
 close $record
 
 foreach corner {slow fast} {

@@ -185,16 +185,7 @@ close $channel
 
 set record [open $build/reports/eco.txt a]
 puts $record ""
-puts $record [format "%-22s %10s %10s" ${prefix}figure before after]
-foreach key [dict keys $before] {
-  set first [dict get $before $key]
-  set last [dict get $after $key]
-  if {[string is integer -strict $first]} {
-    puts $record [format "%-22s %10d %10d" $prefix$key $first $last]
-  } else {
-    puts $record [format "%-22s %10.1f %10.1f" $prefix$key $first $last]
-  }
-}
+write_figures $record $prefix $before $after
 close $record
 
 foreach corner {slow fast} {

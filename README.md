@@ -290,6 +290,10 @@ B0 databases of both levels.
 on a planted fault, and `tests/b0_over_budget.sh` (`--top` for the top)
 starts a B0 round from a database with 4% of its cells changed, which must
 stop on the round's budget.
+`tests/touch_guard.sh` plants changes on a routed database (a cell moved,
+added or given another master, a pin taken off its net) and shows that
+the touch stage's guard finds each, and that a twin of another size is
+refused.
 Each level's static drop split (2% top, 1% lane) is judged by sign-off's
 own drop check against the locked limits, so no project script repeats it.
 
