@@ -411,25 +411,55 @@ proc insert_delay_cells {cell slack_max rounds prefix} {
   return [list $index $first $round]
 }
 
-# The load pins over their slew limit in the timing as it stands (on the
-# extracted wires in the routed sessions), read from the check report. The
-# report's rows must match the tool's count of slew violations.
-proc slew_violator_pins {} {
+# The pins over their slew limit in the timing as it stands (on the
+# extracted wires in the routed sessions), read from the check report,
+# whose rows must match the tool's count of slew violations. The report
+# names instances without the escapes of the database's names, so each
+# name is matched against the database's names with their escapes taken
+# out. Returns the instance pins (dbITerm) and the names of the others
+# (ports).
+proc slew_violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -violators -digits 1
   set text [utl::teeStringEnd]
-  set pins {}
+  set names {}
   foreach line [split $text "\n"] {
     if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
-      lappend pins $name
+      lappend names $name
     }
   }
-  set pins [lsort -unique $pins]
+  set names [lsort -unique $names]
   set count [sta::max_slew_violation_count]
-  if {[llength $pins] != $count} {
-    utl::error FLW 150 "[llength $pins] slew violators read from the check report, where the tool counts $count"
+  if {[llength $names] != $count} {
+    utl::error FLW 150 "[llength $names] slew violators read from the check report, where the tool counts $count"
   }
-  return $pins
+  set iterms {}
+  set others {}
+  if {![llength $names]} {
+    return [list $iterms $others]
+  }
+  set by_name [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set by_name [string map {\\ ""} [$inst getName]] $inst
+  }
+  foreach name $names {
+    set cut [string last / $name]
+    set iterm NULL
+    if {$cut > 0 && [dict exists $by_name [string range $name 0 $cut-1]]} {
+      set iterm [[dict get $by_name [string range $name 0 $cut-1]] findITerm [string range $name $cut+1 end]]
+    }
+    if {$iterm eq "NULL"} {
+      lappend others $name
+    } else {
+      lappend iterms $iterm
+    }
+  }
+  return [list $iterms $others]
+}
+
+# The timer's pin of a database instance pin
+proc sta_pin {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
 # Each load pin over its slew limit, on a port's net where ports_only is
@@ -445,12 +475,15 @@ proc split_slew_nets {cell prefix {ports_only 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set index 0
-  foreach name [slew_violator_pins] {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq "" || [$pin is_top_level_port]} {
-      utl::error FLW 151 "slew violator $name is not an instance pin"
+  lassign [slew_violators] iterms others
+  foreach name $others {
+    utl::warn FLW 151 "slew violator $name is not an instance pin, and its net is not split"
+  }
+  foreach iterm $iterms {
+    if {![$iterm isInputSignal]} {
+      continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     if {$ports_only && ![llength [[$iterm getNet] getBTerms]]} {
       continue
     }
@@ -473,7 +506,7 @@ proc split_slew_nets {cell prefix {ports_only 0}} {
     set to [[$iterm getInst] getBBox]
     set x [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4.0 / $dbu}]
     set y [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4.0 / $dbu}]
-    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+    insert_buffer -buffer_cell $cell -load_pins [sta_pin $iterm] -location [list $x $y] \
       -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
     utl::info FLW 153 [format "%s: buffer %s_%d at (%.1f, %.1f) um on net %s" $name $prefix $index $x $y [$net getName]]
     incr index
@@ -569,15 +602,15 @@ proc master_shape {master} {
   return [list [$master getWidth] [$master getHeight] [lsort -index 0 $pins] [lsort $obstructions]]
 }
 
-# The master of the same cell at the next slower threshold voltage, by the
-# name suffixes that steps maps (fast suffix to slow suffix), if its size,
-# pins and obstructions on routing and cut layers are those of master, so
-# that a swap moves no wire; otherwise NULL.
-proc slower_twin {master steps} {
+# The master of the same cell at another threshold voltage, by the name
+# suffixes that steps maps (from suffix to suffix), if its size, pins and
+# obstructions on routing and cut layers are those of master, so that a
+# swap moves no wire; otherwise NULL.
+proc vt_twin {master steps} {
   set name [$master getName]
-  dict for {fast slow} $steps {
-    if {[string match *$fast $name]} {
-      set twin [[ord::get_db] findMaster [string range $name 0 end-[string length $fast]]$slow]
+  dict for {from to} $steps {
+    if {[string match *$from $name]} {
+      set twin [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
       if {$twin ne "NULL" && [master_shape $twin] eq [master_shape $master]} {
         return $twin
       }
@@ -587,15 +620,16 @@ proc slower_twin {master steps} {
   return NULL
 }
 
-# Worst setup slack through any output pin of an instance, or 1e9 if none.
-proc instance_setup_slack {inst} {
+# Worst slack of a kind (max or min) through any output pin of an
+# instance, or 1e9 if none.
+proc instance_slack {inst kind} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
     set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-    set paths [find_timing_paths -path_delay max -through $pin -group_path_count 1]
+    set paths [find_timing_paths -path_delay $kind -through $pin -group_path_count 1]
     if {[llength $paths]} {
       set worst [expr {min($worst, [sta::time_sta_ui [[lindex $paths 0] slack]])}]
     }
@@ -603,11 +637,54 @@ proc instance_setup_slack {inst} {
   return $worst
 }
 
+# Slew mended without a wire moved: the driving cell of each pin over its
+# slew limit is swapped to its faster twin (vt_twin with the steps
+# reversed), kept only if the number of slew violations fell and hold
+# through the cell keeps hold_margin. A port or a cell without such a twin
+# is left. Returns the swapped instances' names and the violators found.
+proc swap_slew_drivers {hold_margin steps} {
+  set faster [dict create]
+  dict for {fast slow} $steps {
+    dict set faster $slow $fast
+  }
+  lassign [slew_violators] iterms others
+  set swapped {}
+  foreach iterm $iterms {
+    set driver NULL
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+    }
+    if {$driver eq "NULL" || [$driver getName] in $swapped} {
+      continue
+    }
+    set master [$driver getMaster]
+    set twin [vt_twin $master $faster]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    set count [sta::max_slew_violation_count]
+    $driver swapMaster $twin
+    if {[sta::max_slew_violation_count] < $count && [instance_slack $driver min] >= $hold_margin} {
+      utl::info FLW 159 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: driver [$driver getName] to [$twin getName]"
+      lappend swapped [$driver getName]
+    } else {
+      $driver swapMaster $master
+    }
+  }
+  return [list $swapped [expr {[llength $iterms] + [llength $others]}]]
+}
+
 # Hold mended without a wire moved: for each endpoint under slack_max, the
 # cells of its worst hold path, from the launch register on, are swapped to
-# their slower twins (slower_twin), as long as setup through the cell
+# their slower twins (vt_twin), as long as setup through the cell
 # keeps setup_margin, until the endpoint reaches slack_max; each swap is
-# kept only if the endpoint's hold rose. The endpoints are taken in the
+# kept only if the endpoint's hold rose and no slew violation was added. The endpoints are taken in the
 # order of their names, and their pins are kept as objects, which outlive
 # the searches that free the path ends. Returns the swapped instances' names, the endpoints
 # found and the endpoints left under slack_max.
@@ -645,13 +722,15 @@ proc swap_hold_cells {slack_max setup_margin steps} {
         break
       }
       set master [$inst getMaster]
-      set twin [slower_twin $master $steps]
+      set twin [vt_twin $master $steps]
       if {$twin eq "NULL"} {
         continue
       }
+      set slew_count [sta::max_slew_violation_count]
       $inst swapMaster $twin
       set new_hold [end_hold_slack $end_pin]
-      if {$new_hold > $hold && [instance_setup_slack $inst] >= $setup_margin} {
+      if {$new_hold > $hold && [instance_slack $inst max] >= $setup_margin
+          && [sta::max_slew_violation_count] <= $slew_count} {
         utl::info FLW 156 [format "%s: %s to %s, hold %.2f to %.2f ps" $end_name [$inst getName] \
           [$twin getName] $hold $new_hold]
         lappend swapped [$inst getName]

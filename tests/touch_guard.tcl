@@ -5,7 +5,7 @@
 
 # Reads ODB (a routed database of either level) and prints one line a case:
 # "pass CASE" where the guard (touch_changes) or the twin search
-# (slower_twin) answers as it must, "fail CASE ..." otherwise. Each planted
+# (vt_twin) answers as it must, "fail CASE ..." otherwise. Each planted
 # change is undone before the next case.
 source flow/eco_procs.tcl
 read_db $::env(ODB)
@@ -45,14 +45,14 @@ set connections [net_connections]
 
 expect untouched [touch_changes $places $connections {}] ""
 
-set twin [slower_twin $master $steps]
+set twin [vt_twin $master $steps]
 if {$twin ne "NULL" && [$twin getName] eq "SDFHx1_ASAP7_75t_R"} {
   puts "pass twin: SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R"
 } else {
   puts "fail twin: SDFHx1_ASAP7_75t_L gave $twin"
 }
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-if {[slower_twin $buffer {x2_ASAP7_75t_L x4_ASAP7_75t_L}] eq "NULL"} {
+if {[vt_twin $buffer {x2_ASAP7_75t_L x4_ASAP7_75t_L}] eq "NULL"} {
   puts "pass twin of another size: BUFx2 to BUFx4 refused"
 } else {
   puts "fail twin of another size: BUFx2 to BUFx4 taken"
