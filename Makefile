@@ -169,13 +169,16 @@ $(BUILD)/%/11_detail_route.odb: $(BUILD)/%/stamps/11_detail_route
 # settings ask for it, and routes the changed nets in a second session. A
 # level with eco_final_hold checks hold on the extracted wires in a third,
 # whose changed nets the route session routes again in a fourth; if that
-# route leaves a full route, a fifth routes it (and is empty otherwise).
+# route leaves a full route, a fifth routes it (and is empty otherwise),
+# and markers that the fifth leaves go to a sixth, which routes their
+# region again.
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/stamps/11_eco
 	$(call run,$*,11_eco,$(OPENROAD) flow/eco.tcl)
 	$(call run,$*,11_eco_route,$(HEAVY) $(OPENROAD) flow/eco_route.tcl)
 	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold,$(OPENROAD) flow/eco_hold.tcl))
 	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold_route,ECO_PASS=hold $(HEAVY) $(OPENROAD) flow/eco_route.tcl))
 	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold_full,ECO_PASS=hold_full $(HEAVY) $(OPENROAD) flow/eco_route.tcl))
+	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold_markers,ECO_PASS=hold_markers $(HEAVY) $(OPENROAD) flow/eco_route.tcl))
 
 # The touch stage, for a level whose settings give eco_touch_hold, times
 # the routed ECO on its extracted wires once more and lifts the endpoints

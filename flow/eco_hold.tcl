@@ -24,7 +24,8 @@ set routed_stage 1
 source flow/open.tcl
 source flow/block_views.tcl
 source flow/eco_procs.tcl
-file delete -force $build/11_eco_hold_patch.odb $build/11_eco_hold_full.odb
+file delete -force $build/11_eco_hold_patch.odb $build/11_eco_hold_full.odb \
+  $build/11_eco_hold_full_markers.odb
 open_routed $build/11_eco.odb $build/11_eco.spef 1
 
 set block [ord::get_db_block]

@@ -195,6 +195,44 @@ proc marker_nets {report} {
   return $nets
 }
 
+# The signal nets that the markers of a DRC report name, and those of every
+# pin of the instances within margin_um of a marker, clock nets aside, for
+# a route of the markers' regions again.
+proc nets_near_markers {report margin_um} {
+  set nets [marker_nets $report]
+  if {![file exists $report]} {
+    return $nets
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set windows {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend windows [list [expr {round(($x1 - $margin_um) * $dbu)}] [expr {round(($y1 - $margin_um) * $dbu)}] \
+      [expr {round(($x2 + $margin_um) * $dbu)}] [expr {round(($y2 + $margin_um) * $dbu)}]]
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window xlo ylo xhi yhi
+      if {[$box xMax] < $xlo || [$box xMin] > $xhi || [$box yMax] < $ylo || [$box yMin] > $yhi} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [is_signal $net] && [$net getSigType] ne "CLOCK"} {
+          dict set nets [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+  return $nets
+}
+
 # The router can stop on a pin without access point (DRT-1231) on nets that
 # the ECO did not touch. Their wires go as well, and the router runs again,
 # up to eco_access_retries times, since each new run can stop on another
@@ -254,11 +292,13 @@ proc destroy_signal_wires {} {
 
 # Routes the nets without wires along their guides, then once more the nets
 # that markers name, and then, if markers are still left, every signal net
-# but the clock nets, as a full detailed route. With defer set, that full
+# but the clock nets, as a full detailed route. With defer 1, that full
 # route is left to a new session: the wires go, and the result says so.
+# With defer 2 there is no full route, and the markers left are returned.
 # Returns the nets of each retry, the markers left and whether the full
 # route was deferred.
 proc route_changed_nets {route_options drc_report {defer 0}} {
+  # defer 2: no full route at all; the markers left are returned.
   set block [ord::get_db_block]
   set access_nets 0
   set marker_retry 0
@@ -299,6 +339,10 @@ proc route_changed_nets {route_options drc_report {defer 0}} {
 
   set full_reroute 0
   set deferred 0
+  if {$violations && $defer == 2} {
+    return [dict create access_nets $access_nets marker_retry $marker_retry \
+      full_reroute 0 violations $violations deferred 0]
+  }
   if {$violations} {
     set full_reroute [destroy_signal_wires]
     if {$defer} {

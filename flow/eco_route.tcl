@@ -14,7 +14,11 @@
 # saves 11_eco_hold_full.odb, which ECO_PASS=hold_full routes in a new
 # session: routed in the session that had stopped, run T21's full route
 # left 1,138 markers. With eco_final_full_route that full route is taken
-# at once, without a route of the changed nets.
+# at once, without a route of the changed nets. Where the settings give
+# eco_marker_window, markers that the full route leaves after its retry
+# are saved with 11_eco_hold_full_markers.odb, and ECO_PASS=hold_markers
+# routes again, in a new session, their nets and those of the cells
+# around them.
 
 set ::clock_tree_built 1
 set routed_stage 1
@@ -43,8 +47,15 @@ if {$pass eq ""} {
   set prefix      final_full_
   set after_name  11_eco_hold_full
   set before_name 11_eco_hold_before
+  set defer       [expr {[info exists eco_marker_window] ? 2 : 0}]
+} elseif {$pass eq "hold_markers"} {
+  set patch       11_eco_hold_full_markers.odb
+  set stage_name  11_eco_hold_markers
+  set prefix      final_markers_
+  set after_name  11_eco_hold_markers
+  set before_name 11_eco_hold_before
 } else {
-  utl::error FLW 141 "ECO_PASS is '$pass': it is unset, hold or hold_full"
+  utl::error FLW 141 "ECO_PASS is '$pass': it is unset, hold, hold_full or hold_markers"
 }
 if {$pass eq "hold" && ![file exists $build/$patch]} {
   utl::info FLW 142 "the hold session saved no database to route: 11_eco.odb stands"
@@ -52,6 +63,10 @@ if {$pass eq "hold" && ![file exists $build/$patch]} {
 }
 if {$pass eq "hold_full" && ![file exists $build/$patch]} {
   utl::info FLW 144 "no full route was left to this session: 11_eco.odb stands"
+  exit
+}
+if {$pass eq "hold_markers" && ![file exists $build/$patch]} {
+  utl::info FLW 161 "no markers were left to this session: 11_eco.odb stands"
   exit
 }
 open_stage $patch
@@ -91,7 +106,21 @@ if {[info exists route_iterations]} {
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-set routed       [route_changed_nets $route_options $drc_report $defer]
+if {$pass eq "hold_markers"} {
+  # The markers that the full route left, and every net of the cells
+  # within eco_marker_window of them, are routed again, in a session of
+  # their own; no full route follows.
+  set region [nets_near_markers $build/reports/11_eco_hold_full_drc.rpt $eco_marker_window]
+  dict for {name net} $region {
+    destroy_wire $net
+  }
+  utl::info FLW 162 "[dict size $region] nets within $eco_marker_window um of the markers to route again"
+  nets_to_route
+  set routed [dict create access_nets [route $route_options] marker_retry [dict size $region] \
+    full_reroute 0 violations [count_lines $drc_report {^\s*violation type:}] deferred 0]
+} else {
+  set routed [route_changed_nets $route_options $drc_report $defer]
+}
 set access_nets  [dict get $routed access_nets]
 set marker_retry [dict get $routed marker_retry]
 set full_reroute [dict get $routed full_reroute]
@@ -147,6 +176,14 @@ puts $record [format "%-22s %d" ${prefix}antenna_violations $antennas]
 puts $record [format "%-22s %d" ${prefix}unrouted_nets $unrouted]
 puts $record [format "%-22s %d" ${prefix}ports_without_wire [llength $bare_ports]]
 close $record
+
+# The full route's markers, where its settings give a marker window, go to
+# a session of their own (ECO_PASS=hold_markers).
+if {$violations > 0 && $pass eq "hold_full" && $defer == 2} {
+  save_stage ${stage_name}_markers.odb
+  utl::warn FLW 163 "$violations DRC markers left to the marker session, see $drc_report"
+  exit
+}
 
 # A database with markers is kept apart for analysis, and the stage fails.
 if {$violations} {

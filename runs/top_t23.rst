@@ -197,3 +197,12 @@ slew pins, all moved there by the hold session's full route after the
 session had left them with margin; a last scripted pass on the routed
 database that touches only those nets (a delay cell at the SI pin, the
 wire buffers' drivers sized up) and routes them alone is the next step.
+
+Correction, from run T24 (runs/top_t24.rst): the two slew pins were not
+moved there by the full route. The hold session's own report before its
+cells (11_eco_hold_before.rpt) already lists ``wire7239/A`` at 353.1 ps
+and ``wire33037/A`` at 327.4 ps, after the first session's route: both
+are list stream port nets, which every session of the ECO leaves as
+routed, and the hold session's repair, which times nets by wire load
+models (EST-0027), did not see them. Only the hold endpoint was moved by
+the full route.

@@ -387,6 +387,14 @@ set eco_access_retries 6
 # at once.
 set eco_final_full_route 1
 
+# Run T24's full route of the hold session's nets left one M3 spacing
+# marker between a scan enable net and a VSS via stack, and its retry of
+# that one net and a second full route in the same session left it again.
+# Markers that the full route leaves after its retry go to a session of
+# their own, which routes again every net of the cells within this window
+# of them (ECO_PASS=hold_markers).
+set eco_marker_window 2.0
+
 # ----------------------------------------------------------------------------
 # Touch
 # ----------------------------------------------------------------------------
