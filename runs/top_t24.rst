@@ -11,7 +11,9 @@ Run T24: the routed ECO again, port nets split, and the touch stage
 ===============
 
 Run T24 is the top's routed ECO and final stage made again by `make
-BUILD=build top-handoff` at commit 911986d, from run T23's detailed
+BUILD=build top-handoff`, started on the working tree that became
+commit 911986d (it differed only in the touch stage's hold procedure,
+which that commit fixed before the stage ran), from run T23's detailed
 route (11_detail_route.odb and its SPEF, built at commit 6868e4f) and
 with run T23's lane (run L8's figures, SIGNOFF PASS).
 The build folder of run T23 had survived the end of the last session.
@@ -115,3 +117,55 @@ The hold session read setup +18.5 ps and hold -25.9 ps at SS and
 delay cells in 5 rounds and left none, and 419 nets lost their wires.
 The route session removed every signal wire but the clock's (41,012)
 at once and saved 11_eco_hold_full.odb (33 s).
+
+The fifth session (``ECO_PASS=hold_full``) routed the 41,431 signal
+nets in about an hour and left one marker: M3 spacing at (387.83,
+142.58) um between the scan enable net ``net31788`` (48 SE pins, driven
+by ``place31789``) and a VSS via stack of the grid, at the lower edge of
+``gen_column[1].u_tone_stage/data[760]_reg`` under an M7 strap. Its
+retry of that net left the same marker, reported twice, and the code of
+that commit then routed every signal net again in the same session
+(40 minutes), which ended on the same marker. The stage failed
+(FLW-0124), its database was kept as 11_eco_hold_full_markers.odb, and
+make deleted 11_eco.odb with the failed recipe.
+
+From commit e6aec5c such markers go to a sixth session
+(``ECO_PASS=hold_markers``), which routes again, in a process of its
+own, every net of the cells within 2 um of each marker
+(``eco_marker_window``), and the fifth session no longer routes every
+net a second time. That session ran by hand with the route lock, on the
+kept database: 49 nets, 275 markers after its first iteration, none
+after its seventh, 12 minutes. It saved 11_eco.odb. In the route
+session's own timing (SDC read before its SPEF): setup +32.1 ps at SS,
+hold -1.6 ps at SS and +1.7 ps at FF, 1 slew violation
+(``gen_column[0].u_merge_stage/data[34]_reg/D``, 326.9 ps).
+The ECO stage's stamp was then renewed by make at commit e6aec5c, which
+also made the lane's ECO again with the committed scripts (19 minutes):
+its 11_eco.odb came out identical to run T23's (SHA-256).
+
+5. Touch stage
+==============
+
+The touch stage ran by make at commit e6aec5c (85 s). On the extracted
+wires, read as sign-off reads them (SPEF before the SDC):
+
+=============================== ============ ============
+Figure                          Before       After
+=============================== ============ ============
+Setup at SS (ps)                +19.9        +19.9
+Hold at SS (ps)                 +9.5         +9.5
+Hold at FF (ps)                 +1.8         +5.1
+Hold endpoints under 0          0            0
+Slew violations                 1            0
+Cells swapped                                2
+=============================== ============ ============
+
+* Slew: the driver of ``gen_column[0].u_merge_stage/data[34]_reg/D``,
+  ``place23922``, to BUFx3 at the super-low threshold.
+* Hold: ``u_apri_dispatch/beat_data[57]_reg`` to SDFHx1 at the regular
+  threshold, +1.84 to +10.56 ps at ``u_llr_out/llr_data[42]_reg/SI``,
+  the path that run T23's sign-off read at -0.124 ps.
+* No endpoint was left under 5 ps, and the guard found nothing but the
+  two masters changed.
+
+The final stage (174 s) and the GDS (22 s) ran by make.
