@@ -119,6 +119,8 @@ T23 mdet      6868e4f 9_hold          +37.3    0         +9.9      n/a      n/a 
 T23 mdet      6868e4f 10_global_route +44.0    0         +5.1      0        n/a    5,622.7    top_t23
 T23 mdet      6868e4f 11_detail_route +17.0    0         -40.9     0        0      5,622.7    top_t23
 T23 mdet      1bfd236 11_eco          +30.6    0         -33.0     0        0      n/a        top_t23
+T24 mdet      e6aec5c 11_eco          +32.1    0         +1.7      0        0      n/a        top_t24
+T24 mdet      e6aec5c 11_touch        +19.9    0         +5.1      0        0      n/a        top_t24
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -182,3 +184,9 @@ Run T23 rebuilt the lane and the top from an empty folder; the lane
 repeated run L8's rows, and the top's rows through detailed routing
 are run T21's again. Its 11_eco row is the route session of the ECO's
 first session; the hold session's figures are in its record.
+Run T24 made the top's ECO again from run T23's detailed route. Its
+11_eco row is the session that routed the region of the full route's
+last marker, in that session's own timing (SDC read before the SPEF);
+its 11_touch row is the touch stage after its swaps, timed as sign-off
+reads the SPEF (first), which reads setup 12.2 ps lower at SS on the
+same database.

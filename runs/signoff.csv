@@ -1,18 +1,18 @@
 name,figure,value
 mdet,bench_candidates_per_cycle,16
-mdet,cell_area_um2,5716.05
+mdet,cell_area_um2,5715.21
 mdet,core_area_um2,252041
 mdet,die_area_um2,253276
 mdet,excepted_endpoints,292
 mdet,exceptions,6
-mdet,hold_slack_ns,-0.000124
+mdet,hold_slack_ns,0.005095
 mdet,max_delays_ns,1
 mdet,period_ns,1.111
-mdet,power_mw,338.182
-mdet,setup_slack_ns,0.017839
+mdet,power_mw,338.187
+mdet,setup_slack_ns,0.019901
 mdet,synth_cells,18523
 mdet,timed_endpoints,41794
-mdet,wire_length_um,1.48129e+06
+mdet,wire_length_um,1.48118e+06
 mdet_lane,bench_candidates_per_cycle,2
 mdet_lane,bench_latency_cycles,17
 mdet_lane,cell_area_um2,5247.28
