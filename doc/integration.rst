@@ -26,10 +26,13 @@ The figures in these notes come from the top of run T18, the lane of run L8
 and the B0 round of run L8, as their sign-off reports give them unless
 another report is named.
 The top's figures come from run T20, which carries the fixes of run T19's
-sign-off misses, unless run T18 or T19 is named.
+sign-off misses, unless run T18, T19 or T24 is named.
 The lane of run L8 and its B0 round pass sign-off.
-The top of run T20 does not yet, and its open items stand in
-``signoff/pending``.
+The top of run T24, whose databases through detailed routing are run
+T23's (the flow of run T20 with the changes of runs T21 and T23),
+passes sign-off at A0
+(SIGNOFF PASS); its timing, drop and power figures are named below
+where they were read again.
 The top has no B0 database yet, so every B0 figure of the top is marked as
 not available.
 
@@ -307,7 +310,7 @@ Level                 Release Run              ``VDD``  ``VSS``  Limit
 ===================== ======= ================ ======== ======== ======
 ``mdet_lane``         A0      L8               0.70%    0.63%    1%
 ``mdet_lane``         B0      B0 round of L8   0.72%    0.66%    1%
-``mdet``              A0      T20              1.23%    1.01%    2%
+``mdet``              A0      T24              1.23%    1.01%    2%
 ``mdet``              B0      not available
 ===================== ======= ================ ======== ======== ======
 
@@ -454,11 +457,9 @@ The following was not checked, or rests on estimates.
 * The power figures rest on the SRAM's typical view and on the activity of
   a simulation without cell delays, which leaves out glitch power.
   The SRAM figures are estimates.
-* The top of run T20 does not pass sign-off.
-  Hold at 4 list and a-priori stream inputs (-9.3 ps at SS), 21 late port
-  registers (port skew 89.3 ps) and slew on 3 pins are open in
-  ``signoff/pending``, with their causes.
-* Flat timing of run T20 with run L8's lanes misses hold at the same
-  inputs as sign-off does, and meets every path across a lane boundary,
-  setup by +7.0 ps.
+* The top of run T20 did not pass sign-off; the top of run T24 passes
+  at A0 (setup +32.1 ps and recovery +19.9 ps at SS, hold +5.1 ps, port
+  skew 44.9 ps, 338.19 mW), and flat timing of run T24 with run L8's
+  lanes passes (setup +19.9 ps, hold +5.1 ps). Figures of these notes
+  that name runs T18 to T20 were not read again on run T24.
 * No figure of the top in B0 exists yet, for timing, power or drop.

@@ -169,3 +169,33 @@ Cells swapped                                2
   two masters changed.
 
 The final stage (174 s) and the GDS (22 s) ran by make.
+
+6. Sign-off
+===========
+
+`signoff run signoff/mdet.toml -D build=build -D lane_views=final
+--record -j 10`, at commit ee817cc on the final database of section 5,
+with the lane's own run beside it (runs/top_t24_signoff.txt, 61
+minutes): SIGNOFF PASS, 29 checks passing; not applicable: frozen,
+antenna, rebuilt, faults and record (14 figures written to
+runs/signoff.csv).
+
+* Slack: setup +32.1 ps at SS (``gen_column[2].u_merge_stage/valid_reg``
+  into the clock gate of column 3's merge stage), recovery +19.9 ps
+  (``rst_n``), hold +5.1 ps, every item met in both modes and at every
+  corner; the list stream's hold at SS reads +9.5 ps.
+* Electrical: 13 of 13 items, no slew pin over 320 ps.
+* Clocks: port skew 44.9 ps at SS against 55.6 ps (1,363 port
+  registers), clock pin slew 37.1 ps at TT against 60 ps.
+* Static drop 1.23% on VDD and 1.01% on VSS against 2%, power
+  338.19 mW with each lane at its own run's 38.55 mW; DRC with no judged
+  marker on 510 windows, LVS, routing and levels pass.
+* A first start of this run, at commit e6aec5c, was stopped after 7
+  minutes, since the pending rows of run T23's hold and slew misses were
+  still listed and sign-off fails a row under which nothing fails; the
+  rows were removed at commit ee817cc and the run started again.
+
+The project's scripts (`tests/signoff_scripts.sh`, at commit e6aec5c,
+on the same databases): 9 of 9 pass; flat timing of the assembled
+hierarchy reads setup +19.9 ps and hold +5.1 ps over both corners and
+both modes.

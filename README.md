@@ -10,7 +10,8 @@ The top (`mdet`) deals tones to the lanes along a pipelined spine and holds an
 AHB-Lite slave for pass control and counters.
 Release A0 runs at 900 MHz; release B0 is to reach 935 MHz by timing ECO on
 the routed A0 databases.
-The top is not signed off: its open items are listed under Status.
+The top of run T24 passes sign-off at A0 (SIGNOFF PASS); the top's B0
+round and release 1.0 are open, as listed under Status.
 
 ## Targets and results
 
@@ -22,41 +23,41 @@ at commit c81f700 on a GDS streamed without write times, with the locked
 limits compared (SIGNOFF PASS); its B0 round, made again by the changed
 B0 scripts of commit a783169 to the same database, passes the full `signoff run` at
 1069.5 ps (SIGNOFF PASS).
-The top's figures come from run T23 (runs/top_t23.rst), the lane and the
-top rebuilt from an empty build folder by make at commit 6868e4f, its
-routed ECO's sessions after the first route run by hand in the
-Makefile's order at commits 1bfd236 and 9a3cede, and judged by the full
-`signoff run` with `--record` at commit 41fa537: SIGNOFF FAIL, with 26
-checks passing (DRC, LVS, routing, levels, clocks' items, equivalence,
-power and the static drop among them), slack open on one hold endpoint
-at -0.124 ps at FF, electrical open on two slew pins, and clocks failing
-only on its stale pending row, since removed.
-Run T23 is not signed off.
+The top's figures come from run T24 (runs/top_t24.rst): run T23's
+lane and detailed route (rebuilt from an empty build folder at commit
+6868e4f), its routed ECO made again by make from commit 911986d on,
+with the port nets over the slew limit split, the hold session's nets
+sent straight to a full route, the full route's last marker routed again
+with its region by the session of commit e6aec5c (run by hand, as the
+Makefile now runs it), and the new touch stage; judged by the full
+`signoff run` with `--record` at commit ee817cc: SIGNOFF PASS, with 29
+checks passing. Run T23 (runs/top_t23.rst) had failed on one hold
+endpoint and two slew pins.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +4.1 ps, hold +8.6 ps (sign-off, L8, again on T23's lane); top setup +17.8 ps at SS, met in both modes; hold met at SS and TT, -0.124 ps at FF on 1 endpoint (`u_apri_dispatch/beat_data[57]_reg` to `u_llr_out/llr_data[42]_reg/SI`) (sign-off, T23) | L8 64843c4, T23 41fa537 |
+| Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +4.1 ps, hold +8.6 ps (sign-off, L8, again on T23's lane); top setup +32.1 ps and recovery +19.9 ps at SS, hold +5.1 ps, met in both modes at every corner (sign-off, T24) | L8 64843c4, T24 ee817cc |
 | Detector clock, B0 | 935 MHz by ECO | lane: one round on run L8, 142 of 1,274 cells changed, SIGNOFF PASS at 1069.5 ps with setup +9.1 ps and hold +8.8 ps; top: a trial round on run T18 (92 of 41,604 instances changed, setup -52.5 ps in the flow on scan inputs that run T19 retimes), and a round on run T19 (95 of 40,190 changed, -6.4 ps at SS before it; its route began a full reroute that had not ended), neither judged at the top; the first session of a round on run T20 changed 116 of 42,366 instances (setup -13.1 ps before it), not routed (runs/top_b0.rst) | L8 B0 199582e, T18 a783169, T19 d75811c, T20 ad4fe70 |
-| Fabric clock | 400 MHz, asynchronous | met | T23 |
+| Fabric clock | 400 MHz, asynchronous | met | T24 |
 | Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 5b71bd5 |
 | Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane sign-off bench, L8 |
 | Lane latency | 18 cycles or less, between port sampling edges | 17 | lane sign-off bench, L8 |
 | Lane outline | near 1.6:1, 52% utilization, at most 24,600 um2 | 1.596, 52.0% at floorplan (`tests/check_outline.sh`), 24,546.9 um2 (sign-off goal) | L8 |
-| SLVT share | 32% or less on every level | lane 1.0%, top 0.7% (final, `tests/slvt_share.sh`) | L8, T23 |
+| SLVT share | 32% or less on every level | lane 1.0%, top 0.7% (final, `tests/slvt_share.sh`) | L8, T24 |
 | SRAM power | 4 mW or more each (design review R7) | 4.187 mW or more each | L8 sign-off power report |
 | Size | 381,436 cells and 48 SRAMs (specification, section 1.3) | lane 42,480; top 42,358; die 8 x 42,480 + 42,358 = 382,198, 48 SRAMs | L8, T20 |
 | Local placement density | at most 70% | lane 67.1% placed (L5, L6); top 58.0% placed (T12) | L6, T12 |
-| Routing | no overflow, no DRC | lane: overflow 0, no marker, sign-off's routing, DRC and LVS checks pass (L8); top: overflow 0, no marker after detailed routing and after each route of the ECO; sign-off's routing, DRC (no judged marker on 510 windows) and LVS checks pass (T23; T19 also on 510 others drawn with `--seed 2`) | L8, T19, T23 |
-| Static IR drop | 3% (2% top, 1% lane) | lane 0.70% (VDD), 0.63% (VSS) (L8); top 1.23% (VDD) and 1.01% (VSS) with each lane at its own run's 38.55 mW, on the grid with M7 at 5 um, M8 at 5 um and M9 at 10 um (T20; 4.22% and 6.60% on run T19's grid) | L8, T20 |
-| Power, A0 | estimate | lane 38.6 mW (L8); top 338.2 mW with the eight lanes (T23) | L8, T23 |
+| Routing | no overflow, no DRC | lane: overflow 0, no marker, sign-off's routing, DRC and LVS checks pass (L8); top: overflow 0, no marker after detailed routing and at the end of the routed ECO; sign-off's routing, DRC (no judged marker on 510 windows) and LVS checks pass (T24; T19 also on 510 others drawn with `--seed 2`) | L8, T19, T24 |
+| Static IR drop | 3% (2% top, 1% lane) | lane 0.70% (VDD), 0.63% (VSS) (L8); top 1.23% (VDD) and 1.01% (VSS) with each lane at its own run's 38.55 mW, on the grid with M7 at 5 um, M8 at 5 um and M9 at 10 um (T24, as T20; 4.22% and 6.60% on run T19's grid) | L8, T24 |
+| Power, A0 | estimate | lane 38.6 mW (L8); top 338.2 mW with the eight lanes (T24) | L8, T24 |
 | Memory clock lead | about 50 ps (design review R8) | 40.6 to 63.6 ps at the tree stage | L6, L7, L8 |
-| Coverage | 90% of lines and branches | lane 100% and 100% (L8 sign-off); top 100% and 99.6% (5b71bd5), and sign-off's coverage check passes on T20 and T23 | L8, 5b71bd5, T20, T23 |
-| Mutants | sign-off's bars | lane 30 of 30 and 20 of 20 (L7); sign-off's mutant check passes on L8, T19, T20 and T23 (top: the two survivors of earlier draws) | L7, L8, T19, T20, T23 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L8, and again on T23's lane) and B0 lane SIGNOFF PASS; top SIGNOFF FAIL (T23: 26 checks pass; slack and electrical open; clocks failed only on its stale pending row) | L8, T23 |
+| Coverage | 90% of lines and branches | lane 100% and 100% (L8 sign-off); top 100% and 99.6% (5b71bd5), and sign-off's coverage check passes on T20, T23 and T24 | L8, 5b71bd5, T20, T23, T24 |
+| Mutants | sign-off's bars | lane 30 of 30 and 20 of 20 (L7); sign-off's mutant check passes on L8, T19, T20, T23 and T24 (top: the two survivors of earlier draws) | L7, L8, T19, T20, T23, T24 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L8, and again on T23's lane) and B0 lane SIGNOFF PASS; top SIGNOFF PASS at A0 (T24, 29 checks); top B0 not yet judged | L8, T24 ee817cc |
 
-![Top after routing, run T23](runs/pictures/mdet_routed_t23.png)
+![Top after routing, run T24](runs/pictures/mdet_routed_t24.png)
 
-*The top of run T23 after its routed ECO: the spine between the two rows
+*The top of run T24 after its routed ECO and touch stage: the spine between the two rows
 of four lanes (dark), its wires mostly on M4 (red), the edge columns with
 the stream inputs (west) and outputs (east), and the test and AHB-Lite
 pins in the south channels (M3, green).*
@@ -128,24 +129,49 @@ From the commit after 97f2552 the hold session saves its database with
 every signal net but the clock nets to route, and the route session, in
 a process of its own, routes it, as it routes the first session's.
 
-Open (each open check of run T23 has a row in `signoff/pending` with
-its figure and cause):
-- Hold: -0.124 ps at FF in both modes on 1 of 20,548 endpoints,
-  `u_apri_dispatch/beat_data[57]_reg` to `u_llr_out/llr_data[42]_reg/SI`
-  (run T20: -9.3 ps at SS on 4 endpoints from `list_data` and
-  `apri_data`, which pass in run T23). The hold session had left it at
-  10 ps or more, and its full route of every signal net moved it.
-- Electrical: slew at two wire buffer inputs, `wire7239/A` at 353.2 ps
-  and `wire33037/A` at 327.5 ps at SS against 320 ps, after the same
-  full route (run T20: 3 pins of column 3's tone stage, which pass).
-- Clocks pass in run T23 (port skew within 55.6 ps; run T20: 89.3 ps).
-- Setup at the top is +17.8 ps at SS (run T20: +6.6 ps); flat timing of
-  run T23 reads setup +17.8 ps and hold +8.7 ps at SS, +85.7 ps and
-  +47.2 ps across the lane boundaries, and hold -0.1 ps at FF on the
-  same path as sign-off, so it fails. B0 needs 41.5 ps more on every
-  path.
-- A last scripted pass on the routed database that touches only the
-  nets of these three pins and routes them alone has not been written.
+Closed in run T24 against run T23 (runs/top_t24.rst): the top passes
+sign-off at A0 (SIGNOFF PASS, 29 checks, at commit ee817cc), and the
+project's 9 scripts pass, flat timing included (setup +19.9 ps, hold
++5.1 ps). The fixes, each at its cause:
+- The two slew pins were list stream port nets, routed from the west
+  edge to a first buffer about 100 um south, that every ECO session
+  leaves as routed (they were over the limit from the first route on,
+  not moved there by the full route, as run T23's record had said). The
+  first ECO session now puts a buffer halfway along each port net with
+  a pin over the limit on the routed wires (`split_slew_nets`).
+- The last hold miss after the full route (-0.124 ps at FF in run T23)
+  and the misses like it are mended by a touch stage
+  (`flow/eco_touch.tcl`) that adds no cell and moves no wire: cells are
+  swapped to their twins at the next slower threshold for hold, and
+  drivers to the next faster for slew, where the twin has the same size,
+  pins and routing obstructions. In run T24 it swapped two cells (hold
+  at FF +1.8 to +5.1 ps in the flow, the last slew pin mended).
+- No route of a few changed nets on the routed top has ended clean (the
+  router stops on scan enable pins without access point or holds
+  markers against untouched wires), so the hold session's nets go to a
+  full route at once, and a marker that the full route keeps goes to a
+  session that routes the region around it again
+  (``ECO_PASS=hold_markers``; in run T24, 49 nets to no marker).
+
+Open:
+- The top's B0 round has not been run on the passing A0 top; B0 needs
+  41.5 ps more on every path (run T24's setup at SS is +32.1 ps, its
+  recovery +19.9 ps). Release 1.0 has not been made.
+- Run T24's routed ECO was not made by one make run from end to end:
+  its full route failed on one marker with the code of that time, the
+  marker session of commit e6aec5c ran by hand on the kept database,
+  and the ECO stage's stamp was renewed by make (section 4 of its
+  record). A make run from a clean checkout at the current commit has
+  not been made for the top.
+- The hold session's `repair_design` times nets by wire load models
+  when SPEF is read (EST-0027): in run T24 it changed 49 cells for 1
+  real violation. It is kept as it stands; the touch stage does not use
+  it.
+- The touch stage's guard, its twin search and its slew and hold swaps
+  are tested on planted inputs (`tests/touch_guard.sh`, and by hand a
+  planted 250 ps slew limit on run T23's database); a hold miss that
+  swaps can't mend stays open and is listed in its report
+  (11_touch_left.rpt).
 - Run T20's stages before routing read the SDC before their parasitics
   and gave every input 35 ps of hold margin for it, and its routed ECO
   then added 4,096 hold buffers. From commit 87e4dc2 every stage after
@@ -196,8 +222,8 @@ its figure and cause):
   pass; with the input margin in the ECO it passed the machine's 47 GB
   twice.
 - B0: the lane's round passes; the top's rounds on runs T18, T19 and T20
-  are in runs/top_b0.rst, none routed to the end or judged, since no A0
-  top passes.
+  are in runs/top_b0.rst, none routed to the end or judged; run T24 is
+  the first A0 top that passes, and no round has run on it yet.
 - The top's clock reaches its registers 769.3 ps after the pin at SS on
   average in run T20 (802.0 ps in run T19), through 415 delay stages
   (433) and with 6,142 hold buffers at the hold stage (7,574); the trunk
