@@ -249,7 +249,9 @@ Open:
   found by the library's duplicates check), the ECO's renaming of
   instances named like nets repeats the final stage's, and the ECO's clock
   latency and register walk repeat those of the clock stage; they are kept
-  apart, since each was tested as it stands. The release switch of the
+  apart, since each was tested as it stands. The touch stage's slew
+  and hold swaps share their swap-and-undo steps (found by the same
+  check at commit 8cabbe5), kept apart for the same reason. The release switch of the
   project's scripts is parsed alike in `tests/signoff_scripts.sh` and
   `tests/slvt_share.sh`.
 - Global placement of the top took 25 routability rounds and 39 to 52
