@@ -39,6 +39,7 @@ Round A0 top    Added Resized Moved Move (um) Setup SS (ps) TNS SS (ps)   Hold F
 1     T18       74    12      9     0.27      -52.4 / -52.5 -74.4 / -75.5 -3.2 / +10.0 0
 1     T19       88    7       0     0.00      -6.4 / n/a    -8.3 / n/a    +5.6 / n/a   50
 1     T20       93    23      0     0.27      -13.1 / n/a   n/a           -9.1 / n/a   n/a
+1     T24       67    6       2     0.27      -9.4 / n/a    -11.1 / n/a   +5.1 / n/a   n/a
 ===== ========= ===== ======= ===== ========= ============= ============= ============ =======
 
 Each slack is given before and after the round.
@@ -61,6 +62,21 @@ The same session at commit 2de4b04, which read the SDC with the 35 ps
 input margin of the stages before routing, read hold -44.4 ps at SS on
 610 endpoints and stopped on the budget at 2,869 instances, as the round
 script must.
+
+Run T24's top is the first A0 top that passes sign-off (SIGNOFF PASS,
+runs/top_t24.rst). The round on it ran by `make BUILD=build lane-b0
+lane-b0-views top-b0` at commit e593d8a: the lane's round repeated run
+L8's (142 of 1,274 cells changed, setup -17.7 to -0.5 ps at SS in the
+flow, no marker), and the top's first session found 3 setup endpoints
+under 0 ps at 1069.5 ps (-9.4 ps, TNS -11.1 ps at SS; hold +5.1 ps at
+FF), added 67 cells and resized 6, 73 of 40,571 instances against a
+budget of 1,217, and moved none more than 0.27 um. Its route of the 148
+changed nets counted 59 markers at 40% of its first iteration when this
+record was written; if they stay, the round script routes every signal
+net again in the same session, which the A0 ECO no longer does (its full
+route and its marker route each run in a session of their own), so the
+round's route session should follow the A0 ECO's before the round is
+judged.
 
 On run T18 the partial sign-off run (``--only slack,clocks,frozen``) passed
 the frozen check and read setup -66.9 ps at SS on the same scan input
