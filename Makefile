@@ -344,7 +344,9 @@ lane-b0: $(B0_LANE)/12_final.gds
 
 # The top's B0 round repairs the final A0 top at 935 MHz in a folder of its
 # own, with the lanes timed by the B0 lane's views (b0_block_libs in the
-# top's settings). Its routing runs on the top's detailed routing threads.
+# top's settings). Its routing runs on the top's detailed routing threads,
+# and, as in the A0 ECO, its nets go to a full route in a session of its
+# own, whose markers go to a session that routes their region again.
 B0_TOP     := $(BUILD)/mdet_b0
 B0_TOP_RUN := BUILD_DIR=$(BUILD)/mdet LEVEL=mdet B0_DIR=$(B0_TOP) B0_THREADS=$(call setting,mdet,route_threads)
 
@@ -354,6 +356,8 @@ $(B0_TOP)/12_final.odb: $(BUILD)/mdet/12_final.odb \
     constraints/mdet.sdc flow/config/mdet.tcl
 	$(call run,mdet_b0,b0_eco,$(B0_TOP_RUN) $(OPENROAD) flow/b0_eco.tcl)
 	$(call run,mdet_b0,b0_eco_route,$(B0_TOP_RUN) $(HEAVY) $(OPENROAD) flow/b0_eco_route.tcl)
+	$(call run,mdet_b0,b0_eco_full,$(B0_TOP_RUN) B0_PASS=full $(HEAVY) $(OPENROAD) flow/b0_eco_route.tcl)
+	$(call run,mdet_b0,b0_eco_markers,$(B0_TOP_RUN) B0_PASS=markers $(HEAVY) $(OPENROAD) flow/b0_eco_route.tcl)
 
 # The top's GDS takes the B0 lane's own GDS and LEF.
 $(B0_TOP)/12_final.gds: $(B0_TOP)/12_final.odb $(B0_LANE)/12_final.gds $(B0_LANE)/final/mdet_lane.lef \

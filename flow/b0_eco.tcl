@@ -517,4 +517,5 @@ close $channel
 
 check_macros
 check_supply
+file delete -force $build/b0_full.odb $build/b0_full_markers.odb
 save_stage b0_patch.odb

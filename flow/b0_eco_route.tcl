@@ -20,7 +20,23 @@ if {[info exists b0_block_libs]} {
 }
 
 set build [file normalize [expr {[info exists ::env(B0_DIR)] ? $::env(B0_DIR) : "$build/../${design}_b0"}]]
-open_stage b0_patch.odb
+
+# With B0_PASS=full this session routes b0_full.odb, whose signal wires the
+# first route session removed, and with B0_PASS=markers b0_full_markers.odb,
+# the region of the markers that the full route left, as the A0 ECO's fifth
+# and sixth sessions do (flow/eco_route.tcl); each exits if its database
+# was not left to it.
+set pass [expr {[info exists ::env(B0_PASS)] ? $::env(B0_PASS) : ""}]
+set inputs [dict create "" b0_patch.odb full b0_full.odb markers b0_full_markers.odb]
+if {![dict exists $inputs $pass]} {
+  utl::error FLW 232 "B0_PASS is '$pass': it is unset, full or markers"
+}
+set input [dict get $inputs $pass]
+if {$pass ne "" && ![file exists $build/$input]} {
+  utl::info FLW 233 "$input was not left to this session"
+  exit
+}
+open_stage $input
 
 set block [ord::get_db_block]
 set b0_threads [expr {[info exists ::env(B0_THREADS)] ? $::env(B0_THREADS) : 4}]
@@ -49,7 +65,27 @@ if {[info exists route_iterations]} {
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-set routed       [route_changed_nets $route_options $drc_report]
+# A level whose settings send the hold session's nets to a full route at
+# once does the same with the round's: no route of changed nets on the
+# routed top has ended clean (flow/config/mdet.tcl, ECO).
+if {$pass eq "" && [info exists eco_final_full_route] && $eco_final_full_route} {
+  utl::info FLW 234 "[destroy_signal_wires] signal nets left to the full route of a new session"
+  save_stage b0_full.odb
+  exit
+}
+if {$pass eq "markers"} {
+  set region [nets_near_markers $build/reports/b0_full_drc.rpt $eco_marker_window]
+  dict for {name net} $region {
+    destroy_wire $net
+  }
+  utl::info FLW 235 "[dict size $region] nets within $eco_marker_window um of the markers to route again"
+  nets_to_route
+  set routed [dict create access_nets [route $route_options] marker_retry [dict size $region] \
+    full_reroute 0 violations [count_lines $drc_report {^\s*violation type:}] deferred 0]
+} else {
+  set defer [expr {$pass eq "full" && [info exists eco_marker_window] ? 2 : 0}]
+  set routed [route_changed_nets $route_options $drc_report $defer]
+}
 set access_nets  [dict get $routed access_nets]
 set marker_retry [dict get $routed marker_retry]
 set full_reroute [dict get $routed full_reroute]
@@ -67,6 +103,14 @@ foreach bterm [$block getBTerms] {
   if {$net ne "NULL" && [is_signal $net] && [llength [$net getITerms]] && [$net getWire] eq "NULL"} {
     lappend bare_ports [$bterm getName]
   }
+}
+
+# The full route's markers go to a session of their own (B0_PASS=markers).
+if {$violations > 0 && $pass eq "full" && [info exists eco_marker_window]} {
+  file copy -force $drc_report $build/reports/b0_full_drc.rpt
+  save_stage b0_full_markers.odb
+  utl::warn FLW 236 "$violations DRC markers left to the marker session, see $drc_report"
+  exit
 }
 
 # A database with markers is kept apart for analysis, and the round fails.
