@@ -71,12 +71,15 @@ flow, no marker), and the top's first session found 3 setup endpoints
 under 0 ps at 1069.5 ps (-9.4 ps, TNS -11.1 ps at SS; hold +5.1 ps at
 FF), added 67 cells and resized 6, 73 of 40,571 instances against a
 budget of 1,217, and moved none more than 0.27 um. Its route of the 148
-changed nets counted 59 markers at 40% of its first iteration when this
-record was written; if they stay, the round script routes every signal
-net again in the same session, which the A0 ECO no longer does (its full
-route and its marker route each run in a session of their own), so the
-round's route session should follow the A0 ECO's before the round is
-judged.
+changed nets counted 59 markers at 40% of its first iteration, and it
+was stopped there: the round script would have routed every signal net
+again in the same session, which the A0 ECO no longer does. From commit
+e4b8995 the round's route follows the A0 ECO's at the top: its nets go
+to a full route in a session of its own (``B0_PASS=full``), and markers
+that route leaves go to a session that routes their region again
+(``B0_PASS=markers``). Those sessions ran by hand in the Makefile's
+order on the round's patch database (41,350 signal nets to the full
+route).
 
 On run T18 the partial sign-off run (``--only slack,clocks,frozen``) passed
 the frozen check and read setup -66.9 ps at SS on the same scan input
