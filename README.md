@@ -71,7 +71,7 @@ integration notes (`doc/integration.rst`); the RTL of both levels at
 `LIST_LEN` 16; the bit-exact reference model; both testbenches, which pass
 under sign-off's bench, coverage and mutant checks; the constraints, with
 `RELEASE` for B0's period; the flow from RTL to GDS with a stage a script
-and a routed ECO at both levels; the lane of runs L7 and L8, signed off
+and a routed ECO at both levels, with a touch stage at the top; the lane of runs L7 and L8, signed off
 (SIGNOFF PASS, runs/lane_l7.rst, runs/lane_l8.rst), and its B0 round,
 signed off at 1069.5 ps (SIGNOFF PASS); the lane's hand-off views; the
 hand-off target (`make handoff`); the B0 ECO scripts for both levels, the
