@@ -39,7 +39,7 @@ Round A0 top    Added Resized Moved Move (um) Setup SS (ps) TNS SS (ps)   Hold F
 1     T18       74    12      9     0.27      -52.4 / -52.5 -74.4 / -75.5 -3.2 / +10.0 0
 1     T19       88    7       0     0.00      -6.4 / n/a    -8.3 / n/a    +5.6 / n/a   50
 1     T20       93    23      0     0.27      -13.1 / n/a   n/a           -9.1 / n/a   n/a
-1     T24       67    6       2     0.27      -9.4 / n/a    -11.1 / n/a   +5.1 / n/a   n/a
+1     T24       67    6       2     0.27      -9.4 / +18.3  -11.1 / 0.0   +5.1 / +0.8  0
 ===== ========= ===== ======= ===== ========= ============= ============= ============ =======
 
 Each slack is given before and after the round.
@@ -78,8 +78,15 @@ e4b8995 the round's route follows the A0 ECO's at the top: its nets go
 to a full route in a session of its own (``B0_PASS=full``), and markers
 that route leaves go to a session that routes their region again
 (``B0_PASS=markers``). Those sessions ran by hand in the Makefile's
-order on the round's patch database (41,350 signal nets to the full
-route).
+order on the round's patch database, at commit e4b8995: the full route
+of 41,350 signal nets ended with no marker in 48 minutes (so the marker
+session had nothing to do), and the session filled the rows and wrote
+the round's files. In the round session's own timing at 1069.5 ps
+(extracted wires, SDC read before the SPEF): setup +18.3 ps at SS with
+no endpoint under 0, TNS 0; hold +0.8 ps at FF and -0.3 ps at SS on 1
+endpoint, ``list_data[214]`` into the list dispatcher. The round's GDS
+was streamed by hand as the Makefile streams it. The B0 top has not been
+judged by `signoff run` yet; the round has no touch stage of its own.
 
 On run T18 the partial sign-off run (``--only slack,clocks,frozen``) passed
 the frozen check and read setup -66.9 ps at SS on the same scan input
