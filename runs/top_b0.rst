@@ -85,8 +85,13 @@ the round's files. In the round session's own timing at 1069.5 ps
 (extracted wires, SDC read before the SPEF): setup +18.3 ps at SS with
 no endpoint under 0, TNS 0; hold +0.8 ps at FF and -0.3 ps at SS on 1
 endpoint, ``list_data[214]`` into the list dispatcher. The round's GDS
-was streamed by hand as the Makefile streams it. The B0 top has not been
-judged by `signoff run` yet; the round has no touch stage of its own.
+was streamed by hand as the Makefile streams it. A partial `signoff run signoff/mdet_b0.toml --only
+slack,electrical -j 10` at commit 2cf9c76 (runs/top_b0_t24_slack.txt,
+11 minutes) passed both: slack 42 of 42 items at 1069.5 ps, with worst
+setup-side slack +15.2 ps and hold +9.7 ps, and electrical 13 of 13.
+It is SIGNOFF PARTIAL, not signed off: the full B0 run, with the lane's
+B0 run beside it, has not been made; the round has no touch stage of
+its own.
 
 On run T18 the partial sign-off run (``--only slack,clocks,frozen``) passed
 the frozen check and read setup -66.9 ps at SS on the same scan input

@@ -37,7 +37,7 @@ endpoint and two slew pins.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Detector clock, A0 | 900 MHz at SS 0.63 V 100 C, 5% OCV, 32 ps | lane setup +4.1 ps, hold +8.6 ps (sign-off, L8, again on T23's lane); top setup +32.1 ps and recovery +19.9 ps at SS, hold +5.1 ps, met in both modes at every corner (sign-off, T24) | L8 64843c4, T24 ee817cc |
-| Detector clock, B0 | 935 MHz by ECO | lane: one round on run L8, 142 of 1,274 cells changed, SIGNOFF PASS at 1069.5 ps with setup +9.1 ps and hold +8.8 ps; top: a trial round on run T18 (92 of 41,604 instances changed, setup -52.5 ps in the flow on scan inputs that run T19 retimes), and a round on run T19 (95 of 40,190 changed, -6.4 ps at SS before it; its route began a full reroute that had not ended), neither judged at the top; the first session of a round on run T20 changed 116 of 42,366 instances (setup -13.1 ps before it), not routed; on run T24, the first A0 top that passes, a round changed 73 of 40,571 instances and routed to no marker: setup -9.4 ps before it and +18.3 ps after it at SS at 1069.5 ps, hold +0.8 ps at FF and -0.3 ps at SS on 1 endpoint in the flow, not yet judged by sign-off (runs/top_b0.rst) | L8 B0 199582e, T18 a783169, T19 d75811c, T20 ad4fe70, T24 e4b8995 |
+| Detector clock, B0 | 935 MHz by ECO | lane: one round on run L8, 142 of 1,274 cells changed, SIGNOFF PASS at 1069.5 ps with setup +9.1 ps and hold +8.8 ps; top: a trial round on run T18 (92 of 41,604 instances changed, setup -52.5 ps in the flow on scan inputs that run T19 retimes), and a round on run T19 (95 of 40,190 changed, -6.4 ps at SS before it; its route began a full reroute that had not ended), neither judged at the top; the first session of a round on run T20 changed 116 of 42,366 instances (setup -13.1 ps before it), not routed; on run T24, the first A0 top that passes, a round changed 73 of 40,571 instances and routed to no marker: setup -9.4 ps before it and +18.3 ps after it at SS at 1069.5 ps, hold +0.8 ps at FF and -0.3 ps at SS on 1 endpoint in the flow; a partial sign-off run (`--only slack,electrical`) passes both at 1069.5 ps, setup +15.2 ps and hold +9.7 ps, SIGNOFF PARTIAL (runs/top_b0.rst) | L8 B0 199582e, T18 a783169, T19 d75811c, T20 ad4fe70, T24 e4b8995 |
 | Fabric clock | 400 MHz, asynchronous | met | T24 |
 | Throughput, top | 15.8 candidates a cycle or more | 16.0 (testbench workload) | top bench, 5b71bd5 |
 | Throughput, lane | 1.98 candidates a cycle or more | 2.0 | lane sign-off bench, L8 |
@@ -158,9 +158,10 @@ Open:
   73 of 40,571 instances and routed to no marker through the round's
   new full route session (commit e4b8995, run by hand in the Makefile's
   order): setup +18.3 ps at SS at 1069.5 ps and hold -0.3 ps at SS on 1
-  list stream endpoint in the flow. It has not been judged by `signoff
-  run` on `mdet_b0`, and the round has no touch stage. Release 1.0 has
-  not been made.
+  list stream endpoint in the flow. A partial sign-off run on `mdet_b0`
+  (`--only slack,electrical`, commit 2cf9c76) passes both (setup
+  +15.2 ps, hold +9.7 ps); the full B0 run has not been made. Release
+  1.0 has not been made.
 - Run T24's routed ECO was not made by one make run from end to end:
   its full route failed on one marker with the code of that time, the
   marker session of commit e6aec5c ran by hand on the kept database,
