@@ -257,7 +257,10 @@ Open:
   latency and register walk repeat those of the clock stage; they are kept
   apart, since each was tested as it stands. The touch stage's slew
   and hold swaps share their swap-and-undo steps (found by the same
-  check at commit 8cabbe5), kept apart for the same reason. The release switch of the
+  check at commit 8cabbe5), and the route of a marker's region is
+  written in both the A0 ECO's and the B0 round's route sessions (commit
+  e4b8995); they are kept apart for the same reason, since a change to
+  the ECO's shared procedures would make the routed top's ECO again. The release switch of the
   project's scripts is parsed alike in `tests/signoff_scripts.sh` and
   `tests/slvt_share.sh`.
 - Global placement of the top took 25 routability rounds and 39 to 52
