@@ -32,7 +32,7 @@
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=bubbles", "+test=bubbles +seed=2", "+test=qam", "+test=counts", "+test=strong", "+test=rst_det", "+test=rst_fab", "+test=abort", "+test=refusals", "+test=ahb"]
+    "plusargs": ["+test=workload", "+test=bubbles", "+test=bubbles +seed=2", "+test=qam", "+test=counts", "+test=strong", "+test=rst_det", "+test=rst_short", "+test=rst_fab", "+test=abort", "+test=refusals", "+test=ahb"]
   },
   "spec": "doc/specification.rst",
   "model": "model/mdet_model.py",

@@ -71,17 +71,27 @@ module mdet
 
   // The stream outputs at the two edges are gated by synchronizers of their
   // own, because a gate fed from the centre misses the port budgets.
+  // The logic behind those ports takes its reset from the column registers,
+  // one clk edge a column after det_rst_n: after a pulse with no clk edge
+  // inside it, columns 0 and 3 are first reset at the third edge. The gates
+  // count four edges, so that they reopen one edge after that.
+  localparam int EDGE_SYNC_STAGES = 4;
+
   logic west_rst_n;
   logic east_rst_n;
 
-  mdet_reset_sync u_reset_sync_west (
+  mdet_reset_sync #(
+    .STAGES      (EDGE_SYNC_STAGES)
+  ) u_reset_sync_west (
     .clk         (clk),
     .rst_async_n (rst_n),
     .test_mode   (test_mode),
     .rst_sync_n  (west_rst_n)
   );
 
-  mdet_reset_sync u_reset_sync_east (
+  mdet_reset_sync #(
+    .STAGES      (EDGE_SYNC_STAGES)
+  ) u_reset_sync_east (
     .clk         (clk),
     .rst_async_n (rst_n),
     .test_mode   (test_mode),

@@ -2541,6 +2541,70 @@ module mdet_tb;
       add(OP_ACROSS_BOTH);
     endfunction
 
+    // A pulse on rst_n with no clk edge inside it, started at a fixed offset
+    // after a rising clk edge. Offsets and widths add up to at most 0.95 ns,
+    // within the shortest clk period that the bench runs.
+    function void short_pulse(realtime offset, realtime width);
+      at_clk();
+      delay(offset);
+      set_rst_n(1'b0);
+      delay(width);
+      set_rst_n(1'b1);
+    endfunction
+
+    function void build_rst_short();
+      realtime offsets [8] = '{0.03, 0.10, 0.25, 0.40, 0.55, 0.70, 0.85, 0.50};
+      realtime widths  [8] = '{0.90, 0.02, 0.60, 0.10, 0.35, 0.20, 0.05, 0.45};
+
+      // in a first pass at full rate, with LLR beats on their way out and
+      // list_valid held high after the pulse
+      for (int trial = 0; trial < 8; trial++) begin
+        feed_list(200, 0, LIST_MIXED);
+        start(1'b0, trial % 4, trial, 10 + 12 * trial, 200);
+        wait_accepted(30 + trial);
+        short_pulse(offsets[trial], widths[trial]);
+        clk_cycles(40);
+        stop_streams();
+        wait_status(ST_DET_RESET, 0, 60, "the end of a pulse with no clk edge");
+        read_all();
+        clear_events();
+      end
+
+      // in a re-detection at full rate, with apri_valid held high
+      for (int trial = 0; trial < 8; trial++) begin
+        full_pass(1'b0, trial % 4, 1, 30, 24, 0, LIST_MIXED, 1'b1);
+        feed_apri(-1, 0, APRI_MIXED);
+        start(1'b1, trial % 4, 2, 40, 0);
+        wait_accepted(12 + trial);
+        short_pulse(offsets[7 - trial], widths[7 - trial]);
+        clk_cycles(40);
+        stop_streams();
+        wait_status(ST_DET_RESET, 0, 60, "the end of a pulse with no clk edge");
+        read_all();
+        clear_events();
+      end
+
+      // swept across the acceptance of a first-pass START, as in build_rst_det
+      for (int trial = 0; trial < 24; trial++) begin
+        reg_write(REG_CONFIG, config_word(1'b0, trial % 4, 2, 25 + trial));
+        reg_write(REG_TONES, 12 + trial % 5);
+        add(OP_ACROSS);
+        hclk_cycles(trial / 6);
+        at_negedge();
+        queue_write(REG_CTRL, 32'h1);
+        for (int e = 0; e < 3; e++)
+          at_posedge();
+        clk_cycles(1 + trial % 6);
+        short_pulse(0.1 + 0.03 * trial, 0.1);
+        wait_queued();
+        add(OP_ACROSS_CHECK);
+        wait_pass_end();
+        check_after_pass();
+        clear_events();
+      end
+      add(OP_ACROSS_BOTH);
+    endfunction
+
     function void build_rst_fab();
       // hresetn mid-pass and during a counter read, START in the first cycle after
       feed_list(800, 0, LIST_MIXED);
@@ -3156,6 +3220,7 @@ module mdet_tb;
       "counts":   script.build_counts();
       "strong":   script.build_strong();
       "rst_det":  script.build_rst_det();
+      "rst_short": script.build_rst_short();
       "rst_fab":  script.build_rst_fab();
       "abort":    script.build_abort();
       "refusals": script.build_refusals();
