@@ -176,16 +176,26 @@ The count can be one edge longer, because ``rst_n`` is asynchronous to
 ========== ================================================================
 Edge       Released
 ========== ================================================================
-2          The three synchronized detector resets (centre, west edge and
-           east edge), the output gates, pass control and the counters
+2          The centre's synchronized detector reset, pass control and the
+           counters
 3          Columns 1 and 2 and their lanes 2 to 5
 4          Columns 0 and 3, the two dispatchers, the LLR output register
-           and lanes 0, 1, 6 and 7
+           and lanes 0, 1, 6 and 7; the synchronized resets of the west
+           and east edges, and with them the output gates
 18         ``STATUS.DET_RESET`` falls, and a pending START is decided
 ========== ================================================================
 
 No ready output rises before a START is decided, so no beat is accepted
 before every lane is out of reset.
+
+Each column takes its reset from a register, one ``clk`` edge after the
+column nearer the centre.
+After a pulse on ``rst_n`` with no rising ``clk`` edge inside it, columns 0
+and 3 are therefore first reset at edge 3 and again at edge 4.
+The edge synchronizers count four edges, so the output gates reopen only
+after the registers behind them have been reset, and no ready output and no
+LLR beat of a tone accepted before the pulse leaves the block after it
+(bench run ``rst_short``).
 The fabric domain leaves reset two ``hclk`` edges after ``hresetn`` rises.
 With ``test_mode`` at 1 both synchronizers are bypassed, so the reset pins act
 directly on the logic.

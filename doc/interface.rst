@@ -120,7 +120,8 @@ specification, section 2.
 A beat is accepted in a cycle in which its valid and ready are both high.
 ``list_ready`` and ``apri_ready`` come from registers, ANDed with the
 detector's synchronized reset so that they fall as soon as ``rst_n`` is
-asserted.
+asserted, and rise again no earlier than four ``clk`` edges after it is
+released.
 ``list_ready`` is high only while a first pass runs, has tones left to accept
 and has not been aborted, and while no reset of the detector or of a lane is
 active.

@@ -1110,6 +1110,10 @@ bubbles      Lane, top  Random gaps in every stream, with ``llr_data`` asserted 
 rst_det      Top        ``rst_n`` alone in mid-traffic in a first pass and in a
                         re-detection, a START and a status read in the first
                         ``hclk`` cycle after it, and a one-cycle ``rst_n`` pulse
+rst_short    Top        ``rst_n`` pulses with no ``clk`` edge inside them, in a first
+                        pass and a re-detection at full rate with valid held high,
+                        and swept across the acceptance of a START: no ready and no
+                        LLR beat after the pulse until a new START is decided
 rst_fab      Top        ``hresetn`` alone mid-pass, a START in the first cycle after
                         it, and ``hresetn`` one cycle after a START write
 workload     Lane, top  Sustained traffic that measures candidates a cycle and

@@ -246,8 +246,13 @@ Open:
 - The top testbench's check that ready is low exactly in paced cycles was
   written together with the dispatcher change that it checks.
 - Mutants that survive a draw and change no port value under legal
-  stimulus: at the top, a tone-stage clock-gate enable stuck at 1 and a
-  lane tracker-done reset lost; at the lane, in other draws, a
+  stimulus: at the top, a tone-stage clock-gate enable stuck at 1, a
+  lane tracker-done reset lost, and (in the draw at commit bb03e76) the
+  east edge reset synchronizer's first stage stuck at 1, which opens the
+  east output gates at the third `clk` edge after release instead of the
+  fourth; by reasoning, not by proof, the registers behind those gates are
+  reset at that edge already, so no port value differs in a cycle-based
+  simulation, and only the real gate's margin against a glitch is lost; at the lane, in other draws, a
   tracker-bank clock enable stuck at 1, a lost reset of the pair valid and
   a configuration register loaded outside `cfg_start`.
 - The routed ECO's three sessions repeat some steps of each other (locking
