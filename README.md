@@ -10,8 +10,12 @@ The top (`mdet`) deals tones to the lanes along a pipelined spine and holds an
 AHB-Lite slave for pass control and counters.
 Release A0 runs at 900 MHz; release B0 is to reach 935 MHz by timing ECO on
 the routed A0 databases.
-The top of run T24 passes sign-off at A0 (SIGNOFF PASS); the top's B0
-round and release 1.0 are open, as listed under Status.
+The top of run T24 passes sign-off at A0 (SIGNOFF PASS) on the RTL before
+commit bb03e76, which lengthened the top's two edge reset synchronizers
+from two stages to four (section 4.2 of the integration notes); the top
+has not yet been signed off on the current RTL. Run T25, a `make signoff`
+from a clean checkout at commit bb03e76, builds both levels again. The
+top's B0 round and release 1.0 are open, as listed under Status.
 
 ## Targets and results
 
@@ -154,6 +158,14 @@ project's 9 scripts pass, flat timing included (setup +19.9 ps, hold
   (``ECO_PASS=hold_markers``; in run T24, 49 nets to no marker).
 
 Open:
+- The top's RTL changed at commit bb03e76: after an `rst_n` pulse with no
+  rising `clk` edge inside it, the stream ports reopened at the second
+  edge, while the registers behind them were first reset at the third
+  (bench run `rst_short` failed with ready high and an LLR beat after the
+  pulse). The edge synchronizers now count four edges, and the run
+  passes. Run T24's sign-off, its B0 round and the lane and top figures
+  below that name T24 were made on the RTL before that commit; run T25
+  is the top built from the current RTL.
 - The top's B0 round on the passing A0 top (runs/top_b0.rst) changed
   73 of 40,571 instances and routed to no marker through the round's
   new full route session (commit e4b8995, run by hand in the Makefile's
