@@ -163,7 +163,7 @@ Open:
   edge, while the registers behind them were first reset at the third
   (bench run `rst_short` failed with ready high and an LLR beat after the
   pulse). The edge synchronizers now count four edges, and the run
-  passes. Run T24's sign-off, its B0 round and the lane and top figures
+  passes. Run T24's sign-off, its B0 round and the top figures
   below that name T24 were made on the RTL before that commit; run T25
   is the top built from the current RTL.
 - The top's B0 round on the passing A0 top (runs/top_b0.rst) changed
