@@ -229,7 +229,8 @@ with ``IRQ_ENABLE``, so it follows a change of either one cycle later.
 The counters are 32 bits wide, count in the detector domain, clear on a
 detector reset only, and wrap.
 ``STALLS`` counts the cycles in which the pacing rule of section 4.1 holds
-ready low, so it stays at zero for list lengths of 16 or less.
+ready low while the stream's valid is high, so it stays at zero for list
+lengths of 16 or less.
 If an event and a write of 1 that clears its ``ERROR`` or ``IRQ_STATUS`` bit
 meet in one cycle, the bit is set.
 
@@ -257,15 +258,15 @@ The following transfers get the two-cycle ERROR response and have no effect:
 word, an address with bits 1:0 not zero, and an offset outside the map.
 Writes to read-only registers are ignored with an OKAY response.
 
-Writes and reads of registers other than the counters complete with no wait
-state, except in the first cycles after a fabric reset (section 8.2).
+Writes, and reads of registers other than the counters, complete with no
+wait state, except in the first cycles after a fabric reset (section 8.2).
 A write is seen by a read in the next transfer.
 A counter read inserts wait states while a snapshot of the counter is taken in
 the detector domain, and returns the count at some cycle between its address
 phase and its completion.
 While ``STATUS.DET_RESET`` is 1, a counter read completes with zero without
-waiting for the detector, and a counter read that is waiting when the
-detector enters reset also completes with zero.
+waiting for the detector, and a counter read that is still waiting when
+``STATUS.DET_RESET`` rises also completes with zero.
 
 7. Pass control
 ===============
@@ -298,7 +299,9 @@ A write with both ``START`` and ``ABORT`` set is taken as an ABORT alone.
 A re-detection uses the tone count and the bits per layer of the last first
 pass, and the shift and clip of its own START.
 
-The ready of the pass's stream rises within 32 detector cycles of the start.
+The ready of the pass's stream rises within 32 ``clk`` cycles of the latest
+of the edge that completes the START write, the end of the previous pass and
+the rise of ``rst_n``.
 A first pass clears ``LIST_STORED`` when it starts and sets it when it ends
 complete.
 
@@ -308,6 +311,15 @@ complete.
 A pass ends when all its tones have been accepted, or it has been aborted,
 and the LLR beats of all accepted tones have been sent.
 ``BUSY`` then falls, ``OUTCOME`` is written and ``IRQ_STATUS.DONE`` is set.
+Every pass ends L/2 + 14 ``clk`` cycles (first pass) or L/2 + 20 cycles
+(re-detection) after the edge at which its stream closes: the edge that
+accepts its last tone, or the edge at which an ABORT closes it, after which
+its ready stays low.
+A complete pass therefore ends at the edge at which the decoder samples its
+last LLR beat.
+At the end of a pass, ``BUSY`` falls and ``OUTCOME`` and ``LIST_STORED`` take
+their new values in the same ``hclk`` cycle, in which ``IRQ_STATUS.DONE`` is
+set.
 The detector decides no START in the 16 ``clk`` cycles after a pass end, so
 ``BUSY`` is seen to fall and ``IRQ_STATUS.DONE`` is set for every pass, even
 when a START is pending at its end.
@@ -328,8 +340,12 @@ An aborted first pass leaves ``LIST_STORED`` at 0.
 An ABORT while the last beats of a pass drain still ends it with outcome
 aborted.
 An ABORT with no pass running has no effect.
-If the detector sees an ABORT and a START in the same cycle, it takes the
-ABORT first and then refuses the START as in rule 1.
+An ABORT is taken as soon as it reaches the detector, also while a START
+waits out the 16 cycles after a pass end.
+An ABORT and a START taken in the same cycle, as after a detector reset with
+both pending, act in that order: a running pass is aborted and the START
+refused by rule 1, and with no pass running the START is decided by the rules
+of section 7.1.
 
 8. Resets
 =========

@@ -601,6 +601,11 @@ The ready registers reset synchronously, so each ready output is also ANDed
 with the synchronized detector reset.
 This holds both ready outputs low from the moment ``rst_n`` is asserted, and
 no beat is accepted at the edge that applies the reset.
+The gates at the two edges have synchronizers of their own, which release
+four ``clk`` edges after ``rst_n`` rises: the column registers carry the
+reset to columns 0 and 3 two edges after the centre, so after a pulse with
+no ``clk`` edge inside it those columns are first reset at the third edge,
+and the gates reopen only once the registers behind them are reset.
 ``llr_valid`` and ``llr_data`` are gated in the same way, and so is
 ``ahb_readyout`` with the synchronized fabric reset.
 
@@ -622,12 +627,18 @@ A first pass clears "list stored" at its start.
 A pass ends when all its tones have been accepted, or it has been aborted,
 and every accepted tone's LLR beat has been sent.
 BUSY then falls and the outcome is written.
+This is L/2 + 14 cycles (first pass) or L/2 + 20 cycles (re-detection)
+after the edge at which the pass's stream closes, by the acceptance of its
+last tone or by an ABORT, whether or not beats are in flight (section 4.6).
 A START that is pending at that moment waits 16 cycles before it is decided,
 so BUSY stays low long enough for the fabric side to see it fall and set
 ``IRQ_STATUS.DONE``.
 A first pass that ends complete sets "list stored".
 ABORT lowers both ready outputs in the same cycle, lets the beats in flight
 drain to the LLR stream and ends the pass with outcome aborted.
+An ABORT is taken as soon as it reaches the detector, also while a START
+waits out the 16 cycles; an ABORT and a START taken in the same cycle, as
+after a detector reset with both pending, act in that order.
 A re-detection uses the tone count and bits per layer of the last first pass.
 
 A detector reset alone ends a running pass with outcome reset, clears the
@@ -658,6 +669,9 @@ From the acknowledge of an accepted START, BUSY is held at 1 on the fabric
 side until the mirrored busy (or detector-in-reset) is seen, so
 ``START_PENDING`` and BUSY never both read 0 while an accepted pass runs.
 The other levels can lag the detector by up to four ``hclk`` cycles.
+All the levels cross through one synchronizer and one filter, so at a pass
+end BUSY, the outcome and "list stored" change on the fabric side in the same
+``hclk`` cycle.
 
 At the end of a fabric reset the fabric side loads its edge registers from
 the synchronized levels, so the reset invents no pass end.
