@@ -2518,25 +2518,14 @@ module mdet_tb;
       // raises BUSY and its acknowledge at the fourth clk edge after it. The
       // wait before the write moves the hclk phase against clk.
       for (int trial = 0; trial < ACROSS_TRIALS; trial++) begin
-        reg_write(REG_CONFIG, config_word(1'b0, trial % 4, 2, 25 + trial));
-        reg_write(REG_TONES, 12 + trial % 5);
-        add(OP_ACROSS);
-        hclk_cycles(trial / 6);
-        at_negedge();
-        queue_write(REG_CTRL, 32'h1);
-        for (int e = 0; e < 3; e++)
-          at_posedge();
+        across_write(trial);
         clk_cycles(2 + trial % 6);
         delay(0.2);
         set_rst_n(1'b0);
         clk_cycles(1 + (trial / 6) % 2);
         delay(0.2);
         set_rst_n(1'b1);
-        wait_queued();
-        add(OP_ACROSS_CHECK);
-        wait_pass_end();
-        check_after_pass();
-        clear_events();
+        across_answer();
       end
       add(OP_ACROSS_BOTH);
     endfunction
@@ -2552,6 +2541,38 @@ module mdet_tb;
       set_rst_n(1'b1);
     endfunction
 
+    // After a short pulse in a pass: the stream's valid stays high for 40
+    // cycles, in which no ready and no LLR beat may come.
+    function void after_short_pulse();
+      clk_cycles(40);
+      stop_streams();
+      wait_status(ST_DET_RESET, 0, 60, "the end of a pulse with no clk edge");
+      read_all();
+      clear_events();
+    endfunction
+
+    // A first-pass START written for a trial of a sweep of rst_n across its
+    // acceptance, up to the third hclk edge after the write
+    function void across_write(int trial);
+      reg_write(REG_CONFIG, config_word(1'b0, trial % 4, 2, 25 + trial));
+      reg_write(REG_TONES, 12 + trial % 5);
+      add(OP_ACROSS);
+      hclk_cycles(trial / 6);
+      at_negedge();
+      queue_write(REG_CTRL, 32'h1);
+      for (int e = 0; e < 3; e++)
+        at_posedge();
+    endfunction
+
+    // The answer to a START that met rst_n, and the end of its pass
+    function void across_answer();
+      wait_queued();
+      add(OP_ACROSS_CHECK);
+      wait_pass_end();
+      check_after_pass();
+      clear_events();
+    endfunction
+
     function void build_rst_short();
       realtime offsets [8] = '{0.03, 0.10, 0.25, 0.40, 0.55, 0.70, 0.85, 0.50};
       realtime widths  [8] = '{0.90, 0.02, 0.60, 0.10, 0.35, 0.20, 0.05, 0.45};
@@ -2563,11 +2584,7 @@ module mdet_tb;
         start(1'b0, trial % 4, trial, 10 + 12 * trial, 200);
         wait_accepted(30 + trial);
         short_pulse(offsets[trial], widths[trial]);
-        clk_cycles(40);
-        stop_streams();
-        wait_status(ST_DET_RESET, 0, 60, "the end of a pulse with no clk edge");
-        read_all();
-        clear_events();
+        after_short_pulse();
       end
 
       // in a re-detection at full rate, with apri_valid held high
@@ -2577,30 +2594,15 @@ module mdet_tb;
         start(1'b1, trial % 4, 2, 40, 0);
         wait_accepted(12 + trial);
         short_pulse(offsets[7 - trial], widths[7 - trial]);
-        clk_cycles(40);
-        stop_streams();
-        wait_status(ST_DET_RESET, 0, 60, "the end of a pulse with no clk edge");
-        read_all();
-        clear_events();
+        after_short_pulse();
       end
 
       // swept across the acceptance of a first-pass START, as in build_rst_det
       for (int trial = 0; trial < 24; trial++) begin
-        reg_write(REG_CONFIG, config_word(1'b0, trial % 4, 2, 25 + trial));
-        reg_write(REG_TONES, 12 + trial % 5);
-        add(OP_ACROSS);
-        hclk_cycles(trial / 6);
-        at_negedge();
-        queue_write(REG_CTRL, 32'h1);
-        for (int e = 0; e < 3; e++)
-          at_posedge();
+        across_write(trial);
         clk_cycles(1 + trial % 6);
         short_pulse(0.1 + 0.03 * trial, 0.1);
-        wait_queued();
-        add(OP_ACROSS_CHECK);
-        wait_pass_end();
-        check_after_pass();
-        clear_events();
+        across_answer();
       end
       add(OP_ACROSS_BOTH);
     endfunction
