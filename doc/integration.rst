@@ -140,7 +140,8 @@ boundary meets setup (+80.4 ps) and hold (+57.8 ps).
 
 Each clock domain has its own active-low reset.
 Each reset is asserted asynchronously and released inside the block through
-a two-flop synchronizer, so the integrator needs no synchronizer of its own.
+synchronizers (two flops, and four for the gates of the stream ports, as
+section 4.2 gives), so the integrator needs no synchronizer of its own.
 A pulse of any length resets its domain for at least two cycles of that
 domain's clock.
 What each reset does alone is listed below, and Felis-MDET interface,
