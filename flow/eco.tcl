@@ -289,7 +289,12 @@ proc port_register_clock_pins {skip} {
 # same subtree, as many levels as bring its latest load within
 # eco_port_trim_target of the mean, while no load falls more than
 # eco_port_trim ahead of it and setup into the loads allows. The climb
-# stops at the subtree's clock gate or at a tap, repeater or trunk buffer.
+# stops below the subtree's clock gate and at a tap, repeater or trunk
+# buffer, and a net takes at most eco_port_trim_net_loads hung buffers.
+# Each saving is read on the tree as it stands, without the load that the
+# hung buffers add to the higher net: in run T25 five leaf buffers hung on
+# one ICGx1's output and twelve on the buffer below it made the list
+# dispatcher's data registers 285 ps late at SS instead of earlier.
 proc clock_climb_stop {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -333,6 +338,7 @@ if {[llength $port_clock_pins]} {
 set trim_moves 0
 set trimmed [dict create]
 set moves {}
+set hung_loads [dict create]
 if {[info exists eco_port_trim] && [llength $port_clock_pins]} {
   set units [dict create]
   foreach iterm $port_clock_pins {
@@ -398,8 +404,11 @@ if {[info exists eco_port_trim] && [llength $port_clock_pins]} {
     while {![clock_climb_stop $driver]} {
       set net [[$driver findITerm A] getNet]
       set upper [$net getFirstOutput]
-      if {$upper eq "NULL" || ([clock_climb_stop [$upper getInst]]
-                                && ![string match ICG* [[[$upper getInst] getMaster] getName]])} {
+      if {$upper eq "NULL" || [clock_climb_stop [$upper getInst]]} {
+        break
+      }
+      if {[dict exists $hung_loads [$net getName]]
+          && [dict get $hung_loads [$net getName]] >= $eco_port_trim_net_loads} {
         break
       }
       set saving [expr {$base - [clock_latency [sta::find_pin [[$upper getInst] getName]/[[$upper getMTerm] getName]]]}]
@@ -417,6 +426,7 @@ if {[info exists eco_port_trim] && [llength $port_clock_pins]} {
     utl::info FLW 136 [format "%s: %d loads %.1f to %.1f ps late, setup room %.1f ps, hung %d levels higher, %.1f ps earlier" \
       $name [llength $lates] $earliest $worst $room $levels $best_saving]
     if {$best_net ne "NULL"} {
+      dict incr hung_loads [$best_net getName]
       lappend moves [list $name [$best_net getName]]
       foreach clock_pin $clock_pins {
         dict set trimmed [get_full_name $clock_pin] [expr {-$best_saving}]

@@ -331,6 +331,8 @@ set eco_port_skip     {clk hclk scan_en test_mode rst_n hresetn}
 # 55.6 ps).
 set eco_port_trim        30.0
 set eco_port_trim_target 15.0
+# Hung buffers a net may take (flow/eco.tcl, port registers).
+set eco_port_trim_net_loads 2
 
 # Buffer trees behind tie cells are repaired for slew like any net.
 set eco_tie_repair    1
