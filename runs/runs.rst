@@ -121,6 +121,12 @@ T23 mdet      6868e4f 11_detail_route +17.0    0         -40.9     0        0   
 T23 mdet      1bfd236 11_eco          +30.6    0         -33.0     0        0      n/a        top_t23
 T24 mdet      e6aec5c 11_eco          +32.1    0         +1.7      0        0      n/a        top_t24
 T24 mdet      e6aec5c 11_touch        +19.9    0         +5.1      0        0      n/a        top_t24
+T25 mdet      bb03e76 7_place         +49.8    0         +2.6      n/a      n/a    4,568.4    top_t25
+T25 mdet      bb03e76 8_cts           +44.2    0         -85.0     n/a      n/a    4,974.5    top_t25
+T25 mdet      bb03e76 9_hold          +44.4    0         +9.8      n/a      n/a    5,551.8    top_t25
+T25 mdet      bb03e76 10_global_route +42.4    0         +2.4      0        n/a    5,599.4    top_t25
+T25 mdet      bb03e76 11_detail_route +22.9    0         -36.0     0        1      5,599.4    top_t25
+T25 mdet      bb03e76 11_eco          +21.7    0         -105.7    0        0      n/a        top_t25
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -190,3 +196,11 @@ last marker, in that session's own timing (SDC read before the SPEF);
 its 11_touch row is the touch stage after its swaps, timed as sign-off
 reads the SPEF (first), which reads setup 12.2 ps lower at SS on the
 same database.
+Run T25 rebuilt both levels from an empty folder by `make -j3 signoff`
+in a clean checkout at commit bb03e76, the first top built from the RTL
+with four-stage edge reset synchronizers. The lane repeated run L8's
+rows. The top's 11_eco row is the route session of the ECO's first
+session at commit bb03e76, whose hold at SS was -105.7 ps: that session
+hung clock buffers of late list dispatcher registers on a clock gate's
+output (runs/top_t25.rst); its hold session's full route was stopped,
+and the ECO was started again with the fix of commit 8d6f097.
