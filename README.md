@@ -13,9 +13,14 @@ the routed A0 databases.
 The top of run T24 passes sign-off at A0 (SIGNOFF PASS) on the RTL before
 commit bb03e76, which lengthened the top's two edge reset synchronizers
 from two stages to four (section 4.2 of the integration notes); the top
-has not yet been signed off on the current RTL. Run T25, a `make signoff`
-from a clean checkout at commit bb03e76, builds both levels again. The
-top's B0 round and release 1.0 are open, as listed under Status.
+has not yet been signed off on the current RTL. Run T25
+(runs/top_t25.rst), a `make -j3 signoff` from a clean checkout at commit
+bb03e76 with an empty build folder, built both levels again: the lane
+repeated run L8 and passes sign-off, and the top's routed ECO missed hold
+by 105.7 ps at the list stream ports, because its first session hung
+clock buffers on a clock gate's output; the ECO runs again with the fix
+of commit 8d6f097. The top's B0 round and release 1.0 are open, as
+listed under Status.
 
 ## Targets and results
 
@@ -158,6 +163,17 @@ project's 9 scripts pass, flat timing included (setup +19.9 ps, hold
   (``ECO_PASS=hold_markers``; in run T24, 49 nets to no marker).
 
 Open:
+- Run T25's top (runs/top_t25.rst): the routed ECO's step that hangs the
+  clock buffers of late port registers higher in their subtrees reads
+  each move's saving on the tree as it stands, without the load that the
+  moves add to the higher net. At commit bb03e76 it hung five leaf
+  buffers on the list dispatcher's ICGx1 output and twelve on the buffer
+  below it, and the slice's registers came out 285 ps late (hold
+  -105.7 ps at SS). Commit 8d6f097 stops the climb below a clock gate and
+  lets a net take at most two hung buffers; the estimate itself still
+  ignores the added load, and on run T25 some port registers stay 40 to
+  110 ps late before the route, against sign-off's port skew limit of
+  55.6 ps. A move judged by timing after it is made has not been written.
 - The top's RTL changed at commit bb03e76: after an `rst_n` pulse with no
   rising `clk` edge inside it, the stream ports reopened at the second
   edge, while the registers behind them were first reset at the third
