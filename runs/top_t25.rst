@@ -103,5 +103,13 @@ sign-off's port skew limit (55.6 ps at SS) may not be met by them.
 
 The ECO sessions, the touch stage, the final stage, the GDS and the
 top's sign-off run by hand in the Makefile's order, from the same
-detailed route, with the route lock.
-This section is written when they end.
+detailed route, with the route lock, started at 23:33 UTC.
+The first session (171 s) added 1,399 cells, removed 2, resized 147,
+moved 31 (none more than 0.81 um) and added 5 clock delay stages at port
+register gates.
+Its route of 41,301 nets left one marker after 63 iterations, its retry
+of that net left two, and the session then began to route all 41,272
+signal nets again (at 01:05 UTC), as the route session does after a
+failed retry.
+At the time of this record that route had not ended; the hold session,
+its routes, the touch and final stages and sign-off had not run.
