@@ -111,5 +111,33 @@ Its route of 41,301 nets left one marker after 63 iterations, its retry
 of that net left two, and the session then began to route all 41,272
 signal nets again (at 01:05 UTC), as the route session does after a
 failed retry.
-At the time of this record that route had not ended; the hold session,
-its routes, the touch and final stages and sign-off had not run.
+That route was stopped at 01:12 UTC, before its end, since the hold
+session and sign-off could not end within the session, and the machine
+was used for the trial below.
+
+6. Why the list dispatcher's registers are late
+===============================================
+
+Read on the detailed route (11_detail_route.odb and its SPEF, scratch
+scripts):
+
+* The five leaf buffers that the ECO finds 95 to 110 ps late each drive
+  one or two ``u_list_dispatch/beat_data`` registers of the data slice
+  ``gen_slice[1]``, 0.3 um from them, at x = 125.6 to 167.8 um. Their
+  input nets are two of the slice's sixteen leaf nets, driven from
+  x = 204.6 and 208.7 um: the nets' pin boxes have half-perimeters of
+  83.9 and 94.7 um, and each carries 7 and 9 loads.
+* On the extracted wires the stage from the leaf net's driver to a leaf
+  buffer's output takes 57.7 to 67.3 ps, against 24.6 to 37.9 ps for the
+  slice's other leaf stages.
+* A trial (not committed) judged each climb move on clock wires
+  estimated from the placement, before and after it. There the latest
+  port register of the slice reads 801.6 ps, about 45 ps after the mean,
+  and no move brought it earlier by 1 ps without making another register
+  of the subtree up to 24 ps later: every move was undone. The placed
+  estimate does not show the routed delay of these long leaf nets, so it
+  cannot judge the climb, and the trial was dropped.
+
+The cause lies in the tree stage: the slice's leaf buffers stand about
+40 to 80 um east of the registers that the floorplan fixes next to the
+west edge column. This has not been changed.

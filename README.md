@@ -173,7 +173,13 @@ Open:
   lets a net take at most two hung buffers; the estimate itself still
   ignores the added load, and on run T25 some port registers stay 40 to
   110 ps late before the route, against sign-off's port skew limit of
-  55.6 ps. A move judged by timing after it is made has not been written.
+  55.6 ps. Those registers are fixed next to the west edge column, and
+  their slice's leaf buffers stand 40 to 80 um east of them (leaf nets
+  with half-perimeters of 84 and 95 um), so the cause lies in the tree
+  stage. A trial that judged each move on clock wires estimated from the
+  placement read the slice only about 45 ps late and undid every move; it
+  was dropped (runs/top_t25.rst, section 6). Run T25's top has no
+  routed ECO, final stage or sign-off.
 - The top's RTL changed at commit bb03e76: after an `rst_n` pulse with no
   rising `clk` edge inside it, the stream ports reopened at the second
   edge, while the registers behind them were first reset at the third
