@@ -18,9 +18,11 @@ has not yet been signed off on the current RTL. Run T25
 bb03e76 with an empty build folder, built both levels again: the lane
 repeated run L8 and passes sign-off, and the top's routed ECO missed hold
 by 105.7 ps at the list stream ports, because its first session hung
-clock buffers on a clock gate's output; the ECO runs again with the fix
-of commit 8d6f097. The top's B0 round and release 1.0 are open, as
-listed under Status.
+clock buffers on a clock gate's output. Commit 8d6f097 bounds that step;
+its run of the ECO was stopped during its route, and the list
+dispatcher's late registers point to the tree stage (runs/top_t25.rst,
+section 6). The top's B0 round and release 1.0 are open, as listed under
+Status.
 
 ## Targets and results
 
