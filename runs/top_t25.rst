@@ -141,3 +141,7 @@ scripts):
 The cause lies in the tree stage: the slice's leaf buffers stand about
 40 to 80 um east of the registers that the floorplan fixes next to the
 west edge column. This has not been changed.
+On the tree stage's database (8_cts.odb), the slice's leaf nets 8 and 0
+are the two longest leaf nets behind any clock gate (pin box
+half-perimeters of 94.7 and 83.9 um); the longer clock nets are the
+taps' own upper nets.
