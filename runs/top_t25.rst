@@ -145,3 +145,8 @@ On the tree stage's database (8_cts.odb), the slice's leaf nets 8 and 0
 are the two longest leaf nets behind any clock gate (pin box
 half-perimeters of 94.7 and 83.9 um); the longer clock nets are the
 taps' own upper nets.
+A trial tree stage (not committed) with a sink cluster diameter of 30 um
+(``-sink_clustering_max_diameter``) on the same placement left those two
+leaf nets as they were (94.7 and 83.9 um), with 41 leaf buffers in place
+of 33 and 1,612 tree buffers in place of 1,634: the builder's clustering
+does not reach the gated slice's leaf level.
