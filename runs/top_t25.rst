@@ -36,6 +36,13 @@ checks passing, setup +4.128 ps and hold +8.622 ps, 38.553 mW.
 The lane's B0 round was held back by hand once its first session had
 run, so that the top's detailed routes and sign-off took the route lock
 first, and it was stopped with the make call (section 4).
+After the top's ECO was stopped, `make -j2 signoff-lane-b0` at commit
+b03ee92 made the lane's ECO again, since the ECO script had changed (its
+databases came out the same, and make rebuilt nothing after it), then
+the lane's B0 round, which repeated run L8's (142 of 1,274 instances
+changed, largest move 4.806 um, no marker), and its sign-off:
+SIGNOFF PASS at 1069.5 ps, 30 checks passing, setup +9.071 ps, hold
++8.822 ps, 39.666 mW.
 
 3. Top through detailed routing
 ===============================
