@@ -7,6 +7,61 @@
 # Leaf buffers
 # ----------------------------------------------------------------------------
 
+# Registers below a clock net, through buffers and inverters but not
+# through clock gates or blocks.
+proc registers_below {net} {
+  set registers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend registers $iterm
+      } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+# The nets that a leaf buffer may be fed from: the net of its pins and each
+# net above it that the builder drives, up to the clock gate that roots the
+# subtree. Tap nets, driven by the trunk, are not among them, nor is a net
+# of the memory feeds or of an earlier leaf buffer.
+proc feed_nets {net} {
+  global clock_root_buffer clock_buffers
+  set chain {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend chain $net
+      break
+    }
+    if {$master ni [concat $clock_root_buffer $clock_buffers] || ![string match clkbuf_* [$inst getName]]} {
+      break
+    }
+    lappend chain $net
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  return $chain
+}
+
 # The builder hangs registers that lie apart from its clusters, such as the
 # scan retiming flops beside the lanes, on the upper buffers of a tap, where
 # run T18 read up to 163.5 ps of clock slew at TT against 60 ps. Each clock
@@ -25,6 +80,8 @@ foreach pin [all_registers -clock_pins] {
 }
 set leaf_buffers 0
 set leaf_pins 0
+set leaf_clusters {}
+set slow_iterms [concat {*}[dict values $slow_pins]]
 foreach net_name [lsort [dict keys $slow_pins]] {
   set left [dict get $slow_pins $net_name]
   while {[llength $left]} {
@@ -49,11 +106,135 @@ foreach net_name [lsort [dict keys $slow_pins]] {
     set location [list [expr {double($sum_x) / [llength $cluster] / $dbu}] [expr {double($sum_y) / [llength $cluster] / $dbu}]]
     insert_buffer -buffer_cell $leaf_buffer -load_pins [lmap iterm $cluster {sta_pin $iterm}] \
       -location $location -buffer_name clock_leaf_buffer -net_name clock_leaf
+    set buffer [[[[lindex $cluster 0] getNet] getFirstOutput] getInst]
+    # Only a gated subtree's leaf buffers may move up their chain, and not
+    # onto the clock gate's own output, whose small cell drives the
+    # subtree's root buffer alone. Below a tap the chain would reach
+    # thousands of registers.
+    set chain [feed_nets [$block findNet $net_name]]
+    if {[llength $chain] > 2 && [string match ICG* [[[[[lindex $chain end] getFirstOutput] getInst] getMaster] getName]]} {
+      lappend leaf_clusters [list $buffer $cluster [lrange $chain 0 end-1] [lindex $chain end]]
+    }
     incr leaf_buffers
     incr leaf_pins [llength $cluster]
     set left $rest
   }
 }
+estimate_parasitics -placement
+
+# The builder clusters a gated subtree's registers from its middle, so
+# registers that the floorplan fixes far from the rest hang on a leaf net
+# driven tens of um away. In run T25 such leaf nets of the list
+# dispatcher's data slice 1 were routed to 84 and 95 um, and their
+# registers' leaf buffers came 95 to 110 ps after the mean on the
+# extracted wires, against 40 to 50 ps for the slice's other registers;
+# the placed estimate showed only 20 to 58 ps of that. Leaf buffers of a
+# gated subtree that stand more than leaf_far from their net's driver are
+# therefore fed by a repeater of their own at their centroid, one for each
+# group within leaf_group_reach, hung on the lowest net that all the
+# group's chains share below the clock gate. From a shared net two levels
+# up, as in that slice, the repeater and the leaf buffer take the place of
+# the two tree buffers that the other registers have below it, and the
+# long wire is driven by a tree buffer.
+proc driver_distance {net iterm} {
+  global dbu
+  lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+  lassign [[$iterm getInst] getLocation] x y
+  return [expr {double(abs($x - $dx) + abs($y - $dy)) / $dbu}]
+}
+set far_groups {}
+foreach item $leaf_clusters {
+  lassign $item buffer cluster chain top
+  if {[driver_distance [lindex $chain 0] [$buffer findITerm A]] <= $leaf_far} {
+    continue
+  }
+  lassign [$buffer getLocation] x y
+  set placed 0
+  for {set index 0} {$index < [llength $far_groups]} {incr index} {
+    lassign [lindex $far_groups $index] group_top members
+    lassign [[lindex $members 0 0] getLocation] x0 y0
+    if {$group_top eq $top && double(abs($x - $x0) + abs($y - $y0)) / $dbu <= $leaf_group_reach} {
+      lset far_groups $index 1 end+1 [list $buffer $cluster $chain]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend far_groups [list $top [list [list $buffer $cluster $chain]]]
+  }
+}
+set far_buffers 0
+foreach group $far_groups {
+  lassign $group top members
+  # The shared nets, from the lowest up, leaving out the members' own nets.
+  set shared [lrange [lindex $members 0 2] 1 end]
+  foreach member [lrange $members 1 end] {
+    set common {}
+    foreach net $shared {
+      if {$net in [lindex $member 2]} {
+        lappend common $net
+      }
+    }
+    set shared $common
+  }
+  if {![llength $shared]} {
+    continue
+  }
+  set feed [lindex $shared 0]
+  set pins {}
+  set registers {}
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    lassign $member buffer cluster chain
+    set input [$buffer findITerm A]
+    lappend pins $input
+    lappend registers {*}$cluster
+    lassign [$buffer getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set target {}
+  foreach iterm [registers_below $top] {
+    if {[lsearch -exact $slow_iterms $iterm] < 0} {
+      lappend target $iterm
+    }
+  }
+  set mean [mean_latency $target slow]
+  set before [mean_latency $registers slow]
+  set origins [lmap input $pins {$input getNet}]
+  foreach input $pins {
+    $input disconnect
+    $input connect $feed
+  }
+  estimate_parasitics -placement
+  set location [list [expr {double($sum_x) / [llength $members] / $dbu}] [expr {double($sum_y) / [llength $members] / $dbu}]]
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap iterm $pins {sta_pin $iterm}] \
+    -location $location -buffer_name clock_far_buffer -net_name clock_far
+  estimate_parasitics -placement
+  set after [mean_latency $registers slow]
+
+  # The repeater stays only where it brings the group nearer the mean.
+  set kept [expr {abs($after - $mean) < abs($before - $mean)}]
+  if {$kept} {
+    incr far_buffers
+  } else {
+    set repeater [[[lindex $pins 0] getNet] getFirstOutput]
+    set repeater_net [[lindex $pins 0] getNet]
+    foreach input $pins origin $origins {
+      $input disconnect
+      $input connect $origin
+    }
+    set repeater_inst [$repeater getInst]
+    odb::dbInst_destroy $repeater_inst
+    odb::dbNet_destroy $repeater_net
+    estimate_parasitics -placement
+  }
+  puts $record [format "far_leaf_group       %d leaf buffers, %d registers, %.1f ps before and %.1f ps with a repeater at slow, subtree mean %.1f ps, fed from %s, %s" \
+    [llength $members] [llength $registers] $before $after $mean [$feed getName] [expr {$kept ? "kept" : "removed"}]]
+  flush $record
+}
+utl::info FLW 78 "$far_buffers repeaters for leaf buffers far from their nets' drivers"
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 utl::info FLW 77 "$leaf_buffers leaf buffers for $leaf_pins clock pins over [format %.0f $leaf_slew] ps"
@@ -126,29 +307,6 @@ proc direct_groups {tap_net} {
     }
   }
   return $groups
-}
-
-proc registers_below {net} {
-  set registers {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        continue
-      } elseif {[[$inst getMaster] isSequential]} {
-        lappend registers $iterm
-      } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $registers
 }
 
 # A stage of the delay cell goes in front of a root pin. The caller

@@ -231,6 +231,11 @@ set clock_gates_stay  0
 set leaf_slew         50.0
 set leaf_reach        15.0
 set leaf_buffer       BUFx4_ASAP7_75t_L
+# Leaf buffers of a gated subtree more than leaf_far from their net's
+# driver share a repeater with those within leaf_group_reach
+# (flow/clock_blocks.tcl).
+set leaf_far          30.0
+set leaf_group_reach  60.0
 
 set block_clock_pin   clk
 set block_clock_buffer BUFx12_ASAP7_75t_L
