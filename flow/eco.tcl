@@ -180,8 +180,7 @@ proc registers_below_gate {gate} {
 # A late group loses delay stages of the tree stage's chain in front of its
 # clock gate, as many as setup into its registers allows. Each stage's
 # loads move to its input net, and the stage and its output net go.
-proc pull_in_gate {gate late} {
-  global eco_clock_delay_step eco_setup_margin
+proc gate_delay_chain {gate} {
   set chain {}
   set net [[$gate findITerm CLK] getNet]
   while {$net ne "NULL"} {
@@ -192,6 +191,14 @@ proc pull_in_gate {gate late} {
     lappend chain [$driver getInst]
     set net [[[$driver getInst] findITerm A] getNet]
   }
+  return $chain
+}
+
+# The delay stages to take from in front of a late gate: as many as its
+# lateness asks, while setup into its registers allows.
+proc pull_in_count {gate late} {
+  global eco_clock_delay_step eco_setup_margin
+  set chain [gate_delay_chain $gate]
   set data_pins {}
   foreach clock_pin [registers_below_gate $gate] {
     set inst [sta::sta_to_db_pin $clock_pin]
@@ -206,9 +213,13 @@ proc pull_in_gate {gate late} {
   set room [expr {[llength $capture] ? [sta::time_sta_ui [[lindex $capture 0] slack]] - $eco_setup_margin : 0.0}]
   set count [expr {min(round($late / $eco_clock_delay_step), int(floor($room / ($eco_clock_delay_step * 1.1))), [llength $chain])}]
   set count [expr {max($count, 0)}]
-  utl::info FLW 119 [format "%s: port registers %.1f ps late, setup room %.1f ps, %d of %d delay stages removed" \
+  utl::info FLW 119 [format "%s: port registers %.1f ps late, setup room %.1f ps, %d of %d delay stages to remove" \
     [$gate getName] $late $room $count [llength $chain]]
-  foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+  return $count
+}
+
+proc pull_in_gate {gate count} {
+  foreach inst [lrange [gate_delay_chain $gate] 0 [expr {$count - 1}]] {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
     foreach iterm [$output getITerms] {
@@ -335,6 +346,43 @@ if {[llength $port_clock_pins]} {
   set register_mean [mean_clock_arrival clk slow]
 }
 
+# A gate whose port registers are late as a group loses delay stages in
+# front of it, and that shift is decided first, so that the climb below
+# reads each register's lateness after it. In run T26 the climb had hung
+# two of the list dispatcher's slice 1 leaf buffers 46 to 48 ps higher
+# before the group's two stages were taken, which left those registers
+# about 46 ps early.
+set pull_in [dict create]
+if {[info exists eco_port_balance] && [llength $port_clock_pins]} {
+  set gate_pins [dict create]
+  foreach iterm $port_clock_pins {
+    set gate [clock_gate_of $iterm]
+    if {$gate ne "NULL"} {
+      dict lappend gate_pins [$gate getName] [get_full_name [sta::find_pin [[$iterm getInst] getName]/CLK]]
+    }
+  }
+  foreach name [lsort [dict keys $gate_pins]] {
+    set sum 0.0
+    foreach pin_name [dict get $gate_pins $name] {
+      set sum [expr {$sum + [dict get $latency $pin_name]}]
+    }
+    set late [expr {$sum / [llength [dict get $gate_pins $name]] - $register_mean}]
+    if {$late > $eco_port_balance} {
+      dict set pull_in $name [pull_in_count [$block findInst $name] $late]
+    }
+  }
+}
+
+# The shift that a register's gate group takes, in ps (negative: earlier).
+proc group_shift {iterm} {
+  global pull_in eco_clock_delay_step
+  set gate [clock_gate_of $iterm]
+  if {$gate eq "NULL" || ![dict exists $pull_in [$gate getName]]} {
+    return 0.0
+  }
+  return [expr {-[dict get $pull_in [$gate getName]] * $eco_clock_delay_step}]
+}
+
 set trim_moves 0
 set trimmed [dict create]
 set moves {}
@@ -343,7 +391,7 @@ if {[info exists eco_port_trim] && [llength $port_clock_pins]} {
   set units [dict create]
   foreach iterm $port_clock_pins {
     set pin [sta::find_pin [[$iterm getInst] getName]/CLK]
-    set late [expr {[dict get $latency [get_full_name $pin]] - $register_mean}]
+    set late [expr {[dict get $latency [get_full_name $pin]] - $register_mean + [group_shift $iterm]}]
     if {$late <= $eco_port_trim} {
       continue
     }
@@ -376,7 +424,7 @@ if {[info exists eco_port_trim] && [llength $port_clock_pins]} {
       }
       set clock_pin [sta::find_pin [$inst getName]/[[$load getMTerm] getName]]
       lappend clock_pins $clock_pin
-      lappend lates [expr {[clock_latency $clock_pin] - $register_mean}]
+      lappend lates [expr {[clock_latency $clock_pin] - $register_mean + [group_shift $load]}]
       foreach data {D SI} {
         set pin [sta::find_pin [$inst getName]/$data]
         if {$pin ne "NULL"} {
@@ -484,8 +532,8 @@ if {[info exists eco_port_balance]} {
     }
     set early [expr {$register_mean - $sum / [llength $pins]}]
     set gate [$block findInst $name]
-    if {$early < -$eco_port_balance} {
-      incr port_stages -[pull_in_gate $gate [expr {-$early}]]
+    if {[dict exists $pull_in $name]} {
+      incr port_stages -[pull_in_gate $gate [dict get $pull_in $name]]
       continue
     }
     if {$early <= $eco_port_balance} {
