@@ -127,6 +127,10 @@ T25 mdet      bb03e76 9_hold          +44.4    0         +9.8      n/a      n/a 
 T25 mdet      bb03e76 10_global_route +42.4    0         +2.4      0        n/a    5,599.4    top_t25
 T25 mdet      bb03e76 11_detail_route +22.9    0         -36.0     0        1      5,599.4    top_t25
 T25 mdet      bb03e76 11_eco          +21.7    0         -105.7    0        0      n/a        top_t25
+T26 mdet      161b391 8_cts           +44.2    0         -85.0     n/a      n/a    4,974.7    top_t26
+T26 mdet      161b391 9_hold          +44.7    0         +9.8      n/a      n/a    5,550.8    top_t26
+T26 mdet      161b391 10_global_route +43.3    0         +5.0      0        n/a    5,602.0    top_t26
+T26 mdet      161b391 11_detail_route +18.3    0         -39.6     0        0      5,602.0    top_t26
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -204,3 +208,7 @@ session at commit bb03e76, whose hold at SS was -105.7 ps: that session
 hung clock buffers of late list dispatcher registers on a clock gate's
 output (runs/top_t25.rst); its hold session's full route was stopped,
 and the ECO was started again with the fix of commit 8d6f097.
+Run T26 made the top again from its tree stage on, by make in a clean
+checkout at commit 161b391, on run T25's placement: the tree stage gives
+far leaf buffers of a gated subtree a shared repeater. Its ECO rows are
+made at commit d32aaed (runs/top_t26.rst).

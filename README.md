@@ -12,17 +12,18 @@ Release A0 runs at 900 MHz; release B0 is to reach 935 MHz by timing ECO on
 the routed A0 databases.
 The top of run T24 passes sign-off at A0 (SIGNOFF PASS) on the RTL before
 commit bb03e76, which lengthened the top's two edge reset synchronizers
-from two stages to four (section 4.2 of the integration notes); the top
-has not yet been signed off on the current RTL. Run T25
-(runs/top_t25.rst), a `make -j3 signoff` from a clean checkout at commit
-bb03e76 with an empty build folder, built both levels again: the lane
-repeated run L8 and passes sign-off, and the top's routed ECO missed hold
-by 105.7 ps at the list stream ports, because its first session hung
-clock buffers on a clock gate's output. Commit 8d6f097 bounds that step;
-its run of the ECO was stopped during its route, and the list
-dispatcher's late registers point to the tree stage (runs/top_t25.rst,
-section 6). The top's B0 round and release 1.0 are open, as listed under
-Status.
+from two stages to four (section 4.2 of the integration notes). Run T25
+(runs/top_t25.rst) built both levels on the current RTL from an empty
+build folder: the lane repeated run L8 and passes sign-off, and the top
+stopped in its routed ECO, with the list dispatcher's data slice 1
+registers 95 to 110 ps late on the routed tree. Run T26
+(runs/top_t26.rst) makes the top again from its tree stage on, by make,
+with the tree stage of commit 161b391 (a repeater for leaf buffers of a
+gated subtree far from their net's driver) and the routed ECO of commit
+d32aaed (a late gate group's delay stages are decided before single
+registers are moved). Until the top passes sign-off on the current RTL,
+its misses stand in the pending list. The top's B0 round on the new A0
+top and release 1.0 are open, as listed under Status.
 
 ## Targets and results
 
@@ -165,23 +166,30 @@ project's 9 scripts pass, flat timing included (setup +19.9 ps, hold
   (``ECO_PASS=hold_markers``; in run T24, 49 nets to no marker).
 
 Open:
-- Run T25's top (runs/top_t25.rst): the routed ECO's step that hangs the
-  clock buffers of late port registers higher in their subtrees reads
-  each move's saving on the tree as it stands, without the load that the
-  moves add to the higher net. At commit bb03e76 it hung five leaf
-  buffers on the list dispatcher's ICGx1 output and twelve on the buffer
-  below it, and the slice's registers came out 285 ps late (hold
-  -105.7 ps at SS). Commit 8d6f097 stops the climb below a clock gate and
-  lets a net take at most two hung buffers; the estimate itself still
-  ignores the added load, and on run T25 some port registers stay 40 to
-  110 ps late before the route, against sign-off's port skew limit of
-  55.6 ps. Those registers are fixed next to the west edge column, and
-  their slice's leaf buffers stand 40 to 80 um east of them (leaf nets
-  with half-perimeters of 84 and 95 um), so the cause lies in the tree
-  stage. A trial that judged each move on clock wires estimated from the
-  placement read the slice only about 45 ps late and undid every move; it
-  was dropped (runs/top_t25.rst, section 6). Run T25's top has no
-  routed ECO, final stage or sign-off.
+- Run T25's top (runs/top_t25.rst) stopped in its routed ECO: its
+  first session hung clock buffers of late port registers on a clock
+  gate's output (hold -105.7 ps at SS at the list stream ports), and
+  commit 8d6f097 stops that climb below a clock gate and lets a net take
+  at most two hung buffers. The climb still reads each saving without
+  the load that it adds to the higher net; it is bounded, not mended.
+  The cause of the late registers lay in the tree stage: registers of
+  the list dispatcher's data slice 1 that the floorplan fixes next to
+  the west edge column hung, through leaf buffers, on leaf nets driven
+  40 to 80 um away (runs/top_t25.rst, section 6).
+- Run T26 (runs/top_t26.rst): from commit 161b391 the tree stage gives
+  leaf buffers of a gated subtree that stand more than 30 um from their
+  net's driver a shared repeater on the lowest net of their chains (the
+  slice's five far leaf buffers on the placed estimate: 646.1 ps before,
+  600.4 ps with it, against a subtree mean of 592.3 ps). On run T26's
+  routed tree those registers read 47.8 to 53.3 ps late, with the rest
+  of the slice at 45.6 to 58.2 ps (95 to 110 against 40 to 50 in run
+  T25). From commit d32aaed the routed ECO decides the delay stages to
+  take from a gate whose port registers are late as a group before it
+  moves single clock buffers, so that it no longer hangs a slice's leaf
+  buffers higher and then pulls the whole slice in (run T26's first ECO
+  session at commit 161b391 did both and was stopped). The run's ECO,
+  final stage and sign-off figures are in its record as far as they
+  were made.
 - The top's RTL changed at commit bb03e76: after an `rst_n` pulse with no
   rising `clk` edge inside it, the stream ports reopened at the second
   edge, while the registers behind them were first reset at the third
