@@ -124,3 +124,17 @@ The top's first session (166 s):
   earlier;
 * 6 delay stages added at five gates whose port registers were 27.9 to
   37.0 ps ahead (4 net of the 2 removed).
+
+Its route session routed every signal net again (41,495 nets, 57
+minutes) to no marker. On its extracted wires, in the ECO's own timing
+(``reports/eco.txt``): setup +8.3 ps at SS, hold -14.3 ps at SS and
+-26.3 ps at FF on 51 endpoints (115 before the session), 4 slew
+violations (72 before), and clock pin slew up to 76.0 ps (80.7 before).
+The session added 1,556 instances (5 of them port slew buffers), resized
+142 and moved 29 by at most 0.81 um.
+
+The hold session read 134 endpoints under the 10 ps threshold on the
+extracted wires, added 174 delay cells in 4 rounds and left none under
+it, and repaired the 4 slew violations with 54 cells added or resized.
+Its 407 changed nets went, as on run T24, to a full route of every
+signal net (41,272) in a session of its own.
