@@ -138,3 +138,30 @@ extracted wires, added 174 delay cells in 4 rounds and left none under
 it, and repaired the 4 slew violations with 54 cells added or resized.
 Its 407 changed nets went, as on run T24, to a full route of every
 signal net (41,272) in a session of its own.
+
+The full route (61 minutes, 41,679 nets) left two markers after one
+retry; the marker session routed the 56 nets within 2 um of them again
+(15 minutes) to no marker. In that session's own timing (SDC read before
+the SPEF): setup +10.9 ps at SS, hold -1.2 ps at SS and -3.4 ps at FF on
+24 endpoints, 3 slew violations.
+
+The touch stage, which times as sign-off does (SPEF read first), read
+setup +19.7 ps at SS, hold +15.3 ps at SS and +8.5 ps at FF with no
+endpoint under its 5 ps threshold, and 3 pins over the 320 ps slew
+limit at SS: it swapped the drivers of two (``_1175_`` and ``_1327_`` of
+column 3's tone stage, to INVx3 at the next faster threshold), and left
+``wire7176/A`` at 325.7 ps, whose driver has no faster twin. Clock pin
+slew on the extracted wires is up to 76.2 ps at SS.
+
+The final stage (191 s) and the GDS followed by make. The ECO's
+sessions ran in the Makefile's order in one make call, from the first
+session to the GDS, with no step by hand.
+
+5. Sign-off
+===========
+
+The top's sign-off run (`signoff run signoff/mdet.toml -D build=build
+-D lane_views=final -j 6`, the Makefile's command for ``signoff-top``
+without the lane's sign-off run again, whose run of T25 on the same lane
+GDS stands) was started at commit 035104d, with the pending list empty,
+and the project's scripts beside it.
