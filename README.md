@@ -21,9 +21,13 @@ registers 95 to 110 ps late on the routed tree. Run T26
 with the tree stage of commit 161b391 (a repeater for leaf buffers of a
 gated subtree far from their net's driver) and the routed ECO of commit
 d32aaed (a late gate group's delay stages are decided before single
-registers are moved). Until the top passes sign-off on the current RTL,
-its misses stand in the pending list. The top's B0 round on the new A0
-top and release 1.0 are open, as listed under Status.
+registers are moved). Run T26 reached its GDS by one make call (touch
+stage: setup +19.7 ps, hold +8.5 ps at FF, one wire buffer input at
+325.7 ps of slew against 320 ps at SS); its top sign-off run was started
+at commit 035104d with the pending list emptied, and its misses go into
+the pending list with their figures. Until the top passes sign-off on the
+current RTL, it is not signed off. The top's B0 round on the new A0 top
+and release 1.0 are open, as listed under Status.
 
 ## Targets and results
 
@@ -65,7 +69,7 @@ endpoint and two slew pins.
 | Memory clock lead | about 50 ps (design review R8) | 40.6 to 63.6 ps at the tree stage | L6, L7, L8 |
 | Coverage | 90% of lines and branches | lane 100% and 100% (L8 sign-off); top 100% and 99.6% (5b71bd5), and sign-off's coverage check passes on T20, T23 and T24 | L8, 5b71bd5, T20, T23, T24 |
 | Mutants | sign-off's bars | lane 30 of 30 and 20 of 20 (L7); sign-off's mutant check passes on L8, T19, T20, T23 and T24 (top: the two survivors of earlier draws) | L7, L8, T19, T20, T23, T24 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L8, and again on the lanes of T23 and T25) and B0 lane SIGNOFF PASS (L8's round, and again in T25); top SIGNOFF PASS at A0 (T24, 29 checks) on the RTL before commit bb03e76; the top on the current RTL (T25) not yet judged; top B0 not yet judged | L8, T24 ee817cc, T25 bb03e76 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L8, and again on the lanes of T23 and T25) and B0 lane SIGNOFF PASS (L8's round, and again in T25); top SIGNOFF PASS at A0 (T24, 29 checks) on the RTL before commit bb03e76; the top on the current RTL (T25, T26) not yet judged; top B0 not yet judged | L8, T24 ee817cc, T25 bb03e76, T26 d32aaed |
 
 ![Top after routing, run T24](runs/pictures/mdet_routed_t24.png)
 
