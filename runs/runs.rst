@@ -131,6 +131,8 @@ T26 mdet      161b391 8_cts           +44.2    0         -85.0     n/a      n/a 
 T26 mdet      161b391 9_hold          +44.7    0         +9.8      n/a      n/a    5,550.8    top_t26
 T26 mdet      161b391 10_global_route +43.3    0         +5.0      0        n/a    5,602.0    top_t26
 T26 mdet      161b391 11_detail_route +18.3    0         -39.6     0        0      5,602.0    top_t26
+T26 mdet      d32aaed 11_eco          +10.9    0         -3.4      0        0      n/a        top_t26
+T26 mdet      d32aaed 11_touch        +19.7    0         +8.5      0        0      5,731.5    top_t26
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -211,4 +213,8 @@ and the ECO was started again with the fix of commit 8d6f097.
 Run T26 made the top again from its tree stage on, by make in a clean
 checkout at commit 161b391, on run T25's placement: the tree stage gives
 far leaf buffers of a gated subtree a shared repeater. Its ECO rows are
-made at commit d32aaed (runs/top_t26.rst).
+made at commit d32aaed (runs/top_t26.rst): the 11_eco row is the marker
+session, in its own timing (SDC read before the SPEF), and the 11_touch
+row the touch stage, timed as sign-off reads the SPEF (first). Its
+sign-off run failed on port skew, clock slew at TT and one slew pin, with
+setup +19.2 ps and hold +7.7 ps.

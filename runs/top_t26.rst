@@ -165,3 +165,42 @@ The top's sign-off run (`signoff run signoff/mdet.toml -D build=build
 without the lane's sign-off run again, whose run of T25 on the same lane
 GDS stands) was started at commit 035104d, with the pending list empty,
 and the project's scripts beside it.
+
+The run ended SIGNOFF FAIL (runs/top_t26_signoff.txt): 28 checks pass,
+slack among them (42 of 42 items: setup +19.2 ps and hold +7.7 ps, in
+both modes at every corner), with the coverage, mutant, LVS, DRC, drop
+(static) and routing checks, and 338.24 mW. Two checks fail:
+
+* clocks: port skew 62.0 ps at SS against 55.6 ps on 10 of 1,367 port
+  registers, the earliest ``u_llr_out/llr_valid_reg`` at 735.9 ps
+  against a mean of 797.9 ps (at TT 44.6 ps, within the limit); clock
+  slew at TT up to 73.3 ps against 60 ps on 7 of 7,113 clock pins,
+  column 3's merge stage data registers (``data[47]`` the worst);
+* electrical: ``wire7176/A`` at 325.7 ps of slew at SS against 320 ps in
+  both modes, the pin that the touch stage had left.
+
+The list dispatcher's registers, run T25's misses, are no longer among
+the late ones. The project's scripts (``tests/signoff_scripts.sh``)
+pass on run T26, flat timing among them.
+
+6. Reading of the misses
+========================
+
+Read from the sign-off report and the flow's logs, not yet tried:
+
+* The earliest port register, ``u_llr_out/llr_valid_reg``, hangs on no
+  clock gate. The routed ECO adds delay stages only in front of a gate
+  whose port registers are early as a group, so an early register below
+  a tap is not balanced.
+* The seven slow clock pins (``data[2]``, ``[42]``, ``[46]``, ``[47]``,
+  ``[48]``, ``[50]`` and ``[60]`` of column 3's merge stage, 72.5 to
+  73.3 ps at TT) are the registers of that stage's data slice 0 that the
+  tree stage left on the leaf net ``clknet_4_2_0``, 51 to 54 um from its
+  driver on run T25's tree stage database, which has the same placement. Their slew at SS on the placed estimate was under the
+  50 ps at which the tree stage gives a pin a leaf buffer, so the far
+  leaf groups of commit 161b391 did not reach them.
+* ``wire7176/A`` is one pin over by 5.7 ps; a buffer halfway along its
+  net, as the first ECO session gives port nets, needs a route of the
+  changed nets.
+
+The top's B0 round on this A0 top has not been made.

@@ -21,13 +21,15 @@ registers 95 to 110 ps late on the routed tree. Run T26
 with the tree stage of commit 161b391 (a repeater for leaf buffers of a
 gated subtree far from their net's driver) and the routed ECO of commit
 d32aaed (a late gate group's delay stages are decided before single
-registers are moved). Run T26 reached its GDS by one make call (touch
-stage: setup +19.7 ps, hold +8.5 ps at FF, one wire buffer input at
-325.7 ps of slew against 320 ps at SS); its top sign-off run was started
-at commit 035104d with the pending list emptied, and its misses go into
-the pending list with their figures. Until the top passes sign-off on the
-current RTL, it is not signed off. The top's B0 round on the new A0 top
-and release 1.0 are open, as listed under Status.
+registers are moved). Run T26 reached its GDS by one make call, and
+its sign-off run (commit 035104d) gave SIGNOFF FAIL: 28 checks pass,
+slack among them (setup +19.2 ps, hold +7.7 ps), and two fail, clocks
+(port skew 62.0 ps at SS against 55.6 ps on 10 port registers, led by
+the LLR output's valid register; clock slew 73.3 ps at TT against 60 ps
+on 7 registers of column 3's merge stage) and electrical (one wire
+buffer input at 325.7 ps of slew against 320 ps). Those misses stand in
+the pending list. The top is not signed off on the current RTL; its B0
+round on a new A0 top and release 1.0 are open, as listed under Status.
 
 ## Targets and results
 
@@ -69,7 +71,7 @@ endpoint and two slew pins.
 | Memory clock lead | about 50 ps (design review R8) | 40.6 to 63.6 ps at the tree stage | L6, L7, L8 |
 | Coverage | 90% of lines and branches | lane 100% and 100% (L8 sign-off); top 100% and 99.6% (5b71bd5), and sign-off's coverage check passes on T20, T23 and T24 | L8, 5b71bd5, T20, T23, T24 |
 | Mutants | sign-off's bars | lane 30 of 30 and 20 of 20 (L7); sign-off's mutant check passes on L8, T19, T20, T23 and T24 (top: the two survivors of earlier draws) | L7, L8, T19, T20, T23, T24 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L8, and again on the lanes of T23 and T25) and B0 lane SIGNOFF PASS (L8's round, and again in T25); top SIGNOFF PASS at A0 (T24, 29 checks) on the RTL before commit bb03e76; the top on the current RTL (T25, T26) not yet judged; top B0 not yet judged | L8, T24 ee817cc, T25 bb03e76, T26 d32aaed |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (L8, and again on the lanes of T23 and T25) and B0 lane SIGNOFF PASS (L8's round, and again in T25); top SIGNOFF PASS at A0 (T24, 29 checks) on the RTL before commit bb03e76; the top on the current RTL: SIGNOFF FAIL (T26, 28 checks pass; clocks and electrical fail, listed as pending); top B0 not yet judged on the current RTL | L8, T24 ee817cc, T25 bb03e76, T26 035104d |
 
 ![Top after routing, run T24](runs/pictures/mdet_routed_t24.png)
 
@@ -191,9 +193,21 @@ Open:
   take from a gate whose port registers are late as a group before it
   moves single clock buffers, so that it no longer hangs a slice's leaf
   buffers higher and then pulls the whole slice in (run T26's first ECO
-  session at commit 161b391 did both and was stopped). The run's ECO,
-  final stage and sign-off figures are in its record as far as they
-  were made.
+  session at commit 161b391 did both and was stopped). Run T26's ECO
+  then ran by make from its first session to the GDS (touch stage:
+  setup +19.7 ps, hold +8.5 ps at FF). Its sign-off run fails on:
+  port skew at SS (62.0 ps against 55.6 ps; the earliest port register,
+  `u_llr_out/llr_valid_reg`, hangs on no clock gate, and the ECO
+  balances early port registers only below a gate); clock slew at TT
+  (73.3 ps against 60 ps on seven column 3 merge stage registers, on a
+  leaf net 51 to 54 um from its driver, whose placed slew was under the
+  tree stage's 50 ps leaf threshold); and one wire buffer input at
+  325.7 ps of slew at SS, which the touch stage cannot swap. The
+  project's scripts pass on run T26. These readings are not yet tried
+  (runs/top_t26.rst, section 6).
+  Run T26's layout ran every session of the routed ECO in the Makefile
+  (the marker session and the touch stage among them), so no ECO script
+  or patch has been set aside as unneeded.
 - The top's RTL changed at commit bb03e76: after an `rst_n` pulse with no
   rising `clk` edge inside it, the stream ports reopened at the second
   edge, while the registers behind them were first reset at the third
