@@ -73,10 +73,11 @@ global_route -start_incremental
 # Clock pin slew
 # ----------------------------------------------------------------------------
 
-# Clock buffers may be resized but never added. The buffer in front of a
-# register clock pin slower than eco_clock_slew at the slow corner moves up
-# one size in eco_clock_buffers, until the pin is fast enough or the size
-# runs out. This comes first, so that repair sees the final clock arrivals.
+# The buffer in front of a register clock pin slower than eco_clock_slew
+# at the slow corner moves up one size in eco_clock_buffers, until the pin
+# is fast enough or the size runs out; pins still slow after that get a
+# leaf buffer below (far clock pins). This comes first, so that repair
+# sees the final clock arrivals.
 set clock_resized 0
 for {set pass 0} {$pass < [llength $eco_clock_buffers]} {incr pass} {
   set drivers [dict create]
@@ -119,43 +120,6 @@ utl::info FLW 104 "$clock_resized clock buffer sizes changed"
 # registers lie on average more than eco_port_balance ahead of the mean
 # gets delay stages at its clock pin, as many as setup from its registers
 # allows, and one that lies as far behind loses stages of its chain.
-proc clock_latency {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[lindex [$path tag] 1] eq "slow"} {
-        lappend times [sta::time_sta_ui [$path arrival]]
-      }
-    }
-    $paths finish
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
-
-# The clock gate above a register, through clock buffers, or NULL
-proc clock_gate_of {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return $inst
-    }
-    if {![string match BUF* $master]} {
-      return NULL
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return NULL
-}
-
 proc registers_below_gate {gate} {
   set registers {}
   set nets [list [[$gate findITerm GCLK] getNet]]
@@ -234,65 +198,6 @@ proc pull_in_gate {gate count} {
   return $count
 }
 
-# Port registers as sign-off finds them: the registers of the clock that
-# a path joins to a port, through any depth of logic (this build's timer
-# has no all_fanout). Run T20's ECO counted three gates deep from the pins
-# instead, took column 3's merge stage for port registers, pulled its gate
-# in by four stages and left its registers 138 ps ahead of the mean, where
-# sign-off did not count them.
-proc port_register_clock_pins {skip} {
-  set block [ord::get_db_block]
-  set clocked [dict create]
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    dict set clocked [[[sta::sta_to_db_pin $pin] getInst] getName] 1
-  }
-  set found [dict create]
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [lsearch -exact $skip [regsub {\[.*$} [$bterm getName] ""]] >= 0
-        || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set queue [list $net]
-    set seen [dict create]
-    while {[llength $queue]} {
-      set queue [lassign $queue net]
-      if {[dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-          continue
-        }
-        if {[$master isSequential]} {
-          set clock [$inst findITerm CLK]
-          if {$clock ne "NULL" && [dict exists $clocked [$inst getName]]} {
-            dict set found [$inst getName] $clock
-          }
-          continue
-        }
-        foreach other [$inst getITerms] {
-          set other_net [$other getNet]
-          if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} {
-            continue
-          }
-          if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
-            lappend queue $other_net
-          }
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
-
 # A port register can lie late within its group: run T20's sign-off read 21 port registers up to 89.3 ps after
 # the mean, list dispatcher registers and scan retiming flops whose leaf
 # buffers hang on a far upper buffer of their subtree. The clock buffer
@@ -344,6 +249,66 @@ foreach iterm $port_clock_pins {
 }
 if {[llength $port_clock_pins]} {
   set register_mean [mean_clock_arrival clk slow]
+}
+
+# ----------------------------------------------------------------------------
+# Far clock pins
+# ----------------------------------------------------------------------------
+
+# Clock pins still over eco_clock_slew after the resizing above lie far
+# along their leaf net: in run T26 seven data registers of column
+# 3's merge stage sat 51 to 54 um from their BUFx16f driver, under the tree
+# stage's leaf threshold on placed wires, and read 73.3 ps at TT against
+# sign-off's 60 ps. Such pins get a buffer of eco_clock_leaf_buffer at the
+# centroid of each cluster within eco_clock_leaf_reach, hung on the same
+# net. This follows the latency reads above, since an edited clock net
+# loses its extracted parasitics, and comes before any database edit of
+# the clock nets, after which insert_buffer needs estimated parasitics.
+set clock_leaf_buffers 0
+if {[info exists eco_clock_leaf_buffer]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($eco_clock_leaf_reach * $dbu)}]
+  set far [dict create]
+  foreach pin [register_clock_pins] {
+    if {[get_property $pin slew_max] > $eco_clock_slew} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend far [[$iterm getNet] getName] $iterm
+    }
+  }
+  foreach net_name [lsort [dict keys $far]] {
+    set left [dict get $far $net_name]
+    while {[llength $left]} {
+      lassign [[lindex $left 0] getAvgXY] found x0 y0
+      set cluster {}
+      set rest {}
+      foreach iterm $left {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+          lappend cluster $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set left $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach iterm $cluster {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [sta_pin $iterm]
+      }
+      set x [expr {$sum_x / [llength $cluster] / $dbu}]
+      set y [expr {$sum_y / [llength $cluster] / $dbu}]
+      insert_buffer -buffer_cell $eco_clock_leaf_buffer -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_clock_leaf_$clock_leaf_buffers -net_name eco_clock_leaf_net_$clock_leaf_buffers
+      utl::info FLW 249 [format "%d clock pins of net %s over %.1f ps: buffer eco_clock_leaf_%d at (%.1f, %.1f) um" \
+        [llength $cluster] $net_name $eco_clock_slew $clock_leaf_buffers $x $y]
+      incr clock_leaf_buffers
+    }
+  }
+  utl::info FLW 250 "$clock_leaf_buffers clock leaf buffers at far clock pins"
 }
 
 # A gate whose port registers are late as a group loses delay stages in
@@ -555,6 +520,7 @@ if {[info exists eco_port_balance]} {
 }
 utl::info FLW 117 "$port_stages clock delay stages added at port register gates, net of those removed"
 
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -630,7 +596,7 @@ foreach net $port_nets {
 # limit on the routed wires gets a buffer halfway along it.
 set port_splits 0
 if {[info exists eco_port_slew_buffer]} {
-  set port_splits [split_slew_nets $eco_port_slew_buffer eco_port_slew 1]
+  set port_splits [split_slew_nets $eco_port_slew_buffer eco_port_slew ports]
   utl::info FLW 154 "$port_splits port nets split for slew"
 }
 
@@ -762,6 +728,7 @@ puts $record [format "%-22s %d" hold_cells_inserted $hold_inserted]
 puts $record [format "%-22s %d" port_slew_buffers $port_splits]
 puts $record [format "%-22s %d" clock_buffers_resized $clock_resized]
 puts $record [format "%-22s %d" clock_delay_stages $port_stages]
+puts $record [format "%-22s %d" clock_leaf_buffers $clock_leaf_buffers]
 puts $record [format "%-22s %d" nets_changed [dict size $reroute]]
 puts $record [format "%-22s %d" nets_routed $to_route]
 puts $record [format "%-22s %d" ports_lost [llength $lost_ports]]

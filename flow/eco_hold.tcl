@@ -50,7 +50,10 @@ close $channel
 # The first session's slew repair also judges edited nets on their old
 # wires: run T19 kept 5 pins of column 3's tone stage at up to 340.6 ps
 # against 320 ps after routing. They are repaired here on the extracted
-# wires, and their nets are routed with the hold cells' below.
+# wires, and their nets are routed with the hold cells' below: first each
+# load pin over the limit gets a buffer halfway along its net
+# (split_slew_nets), then repair_design, which times the nets that it
+# edits by wire load models, runs with the port nets held.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -65,11 +68,20 @@ if {[info exists layer_adjustments]} {
 }
 global_route -start_incremental
 
-# Port nets stay as routed, as in the first session: run T20's session
-# buffered 20 of the list stream's port nets, whose new wires shorted at
-# the dense pins of the west edge, and its route did not converge.
-set port_nets [hold_port_nets]
+# A load pin over the limit on the extracted wires, on a port net too, gets
+# one buffer halfway along its net first: run T26's first route left a
+# list stream input's wire buffer at 325.7 ps at SS against 320 ps.
 set slew_pins [sta::max_slew_violation_count]
+set slew_splits 0
+if {$slew_pins && [info exists eco_slew_buffer]} {
+  set slew_splits [split_slew_nets $eco_slew_buffer eco_slew all]
+  utl::info FLW 253 "$slew_splits nets split for slew on the extracted wires"
+}
+# Port nets are then held for repair_design, as in the first session: run
+# T20's session buffered 20 of the list stream's port nets, whose new
+# wires shorted at the dense pins of the west edge, and its route did not
+# converge.
+set port_nets [hold_port_nets]
 if {$slew_pins} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 }
@@ -81,6 +93,58 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 132 "$slew_pins slew violations on the extracted wires, $repaired cells added or resized"
+
+# ----------------------------------------------------------------------------
+# Early port registers on no clock gate
+# ----------------------------------------------------------------------------
+
+# The first session balances port registers below clock gates by their
+# group, and moves the clock buffers of late ones higher on estimates: in
+# run T26 it hung the leaf buffers of scan retiming registers read 46 to
+# 66 ps late two levels higher for an estimated 69.3 ps, and sign-off read
+# them up to 61.3 ps ahead of the mean, with u_llr_out/llr_valid_reg and a
+# reset synchronizer stage, against 5% of the period. On the first route's
+# extracted clock nets this session read the same arrivals as sign-off did
+# on that layout, and each port register on no clock gate that lies more
+# than eco_port_early ahead of the mean gets stages of the clock delay cell
+# at its own clock pin, as many as bring it nearest the mean and setup from
+# it allows. Hold at its inputs is then repaired with the rest below. The
+# slew repair above edits no clock net, and all arrivals are read before
+# the first stage, since an edited clock net loses its extracted
+# parasitics.
+set register_stages 0
+if {[info exists eco_port_early]} {
+  set register_mean [mean_clock_arrival clk slow]
+  set early_pins [dict create]
+  set ports_found [port_register_clock_pins $eco_port_early_skip]
+  utl::info FLW 254 "[llength $ports_found] port registers on clk, from every port but $eco_port_early_skip"
+  foreach iterm $ports_found {
+    if {[clock_gate_of $iterm] ne "NULL"} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    set early [expr {$register_mean - [clock_latency [sta::find_pin $name/CLK]]}]
+    if {$early > $eco_port_early} {
+      dict set early_pins $name [list $iterm $early]
+    }
+  }
+  foreach name [lsort [dict keys $early_pins]] {
+    lassign [dict get $early_pins $name] iterm early
+    set launch [find_timing_paths -from [list [sta::find_pin $name/CLK]] -path_delay max -group_path_count 1]
+    set room [expr {[llength $launch] ? [sta::time_sta_ui [[lindex $launch 0] slack]] - $eco_setup_margin : 0.0}]
+    set count [expr {max(0, min(round($early / $eco_clock_delay_step), int(floor($room / ($eco_clock_delay_step * 1.1)))))}]
+    utl::info FLW 251 [format "%s: port register %.1f ps ahead of the mean %.1f ps on no clock gate, setup room %.1f ps, %d stages" \
+      $name $early $register_mean $room $count]
+    lassign [$iterm getAvgXY] found x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+      insert_buffer -buffer_cell $clock_delay_cell -load_pins [sta::find_pin $name/CLK] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_register_delay -net_name eco_register_delay_net
+      incr register_stages
+    }
+  }
+  utl::info FLW 252 "$register_stages clock delay stages added at [dict size $early_pins] early port registers on no clock gate"
+}
 
 # ----------------------------------------------------------------------------
 # Delay cells
@@ -105,12 +169,14 @@ utl::info FLW 145 "$left endpoints left under [format %.1f $eco_final_hold] ps o
 
 set record [open $build/reports/eco.txt a]
 puts $record ""
+puts $record [format "%-22s %d" final_slew_splits $slew_splits]
+puts $record [format "%-22s %d" final_register_delay_stages $register_stages]
 puts $record [format "%-22s %d" final_slew_cells $repaired]
 puts $record [format "%-22s %d" final_hold_endpoints $endpoints]
 puts $record [format "%-22s %d" final_hold_cells $index]
 puts $record [format "%-22s %d" final_hold_left $left]
 close $record
-if {!$index && !$repaired} {
+if {!$index && !$repaired && !$register_stages} {
   utl::info FLW 140 "no cell added or resized: 11_eco.odb stands, and nothing is saved to route"
   exit
 }

@@ -506,16 +506,20 @@ proc sta_pin {iterm} {
   return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-# Each load pin over its slew limit, on a port's net where ports_only is
-# set, gets a buffer of type cell in front of it, halfway between the pin
+# Each load pin over its slew limit gets a buffer of type cell in front of
+# it, halfway between the pin
 # and its net's driver, so that each part of the wire carries about half
 # its resistance and capacitance. repair_design can't serve here: with
 # SPEF read it has no estimated parasitics of its own and times nets by
 # wire load models (EST-0027); in run T23's hold session it found 224 pins
 # over the limit with its margin, where 4 were over it on the extracted
 # wires, and it left two list stream port nets at 353.2 and 327.5 ps. The
-# cells and nets are named after prefix. Returns the number of buffers.
-proc split_slew_nets {cell prefix {ports_only 0}} {
+# scope is "ports" (port nets only), "internal" (all other nets) or "all".
+# The cells and nets are named after prefix. Returns the number of buffers.
+proc split_slew_nets {cell prefix {scope all}} {
+  if {$scope ni {ports internal all}} {
+    utl::error FLW 155 "unknown scope $scope for split_slew_nets"
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set index 0
@@ -528,7 +532,8 @@ proc split_slew_nets {cell prefix {ports_only 0}} {
       continue
     }
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    if {$ports_only && ![llength [[$iterm getNet] getBTerms]]} {
+    set on_port [llength [[$iterm getNet] getBTerms]]
+    if {($scope eq "ports" && !$on_port) || ($scope eq "internal" && $on_port)} {
       continue
     }
     set net [$iterm getNet]
@@ -812,4 +817,106 @@ proc write_figures {channel prefix before after} {
       puts $channel [format "%-22s %10.1f %10.1f" $prefix$key $first $last]
     }
   }
+}
+
+# ----------------------------------------------------------------------------
+# Port registers and clock latency
+# ----------------------------------------------------------------------------
+
+# A register clock pin's latency at the slow corner, the mean of its
+# earliest and latest arrival
+proc clock_latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq "slow"} {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# The clock gate above a register, through clock buffers, or NULL
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Port registers as sign-off finds them: the registers of the clock that
+# a path joins to a port, through any depth of logic (this build's timer
+# has no all_fanout). Run T20's ECO counted three gates deep from the pins
+# instead, took column 3's merge stage for port registers, pulled its gate
+# in by four stages and left its registers 138 ps ahead of the mean, where
+# sign-off did not count them.
+proc port_register_clock_pins {skip} {
+  set block [ord::get_db_block]
+  set clocked [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    dict set clocked [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+  }
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [lsearch -exact $skip [regsub {\[.*$} [$bterm getName] ""]] >= 0
+        || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          set clock [$inst findITerm CLK]
+          if {$clock ne "NULL" && [dict exists $clocked [$inst getName]]} {
+            dict set found [$inst getName] $clock
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend queue $other_net
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
 }

@@ -321,6 +321,13 @@ set eco_setup_margin  20
 # retiming registers (133.9 ps of clock slew at TT in run T12).
 set eco_clock_slew    62.0
 set eco_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Clock pins still over eco_clock_slew on a driver of the largest size get
+# a leaf buffer of their own, shared within eco_clock_leaf_reach (flow/eco.tcl,
+# far clock pins): the tree stage's leaf rule reads placed wires, and run
+# T26's routed top kept seven clock pins 51 to 54 um from their driver at
+# 73.3 ps at TT.
+set eco_clock_leaf_buffer BUFx4_ASAP7_75t_L
+set eco_clock_leaf_reach  20.0
 
 # Clock gates whose port registers lie more than eco_port_balance ahead of
 # the register mean on the routed tree get stages of the clock delay cell,
@@ -338,6 +345,17 @@ set eco_port_trim        30.0
 set eco_port_trim_target 15.0
 # Hung buffers a net may take (flow/eco.tcl, port registers).
 set eco_port_trim_net_loads 2
+# A port register on no clock gate more than eco_port_early ahead of the
+# mean on the first route's extracted wires gets stages of the clock delay
+# cell at its own clock pin (flow/eco_hold.tcl): rounded to the nearest
+# stage, it lands within 12 ps of the mean.
+set eco_port_early       40.0
+# Its walk from the ports takes the detector's reset port rst_n too:
+# sign-off counted 1,367 port registers on clk in run T26 where the walk
+# without it counts 1,359, and that run's east reset synchronizer stages
+# lay up to 61.6 ps ahead of the mean. With hresetn as well, the walk
+# counted 1,520, which is sign-off's count in shift mode.
+set eco_port_early_skip  {clk hclk scan_en test_mode hresetn}
 
 # Buffer trees behind tie cells are repaired for slew like any net.
 set eco_tie_repair    1
@@ -364,6 +382,13 @@ set eco_final_hold    10.0
 # setup over 200 ps to spare: each round gives such an endpoint one more
 # cell in series, about 10 ps at SS.
 set eco_final_hold_rounds 6
+# The third session's slew repair times the nets that it edits by wire
+# load models and leaves port nets alone, and run T26 kept one list stream
+# input's wire buffer at 325.7 ps at SS against 320 ps on the extracted
+# wires. Before that repair, each load pin over the limit on the extracted
+# wires, port nets included, gets this buffer halfway along its net
+# (split_slew_nets).
+set eco_slew_buffer   BUFx4_ASAP7_75t_L
 
 # Routed incrementally, the ECO's 5,588 changed nets on run T12's top
 # stopped three times on pins without access point and counted 17,589
