@@ -175,6 +175,7 @@ $(BUILD)/%/11_detail_route.odb: $(BUILD)/%/stamps/11_detail_route
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/stamps/11_eco
 	$(call run,$*,11_eco,$(OPENROAD) flow/eco.tcl)
 	$(call run,$*,11_eco_route,$(HEAVY) $(OPENROAD) flow/eco_route.tcl)
+	$(if $(call setting,$*,eco_marker_window),$(call run,$*,11_eco_markers,ECO_PASS=markers $(HEAVY) $(OPENROAD) flow/eco_route.tcl))
 	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold,$(OPENROAD) flow/eco_hold.tcl))
 	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold_route,ECO_PASS=hold $(HEAVY) $(OPENROAD) flow/eco_route.tcl))
 	$(if $(call setting,$*,eco_final_hold),$(call run,$*,11_eco_hold_full,ECO_PASS=hold_full $(HEAVY) $(OPENROAD) flow/eco_route.tcl))

@@ -18,7 +18,8 @@
 # eco_marker_window, markers that the full route leaves after its retry
 # are saved with 11_eco_hold_full_markers.odb, and ECO_PASS=hold_markers
 # routes again, in a new session, their nets and those of the cells
-# around them.
+# around them. ECO_PASS=markers does the same for the first session's
+# route (11_eco_markers.odb).
 
 set ::clock_tree_built 1
 set routed_stage 1
@@ -48,14 +49,25 @@ if {$pass eq ""} {
   set after_name  11_eco_hold_full
   set before_name 11_eco_hold_before
   set defer       [expr {[info exists eco_marker_window] ? 2 : 0}]
+} elseif {$pass eq "markers"} {
+  set patch       11_eco_markers.odb
+  set stage_name  11_eco_markers
+  set prefix      markers_
+  set after_name  11_eco_markers
+  set before_name 11_eco_before
+  set markers     11_eco_drc.rpt
 } elseif {$pass eq "hold_markers"} {
   set patch       11_eco_hold_full_markers.odb
   set stage_name  11_eco_hold_markers
   set prefix      final_markers_
   set after_name  11_eco_hold_markers
   set before_name 11_eco_hold_before
+  set markers     11_eco_hold_full_drc.rpt
 } else {
-  utl::error FLW 141 "ECO_PASS is '$pass': it is unset, hold, hold_full or hold_markers"
+  utl::error FLW 141 "ECO_PASS is '$pass': it is unset, markers, hold, hold_full or hold_markers"
+}
+if {$pass eq ""} {
+  file delete -force $build/11_eco_markers.odb
 }
 if {$pass eq "hold" && ![file exists $build/$patch]} {
   utl::info FLW 142 "the hold session saved no database to route: 11_eco.odb stands"
@@ -65,7 +77,7 @@ if {$pass eq "hold_full" && ![file exists $build/$patch]} {
   utl::info FLW 144 "no full route was left to this session: 11_eco.odb stands"
   exit
 }
-if {$pass eq "hold_markers" && ![file exists $build/$patch]} {
+if {$pass in {markers hold_markers} && ![file exists $build/$patch]} {
   utl::info FLW 161 "no markers were left to this session: 11_eco.odb stands"
   exit
 }
@@ -106,11 +118,11 @@ if {[info exists route_iterations]} {
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-if {$pass eq "hold_markers"} {
+if {$pass in {markers hold_markers}} {
   # The markers that the full route left, and every net of the cells
   # within eco_marker_window of them, are routed again, in a session of
   # their own; no full route follows.
-  set region [nets_near_markers $build/reports/11_eco_hold_full_drc.rpt $eco_marker_window]
+  set region [nets_near_markers $build/reports/$markers $eco_marker_window]
   dict for {name net} $region {
     destroy_wire $net
   }
@@ -182,6 +194,16 @@ close $record
 if {$violations > 0 && $pass eq "hold_full" && $defer == 2} {
   save_stage ${stage_name}_markers.odb
   utl::warn FLW 163 "$violations DRC markers left to the marker session, see $drc_report"
+  exit
+}
+
+# Markers that the first route keeps after its full reroute go to a
+# session of their own (ECO_PASS=markers) where the settings give a marker
+# window: run T27's first route kept one spacing marker between VSS and a
+# scan enable wire on M3 through its retry and its full reroute.
+if {$violations > 0 && $pass eq "" && [info exists eco_marker_window]} {
+  save_stage ${stage_name}_markers.odb
+  utl::warn FLW 255 "$violations DRC markers left to the marker session, see $drc_report"
   exit
 }
 

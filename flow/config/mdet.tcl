@@ -424,7 +424,9 @@ set eco_final_full_route 1
 # that one net and a second full route in the same session left it again.
 # Markers that the full route leaves after its retry go to a session of
 # their own, which routes again every net of the cells within this window
-# of them (ECO_PASS=hold_markers).
+# of them (ECO_PASS=hold_markers). The first session's route does the same
+# (ECO_PASS=markers): run T27's kept one such marker through its retry and
+# its full reroute.
 set eco_marker_window 2.0
 
 # ----------------------------------------------------------------------------
