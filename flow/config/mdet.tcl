@@ -350,11 +350,12 @@ set eco_port_trim_net_loads 2
 # cell at its own clock pin (flow/eco_hold.tcl): rounded to the nearest
 # stage, it lands within 12 ps of the mean.
 set eco_port_early       40.0
-# Its walk from the ports takes the detector's reset port rst_n too:
-# sign-off counted 1,367 port registers on clk in run T26 where the walk
-# without it counts 1,359, and that run's east reset synchronizer stages
-# lay up to 61.6 ps ahead of the mean. With hresetn as well, the walk
-# counted 1,520, which is sign-off's count in shift mode.
+# Its walk from the ports takes the detector's reset port rst_n too, since
+# run T26's east reset synchronizer stages lay up to 61.6 ps ahead of the
+# mean. The walk reads no case analysis or clock groups: in run T27 it
+# counted 1,520 port registers on clk, sign-off's count in shift mode
+# (1,367 in functional mode), and also staged the beat and pass counters
+# (u_counters), which lay 40 to 47 ps ahead.
 set eco_port_early_skip  {clk hclk scan_en test_mode hresetn}
 
 # Buffer trees behind tie cells are repaired for slew like any net.
