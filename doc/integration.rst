@@ -16,25 +16,23 @@ It sits between the K-best search block, which feeds it candidate lists, and
 the LDPC decoder, which sends it a-priori LLRs and takes its LLRs.
 The block contains eight copies of the hardened lane ``mdet_lane`` and 48
 SRAM macros.
-Its outline is 845.1 x 299.7 um (run T18).
+Its outline is 845.1 x 299.7 um (run T25, as in run T18).
 
 Release A0 runs the detector clock at 900 MHz and release B0 at 935 MHz.
 Both releases have the same outline, pins and power grid, because B0 is a
 timing ECO on the routed A0 databases.
 
-The figures in these notes come from the top of run T18, the lane of run L8
-and the B0 round of run L8, as their sign-off reports give them unless
-another report is named.
-The top's figures come from run T20, which carries the fixes of run T19's
-sign-off misses, unless run T18, T19 or T24 is named.
+The figures in these notes come from the lane of run L8, its B0 round and
+the top of runs T25 to T27, as their reports give them.
+Run T25 made the top through placement, run T26 its clock tree and routing
+on that placement, and run T27 its routed ECO, final stage and GDS on run
+T26's route.
 The lane of run L8 and its B0 round pass sign-off.
-The top of run T24, whose databases through detailed routing are run
-T23's (the flow of run T20 with the changes of runs T21 and T23),
-passes sign-off at A0
-(SIGNOFF PASS); its timing, drop and power figures are named below
-where they were read again.
-The top has no B0 database yet, so every B0 figure of the top is marked as
-not available.
+Sign-off of the top of run T27 at A0 ends in SIGNOFF PASS, with a worst
+slack of +19.3 ps on the setup side and +3.1 ps on the
+hold side, recovery and removal included.
+The B0 round on the current top is not yet made, so every B0 figure of the
+top is marked as not available.
 
 2. Ports and budgets
 ====================
@@ -107,30 +105,29 @@ except the reset synchronizers resets synchronously.
 The top's tree balances its own registers against each lane's registers,
 which lie behind the lane's own tree.
 The insertion at each point is listed below, from the top's clock pin, as
-the top's tree stage of run T19 reported it at the slow and fast corners,
+the top's tree stage of run T26 reported it at the slow and fast corners,
 with the lane's own insertion from the final views of run L8.
 
 ==================================== ===================== =====================
 Point                                Slow                  Fast
 ==================================== ===================== =====================
-Lane ``clk`` pins                    409.7 to 423.6 ps     262.0 to 271.0 ps
+Lane ``clk`` pins                    403.7 to 417.7 ps     260.3 to 267.7 ps
 Lane's own insertion, pin to mean    323.6 ps              201.1 ps
-Lane registers, mean                 733.3 to 747.2 ps     463.1 to 472.1 ps
-Top registers, mean at each column   746.4 to 752.5 ps     454.5 to 460.3 ps
+Lane registers, mean                 727.3 to 741.3 ps     461.4 to 468.8 ps
+Top registers on lane ports, mean    739.7 to 743.9 ps     453.0 to 453.8 ps
 ==================================== ===================== =====================
 
-On the routed top, sign-off measured the mean arrival of ``clk`` at the
-top's registers as 802.0 ps at SS, 613.1 ps at TT and 505.8 ps at FF
-(run T19; 847.6, 646.0 and 530.3 ps in run T18).
-The port registers of ``clk`` lie within 55.6 ps of that mean but for 6 of
-1,363, the list dispatcher's beat registers, up to 114.3 ps late at SS,
-93.2 ps at TT and 79.9 ps at FF.
-Clock slew reaches 60.6 ps at TT on 3 scan input retiming registers,
-against a limit of 60 ps.
-Both misses stand open in ``signoff/pending``.
-Flat timing of run T19 with run L8's lanes reads the registers on the lane
-ports 175.4 ps apart across the levels at SS, and every path across a lane
-boundary meets setup (+80.4 ps) and hold (+57.8 ps).
+On the routed top of run T27, sign-off measures the mean arrival of ``clk``
+at the top's registers as 796.5 ps at SS,
+609.0 ps at TT and 501.8 ps at FF.
+The port registers of ``clk`` lie within 46.2 ps of that mean
+at SS, against a limit of 55.6 ps, and within 40.5 ps at TT and
+36.2 ps at FF.
+Clock slew reaches 51.8 ps at TT, against a limit of 60 ps.
+Flat timing of run T27 with run L8's lanes reads the registers on the lane
+ports 158.6 ps apart across the levels at SS, and the paths
+across a lane boundary have at least +70.8 ps of setup and
++64.4 ps of hold slack there.
 
 4. Resets
 =========
@@ -226,33 +223,30 @@ top's own on ``clk`` and chain 35 is the top's own on ``hclk`` (Felis-MDET
 interface, section 9).
 No chain mixes clocks, and no lockup latch is needed.
 
-From run T19 on, each lane chain is retimed at the top at both ends.
+Each lane chain is retimed at the top at both ends.
 A scan flop of the top stands in front of each lane chain's input and
 another after its output.
 Each lane chain is therefore two flops longer at the top than in the lane,
 and it inverts twice more, so its parity is the lane's own.
 Each retiming flop takes its input as both data and scan input, so it
 takes the same value in capture as in shift.
-In run T18 only the outputs were retimed.
-Its chain lengths and parities, as the project's scan shift simulation
-traced them, are listed below, where lane j carries chains 4j to 4j+3 of
-the top, its own chains 0 to 3.
+The chains of run T25, as the project's scan shift simulation traced them
+on run T27, are listed below, where lane j carries chains 4j to 4j+3 of the
+top, its own chains 0 to 3.
+Chains 32 to 35 are as in run T18, and the lane chains as in run T19.
 
 =================== ============== ============== ==============
-Chains              Length, lane   Length, T18    Inverting, T18
+Chains              Length, lane   Length, top    Inverting
 =================== ============== ============== ==============
-4j                  1,108          1,109          yes
-4j+1 to 4j+3        1,109          1,110          no
+4j                  1,108          1,110          no
+4j+1 to 4j+3        1,109          1,111          yes
 32                  top only       2,294          no
 33, 34              top only       2,295          yes
 35                  top only       153            yes
 =================== ============== ============== ==============
 
-In the lane, chain 0 does not invert and chains 1 to 3 do.
-From run T19 on, lane chains are 1,110 and 1,111 flops long at the top,
-with the lane's parities.
 A simulated shift of 2,423 cycles passed 128 pattern bits through every
-chain of run T19 (36 chains of 153 to 2,295 flops, 27 of them inverting).
+chain of run T27.
 
 6. Power
 ========
@@ -285,7 +279,7 @@ area, from the layer above M9.
 6.2 Power by level and release
 ------------------------------
 
-Power was measured by sign-off at the typical corner (0.7 V, 25 C) with the
+Power is measured by sign-off at the typical corner (0.7 V, 25 C) with the
 activity of the testbench's workload run at the release's period.
 The figures are listed below.
 All of it is drawn from the one supply.
@@ -295,16 +289,13 @@ Level                 Release Run              Total     SRAMs     Leakage
 ===================== ======= ================ ========= ========= =========
 ``mdet_lane``         A0      L8               38.55 mW  25.13 mW  0.82 mW
 ``mdet_lane``         B0      B0 round of L8   39.67 mW  25.71 mW  0.82 mW
-``mdet``, own cells   A0      T18              29.69 mW  none      0.06 mW
+``mdet``, own cells   A0      T27              30.11 mW  none      0.05 mW
 ``mdet``, own cells   B0      not available
-Die                   A0      L8 and T18       338.1 mW  201.1 mW  6.63 mW
+Die                   A0      L8 and T27       338.5 mW  201.1 mW  6.62 mW
 ===================== ======= ================ ========= ========= =========
 
-The die's figure is the sum of eight lanes and the top's own cells.
-From run T19 on, the top's run finds each lane's own sign-off run and
-counts the lane at that run's power, 338.1 mW in all at A0 (338.5 mW in
-run T20).
-The die's B0 figure is not available until the top has a B0 database.
+The die's figure is the sum of eight lanes and the top's own cells, since
+the top's sign-off run counts each lane at the power of the lane's own run.
 
 6.3 Static drop
 ---------------
@@ -321,18 +312,13 @@ Level                 Release Run              ``VDD``  ``VSS``  Limit
 ===================== ======= ================ ======== ======== ======
 ``mdet_lane``         A0      L8               0.70%    0.63%    1%
 ``mdet_lane``         B0      B0 round of L8   0.72%    0.66%    1%
-``mdet``              A0      T24              1.23%    1.01%    2%
+``mdet``              A0      T27              1.23%    1.01%    2%
 ``mdet``              B0      not available
 ===================== ======= ================ ======== ======== ======
 
 The lane's drop is measured from its M6 supply pins, and the top's from the
 feed points.
-The top's figure carries each lane at its own run's power, and passes.
-Run T19's grid, with M7 at 10 um, M8 at 20 um and M9 at 40 um, had read
-4.22% and 6.60%, and run T18 1.15% and 1.45% with the lanes drawing no
-current through the top's grid.
-Run T20 has M7 straps at 5 um, M8 at 5 um and M9 at 10 um, which read about
-1.2% and 1.0% in a trial on run T18's cells.
+The top's figure carries each lane at its own run's power.
 
 6.4 SRAM power
 --------------
@@ -452,8 +438,8 @@ Each SDC was written with the slow and fast corners loaded, so its
 reference registers suit both.
 Read back on the B0 round of run L8, the written SDC gave setup and hold
 slack within 0.2 ps of the committed constraints' at SS and FF.
-The top's views of B0 are not available, since the top has no B0 database
-yet.
+The top's views of B0 are not available, since the B0 round on the current
+top is not yet made.
 B0 is also delivered with its ECO scripts and its sign-off configuration.
 
 10. Not checked
@@ -468,9 +454,5 @@ The following was not checked, or rests on estimates.
 * The power figures rest on the SRAM's typical view and on the activity of
   a simulation without cell delays, which leaves out glitch power.
   The SRAM figures are estimates.
-* The top of run T20 did not pass sign-off; the top of run T24 passes
-  at A0 (setup +32.1 ps and recovery +19.9 ps at SS, hold +5.1 ps, port
-  skew 44.9 ps, 338.19 mW), and flat timing of run T24 with run L8's
-  lanes passes (setup +19.9 ps, hold +5.1 ps). Figures of these notes
-  that name runs T18 to T20 were not read again on run T24.
-* No figure of the top in B0 exists yet, for timing, power or drop.
+* The current top has no B0 figure for timing, power or drop, since its B0
+  round is not yet made.

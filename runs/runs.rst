@@ -133,6 +133,8 @@ T26 mdet      161b391 10_global_route +43.3    0         +5.0      0        n/a 
 T26 mdet      161b391 11_detail_route +18.3    0         -39.6     0        0      5,602.0    top_t26
 T26 mdet      d32aaed 11_eco          +10.9    0         -3.4      0        0      n/a        top_t26
 T26 mdet      d32aaed 11_touch        +19.7    0         +8.5      0        0      5,731.5    top_t26
+T27 mdet      b9a350b 11_eco          -1.6     -1.6      +1.0      0        0      n/a        top_t27
+T27 mdet      b9a350b 11_touch        +20.1    0         +3.6      0        0      5,747.7    top_t27
 === ========= ======= =============== ======== ========= ========= ======== ====== ========== =======
 
 Area is the standard-cell area without taps and macros.
@@ -218,3 +220,12 @@ session, in its own timing (SDC read before the SPEF), and the 11_touch
 row the touch stage, timed as sign-off reads the SPEF (first). Its
 sign-off run failed on port skew, clock slew at TT and one slew pin, with
 setup +19.2 ps and hold +7.7 ps.
+Run T27 made the top's routed ECO again on run T26's detailed route, in
+a clean checkout at commit b9a350b (runs/top_t27.rst): far clock pins
+get a leaf buffer, early port registers on no clock gate get delay
+stages on the first route's wires, and the hold session splits nets
+over the slew limit. Its first route kept one marker, whose region was
+routed again by hand with the hold marker session's script; the rest ran
+in the Makefile's order. The 11_eco row is the full route session of the
+hold session's nets, in its own timing, and the 11_touch row the touch
+stage.
